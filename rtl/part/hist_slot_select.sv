@@ -1,0 +1,79 @@
+// ----------------------------------------------------------------------------
+// hist_slot_select.sv : fixed lane and window choice per bank slot
+// ----------------------------------------------------------------------------
+module hist_slot_select
+  import hist_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic [1:0]            shape_w,
+  input  logic [1:0]            shape_h,
+  input  logic [1:0]            aligned_row,
+  input  logic [LANES-1:0]      aligned_valid,
+  input  time_t                 aligned_time [LANES],
+  input  window_t               band_windows [MACROPIXELS],
+
+  output logic [BANK_SLOTS-1:0] slot_valid,
+  output time_t                 slot_time    [BANK_SLOTS],
+  output window_t               slot_window  [BANK_SLOTS],
+  output logic [2:0]            slot_mp      [BANK_SLOTS]
+);
+
+  // --------------------------------------------------------------------------
+  // Lane map
+  // --------------------------------------------------------------------------
+
+  // Aligned lane of a slot for one shape, -1 where the slot is unused
+  function automatic int slot_lane(input int slot, input int w_log, input int h_log);
+    int width;
+    width = 1 << w_log;
+    if (h_log == 2) begin
+      if (slot < width)
+        return width*BANK + slot;
+      if (slot < 2*width)
+        return width*(BANK + 4) + slot - width;
+      return -1;
+    end
+    if (slot >= width)
+      return -1;
+    if (h_log == 1)
+      return width*BANK + slot;
+    return width*(BANK/2) + slot;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Selection
+  // --------------------------------------------------------------------------
+  logic [1:0] w_log;
+  logic [1:0] h_log;
+
+  assign w_log = shape_log2(shape_w);
+  assign h_log = shape_log2(shape_h);
+
+  for (genvar slot = 0; slot < BANK_SLOTS; slot++) begin : g_slot
+    always_comb begin
+      slot_valid[slot] = 1'b0;
+      slot_time[slot]  = aligned_time[slot_lane(slot, 2, 2)];
+      for (int h = 0; h < 3; h++) begin
+        for (int w = 0; w < 3; w++) begin
+          if (h_log == 2'(h) && w_log == 2'(w) && slot_lane(slot, w, h) >= 0) begin
+            slot_valid[slot] = aligned_valid[slot_lane(slot, w, h)];
+            slot_time[slot]  = aligned_time[slot_lane(slot, w, h)];
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      if (h_log == 2'd2)
+        slot_mp[slot] = (slot < (1 << w_log)) ? 3'(BANK) : 3'(BANK + 4);
+      else if (h_log == 2'd1)
+        slot_mp[slot] = {aligned_row[1], 2'(BANK)};
+      else
+        slot_mp[slot] = {aligned_row, 1'(BANK/2)};
+    end
+
+    assign slot_window[slot] = band_windows[slot_mp[slot]];
+  end
+
+endmodule
