@@ -17,7 +17,6 @@ package hist_pkg;
   localparam int WORD_BITS    = 8;
   localparam int BIN_BITS     = 9;
   localparam int COUNT_BITS   = 15;
-  localparam int HALF_BITS    = 16;
   localparam int DROP_BITS    = 16;
   localparam int WINDOW_BITS  = 12;
 

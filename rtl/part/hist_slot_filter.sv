@@ -11,16 +11,14 @@ module hist_slot_filter (
   input  logic       open,
 
   output logic       accept,
-  output logic       overrun,
-  output logic       protocol_error,
   output logic       subframe_end,
-
-  output logic       band_known,
-  output logic [2:0] expected_band,
-  output logic       in_subframe,
-  output logic       subframe_ok,
   output logic [2:0] subframe_band
 );
+
+  logic       band_known;
+  logic [2:0] expected_band;
+  logic       in_subframe;
+  logic       subframe_ok;
 
   logic       band_known_next;
   logic [2:0] expected_band_next;
@@ -33,8 +31,6 @@ module hist_slot_filter (
   // --------------------------------------------------------------------------
   always_comb begin
     accept             = 1'b0;
-    overrun            = 1'b0;
-    protocol_error     = 1'b0;
     subframe_end       = 1'b0;
     band_known_next    = band_known;
     expected_band_next = expected_band;
@@ -42,9 +38,7 @@ module hist_slot_filter (
     subframe_ok_next   = subframe_ok;
     subframe_band_next = subframe_band;
 
-    if (slot_valid && !open) begin
-      overrun = 1'b1;
-    end else if (slot_valid) begin
+    if (slot_valid && open) begin
       subframe_end = slot_end;
 
       if (!in_subframe) begin
@@ -56,13 +50,10 @@ module hist_slot_filter (
           accept           = 1'b1;
         end else begin
           subframe_ok_next = 1'b0;
-          protocol_error   = band_known;
         end
       end else begin
         if (subframe_ok && slot_band == subframe_band)
           accept = 1'b1;
-        else if (subframe_ok)
-          protocol_error = 1'b1;
         if (slot_end)
           in_subframe_next = 1'b0;
       end
