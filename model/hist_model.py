@@ -477,7 +477,7 @@ class HistModel:
                         stats[address] = self._flushed_word(stats[address],
                                                             part.counts[row][2 * pair],
                                                             part.counts[row][2 * pair + 1])
-                part.counts = [[0] * LANES for _ in range(ROWS_IN_BAND)]
+            part.counts = [[0] * LANES for _ in range(ROWS_IN_BAND)]
 
         # mask load of the next band
         for part in self.parts:

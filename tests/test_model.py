@@ -8,6 +8,7 @@ import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 
+import gen_cases                                              # noqa: E402
 import hist_model as hm                                       # noqa: E402
 from hist_model import HistModel, ModelError                  # noqa: E402
 
@@ -390,6 +391,27 @@ def test_dropped_subframe_writes_no_statistics_or_windows():
     assert all(model.window(0, 2, macropixel) == 700 for macropixel in range(8))
 
 
+def test_flush_covers_every_row_and_clears():
+    model = started(1, windows=0)
+    for index in range(8):
+        model.slot(4 + index % 4, {0: 100, 1: 100, 127: 5}, sf_end=index == 7)
+    model.gap()
+    for row in range(4):
+        model.write(hm.REG_STAT_INDEX, (4 + row) * 16)
+        assert model.read(hm.REG_STAT_DATA) == 0x00020002
+        model.write(hm.REG_STAT_INDEX, (3 << 9) | ((4 + row) * 16 + 15))
+        assert model.read(hm.REG_STAT_DATA) == 0x00020000
+    assert all(count == 0 for part in model.parts for row in part.counts for count in row)
+
+
+def test_drop_count_saturates():
+    model = started(0, windows=0, stage_entries=4)
+    model.parts[0].drops[4] = 0xFFFE
+    model.slot(0, {0: 0, 1: 2, 2: 4, 3: 6, 16: 8, 17: 10})
+    model.idle(8)
+    assert model.parts[0].drops[4] == 0xFFFF
+
+
 def test_pixel_count_saturates():
     model = started(0, windows=0)
     model.parts[0].counts[0][0] = 0x7FFE
@@ -428,3 +450,27 @@ def test_access_inside_gap_is_refused():
     model.slot(0, sf_end=True)
     with pytest.raises(ModelError):
         model.read(hm.REG_STATUS)
+
+
+# ----------------------------------------------------------------------------
+# Generated cases
+# ----------------------------------------------------------------------------
+def test_case_files_are_current(tmp_path):
+    kept = os.path.join(os.path.dirname(__file__), "cases")
+    for case in gen_cases.generate(str(tmp_path)):
+        for suffix in (".hex", ".txt"):
+            with open(os.path.join(kept, case.name + suffix)) as handle:
+                old = handle.read()
+            with open(os.path.join(str(tmp_path), case.name + suffix)) as handle:
+                assert handle.read() == old, case.name + suffix
+
+
+def test_case_files_parse():
+    kept = os.path.join(os.path.dirname(__file__), "cases")
+    for name in sorted(os.listdir(kept)):
+        if name.endswith(".hex"):
+            with open(os.path.join(kept, name)) as handle:
+                words = [int(line, 16) for line in handle]
+            lines = gen_cases.listing(words)
+            assert lines[-1] == "end"
+            assert sum(line.startswith("gap") for line in lines) >= 2
