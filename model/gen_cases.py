@@ -120,7 +120,7 @@ class Case:
 
 
 # ----------------------------------------------------------------------------
-# Shared steps
+# Common steps
 # ----------------------------------------------------------------------------
 def band_rows(band):
     return [4 * band + row for row in range(4)]
@@ -329,10 +329,10 @@ def case_staging_drops():
     case = Case("staging_drops", """
 4x4 macropixels, bin width 0, staging depth 8. Band 1 is presented with
 back-to-back slots in which every lane of partitions 0 and 1 hits its own
-word, so each bank receives eight word updates a slot against one issue a
-cycle. Drops are counted per macropixel in the lane order of the merge and
+word, so each bank receives eight word updates a slot against one bank
+update a cycle. Drops are counted per macropixel in the lane order of the merge and
 appear in the summaries. Partition 2 replays the word patterns X,Y,X and
-X,Y,Z,X and a word that returns on the edge its entry is issued. IRQ_STATUS
+X,Y,Z,X and a word that returns on the edge its entry leaves for the bank. IRQ_STATUS
 shows DROP and is cleared by writing one.""")
     rng = random.Random(4)
     case.write(hm.REG_PEAK_THRESHOLD, 3)

@@ -1,0 +1,308 @@
+=============
+Design review
+=============
+
+1 Review
+========
+
+The Pieris-HIST architecture plan was reviewed before any design work by
+reviewers who had only the requirements and the plan. Each finding below was
+shown with a concrete failing case, and the plan was corrected for every
+finding marked fixed. Rows R1 to R21 are the findings of that review. Rows S1
+to S5 were found on a second reading of the plan against the specification,
+and the design follows the rule given in their fix column.
+
+A finding is serious when the failing case loses or corrupts data, hangs an
+interface or misses a sign-off limit. Every serious finding is covered by at
+least one run that fails when the fix is taken out.
+
+2 Runs that cover the findings
+==============================
+
+The runs named in the tables are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - What it does
+   * - ``+test=workload``
+     - Testbench run of a sustained workload with slots back to back and all
+       16 banks busy. Prints ``FIGURE updates_per_cycle`` and
+       ``FIGURE latency_cycles`` and the drop counts at the chosen staging
+       depth.
+   * - ``+test=shapes``
+     - Every macropixel shape, region of interest and bin width, with shape
+       changes between subframes.
+   * - ``+test=directed``
+     - Directed bank and bin cases: word patterns X,Y,X and X,Y,Z,X,
+       read-through saturation, both ends of the time range.
+   * - ``+test=staging``
+     - Staging full, a match on the edge an entry leaves for the bank, drop
+       order and drop counts.
+   * - ``+test=protocol``
+     - Out-of-step subframes, slots of the wrong band, a slot in each cycle
+       after ``pix_sf_end``.
+   * - ``+test=link``
+     - Link back-pressure with ``dl_ready`` low, which stalls the sweep.
+   * - ``+test=regs``
+     - Register access, window and statistics read-back, statistics accesses
+       during the count flush and the mask load.
+   * - ``+test=resets``
+     - ``rst_n`` and ``hresetn`` alone in each cycle of an AHB transfer and in
+       mid-frame, and an access in the first cycle after each reset.
+   * - ``+test=model_cases``
+     - Plays the cases of tests/cases, which the reference model generates
+       (model/gen_cases.py), and compares every record and register read.
+   * - tests/test_model.py
+     - Hand-worked checks of the reference model (pytest).
+   * - Bank model
+     - Murphi model of the bank update pipeline (model/murphi), run by
+       ``make model``.
+   * - Flat clock check
+     - Insertion and skew over every ``clk`` sink of the assembled block, at
+       the slow and fast corners.
+   * - Floorplan check
+     - CI check of the placed design against the floorplan targets
+       (utilization, keep-outs, pin sides, macro orientation).
+   * - Top sign-off
+     - Placement, electrical and hold checks of ``hist_top``.
+
+3 Findings of the plan review
+=============================
+
+The findings of the plan review, with their fix and cover, are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Updates to words X, Y, X of one bank in consecutive cycles. The second
+       X reads before the first X is written, and the only forwarding source
+       holds Y, so one count is lost. With X, Y, Z, X the read meets the write
+       on the same edge.
+     - Serious
+     - Every update not yet written when a later one reads its word is a
+       forwarding source (three with this timing), compared a cycle early,
+       youngest first. Port A data is never used for a word that port B
+       writes on the same edge.
+     - Bank model, ``+test=directed``, case staging_drops, test
+       ``test_r1_repeated_word_keeps_every_count``
+   * - R2
+     - A new event matches a staging entry on the edge that entry leaves for
+       the bank, so its count is lost or the entry is counted twice.
+     - Serious
+     - The entry that leaves on an edge takes no match. The event allocates a new
+       entry, or is dropped and counted when none is free.
+     - Bank model, ``+test=staging``, case staging_drops, tests
+       ``test_r2_*``
+   * - R3
+     - A bank half holds 65,535 and a pending entry adds 2. The 16-bit
+       read-through sum gives 1 and the peak is missed.
+     - Serious
+     - The read-through sum saturates at 65,535 in each half.
+     - ``+test=directed``, case saturation, test
+       ``test_r3_read_through_saturates``
+   * - R4
+     - A 2x1 shape with slots on rows 0 and 2 puts every event into banks 0
+       and 1, so a partition sustains two updates a cycle instead of four.
+     - Serious
+     - For shapes one pixel high, bank = 2 (m mod 2) + (w mod 2) at address
+       (m div 2) x 128 + (w div 2).
+     - ``+test=workload`` (W x 1 on rows 0 and 2), case shapes_flat
+       (PERF_UPDATES 16 a slot), test
+       ``test_r4_flat_shape_reaches_four_updates_per_cycle``
+   * - R5
+     - Rebalancing needs the old window to turn a peak bin into a time, but
+       the window table could not be read and records carried no time base.
+     - Serious
+     - The sweep port returns each macropixel's window with its first word,
+       the configuration port reads back, and peak records carry absolute
+       times.
+     - ``+test=regs``, cases window_ends and rebalance_wrap
+   * - R6
+     - ``rst_n`` alone during band 3 restarts the block at band 0 while the
+       front end carries on, and the offset never closes.
+     - Serious
+     - The expected band is taken from the first subframe after reset. A
+       subframe whose first slot is outside the expected band is dropped,
+       counted as a protocol error and reloads the expectation.
+     - ``+test=resets``, ``+test=protocol``, case dropped_subframe
+   * - R7
+     - A clk-domain register access is waiting on the handshake when
+       ``rst_n`` asserts. The bus stalls through reset and the clear, then the
+       old request completes with OKAY. With ``hresetn`` alone a high
+       acknowledge is forgotten.
+     - Serious
+     - Four-phase handshake. A clk-ready flag ends a pending access with
+       ERROR, the clk side acts only on a request seen low since its reset,
+       the acknowledge synchronizer resets to busy, and each reset lasts at
+       least one round trip.
+     - ``+test=resets``
+   * - R8
+     - A synchronizer on ``hresetn`` holds the address registers in reset
+       while a transfer in the first cycle after release completes with OKAY.
+     - Serious
+     - ``hresetn`` is released synchronously by the AHB system and drives the
+       hclk flops directly, with recovery and removal timed.
+     - ``+test=resets``
+   * - R9
+     - ``pix_busy`` rises two or more cycles after the ``pix_sf_end`` slot, so
+       a front end that resumes on a low ``pix_busy`` has its next slot
+       dropped or counted into the band being flushed.
+     - Serious
+     - The gap starts with the ``pix_sf_end`` slot, ``pix_busy`` rises on the
+       next edge, and every slot from then to the gap end is dropped and
+       counted as an overrun.
+     - ``+test=protocol``, case dropped_subframe
+   * - R10
+     - A peak at time 20 with an offset of 32 gives a window of 4084, and a
+       window of 3,900 maps time 100 into bin 296.
+     - Serious
+     - 13-bit signed difference, events below 0 or at 512 << width and above
+       are not histogrammed, windows clamped to 0 to 4096 - (512 << width).
+     - ``+test=directed``, case window_ends, tests ``test_r10_*``
+   * - R11
+     - An unbalanced spine puts the partition clock pins 0.56 ns apart, each
+       partition passes with 0.3 ns of its own skew, and the block reaches
+       0.86 ns against 0.6 ns.
+     - Serious
+     - Partition insertion at most 2.7 ns and skew 0.3 ns, partition pins
+       within 0.1 ns, top sinks within 0.2 ns of the partitions' mean leaf
+       arrival, top pin to partition pin at most 2.4 ns.
+     - Flat clock check at both corners
+   * - R12
+     - The staging depth rule only adds entries to reach the cell estimate.
+     - Serious
+     - No change. Any depth from 4 to 16 serves the function. The depth is
+       set at the first synthesis and the workload's drop counts are reported
+       beside the cell count.
+     - ``+test=workload`` drop figures at the chosen depth
+   * - R13
+     - About 540,000 um2 of cells is 54% of a 0.80 x 2.0 mm core less its
+       SRAMs, above the 50% target.
+     - Serious
+     - The outline is derived from the first synthesis at 50% of the core
+       less the macros (first estimate 0.80 x 2.2 mm).
+     - Floorplan check
+   * - R14
+     - 1,664 lane inputs need a buffer each at the top, and the tracks under
+       the partitions hold no cell row.
+     - Serious
+     - A top band of about 20 um between the die edge and the partitions
+       holds the lane buffers, hold cells and frame-control repeaters.
+     - Top sign-off (electrical and hold)
+   * - R15
+     - The centre column between S1 and S2 is 259 um wide (about 57,000 um2)
+       against about 100,000 um2 needed.
+     - Serious
+     - S0 and S1 move to the west edge and S2 and S3 to the east, leaving
+       about 600 um. The peak search sits in the logic band below.
+     - Top sign-off (placement)
+   * - R16
+     - Staging was placed both in the bank and in the front region.
+     - Minor
+     - Staging sits with the tree in the front region, and each
+       bank receives one update stream over the side channel.
+     - Partition floorplan regions, floorplan check
+   * - R17
+     - The derates listed cells only.
+     - Minor
+     - 5% early and late on nets too.
+     - Sign-off timing of both levels
+   * - R18
+     - The partition clock route doubles back past the SRAM stack.
+     - Minor
+     - No change. The pin height balances the paths to bank 3 and to the
+       front region (about 2.1 mm each), and a higher pin shortens only the
+       first.
+     - Flat clock check
+   * - R19
+     - An indirect statistics read can meet a flush write on the same word.
+     - Minor
+     - Indirect statistics accesses wait while the count flush and the mask
+       load run. The interface specification states how a mask write meets a
+       hot-bit set.
+     - ``+test=regs``, case masks_from_stats
+   * - R20
+     - An asynchronous ``rst_n`` moves ``dl_valid`` and ``pix_busy`` at any
+       time.
+     - Minor
+     - The integration notes state that the front end and the depth
+       processor are reset with ``rst_n``.
+     - ``+test=resets`` (``dl_valid`` low and ``pix_busy`` high in reset)
+   * - R21
+     - One clock gate driving 8 flops exceeds the 150 ps clock-pin slew at
+       the typical corner.
+     - Minor
+     - At most 6 sinks per gate, or a leaf buffer after it.
+     - Electrical sign-off of both levels
+
+4 Findings of the second reading
+================================
+
+The findings of the second reading and the rule the design now follows are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Rule
+     - Covered by
+   * - S1
+     - A macropixel whose window reaches the upper clamp with no peak steps
+       to the clamp again and again, so a target below it is never found.
+     - Serious
+     - With no peak, a window at the clamp or above wraps to 0. Otherwise it
+       steps by 256 << width, up to the clamp.
+     - Cases rebalance_wrap (3584, 0, 256, 512, then the target at 1000
+       gives 968) and window_ends, test
+       ``test_wrap_then_find_target_at_1000``
+   * - S2
+     - A CONFIG write during the sweep changes the shape, so the rest of the
+       sweep reads the banks with the new mapping and the records mix two
+       shapes.
+     - Serious
+     - CONFIG is staged and applied at the gap end (or the end of the clear).
+       CONFIG reads return the staged value, CONFIG_ACTIVE the applied one.
+     - ``+test=shapes``, case shapes_tall, test
+       ``test_config_is_staged_until_gap_end``
+   * - S3
+     - A subframe dropped for being out of step still flushed its counts over
+       the statistics of its band and rebalanced that band's windows from an
+       empty histogram.
+     - Serious
+     - A dropped subframe writes no statistics, no window and no record. Its
+       gap still loads the next band's masks and clears the histograms.
+     - ``+test=protocol``, case dropped_subframe, test
+       ``test_dropped_subframe_writes_no_statistics_or_windows``
+   * - S4
+     - ``hresetn`` or ``rst_n`` asserts during a register access, the payload
+       flops reset to zero, and the other domain completes the access with
+       address 0 or data 0.
+     - Serious
+     - The address, direction, write data and read data flops have no reset.
+       They are loaded when a transfer starts and held until the next one, so
+       an access caught by a reset takes effect or not but never writes wrong
+       data or another address.
+     - ``+test=resets``
+   * - S5
+     - The first subframe after reset is histogrammed with the mask set left
+       from before the reset (or none), so hot pixels reach the histograms.
+     - Minor
+     - The first subframe after reset is always dropped, without a protocol
+       error. Its gap loads the masks of the band that follows.
+     - Every case of tests/cases starts with it, ``+test=resets``, test
+       ``test_first_subframe_after_reset_is_dropped_without_error``
