@@ -122,10 +122,6 @@ class Case:
 # ----------------------------------------------------------------------------
 # Common steps
 # ----------------------------------------------------------------------------
-def band_rows(band):
-    return [4 * band + row for row in range(4)]
-
-
 def write_band_windows(case, band, values):
     for partition in range(hm.PARTITIONS):
         for macropixel in range(hm.MACROPIXELS):
