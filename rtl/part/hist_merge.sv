@@ -53,7 +53,7 @@ module hist_merge
     for (int k = 0; k < BANK_SLOTS; k++) begin
       first[k] = slot_events[k].valid;
       for (int j = 0; j < k; j++)
-        first[k] = first[k] && !same_word[j][k];
+        first[k] = first[k] && !same_word[k][j];
       members_lo[k] = same_word[k] & ~halves;
       members_hi[k] = same_word[k] & halves;
     end

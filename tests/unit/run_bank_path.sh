@@ -1,0 +1,29 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# run_bank_path.sh : build and run the bank path unit testbench
+# ----------------------------------------------------------------------------
+# Usage: tests/unit/run_bank_path.sh [STAGE_ENTRIES [SEED]]
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+entries=${1:-8}
+seed=${2:-1}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+out=build/unit/bank_path_${entries}_${seed}
+mkdir -p "$out"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  +define+FUNCTIONAL \
+  --top-module bank_path_tb -GSTAGE_ENTRIES="$entries" -GSEED="$seed" \
+  --Mdir "$out" -o bank_path_tb \
+  rtl/common/hist_pkg.sv \
+  rtl/common/hist_sram_2p.sv \
+  rtl/part/hist_merge.sv \
+  rtl/part/hist_staging.sv \
+  rtl/part/hist_bank.sv \
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  tests/unit/bank_path_tb.sv > "$out/build.log" 2>&1 || { tail -n 40 "$out/build.log"; exit 1; }
+
+"$out/bank_path_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" | tee "$out/run.log"
+grep -q '^PASS' "$out/run.log"
