@@ -1,0 +1,1008 @@
+==========================
+Pieris-HIST specification
+==========================
+
+1 Design
+========
+
+Pieris-HIST is the photon-timing histogram unit of a 128 x 32 pixel
+flash-lidar receiver, built on IHP SG13G2 for automotive Grade 1. The sensor
+front end delivers one pixel row per cycle of ``clk`` (115 MHz) on 128 lanes,
+each a valid bit and a 12-bit time. The block counts the events of every
+pixel, masks hot and saturated pixels, and bins the events of each
+macropixel into a histogram of 512 bins. Between subframes it reads and
+clears every histogram, finds up to two peaks per macropixel and sends them
+to the depth processor as 64-bit records. Software reaches the
+configuration, the windows and the pixel statistics through a 32-bit
+AHB-Lite port on ``hclk`` (50 MHz, asynchronous to ``clk``).
+
+1.1 Levels and sizes
+--------------------
+
+The block has two levels. The partition ``hist_part`` is hardened once and
+placed four times (``u_part0`` to ``u_part3``), each taking 32 adjacent
+pixel columns. The top ``hist_top`` holds the frame statistics, the peak
+search, the registers and the clock spine. The planned sizes are given in
+the following table.
+
+=========  =========  =======================  =====================
+Level      Instances  Cells (estimate)         SRAMs
+=========  =========  =======================  =====================
+hist_part  4          18,000 each              4 histogram banks
+hist_top   1          14,000 of its own        4 statistics SRAMs
+Block                 86,000 placed,           20
+                      32,000 unique
+=========  =========  =======================  =====================
+
+Every SRAM is ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 512 words of 32 bits with
+a read port A, a write port B and a bit mask (685.49 x 219.77 um, all signal
+pins on Metal2 along one long edge, Metal1 to Metal4 blocked). The kit's
+slow Liberty view gives a read access of about 6.6 ns of the 8.695 ns
+period, so read data is registered beside the SRAM before any logic uses
+it.
+
+1.2 Rates
+---------
+
+Each partition sustains four bin updates per cycle, one per bank, so the
+block sustains 16 updates per cycle (1.84 G updates/s at 115 MHz). An event
+is in its histogram 4 cycles after it is sampled at the pins, and the sweep
+of the peak search takes its first word 9 cycles after the last slot of a
+subframe.
+
+2 Frame protocol
+================
+
+2.1 Bands, subframes and slots
+------------------------------
+
+A frame is eight subframes, one for each band of four rows, acquired in
+band order 0 to 7 and then again from band 0. The band of a row is
+``pix_row[4:2]`` and the row in the band is ``pix_row[1:0]``. During a
+subframe the front end presents the rows of the band in flight as slots, at
+most one per cycle, in any row order. A slot is present when
+``pix_row_valid`` is high. A slot sampled at edge n is the value on the pins
+at rising edge n of ``clk``. ``pix_sf_end`` marks the last slot of a
+subframe and is ignored while ``pix_row_valid`` is low.
+
+2.2 Slot filter
+---------------
+
+The top and every partition hold identical copies of the slot filter. Its
+state (``band_known``, ``expected_band``, ``in_subframe``, ``subframe_ok``
+and ``subframe_band``) is reset to zero by ``rst_n``. The filter decides a
+slot sampled at edge n in the cycle that follows, by the first matching row
+of the following table.
+
+===========================================  ============  ================
+Slot                                         Outcome       Counted as
+===========================================  ============  ================
+Any slot while ``pix_open`` is low           dropped       overrun
+First slot, band known and expected          accepted
+First slot, band known and not expected      dropped       protocol error
+First slot, band not yet known               dropped
+Later slot, ``subframe_ok``, same band       accepted
+Later slot, ``subframe_ok``, other band      dropped       protocol error
+Later slot, ``subframe_ok`` clear            dropped
+===========================================  ============  ================
+
+A first slot is one that finds ``in_subframe`` clear. It sets
+``subframe_band`` to its band and sets ``band_known``. It sets
+``subframe_ok`` when it is accepted and clears it otherwise, and it sets
+``in_subframe`` unless it carries ``pix_sf_end``. An overrun changes no
+state. A ``pix_sf_end`` slot that finds ``pix_open`` high ends the
+subframe whatever its band. It clears ``in_subframe``, sets
+``expected_band`` to ``subframe_band`` + 1 (modulo 8) and starts the gap.
+Only accepted slots are counted per pixel and histogrammed.
+
+2.3 The gap
+-----------
+
+The gap starts with the ``pix_sf_end`` slot, sampled at edge sf. The top
+drives ``pix_open`` (to the partitions) and ``pix_busy`` (to the front end)
+from registers that change at edge sf+1. In the gap four tasks run side by
+side:
+
+a) The count flush. Each partition streams its 128 pixel counts to the top
+   and clears them.
+b) The mask load. The top sends each partition the masks of the next band.
+c) The sweep. It reads and clears every word of every bank, partition 0 to
+   3, macropixel 0 to 7, word 0 to 255, one word per cycle.
+d) The records and the rebalanced windows of each swept macropixel.
+
+The gap ends at the first edge (e) at which all four are complete, with
+every record in the link FIFO and every window written. The sequence for a
+gap in which nothing stalls is given in the following table.
+
+============  =========================================================
+Edge          Event
+============  =========================================================
+sf            ``pix_sf_end`` slot sampled by the top and the partitions
+sf+1          ``pix_busy`` rises and ``pix_open`` falls, and the
+              partitions start the count flush
+sf+2          First flush beat on ``st_cnt_*``, start of the mask load, and
+              the front end samples ``pix_busy`` high
+sf+4          The events of the ``pix_sf_end`` slot are in staging
+sf+5          Last edge at which staging sends an entry to its bank
+sf+9          Partition 0 samples the first sweep request (macropixel 0,
+              word 0)
+sf+10         Last update of the subframe written into its bank
+sf+65         Last flush beat
+about sf+70   Flush and mask load finished in every statistics SRAM
+sf+8200       Last sweep request (partition 3, macropixel 7, word 255)
+e             Gap end, at which ``pix_busy`` falls, ``pix_open`` rises,
+              CONFIG is applied and the new masks take over
+============  =========================================================
+
+An unstalled gap lasts about 8,220 cycles (71.5 us, estimate), set by the
+8,192 sweep words and the pipeline behind them. A full link FIFO stalls the
+sweep and lengthens the gap (section 4.7). At edge e the top also sets
+SF_DONE, takes the PERF_UPDATES and PERF_SLOTS snapshots and, after band 7,
+counts the frame, in each case only if the subframe was accepted.
+
+A subframe whose first slot was dropped (``subframe_ok`` clear) has a gap
+of the same length. Its counts are flushed but not written, the next band's
+masks are loaded, and every word is swept and cleared, with no records and
+no window change.
+
+2.4 Overruns and the front end
+------------------------------
+
+After a ``pix_sf_end`` slot the front end presents no slot until it has seen
+``pix_busy`` rise and then fall. A slot sampled at any edge from sf+1 up to
+e-1 finds ``pix_open`` low and is dropped and counted as an overrun, so
+nothing can enter the band being flushed. Slots sampled during CLEAR are
+overruns too. A slot sampled at edge e or later is handled normally. A
+front end that waits for ``pix_busy`` to fall can present its next slot at
+edge e+2 at the earliest.
+
+2.5 After a reset and resynchronisation
+---------------------------------------
+
+After ``rst_n`` the band is unknown. The first subframe after a reset is
+dropped without a protocol error, whatever its band, because masks were
+never loaded for it. Its gap loads the masks of the band that follows it.
+From then on a subframe whose first slot is not in the expected band is
+dropped with one protocol error. The expected band is taken from that
+dropped subframe, so the next subframe in band order is accepted again. A
+front end that carries on at any band after ``rst_n`` alone is therefore
+back in step one subframe later without software. For example, if the front
+end continues with band 4, band 4 is dropped and band 5 is accepted.
+
+3 Partition
+===========
+
+3.1 Units
+---------
+
+A partition takes lanes 32p to 32p+31 (pixel columns of partition p). Its
+units are listed in data-flow order in the following table.
+
+==================  ========================================================
+Unit                Function
+==================  ========================================================
+Lane input          Registers the 32 lanes, ``pix_row``, ``pix_row_valid``
+                    and ``pix_sf_end`` at the south edge.
+Slot filter         The copy of section 2.2. Gives accept, the row in band,
+                    ``subframe_band`` and the subframe end.
+Mask and count      Current and next mask sets (128 bits each) and a 15-bit
+                    saturating count per pixel of the band.
+Region alignment    Shifts the lanes so that aligned lane j is lane
+                    ``cfg_roi_col`` + j.
+Slot selection      Gives each of the 8 slots of each bank its fixed aligned
+                    lane and the window of its macropixel.
+Bin unit            Difference, range check, bin, bank and address of each
+                    slot event.
+Window table        8 bands x 8 macropixels of 12-bit windows.
+Merge               One word update per word per bank and slot.
+Staging             ``STAGE_ENTRIES`` pending word updates per bank, sent to
+                    the bank one per cycle.
+Bank (x4)           SRAM read, read data register, forwarding, saturating
+                    add, SRAM write.
+Sweep port          Serves the read-and-clear requests of the top and
+                    returns each macropixel's window and drop count.
+Drop counters       One per macropixel, 16-bit saturating.
+Count flush         Streams and clears the pixel counts in the gap.
+==================  ========================================================
+
+``STAGE_ENTRIES`` is 8 (legal 4 to 16). It is the sizing parameter of the
+partition, fixed at the first synthesis, and the workload's drop counts at
+that depth are reported with the cell count.
+
+3.2 Pipeline
+------------
+
+The registers that a slot sampled at edge n passes are given in the
+following table, each with the work done in the cycle before it.
+
+=====  ===============================  ========================================
+Edge   Register                         Work in the cycle before
+=====  ===============================  ========================================
+n      Lane input                       (pins)
+n+1    Aligned lanes, pixel counts      Slot filter, masks, count increment,
+                                        region alignment
+n+2    Slot events (valid, address,     Slot selection, window, difference,
+       half) for each bank slot         range check, bin, bank and address
+n+3    Word updates of each bank        Same-word merge, increments, order
+n+4    Staging entries                  Match, allocate, drop count
+=====  ===============================  ========================================
+
+An event is in its histogram once it is in staging, so the pin-to-histogram
+latency is 4 cycles. The bound is 9 cycles, the edge at which the sweep
+takes its first word (section 2.3).
+
+3.3 Macropixel shapes and region of interest
+--------------------------------------------
+
+A macropixel is W x H pixels with W and H each 1, 2 or 4, set by the shape
+codes of CONFIG (0 gives 1, 1 gives 2, 2 and 3 give 4). A partition
+histograms 8 macropixels in each subframe. For aligned lane j and row in
+band r, the macropixel column is c = j div W, and the event is in the region
+only if c is below the number of macropixels across and ``cfg_roi_col`` + j
+is at most 31. The arrangement for each H is given in the following table.
+
+===  ==================  ===============  ==================  ============
+H    Macropixels across  Macropixel rows  Macropixel m         Lanes used
+===  ==================  ===============  ==================  ============
+4    8                   1                c                   8W
+2    4                   2                4 (r div 2) + c     4W
+1    2                   4                2r + c              2W
+===  ==================  ===============  ==================  ============
+
+With 4 x 4 and ``cfg_roi_col`` = 0 the 8 macropixels cover the whole band of
+the partition. Smaller shapes cover a region of interest whose first column
+is ``cfg_roi_col``. The region is never wrapped and never reaches into the
+next partition. Events outside the region are counted for their pixel but
+not histogrammed.
+
+3.4 Banks and addresses
+-----------------------
+
+Bin b of macropixel m is held in word w = b div 2, the even bin in bits
+15:0 and the odd bin in bits 31:16. The four banks hold the 8 macropixels as
+given in the following table.
+
+=====  ========================  ============================
+H      Bank                      Address
+=====  ========================  ============================
+2, 4   m mod 4                   256 (m div 4) + w
+1      2 (m mod 2) + (w mod 2)   128 (m div 2) + (w div 2)
+=====  ========================  ============================
+
+A slot with H = 1 reaches only two macropixels. Without the split by word
+parity it would load two banks, and the partition would sustain two updates
+per cycle. With it, every shape loads all four banks. Both mappings are one
+to one, so each bank word belongs to exactly one macropixel and word.
+
+Slot k of bank b takes a fixed aligned lane for each shape, as the
+following table gives, so the selection is a small multiplexer per slot and
+no crossbar.
+
+===  ==================================  ====================================
+H    Slots 0 to W-1                      Slots W to 2W-1
+===  ==================================  ====================================
+4    lane Wb + k (macropixel b)          lane W(b+4) + k - W (macropixel b+4)
+2    lane Wb + k (macropixel             unused
+     4 (r div 2) + b)
+1    lane W (b div 2) + k (macropixel    unused
+     2r + b div 2)
+===  ==================================  ====================================
+
+For H = 1 banks 2c and 2c+1 take the same lanes, and the word parity keeps
+each event in one of them. At most 8 events of one slot reach one bank,
+with the 4 x 4 shape.
+
+3.5 Bin arithmetic
+------------------
+
+The bin unit forms diff = time - window[``subframe_band``][m] as a 13-bit
+signed number. The event is histogrammed only if 0 <= diff < (512 << bw),
+where bw is the bin width code, and then bin = diff >> bw. The difference
+never wraps, so a window near 4095 cannot fold late times into low bins. The
+ranges for each code are given in the following table.
+
+====  =========  =================  ==================  ===============
+bw    Bin width  Span (512 << bw)   Limit L             Rebalance step
+====  =========  =================  ==================  ===============
+0     1          512                3584                256
+1     2          1024               3072                512
+2     4          2048               2048                1024
+3     8          4096               0                   2048
+====  =========  =================  ==================  ===============
+
+Times and windows are in units of the front end's time count. The limit L
+is 4096 - (512 << bw), the largest window whose span ends within the time
+range. The window of a slot is read in the bin stage, so a window written
+during acquisition applies from the next slot on.
+
+3.6 Merging
+-----------
+
+The events of one slot bound for one bank that fall in the same word become
+one word update {addr, inc_lo, inc_hi}, with inc_lo the events on the even
+bin and inc_hi those on the odd bin (each 0 to 8). The word updates of a
+slot are ordered by their lowest aligned lane. That order decides which
+updates are dropped when staging is full.
+
+3.7 Staging
+-----------
+
+Staging holds ``STAGE_ENTRIES`` entries {addr[8:0], cnt_lo[7:0],
+cnt_hi[7:0]} per bank in arrival order. At each edge, with the word updates
+of one slot arriving, the rules below apply in this order.
+
+1. Send. If sending is enabled and the head entry is valid, the head is sent
+   to the bank at this edge and leaves staging.
+2. Match. A word update whose address equals that of a valid entry adds its
+   counts to the entry. The entry sent at this edge takes no match.
+3. Allocate. The updates that found no match take free entries at the tail,
+   in their order. The free entries are ``STAGE_ENTRIES`` less the entries
+   valid before this edge, so the entry sent at this edge is not free until
+   the next edge.
+4. Drop. An update that finds no free entry is dropped, and its inc_lo +
+   inc_hi events are added to the drop count of its macropixel.
+
+Sending is enabled during acquisition and up to and including edge sf+5.
+From sf+6 to the end of the gap nothing is sent, and what remains in staging
+is read through by the sweep. The first slot of a subframe, sampled at edge
+s, can be sent at s+5, so a subframe of N slots gets N sending edges per
+bank, and a bank that is busy in every slot sends one update per slot. An
+entry receives at most 8 events per edge for at most ``STAGE_ENTRIES``
+edges, so its 8-bit counts cannot reach 255.
+
+3.8 Bank pipeline and forwarding
+--------------------------------
+
+A bank op is {addr, inc_lo, inc_hi, clear}. The edges of an op sent at
+edge t are given in the following table.
+
+=====  ==========================================================
+Edge   Step
+=====  ==========================================================
+t      Staging output register (front region)
+t+1    Bank input register, beside the SRAM
+t+2    Port A samples the read address
+t+3    Read data register, with the forwarding compares made in
+       the cycle before
+t+4    Write-data register: forwarding select, 16-bit saturating
+       add of each half
+t+5    Port B writes the word
+=====  ==========================================================
+
+The ops sent at t+1, t+2 and t+3 read the word before the op sent at t has
+written it. The op sent at t+3 reads on the edge of that write, where port
+A returns undefined data. Each of these three older ops is a forwarding
+source. The compares against the write-data register and the two registers
+that keep the last two written ops are made a cycle early, and the youngest
+match supplies the data in place of the SRAM's. Port A data is never used
+for a word that port B writes on the same edge. The forwarding select, the
+add and the write-data register form the one-cycle loop, so a bank accepts
+an update to any word, including the one just updated, every cycle.
+
+Each half adds its increment with saturation at 65,535. A clear op writes
+zero, returns the saturated sum as its result and forwards zero to later
+ops.
+
+3.9 Sweep read-through and clear
+--------------------------------
+
+A sweep request (macropixel, word) is mapped to its bank and address with
+the applied shape. The staging of that bank is searched for the address. A
+matching entry supplies inc_lo and inc_hi and is invalidated, and the op
+goes down the bank pipeline as a clear op, taking the staging output
+register. The result is the SRAM word plus the pending entry, saturated at
+65,535 in each half, and the word is left at zero with no pending entry.
+The result of word 0 carries the macropixel's window and drop count, and
+that drop counter is cleared.
+
+The last update of a subframe is sent by edge sf+5 and written at sf+10.
+The first sweep request, sampled at sf+9, is read at sf+12, so the sweep
+sees every update without forwarding from the acquisition. The sweep reads
+every bank word exactly once, so staging is empty when it ends. The port
+timing is given in the Pieris-HIST interface specification, section 6.
+
+3.10 Saturation
+---------------
+
+The widths and limits of every count in the block are given in the
+following table.
+
+=========================  =====  ==============================
+Count                      Bits   At the limit
+=========================  =====  ==============================
+Pixel count                15     saturates at 32,767
+Staging entry, each half   8      cannot reach 255
+Bin (half of a bank word)  16     saturates at 65,535
+Sweep result, each half    16     saturates at 65,535
+Drop count per macropixel  16     saturates at 65,535
+PROTOCOL_ERRORS, OVERRUNS  16     saturate at 65,535
+Frame counter              16     wraps
+=========================  =====  ==============================
+
+3.11 Counts and masks
+---------------------
+
+Every event of an accepted slot is counted for its pixel, masked or not and
+inside the region or not. An event is histogrammed only if its pixel's bit
+in the current mask set is clear. The next mask set is loaded by the top in
+the gap. The partition copies the next set into the current set on every
+edge while ``pix_open`` is low, the last copy being made at the edge where
+``pix_open`` rises, so every slot accepted after the gap uses the new set.
+The count flush reads and clears the counts in the gap (Pieris-HIST
+interface specification, section 6).
+
+3.12 Reset clear
+----------------
+
+Each partition counts the 512 cycles of CLEAR on its own and writes zero to
+every word of its four banks, one address per cycle on port B.
+
+4 Top
+=====
+
+4.1 Units
+---------
+
+The units of the top are given in the following table.
+
+======================  ===================================================
+Unit                    Function
+======================  ===================================================
+Reset synchroniser      Two-stage release of ``rst_n`` for the ``clk``
+                        domain, bypassed by ``test_mode``.
+Frame control           Slot filter, CLEAR, gap sequence, ``pix_open``,
+                        ``pix_busy`` and the frame counter.
+Statistics (x4)         Statistics SRAM p for partition p: reset clear,
+                        flush write, hot bits, mask load, software access.
+Peak search             Sweep requests, local maxima, the two largest peaks
+                        and the records.
+Rebalance               New window of each swept macropixel.
+Link FIFO               16 records of 64 bits towards the depth processor.
+Register block          ``clk`` side of the registers and of the handshake.
+AHB bridge              ``hclk`` side: AHB-Lite slave, local registers,
+                        synchronisers.
+Performance counters    Bank updates and accepted slots per subframe.
+======================  ===================================================
+
+4.2 Frame control
+-----------------
+
+Frame control registers ``pix_row_valid``, ``pix_row`` and ``pix_sf_end`` at
+the same edge as the partitions' lane registers and runs its slot filter in
+the following cycle. It holds CLEAR for 512 cycles after reset, then sets
+``pix_open`` (one register per partition) and clears ``pix_busy``. It runs
+the gap of section 2.3 and ends it when the statistics, the sweep, the
+records and the window writes report done. The frame counter counts the
+accepted band-7 subframes since reset and wraps at 16 bits.
+
+4.3 Frame statistics
+--------------------
+
+Statistics SRAM p holds the 1,024 pixels of partition p, two per word, each
+a mask bit and a 15-bit count. Word (band x 4 + row) x 16 + column pair
+holds the even column of the pair in bits 15:0 and the odd column in bits
+31:16. The mask bit is the top bit of each half.
+
+In the gap of an accepted subframe the flushed counts are written to the
+words of ``subframe_band`` under the bit mask. The count bits are always
+written. The mask bit is written only to set it, when the count is at or
+above HOT_LIMIT, and it is never cleared by the flush. The hot bit is
+therefore sticky: only software (STAT_DATA) and the reset clear clear it. A
+dropped subframe writes nothing.
+
+In every gap the top reads the 64 words of ``expected_band`` and sends
+partition p mask = hot or (count >= SAT_LIMIT) for each pixel. The count is
+that of the band's last accepted subframe, one frame earlier. The flush and
+the mask load use different bands, so they never touch the same word. A
+software access to STAT_DATA waits while CLEAR, the flush or the mask load
+of that SRAM runs. During CLEAR every word of the four SRAMs is written to
+zero.
+
+4.4 Peak search
+---------------
+
+For each macropixel of an accepted subframe the swept counts are h[0] to
+h[511]. Bin b is a local maximum if h[b] >= PEAK_THRESHOLD, h[b] > h[b-1]
+and h[b] >= h[b+1], with h[-1] = h[512] = 0. An all-zero histogram has no
+peak. The two largest maxima by count are reported, ties going to the lower
+bin. The time of a peak is window + (b << bw), taken modulo 4096 in 12 bits.
+The window is the one returned with word 0, which is the window used to bin
+the subframe unless software changed it during acquisition. A window at or
+below L keeps the time below 4096.
+
+4.5 Records
+-----------
+
+For each macropixel of an accepted subframe, in sweep order, the peak
+search writes the rank-0 peak record, the rank-1 peak record (those that
+exist) and then a summary record. A peak record carries the band, the
+partition, the macropixel, the rank, the frame counter, the peak time and
+the count. A summary carries the number of peaks, the window used and the
+drop count of the macropixel. At most 96 records are written in one gap. The
+bit layouts are given in the Pieris-HIST interface specification, section
+3.2.
+
+4.6 Rebalance
+-------------
+
+After each macropixel of an accepted subframe the window of
+(``subframe_band``, m) in partition p is rewritten, for use when that band
+is acquired in the next frame. With L = 4096 - (512 << bw) and the old
+window taken from word 0, the rule is as follows.
+
+- A peak was found: new = clamp(time of the rank-0 peak - LEAD, 0, L), the
+  subtraction being signed.
+- No peak, old >= L: new = 0, so the search wraps to the start.
+- No peak, old < L: new = min(old + (256 << bw), L).
+
+The clamp keeps every window within 0 to L, so a peak near time 0 with a
+large LEAD gives 0 and not a wrapped window near 4095. The rebalance write
+goes through the partition's window port. When a software write to the
+window table falls on the same cycle, the rebalance write goes first and the
+software write a cycle later, so the software value stands.
+
+4.7 Link FIFO
+-------------
+
+The link FIFO holds 16 records of 64 bits. ``dl_valid`` is high while it is
+not empty, and a record leaves at each edge where ``dl_valid`` and
+``dl_ready`` are both high. The sweep never drops a record. It requests the
+first word of a macropixel only when the FIFO, counting the records it holds
+and three entries reserved for each macropixel still in flight, has room for
+three more. Each macropixel then holds three entries until its records are
+written. While ``dl_ready`` is held high the sweep never stalls. A
+slower depth processor stalls the sweep and lengthens the gap, and
+``pix_busy`` stays high until the gap ends.
+
+4.8 Registers
+-------------
+
+The register block holds the configuration (CONFIG, staged and applied at
+the next gap end or CLEAR end), the thresholds, the status and error counts,
+the interrupt, the performance counters and indirect access to the windows
+and to the statistics SRAMs. ID and BRIDGE are answered by the AHB bridge on
+``hclk``. Every other register sits in the ``clk`` domain and is reached
+through the handshake of section 5.3. The register map is given in the
+Pieris-HIST interface specification, section 5.
+
+4.9 Performance counters
+------------------------
+
+The top counts the entries sent from staging to the 16 banks and the
+accepted slots of each subframe. At the end of the gap of an accepted
+subframe the two counts are copied to PERF_UPDATES and PERF_SLOTS, and both
+counts restart at every gap end. Their ratio is the bank updates per
+accepted slot, 16 when every bank is busy in every slot.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks of each mode are given in the following table.
+
+=====  =========  =========  ============================================
+Clock  func       shift      Sinks
+=====  =========  =========  ============================================
+clk    8.695 ns   40 ns      Partitions, and the top except the bridge
+hclk   20 ns      40 ns      AHB bridge and its synchronisers
+=====  =========  =========  ============================================
+
+``clk`` and ``hclk`` are asynchronous. Only the handshake, the ``clk_ready``
+flag and the interrupt cross between them, each through a two-flop
+synchroniser (``hist_sync2``).
+
+5.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
+released through a two-stage synchroniser in the top, whose output also
+drives the partitions' ``rst_n``, timed by recovery and removal so that all
+four leave reset in the same cycle. ``hresetn`` resets the ``hclk`` domain.
+It is released synchronously by the AHB system, so it drives the ``hclk``
+flops directly, with recovery and removal timed, and the first transfer
+after it is decoded normally. Either reset may be asserted alone. What each
+does is given in the following table.
+
+=================  ===========================  ===========================
+Part               ``rst_n`` alone              ``hresetn`` alone
+=================  ===========================  ===========================
+``clk`` domain     Restarts: CLEAR, band        Keeps running, keeps its
+                   unknown, counts and drop     registers, histograms,
+                   counts zero, registers and   windows and records.
+                   windows at reset values,
+                   link FIFO empty.
+``hclk`` domain    Keeps running. ID and        Restarts: ``hreadyout`` 1,
+                   BRIDGE answer. A pending     ``hresp`` OKAY, request
+                   ``clk``-domain access ends   low, acknowledge
+                   with ERROR.                  synchroniser busy,
+                                                ``clk_ready`` and ``irq``
+                                                synchronisers 0.
+Pins               ``pix_busy`` high and        ``irq`` low until its
+                   ``dl_valid`` low from the    synchroniser passes the
+                   assertion to the end of      interrupt again.
+                   CLEAR.
+=================  ===========================  ===========================
+
+``pix_open`` stays low, ``pix_busy`` high, ``dl_valid`` low and
+``clk_ready`` low during reset and CLEAR. CLEAR lasts exactly 512 cycles.
+If the synchronised reset is released at edge r, the banks are written at
+edges r+1 to r+512 and the statistics SRAMs one edge later, and at edge
+r+512 ``pix_busy`` falls, ``pix_open`` rises and ``clk_ready`` rises. Counted from the pin, r is the second
+edge that samples ``rst_n`` high.
+
+Each reset must be held for at least 100 ns (5 ``hclk`` periods and 11.5
+``clk`` periods). The minimum covers one round trip of the handshake, derived in
+the following table for the worst phase of the two clocks.
+
+=============================================  =========================
+Step                                           Worst time
+=============================================  =========================
+Request through the ``clk`` synchroniser       3 ``clk`` periods, 26.1 ns
+Access and acknowledge register                1 ``clk`` period, 8.7 ns
+Acknowledge through the ``hclk`` synchroniser  3 ``hclk`` periods, 60.0 ns
+Round trip                                     94.8 ns
+=============================================  =========================
+
+While ``hresetn`` is held the request is low, so within 26.1 ns the
+``clk`` side sees it fall and within one more cycle drops an unfinished
+access or lowers its acknowledge. A reset of at least one round trip
+therefore ends with the handshake idle on both sides, and the first
+transfer after it starts cleanly. With ``rst_n`` the ``clk`` side clears at
+once, and the bridge sees ``clk_ready`` fall within 3 ``hclk`` periods
+(60 ns), well inside the 100 ns. ``clk_ready`` then stays low through the
+512 cycles of CLEAR, so no request from before the reset can be acted on.
+The ``clk`` side also acts only on a request that it has seen low since its
+own reset. The outcomes at the AHB port are given in the Pieris-HIST
+interface specification, section 7.
+
+5.3 Handshake
+-------------
+
+A ``clk``-domain register access crosses on a four-phase request and
+acknowledge handshake. The bridge holds the address, direction and write
+data in payload flops without reset, which change only when a new transfer
+starts. It waits for the synchronised acknowledge to be low, raises the
+request, waits for the acknowledge, completes the transfer and lowers the
+request. The ``clk`` side copies the payload when it starts the access,
+performs it, loads the read data and raises the acknowledge, and lowers the
+acknowledge when it sees the request low. An access whose request falls
+before it completes is dropped without an acknowledge. The acknowledge
+synchroniser on the ``hclk`` side resets to busy (1), and the ``clk_ready``
+and interrupt synchronisers reset to 0.
+
+5.4 Modes
+---------
+
+The block has two modes, ``func`` and ``shift``. In ``func``
+``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, both clocks
+run at 25 MHz, the clock gates are forced open and ``rst_n`` reaches the
+``clk`` flops directly, bypassing its synchroniser.
+
+5.5 Scan
+--------
+
+Every flop is a mux-D scan flop, inserted after synthesis. The RTL declares
+``scan_in``, ``scan_out`` (tied low), ``scan_en`` and ``test_mode``. The
+chains are given in the following table. No chain holds more than 300
+flops, and no chain mixes ``clk`` and ``hclk`` flops.
+
+===========  ======  ===========  =======================================
+Level        Chains  Clock        Bits of ``scan_in`` and ``scan_out``
+===========  ======  ===========  =======================================
+hist_part    32      clk          [31:0] of the partition
+hist_top     14      clk          [141:128] of the block
+hist_top     2       hclk         [143:142] of the block
+Partition p  32      clk          [32p+31:32p] of the block
+===========  ======  ===========  =======================================
+
+32 chains of at most 300 flops give room for 9,600 flops per partition, and
+14 give 4,200 for the top's own ``clk`` flops.
+
+5.6 Clock gating
+----------------
+
+Wide, rarely written register banks are clock gated: the rows of the window
+table, the entries of the link FIFO, the rows of the next mask set and the
+current mask set. Each gate is ``sg13g2_slgcp_1`` behind the wrapper
+``hist_clock_gate`` (GATE = enable, SCE = ``test_mode``), so every gate is
+open in test. A gate drives at most six sinks, or a leaf buffer after the
+gate drives them, to keep the slew at the clock pins within 150 ps at the
+typical corner. SRAMs, clock gates and synchronisers sit behind their own
+wrapper modules.
+
+6 Floorplan
+===========
+
+6.1 Block
+---------
+
+The die is a rectangle of about 3.35 x 2.65 mm. Its regions, from the south
+edge to the north edge, are given in the following table.
+
+=============  =========  ==================================================
+Region         Height     Contents
+=============  =========  ==================================================
+Top band       about      Each lane's port buffer and hold cells straight
+               20 um      below its partition pin, and the repeaters of the
+                          frame-control nets
+Partitions     about      ``u_part0`` to ``u_part3`` side by side in column
+               2.2 mm     order, 30 um apart at most, 30 um from the west
+                          and east edges
+Logic band     about      Clock spine, partition interface registers,
+               180 um     statistics logic, and the peak search below the
+                          centre column
+SRAM row       about      S0 and S1 at the west end, S2 and S3 at the east
+               240 um     end, pins facing south, each mostly over its
+                          partition. The centre column between S1 and S2
+                          (about 600 um) holds the register block, the
+                          clock crossing and the link FIFO
+=============  =========  ==================================================
+
+The pin sides of the block are given in the following table.
+
+=========  ================================================================
+Edge       Pins
+=========  ================================================================
+South      ``pix_valid`` and ``pix_time`` of each lane straight below its
+           partition pin, and ``pix_row_valid``, ``pix_row``, ``pix_sf_end``
+           and ``pix_busy`` at the middle channel
+North      ``dl_*``, AHB-Lite, ``irq``, ``clk``, ``hclk``, ``rst_n`` and
+           ``hresetn`` at the centre column
+West       ``scan_*`` bits [63:0], [134:128] and [142], with ``scan_en``
+           and ``test_mode``
+East       ``scan_*`` bits [127:64], [141:135] and [143]
+=========  ================================================================
+
+6.2 Partition
+-------------
+
+Each partition is about 0.80 x 2.2 mm. The front region at its south holds
+the lane registers in column order along the edge, then the mask and count
+arrays, the bin units, the merge and the staging. Above it the four SRAMs
+form one stack in R0 and MX pairs, so that two pin edges face one channel.
+From south to north the stack is B0 (pins south, bank 0 logic at the top of
+the front region), B1 (pins north), channel C12 (banks 1 and 2, about
+100 um), B2 (pins south), B3 (pins north) and a north channel (bank 3 and
+the ports to the top, about 100 um). A side channel of about 100 um on the
+west carries the update streams to banks 1 to 3 (about 30 bits each), the
+sweep, statistics and configuration buses and the clock trunk, because only
+Metal5 crosses an SRAM and it runs east to west.
+
+The partition's lane inputs and ``pix_row_valid``, ``pix_row`` and
+``pix_sf_end`` are on its south edge, the lanes in column order. Its clock
+pin is on the west edge at the top of the front region. Every other port,
+to or from the top, is on the north edge.
+
+7 Clocking
+==========
+
+The ``clk`` trunk runs from the north-edge pin down the centre column to a
+spine in the logic band, then down each partition's west channel (the die's
+west margin for ``u_part0``) to the partition clock pin. Inside the
+partition it branches north through the side channel to the bank channels
+and south into the front region. The pin height balances the two branches
+(about 2.1 mm each). The top's own flops and SRAMs are balanced to the
+partitions' leaves. ``hclk`` stays in the centre column. Every clock net
+above the leaf buffers runs on Metal4 or Metal5 with double width and double
+spacing. The clock budgets are given in the following table.
+
+===================  ============================================  ==================
+Item                 Value                                         Checked by
+===================  ============================================  ==================
+Top insertion        at most 2.4 ns from the block pin to each     top sign-off and
+                     partition pin, the four within 0.1 ns         flat clock script
+Partition insertion  at most 2.7 ns from its pin to any sink       partition sign-off
+Partition skew       at most 0.3 ns                                partition sign-off
+Top sinks            within 0.2 ns of the partitions' mean leaf    flat clock script
+                     arrival
+Block insertion      at most 5.1 ns from the block pin to any      flat clock script
+                     flop or SRAM
+Block skew           at most 0.6 ns over all ``clk`` sinks         flat clock script
+===================  ============================================  ==================
+
+The flat clock script checks insertion and skew over every ``clk`` sink at
+both corners, because each level's sign-off counts only its own registers.
+The split is derived in section 9.3.
+
+8 Power
+=======
+
+The partition grid is Metal5 and TopMetal1, with Metal5 straps across each
+SRAM's Metal4 supply pins, and the partition's supply pins are on
+TopMetal1. The top adds TopMetal2 straps, which are the block's supply
+pins, and joins the partitions from TopMetal2. Signals route on Metal1 to
+Metal5 at both levels. The static IR drop is 3% per rail for the block,
+divided into 1.5% per rail per level, because the drops of the two levels
+add (18 mV of 1.2 V each).
+
+9 Budgets
+=========
+
+9.1 Partition outline
+---------------------
+
+The partition's width is the SRAM width plus the channels: 100 um of side
+channel, 685.49 um of SRAM and 12 um on the east, 797.5 um of core. The
+height follows from the cells at 50% utilisation, counted as the placed
+standard-cell area over the core less the SRAMs. The first estimate is
+about 5,000 scan flops of 69 um2 (``sg13g2_sdfrbp_1``) and 13,000 other
+cells of about 10 um2, 475,000 um2 in all, plus 15% for the clock tree
+and repair, about 546,000 um2. The derivation is given in the following table.
+
+===========================================  ==================  ==========
+Item                                         Area                Note
+===========================================  ==================  ==========
+Placed standard cells                        546,000 um2         estimate
+Free core at 50%                             1,092,000 um2       estimate
+Four SRAMs                                   602,600 um2
+Core needed                                  1,694,600 um2       estimate
+Height at 797.5 um wide                      2.12 mm             estimate
+First outline                                0.80 x 2.2 mm       47% at the
+                                                                 estimate
+===========================================  ==================  ==========
+
+The floorplan script sets the final height from the synthesized cell area
+at 50%. The SRAM stack with its halos and channels takes about 1.11 mm of
+the height, and the front region the rest.
+
+9.2 Die
+-------
+
+The width is 30 um of margin on each side, four partitions of 0.80 mm and
+three channels of 30 um, about 3.35 mm. The height is the top band (20 um),
+the partitions (2.2 mm), the logic band (about 180 um, at least 150 um) and
+the SRAM row with its halos (about 240 um), about 2.65 mm. Two SRAMs at each
+end take 2 x 685.49 um, which leaves about 600 um for the centre column.
+
+9.3 Clock insertion and skew
+----------------------------
+
+The block's insertion limit of 5.1 ns is split as 2.4 ns from the top pin
+to each partition pin and 2.7 ns inside the partition. The top's own sinks
+are bound by the same 5.1 ns directly. The partitions' leaves lie within a
+window of 0.4 ns (0.1 ns between the four pins plus 0.3 ns inside), and
+that window contains their mean arrival. The top's sinks lie within 0.2 ns
+of the mean, so the spread over all ``clk`` sinks is at most
+0.4 + 0.2 = 0.6 ns, the block's skew limit. Without the split, four
+partitions that each pass alone with 0.3 ns on pins 0.56 ns apart would
+give 0.86 ns.
+
+9.4 Port budgets
+----------------
+
+Every port budget counts from the mean clock arrival at the registers. The
+top's budgets, with what each leaves inside the block after the setup
+uncertainty of 0.26 ns, are given in the following table.
+
+=========================  =====  ========  ========  ===================
+Ports                      Clock  Max (ns)  Min (ns)  Left inside (ns)
+=========================  =====  ========  ========  ===================
+Front-end inputs           clk    3.5       0         4.94
+``pix_busy``               clk    4.3       0         4.14
+``dl_valid``, ``dl_data``  clk    4.3       0         4.14
+``dl_ready``               clk    3.5       0         4.94
+AHB-Lite in and out        hclk   9.0       0         10.74
+=========================  =====  ========  ========  ===================
+
+The budgets of ``pix_busy`` and ``dl_ready`` are set here. ``pix_busy``
+leaves a register in the top and takes the same 4.3 ns as the depth link's
+outputs, which leaves about 4.1 ns for the route to the south edge.
+``dl_ready`` takes the 3.5 ns of the other inputs, and feeds only the link
+FIFO beside its pin.
+
+The partition's budgets are derived from the top's and are given in the
+following table.
+
+=============  ========  ========  ============================================
+Group          Max (ns)  Min (ns)  Ports and derivation
+=============  ========  ========  ============================================
+Lanes          4.0       0         ``pix_valid`` and ``pix_time``. 3.5 ns at
+                                   the die pin plus 0.5 ns in the top band.
+Frame control  4.5       0         ``pix_row_valid``, ``pix_row`` and
+                                   ``pix_sf_end``. 3.5 ns plus 1.0 ns of
+                                   repeated nets from the middle channel.
+From the top   3.5       0         ``pix_open``, ``cfg_*`` inputs, ``pk_*``
+                                   inputs, ``st_mask_*`` and ``rst_n``. A top
+                                   register and its route.
+To the top     4.3       0         ``pix_issue``, ``cfg_win_rdata``, ``pk_*``
+                                   outputs and ``st_cnt_*``. The route to a
+                                   register in the logic band.
+=============  ========  ========  ============================================
+
+In ``shift`` the test inputs take 3.5 ns and ``scan_out`` 4.3 ns of the
+40 ns period.
+
+9.5 SRAM read path
+------------------
+
+The read access of about 6.6 ns at the slow corner becomes about 7.3 ns with
+the late derate of 1.10. With 0.26 ns of uncertainty and the register's
+setup, about 1 ns of the 8.695 ns period is left for the wire to the read
+data register, which is therefore placed beside the SRAM pins. The same
+holds for the statistics SRAMs.
+
+10 Grade
+========
+
+The targets apply at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation, and hold is met at the fast corner too. Grade 1 adds a 5% late
+aging derate on the cell delays of data and clock paths. The values applied
+by the grade set-up script and the SDC, which only tighten the kit, are
+given in the following table.
+
+==========================  ==========
+Item                        Value
+==========================  ==========
+Late cell derate            1.10
+Early cell derate           0.95
+Net derate, late and early  1.05, 0.95
+Max transition, data nets   1.0 ns
+Max transition, clock nets  0.4 ns
+Setup uncertainty           0.26 ns
+Hold uncertainty            0.05 ns
+==========================  ==========
+
+11 Verification
+===============
+
+The self-checking top-level testbench is written from this specification
+and the Pieris-HIST interface specification by an engineer other than the
+RTL's author, and checks against the reference model. Its runs are given in
+the following table.
+
+=====================  ====================================================
+Run                    What it covers
+=====================  ====================================================
+``+test=workload``     Sustained subframes with slots back to back and all
+                       16 banks busy, a W x 1 shape on rows 0 and 2 at
+                       four updates per cycle per partition, the activity
+                       for power and the two figures below
+``+test=shapes``       Every pair of shape codes, region positions, bin
+                       widths and both ends of the time range
+``+test=directed``     Forwarding cases X, Y, X and X, Y, Z, X, an update
+                       meeting an entry being sent, read-through
+                       saturation at 65,535, window clamp and wrap, peak
+                       ties and edge bins
+``+test=staging``      Full staging, drop order and drop counts per
+                       macropixel, the DROP interrupt, staging empty after
+                       each sweep
+``+test=protocol``     First subframe after reset, wrong bands,
+                       resynchronisation, a slot in each cycle after
+                       ``pix_sf_end``, overruns, ``pix_busy`` edges
+``+test=link``         Record order and formats, ``dl_ready`` held low, a
+                       full FIFO that stalls the sweep, no record lost
+``+test=regs``         Reset values, access and fields of every register,
+                       ERROR responses, unmapped addresses, CONFIG staging,
+                       indirect window and statistics access, ``irq``
+``+test=resets``       ``rst_n``, ``hresetn`` and both, at the minimum
+                       length, in mid-traffic and in each cycle of a
+                       crossing transfer, from a random start state, and an
+                       access in the first cycle after each reset
+``+test=model_cases``  The cases written by the reference model
+=====================  ====================================================
+
+The workload run prints two figures, whose goals are given in the following
+table.
+
+==============================  ======  ===================================
+Figure                          Goal    Measured as
+==============================  ======  ===================================
+``FIGURE updates_per_cycle``    >= 16   PERF_UPDATES / PERF_SLOTS after a
+                                        workload subframe
+``FIGURE latency_cycles``       <= 9    Events in the ``pix_sf_end`` slot
+                                        placed in the first words that the
+                                        sweep reads, and found counted
+==============================  ======  ===================================
+
+The sweep reads partition 0, macropixel 0, word 0 at sf+9, so the latency
+figure is 9 when those events are counted, against the internal latency of
+4 cycles to staging.
+
+The bank pipeline (staging with merge, send, match and allocate, the
+bank's read, forwarding and write, and the sweep read-through and clear) is
+model-checked in Murphi with ``make model`` before its RTL is written. The
+model, the size at which requests collide in it, what it leaves out and
+what had to be decided are described in Model check of the bank pipeline.
+Each counterexample it finds becomes a directed test.
