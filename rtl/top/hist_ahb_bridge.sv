@@ -36,8 +36,11 @@ module hist_ahb_bridge (
   // --------------------------------------------------------------------------
   // Synchronisers
   // --------------------------------------------------------------------------
-  logic ack_sync;
-  logic ready_sync;
+  logic       ack_sync;
+  logic       ready_sync;
+  logic [1:0] ready_settle;
+  logic       ready_known;
+  logic       ready_lost;
 
   // The acknowledge reads busy after reset until the clk side is seen idle
   hist_sync2 #(
@@ -57,6 +60,19 @@ module hist_ahb_bridge (
     .d    (clk_ready),
     .q    (ready_sync)
   );
+
+  // The clk_ready synchroniser restarts at 0 with hresetn, so a transfer waits
+  // for its first two edges instead of taking that 0 as the clk domain in reset
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ready_settle <= 2'd0;
+    end else begin
+      ready_settle <= {ready_settle[0], 1'b1};
+    end
+  end
+
+  assign ready_known = ready_settle[1];
+  assign ready_lost  = ready_known & ~ready_sync;
 
   hist_sync2 #(
     .RESET_VALUE(1'b0)
@@ -117,7 +133,7 @@ module hist_ahb_bridge (
           hresp     <= 1'b0;
           state     <= IDLE;
           if (accept) begin
-            if (size_error || (clk_register && !ready_sync)) begin
+            if (size_error || (clk_register && ready_lost)) begin
               hreadyout <= 1'b0;
               hresp     <= 1'b1;
               state     <= ERROR_FIRST;
@@ -136,10 +152,10 @@ module hist_ahb_bridge (
         end
 
         CAPTURE, WAIT_IDLE: begin
-          if (!ready_sync) begin
+          if (ready_lost) begin
             hresp <= 1'b1;
             state <= ERROR_FIRST;
-          end else if (!ack_sync) begin
+          end else if (ready_known && !ack_sync) begin
             hs_req <= 1'b1;
             state  <= WAIT_ACK;
           end else begin
@@ -148,7 +164,7 @@ module hist_ahb_bridge (
         end
 
         WAIT_ACK: begin
-          if (!ready_sync) begin
+          if (ready_lost) begin
             hs_req <= 1'b0;
             hresp  <= 1'b1;
             state  <= ERROR_FIRST;
@@ -171,7 +187,7 @@ module hist_ahb_bridge (
   // Payload, no reset
   // --------------------------------------------------------------------------
   always_ff @(posedge hclk) begin
-    if ((state == IDLE || state == ERROR_LAST) && accept && clk_register && !size_error && ready_sync) begin
+    if ((state == IDLE || state == ERROR_LAST) && accept && clk_register && !size_error && !ready_lost) begin
       hs_addr  <= word;
       hs_write <= hwrite;
     end

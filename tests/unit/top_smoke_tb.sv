@@ -306,6 +306,82 @@ module top_smoke_tb;
     ahb_read(12'h020, rdata, resp);
     check("STATUS after band 1", rdata, 32'h0000_000a);
 
+    // Band 2 with two peaks in every macropixel while the link is held
+    records.delete();
+    dl_ready = 1'b0;
+    for (int i = 0; i < 20; i++) slot(5'd8, '1, 12'd100, 1'b0);
+    for (int i = 0; i < 18; i++) slot(5'd9, '1, 12'd300, 1'b0);
+    slot(5'd10, '0, 12'd0, 1'b1);
+    repeat (20000) @(posedge clk);
+    check("link FIFO full while held", dut.fifo_level, 15);
+    check("gap held open by the link", pix_busy, 1);
+    while (pix_busy) begin
+      @(negedge clk);
+      dl_ready = $urandom_range(0, 3) != 0;
+    end
+    dl_ready = 1'b1;
+    repeat (4) @(posedge clk);
+    check("record count with a held link", records.size(), 96);
+    if (records.size() == 96) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int m = 0; m < 8; m++) begin
+          check($sformatf("p%0d mp%0d rank 0", p, m), records[24*p+3*m], peak_record(2, p, m, 0, 0, 100, 80));
+          check($sformatf("p%0d mp%0d rank 1", p, m), records[24*p+3*m+1], peak_record(2, p, m, 1, 0, 300, 72));
+          check($sformatf("p%0d mp%0d summary", p, m), records[24*p+3*m+2], summary_record(2, p, m, 2, 0, 0, 0));
+        end
+      end
+    end
+
+    // hresetn alone in each cycle of a clk-domain write
+    for (int k = 0; k < 12; k++) begin
+      fork
+        begin
+          logic r;
+          ahb_write(12'h01c, 32'd40 + k, r);
+        end
+      join_none
+      repeat (k) @(posedge hclk);
+      #1;
+      hresetn = 1'b0;
+      disable fork;
+      hsel   = 1'b0;
+      htrans = 2'b00;
+      repeat (5) @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+      ahb_read(12'h01c, rdata, resp);
+      if (resp !== 1'b0 || (rdata !== 32'd40 + k && rdata !== 32'd40 + k - 1 && !(k == 0 && rdata === 32'd32))) begin
+        $display("FAIL hresetn in cycle %0d: LEAD 0x%0h response %0d", k, rdata, resp);
+        errors++;
+      end else begin
+        $display("ok   hresetn in cycle %0d: LEAD %0d", k, rdata);
+      end
+      ahb_write(12'h01c, 32'd40 + k, resp);
+    end
+
+    // rst_n alone during a clk-domain read
+    fork
+      begin
+        ahb_read(12'h020, rdata, resp);
+        check("read caught by rst_n responds ERROR", resp, 1);
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        #1;
+        rst_n = 1'b0;
+        repeat (12) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+      end
+    join
+    ahb_read(12'h000, rdata, resp);
+    check("ID during CLEAR after rst_n", rdata, 32'h4849_5354);
+    @(posedge dut.u_ahb_bridge.ready_sync);
+    #1;
+    ahb_read(12'h01c, rdata, resp);
+    check("LEAD back at its reset value after rst_n", rdata, 32);
+    check("LEAD read response", resp, 0);
+
     if (errors == 0) begin
       $display("PASS top smoke");
     end else begin
