@@ -293,7 +293,8 @@ ID or BRIDGE                           OKAY                       0
 Address outside the register map       OKAY, reads 0, write       0
                                        ignored
 ``clk``-domain register while the      ERROR                      1
-synchronised ``clk_ready`` is 0
+synchronised ``clk_ready`` is 0 (from
+the third cycle after ``hresetn``)
 ``clk``-domain register while          OKAY, or ERROR if          about 5
 ``clk_ready`` is 1                     ``clk_ready`` falls        (estimate)
                                        before the acknowledge
@@ -522,7 +523,7 @@ Case                                 Outcome
 ===================================  =======================================
 ``clk``-domain transfer waiting      ERROR. It ends OKAY instead if its
 when ``rst_n`` is asserted           acknowledge reached the bridge before
-                                     ``clk_ready`` fell; the two pass
+                                     ``clk_ready`` fell. The two pass
                                      separate synchronisers, so the order is
                                      free. A write that ends OKAY took
                                      effect and was then reset.
@@ -535,12 +536,13 @@ alone                                OKAY at once, BRIDGE reading 0.
                                      BRIDGE reads 1, which is 2 to 3
                                      ``hclk`` cycles after CLEAR ends.
 First transfer after ``hresetn``     ID and unmapped addresses get OKAY at
-alone                                once. In the first two ``hclk`` cycles
-                                     after the release BRIDGE reads 0 and
-                                     ``clk``-domain registers get ERROR,
+alone                                once. BRIDGE reads 0 in the first two
+                                     ``hclk`` cycles after the release,
                                      because the ``clk_ready`` synchroniser
-                                     restarts at 0. From the third cycle on
-                                     transfers are served normally.
+                                     restarts at 0. A ``clk``-domain
+                                     transfer in those cycles waits for the
+                                     synchroniser's two edges and is then
+                                     served normally.
 First transfer after both resets     As after ``rst_n`` alone.
 ===================================  =======================================
 
