@@ -306,12 +306,28 @@ module top_smoke_tb;
     ahb_read(12'h020, rdata, resp);
     check("STATUS after band 1", rdata, 32'h0000_000a);
 
-    // Band 2 with two peaks in every macropixel while the link is held
+    // Interrupt
+    ahb_write(12'h030, 32'h1, resp);
+    repeat (4) @(posedge hclk);
+    check("irq with SF_DONE enabled", irq, 1);
+    ahb_write(12'h02c, 32'h1, resp);
+    repeat (4) @(posedge hclk);
+    check("irq after SF_DONE cleared", irq, 0);
+
+    // Band 2 with two peaks in every macropixel while the link is held, and a
+    // statistics read that meets the count flush
+    ahb_write(12'h048, 32'd128, resp);
     records.delete();
     dl_ready = 1'b0;
     for (int i = 0; i < 20; i++) slot(5'd8, '1, 12'd100, 1'b0);
     for (int i = 0; i < 18; i++) slot(5'd9, '1, 12'd300, 1'b0);
-    slot(5'd10, '0, 12'd0, 1'b1);
+    fork
+      slot(5'd10, '0, 12'd0, 1'b1);
+      begin
+        ahb_read(12'h04c, rdata, resp);
+        check("STAT_DATA read waits for the flush", rdata, 32'h0014_0014);
+      end
+    join
     repeat (20000) @(posedge clk);
     check("link FIFO full while held", dut.fifo_level, 15);
     check("gap held open by the link", pix_busy, 1);
