@@ -616,9 +616,9 @@ Part               ``rst_n`` alone              ``hresetn`` alone
 ``hclk`` domain    Keeps running. ID and        Restarts: ``hreadyout`` 1,
                    BRIDGE answer. A pending     ``hresp`` OKAY, request
                    ``clk``-domain access ends   low, acknowledge
-                   with ERROR.                  synchroniser busy,
-                                                ``clk_ready`` and ``irq``
-                                                synchronisers 0.
+                   with ERROR unless its        synchroniser busy,
+                   acknowledge was already      ``clk_ready`` and ``irq``
+                   on its way.                  synchronisers 0.
 Pins               ``pix_busy`` high and        ``irq`` low until its
                    ``dl_valid`` low from the    synchroniser passes the
                    assertion to the end of      interrupt again.
@@ -629,12 +629,12 @@ Pins               ``pix_busy`` high and        ``irq`` low until its
 ``clk_ready`` low during reset and CLEAR. CLEAR lasts exactly 512 cycles.
 If the synchronised reset is released at edge r, the banks are written at
 edges r+1 to r+512 and the statistics SRAMs one edge later, and at edge
-r+512 ``pix_busy`` falls, ``pix_open`` rises and ``clk_ready`` rises. Counted from the pin, r is the second
-edge that samples ``rst_n`` high.
+r+512 ``pix_busy`` falls, ``pix_open`` rises and ``clk_ready`` rises.
+Counted from the pin, r is the second edge that samples ``rst_n`` high.
 
 Each reset must be held for at least 100 ns (5 ``hclk`` periods and 11.5
-``clk`` periods). The minimum covers one round trip of the handshake, derived in
-the following table for the worst phase of the two clocks.
+``clk`` periods). The minimum covers one round trip of the handshake,
+derived in the following table for the worst phase of the two clocks.
 
 =============================================  =========================
 Step                                           Worst time
