@@ -1,0 +1,114 @@
+// ----------------------------------------------------------------------------
+// hist_tb_cases.svh : player of the reference model's case files
+// ----------------------------------------------------------------------------
+
+// cases written by the generator of the reference model, in its order
+localparam int CASE_COUNT = 9;
+localparam int CASE_WORDS = 262144;
+
+string       case_names [CASE_COUNT] = '{"basic_4x4", "shapes_tall", "shapes_flat", "staging_drops",
+                                         "saturation", "window_ends", "masks_from_stats",
+                                         "rebalance_wrap", "dropped_subframe"};
+logic [31:0] case_words [CASE_WORDS];
+
+task automatic play_case(input string name);
+  string       path;
+  int          fd;
+  int          index;
+  logic [31:0] command;
+  logic [31:0] data;
+  int          events;
+  int          waited;
+  bit          aligned;
+  int          records;
+
+  path = {"tests/cases/", name, ".hex"};
+  fd = $fopen(path, "r");
+  if (fd == 0)
+    fail($sformatf("case file %s is missing (model/gen_cases.py writes it)", path));
+  $fclose(fd);
+  for (int k = 0; k < CASE_WORDS; k++)
+    case_words[k] = 32'hFFFF_FFFF;
+  $readmemh(path, case_words);
+
+  start_run();
+  case_expected.delete();
+  link_capture = 1'b1;
+  index   = 0;
+  aligned = 1'b0;
+  records = 0;
+  forever begin
+    if (index >= CASE_WORDS)
+      fail($sformatf("case %s runs past its end", name));
+    command = case_words[index];
+    case (command[31:28])
+      4'h1: begin
+        aligned = 1'b0;
+        reg_write(case_words[index + 1][11:0], case_words[index + 2]);
+        index += 3;
+      end
+      4'h6: begin
+        aligned = 1'b0;
+        reg_read(case_words[index + 1][11:0], data);
+        if (data !== case_words[index + 2])
+          fail($sformatf("case %s: read 0x%03h gave %08h, expected %08h", name,
+                         case_words[index + 1][11:0], data, case_words[index + 2]));
+        index += 3;
+      end
+      4'h2: begin
+        if (!aligned)
+          @(posedge clk);
+        aligned = 1'b1;
+        events  = command[19:0];
+        slot_clear();
+        for (int k = 0; k < events; k++)
+          slot_event(case_words[index + 1 + k][23:16], case_words[index + 1 + k][11:0]);
+        fe_slot(command[24:20], command[27]);
+        index += 1 + events;
+      end
+      4'h3: begin
+        fe_wait_gap(GAP_LIMIT);
+        aligned = 1'b1;
+        index += 1;
+      end
+      4'h4: begin
+        case_expected.push_back({case_words[index + 1], case_words[index + 2]});
+        records++;
+        index += 3;
+      end
+      4'h5: begin
+        if (!aligned)
+          @(posedge clk);
+        aligned = 1'b1;
+        wait_clk(command[23:0]);
+        index += 1;
+      end
+      4'h7: break;
+      default:
+        fail($sformatf("case %s: unknown command %08h at word %0d", name, command, index));
+    endcase
+  end
+
+  // every listed record, and nothing after them
+  waited = 0;
+  while (case_expected.size() != 0) begin
+    @(posedge clk);
+    waited++;
+    if (waited > 4000)
+      fail($sformatf("case %s: %0d records never arrived, next %s", name, case_expected.size(),
+                     record_text(case_expected[0])));
+  end
+  wait_clk(50);
+  link_capture = 1'b0;
+  note($sformatf("case %s passed, %0d records", name, records));
+endtask
+
+task automatic test_model_cases();
+  string only;
+  if ($value$plusargs("case=%s", only)) begin
+    play_case(only);
+    return;
+  end
+  for (int k = 0; k < CASE_COUNT; k++)
+    play_case(case_names[k]);
+endtask
