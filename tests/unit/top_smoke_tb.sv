@@ -98,7 +98,10 @@ module top_smoke_tb;
     haddr  = addr;
     hwrite = write;
     hsize  = size;
-    do @(posedge hclk); while (!hreadyout);
+    @(posedge hclk);
+    while (!hreadyout) begin
+      @(posedge hclk);
+    end
     #1;
     hsel   = 1'b0;
     htrans = 2'b00;
@@ -174,8 +177,12 @@ module top_smoke_tb;
   end
 
   task automatic wait_gap_end();
-    while (!pix_busy) @(negedge clk);
-    while (pix_busy) @(negedge clk);
+    while (!pix_busy) begin
+      @(negedge clk);
+    end
+    while (pix_busy) begin
+      @(negedge clk);
+    end
     busy_low_edge = edge_count;
   endtask
 
@@ -257,11 +264,21 @@ module top_smoke_tb;
     // Subframe of band 1 with peaks in partition 0 and partition 3
     busy_edge = -1;
     req_edge  = -1;
-    for (int i = 0; i < 20; i++) slot(5'd4, 128'h1, 12'd100, 1'b0);
-    for (int i = 0; i < 5; i++)  slot(5'd5, 128'h1, 12'd200, 1'b0);
-    for (int i = 0; i < 30; i++) slot(5'd6, 128'h20, 12'd300, 1'b0);
-    for (int i = 0; i < 25; i++) slot(5'd7, 128'h20, 12'd310, 1'b0);
-    for (int i = 0; i < 17; i++) slot(5'd4, {1'b1, 127'd0}, 12'd4000, 1'b0);
+    for (int i = 0; i < 20; i++) begin
+      slot(5'd4, 128'h1, 12'd100, 1'b0);
+    end
+    for (int i = 0; i < 5; i++) begin
+      slot(5'd5, 128'h1, 12'd200, 1'b0);
+    end
+    for (int i = 0; i < 30; i++) begin
+      slot(5'd6, 128'h20, 12'd300, 1'b0);
+    end
+    for (int i = 0; i < 25; i++) begin
+      slot(5'd7, 128'h20, 12'd310, 1'b0);
+    end
+    for (int i = 0; i < 17; i++) begin
+      slot(5'd4, {1'b1, 127'd0}, 12'd4000, 1'b0);
+    end
     slot(5'd4, 128'h1, 12'd200, 1'b1);
     wait_gap_end();
     check("pix_busy rises at sf+1", 64'(busy_edge - sf_edge - 1), 1);
@@ -319,8 +336,12 @@ module top_smoke_tb;
     ahb_write(12'h048, 32'd128, resp);
     records.delete();
     dl_ready = 1'b0;
-    for (int i = 0; i < 20; i++) slot(5'd8, '1, 12'd100, 1'b0);
-    for (int i = 0; i < 18; i++) slot(5'd9, '1, 12'd300, 1'b0);
+    for (int i = 0; i < 20; i++) begin
+      slot(5'd8, '1, 12'd100, 1'b0);
+    end
+    for (int i = 0; i < 18; i++) begin
+      slot(5'd9, '1, 12'd300, 1'b0);
+    end
     fork
       slot(5'd10, '0, 12'd0, 1'b1);
       begin
