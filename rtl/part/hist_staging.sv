@@ -34,22 +34,24 @@ module hist_staging
 );
 
   localparam int INDEX_BITS = $clog2(STAGE_ENTRIES);
-  localparam int USED_BITS = $clog2(STAGE_ENTRIES + 1);
 
-  typedef logic [INDEX_BITS-1:0] index_t;
-  typedef logic [USED_BITS-1:0] used_t;
+  typedef logic [INDEX_BITS-1:0]    index_t;
+  typedef logic [STAGE_ENTRIES-1:0] entries_t;
 
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
-  logic [STAGE_ENTRIES-1:0] entry_valid;
-  addr_t                    entry_addr   [STAGE_ENTRIES];
-  logic [7:0]               entry_cnt_lo [STAGE_ENTRIES];
-  logic [7:0]               entry_cnt_hi [STAGE_ENTRIES];
+  // Occupied entries run from the head to the tail in arrival order. Each is
+  // valid, or a hole left by a sweep until the head passes it.
+  entries_t   entry_valid;
+  entries_t   occupied;
+  addr_t      entry_addr   [STAGE_ENTRIES];
+  logic [7:0] entry_cnt_lo [STAGE_ENTRIES];
+  logic [7:0] entry_cnt_hi [STAGE_ENTRIES];
 
-  index_t head;
-  index_t tail;
-  used_t used;
+  index_t     head;
+  entries_t   head_onehot;
+  entries_t   tail_onehot;
 
   // --------------------------------------------------------------------------
   // Balanced population count of one slot mask
@@ -65,29 +67,60 @@ module hist_staging
   endfunction
 
   // --------------------------------------------------------------------------
-  // Head, issue and sweep lookup
+  // Sweep lookup
   // --------------------------------------------------------------------------
-  logic                     head_valid;
-  logic                     issue_go;
-  logic                     pop;
-  logic [STAGE_ENTRIES-1:0] sweep_hit;
-  logic [STAGE_ENTRIES-1:0] leaving;
+
+  // The lookup is registered and the hit entry is taken one edge later, which
+  // keeps the sweep compare off the match path. An entry that left in between
+  // is not valid any more and gives nothing.
+  logic                     sweep_taking;
+  addr_t                    sweep_taking_addr;
+  logic [STAGE_ENTRIES-1:0] sweep_found;
+  logic [STAGE_ENTRIES-1:0] sweep_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_taking <= 1'b0;
+      sweep_found  <= '0;
+    end else begin
+      sweep_taking <= sweep_valid;
+      for (int e = 0; e < STAGE_ENTRIES; e++)
+        sweep_found[e] <= sweep_valid && entry_valid[e] && entry_addr[e] == sweep_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_taking_addr <= sweep_addr;
+  end
+
+  assign sweep_take = sweep_found & entry_valid;
+
+  // --------------------------------------------------------------------------
+  // Head and issue
+  // --------------------------------------------------------------------------
+  logic     head_valid;
+  logic     issue_allowed;
+  logic     issue_go;
+  logic     pop;
+  entries_t leaving;
+
+  always_comb begin
+    for (int e = 0; e < STAGE_ENTRIES; e++)
+      head_onehot[e] = head == index_t'(e);
+  end
 
   assign head_valid = entry_valid[head];
 
   // A sweep op takes the issue register, so the head waits for that cycle.
-  assign issue_go = issue_enable && !sweep_valid && head_valid;
+  assign issue_allowed = issue_enable && !sweep_taking;
+  assign issue_go      = issue_allowed && head_valid;
 
-  // Sweep invalidations leave holes between head and tail; the head steps
-  // over a hole without an op, so the span is empty again after the sweep.
-  assign pop = issue_go || (!head_valid && used != '0);
+  // The head steps over a hole without an op, with or without issue enable,
+  // so the buffer is empty again shortly after a sweep.
+  assign pop = issue_go || (occupied[head] && !head_valid);
 
-  always_comb begin
-    for (int e = 0; e < STAGE_ENTRIES; e++) begin
-      sweep_hit[e] = sweep_valid && entry_valid[e] && entry_addr[e] == sweep_addr;
-      leaving[e]   = sweep_hit[e] || (issue_go && index_t'(e) == head);
-    end
-  end
+  // Validity of the head is left out here because matches need it anyway.
+  assign leaving = sweep_take | (head_onehot & {STAGE_ENTRIES{issue_allowed}});
 
   // --------------------------------------------------------------------------
   // Match
@@ -112,42 +145,38 @@ module hist_staging
   // --------------------------------------------------------------------------
   // Allocate
   // --------------------------------------------------------------------------
-  logic [3:0]            rank  [BANK_SLOTS];
-  logic [3:0]            waiting;
-  used_t                free;
-  used_t                allocated;
+
+  // The n-th unmatched update goes to the entry n places past the tail if
+  // that entry is free. Free entries are those not occupied before the edge,
+  // so the entry issued at this edge is not free yet. Updates that reach no
+  // free entry are dropped.
+  logic [3:0]            rank      [BANK_SLOTS];
+  index_t                offset    [STAGE_ENTRIES];
+  logic [BANK_SLOTS-1:0] fill      [STAGE_ENTRIES];
+  logic [BANK_SLOTS-1:0] placed;
   logic [BANK_SLOTS-1:0] dropped;
-
-  // Free counts entries valid before the edge, so a leaving entry is not free.
-  assign free = used_t'(STAGE_ENTRIES) - used;
+  entries_t              filled;
 
   always_comb begin
-    for (int k = 0; k < BANK_SLOTS; k++) begin
-      rank[k]    = count_ones(unmatched & ((8'd1 << k) - 8'd1));
-      dropped[k] = unmatched[k] && 5'(rank[k]) >= 5'(free);
-    end
-    waiting = count_ones(unmatched);
-    if (5'(waiting) < 5'(free))
-      allocated = used_t'(waiting);
-    else
-      allocated = free;
-  end
+    for (int k = 0; k < BANK_SLOTS; k++)
+      rank[k] = count_ones(unmatched & ((8'd1 << k) - 8'd1));
 
-  // Offset of each entry from the tail; entries within `free` of it are empty
-  index_t                   offset    [STAGE_ENTRIES];
-  logic [STAGE_ENTRIES-1:0] open_slot;
-  logic [BANK_SLOTS-1:0]    fill      [STAGE_ENTRIES];
-
-  always_comb begin
     for (int e = 0; e < STAGE_ENTRIES; e++) begin
-      if (index_t'(e) >= tail)
-        offset[e] = index_t'(e) - tail;
-      else
-        offset[e] = index_t'(5'(e + STAGE_ENTRIES) - 5'(tail));
-      open_slot[e] = 5'(offset[e]) < 5'(free);
-      for (int k = 0; k < BANK_SLOTS; k++)
-        fill[e][k] = open_slot[e] && unmatched[k] && rank[k] == 4'(offset[e]);
+      offset[e] = '0;
+      for (int o = 0; o < STAGE_ENTRIES; o++)
+        if (tail_onehot[(e - o + STAGE_ENTRIES) % STAGE_ENTRIES])
+          offset[e] = offset[e] | index_t'(o);
     end
+
+    placed = '0;
+    for (int e = 0; e < STAGE_ENTRIES; e++) begin
+      for (int k = 0; k < BANK_SLOTS; k++) begin
+        fill[e][k] = !occupied[e] && unmatched[k] && rank[k] == 4'(offset[e]);
+        placed[k]  = placed[k] || fill[e][k];
+      end
+      filled[e] = fill[e] != '0;
+    end
+    dropped = unmatched & ~placed;
   end
 
   // --------------------------------------------------------------------------
@@ -158,14 +187,33 @@ module hist_staging
   // STAGE_ENTRIES cycles while issue is enabled, so the 8-bit counts cannot
   // wrap and need no saturation.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       entry_valid <= '0;
-    end else begin
-      for (int e = 0; e < STAGE_ENTRIES; e++) begin
-        if (fill[e] != '0)
-          entry_valid[e] <= 1'b1;
-        else if (leaving[e])
-          entry_valid[e] <= 1'b0;
+    else
+      entry_valid <= filled | (entry_valid & ~leaving);
+  end
+
+  // Fill and match are one-hot per entry, so plain AND-OR selects suffice.
+  // A count adds zero when nothing matches, so it needs no hold.
+  addr_t      fill_addr [STAGE_ENTRIES];
+  logic [3:0] fill_lo   [STAGE_ENTRIES];
+  logic [3:0] fill_hi   [STAGE_ENTRIES];
+  logic [3:0] match_lo  [STAGE_ENTRIES];
+  logic [3:0] match_hi  [STAGE_ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < STAGE_ENTRIES; e++) begin
+      fill_addr[e] = '0;
+      fill_lo[e]   = '0;
+      fill_hi[e]   = '0;
+      match_lo[e]  = '0;
+      match_hi[e]  = '0;
+      for (int k = 0; k < BANK_SLOTS; k++) begin
+        fill_addr[e] = fill_addr[e] | ({ADDR_BITS{fill[e][k]}} & update_addr[k]);
+        fill_lo[e]   = fill_lo[e] | ({4{fill[e][k]}} & update_inc_lo[k]);
+        fill_hi[e]   = fill_hi[e] | ({4{fill[e][k]}} & update_inc_hi[k]);
+        match_lo[e]  = match_lo[e] | ({4{match[e][k]}} & update_inc_lo[k]);
+        match_hi[e]  = match_hi[e] | ({4{match[e][k]}} & update_inc_hi[k]);
       end
     end
   end
@@ -173,46 +221,43 @@ module hist_staging
   always_ff @(posedge clk) begin
     for (int e = 0; e < STAGE_ENTRIES; e++) begin
       if (fill[e] != '0) begin
-        for (int k = 0; k < BANK_SLOTS; k++) begin
-          if (fill[e][k]) begin
-            entry_addr[e]   <= update_addr[k];
-            entry_cnt_lo[e] <= 8'(update_inc_lo[k]);
-            entry_cnt_hi[e] <= 8'(update_inc_hi[k]);
-          end
-        end
+        entry_addr[e]   <= fill_addr[e];
+        entry_cnt_lo[e] <= 8'(fill_lo[e]);
+        entry_cnt_hi[e] <= 8'(fill_hi[e]);
       end else begin
-        for (int k = 0; k < BANK_SLOTS; k++) begin
-          if (match[e][k]) begin
-            entry_cnt_lo[e] <= entry_cnt_lo[e] + 8'(update_inc_lo[k]);
-            entry_cnt_hi[e] <= entry_cnt_hi[e] + 8'(update_inc_hi[k]);
-          end
-        end
+        entry_cnt_lo[e] <= entry_cnt_lo[e] + 8'(match_lo[e]);
+        entry_cnt_hi[e] <= entry_cnt_hi[e] + 8'(match_hi[e]);
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Pointers
+  // Head, tail and occupancy
   // --------------------------------------------------------------------------
-  index_t                  head_next;
-  logic [INDEX_BITS:0]     tail_sum;
 
-  assign head_next = (head == index_t'(STAGE_ENTRIES - 1)) ? '0 : head + 1'b1;
-  assign tail_sum  = {1'b0, tail} + (INDEX_BITS+1)'(allocated);
+  // Filled entries form one run from the tail, and the new tail is the entry
+  // that ends the run. A run over every entry leaves the tail in place.
+  entries_t tail_next;
+
+  always_comb begin
+    for (int e = 0; e < STAGE_ENTRIES; e++) begin
+      if (filled == '0 || filled == '1)
+        tail_next[e] = tail_onehot[e];
+      else
+        tail_next[e] = filled[(e + STAGE_ENTRIES - 1) % STAGE_ENTRIES] && !filled[e];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= '0;
-      tail <= '0;
-      used <= '0;
+      head        <= '0;
+      tail_onehot <= entries_t'(1);
+      occupied    <= '0;
     end else begin
       if (pop)
-        head <= head_next;
-      if (tail_sum >= (INDEX_BITS+1)'(STAGE_ENTRIES))
-        tail <= index_t'(tail_sum - (INDEX_BITS+1)'(STAGE_ENTRIES));
-      else
-        tail <= index_t'(tail_sum);
-      used <= used - used_t'(pop) + allocated;
+        head <= (head == index_t'(STAGE_ENTRIES - 1)) ? '0 : head + 1'b1;
+      tail_onehot <= tail_next;
+      occupied    <= filled | (occupied & ~(head_onehot & {STAGE_ENTRIES{pop}}));
     end
   end
 
@@ -226,8 +271,8 @@ module hist_staging
     sweep_cnt_lo = '0;
     sweep_cnt_hi = '0;
     for (int e = 0; e < STAGE_ENTRIES; e++) begin
-      sweep_cnt_lo = sweep_cnt_lo | ({8{sweep_hit[e]}} & entry_cnt_lo[e]);
-      sweep_cnt_hi = sweep_cnt_hi | ({8{sweep_hit[e]}} & entry_cnt_hi[e]);
+      sweep_cnt_lo = sweep_cnt_lo | ({8{sweep_take[e]}} & entry_cnt_lo[e]);
+      sweep_cnt_hi = sweep_cnt_hi | ({8{sweep_take[e]}} & entry_cnt_hi[e]);
     end
   end
 
@@ -237,15 +282,15 @@ module hist_staging
       op_clear     <= 1'b0;
       issue_strobe <= 1'b0;
     end else begin
-      op_valid     <= sweep_valid || issue_go;
-      op_clear     <= sweep_valid;
+      op_valid     <= sweep_taking || issue_go;
+      op_clear     <= sweep_taking;
       issue_strobe <= issue_go;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sweep_valid) begin
-      op_addr   <= sweep_addr;
+    if (sweep_taking) begin
+      op_addr   <= sweep_taking_addr;
       op_inc_lo <= sweep_cnt_lo;
       op_inc_hi <= sweep_cnt_hi;
     end else begin

@@ -103,6 +103,7 @@ module bank_path_tb;
 
   typedef struct {
     bit live;
+    int id;
     int addr;
     int lo;
     int hi;
@@ -126,6 +127,10 @@ module bank_path_tb;
   int          drop_report  [MACROPIXELS];
   op_t         op_expect;
   op_t         op_history   [$];
+  bit          sweep_pending;
+  int          sweep_pending_addr;
+  int          sweep_pending_id;
+  int          next_id;
 
   longint cycle;
   int     errors;
@@ -172,24 +177,40 @@ module bank_path_tb;
       drops[m] = 0;
     occupied = queue.size();
 
-    // Head: a hole is skipped, a live head issues
-    if (queue.size() > 0 && !queue[0].live) begin
-      void'(queue.pop_front());
-    end else if (issue_enable && !sweep_valid && queue.size() > 0) begin
-      op = '{valid: 1'b1, addr: queue[0].addr, lo: queue[0].lo, hi: queue[0].hi, clear: 1'b0};
-      void'(queue.pop_front());
-    end
+    // Sweep lookup on the state before the edge, taken at the next edge
+    begin
+      int found_id;
+      bit head_hole;
+      bit issue;
+      found_id  = -1;
+      head_hole = queue.size() > 0 && !queue[0].live;
+      issue     = !head_hole && issue_enable && !sweep_pending && queue.size() > 0;
+      if (sweep_valid)
+        foreach (queue[i])
+          if (queue[i].live && queue[i].addr == int'(sweep_addr))
+            found_id = queue[i].id;
 
-    // Sweep lookup
-    if (sweep_valid) begin
-      op = '{valid: 1'b1, addr: int'(sweep_addr), lo: 0, hi: 0, clear: 1'b1};
-      foreach (queue[i]) begin
-        if (queue[i].live && queue[i].addr == int'(sweep_addr)) begin
-          op.lo         = queue[i].lo;
-          op.hi         = queue[i].hi;
-          queue[i].live = 1'b0;
+      if (sweep_pending) begin
+        op = '{valid: 1'b1, addr: sweep_pending_addr, lo: 0, hi: 0, clear: 1'b1};
+        foreach (queue[i]) begin
+          if (queue[i].live && queue[i].id == sweep_pending_id) begin
+            op.lo         = queue[i].lo;
+            op.hi         = queue[i].hi;
+            queue[i].live = 1'b0;
+          end
         end
       end
+
+      if (head_hole) begin
+        void'(queue.pop_front());
+      end else if (issue) begin
+        op = '{valid: 1'b1, addr: queue[0].addr, lo: queue[0].lo, hi: queue[0].hi, clear: 1'b0};
+        void'(queue.pop_front());
+      end
+
+      sweep_pending      = sweep_valid;
+      sweep_pending_addr = int'(sweep_addr);
+      sweep_pending_id   = found_id;
     end
 
     // Match, allocate, drop
@@ -212,7 +233,8 @@ module bank_path_tb;
       if (found)
         continue;
       if (allocated < STAGE_ENTRIES - occupied) begin
-        queue.push_back('{live: 1'b1, addr: merged[k].addr, lo: merged[k].lo, hi: merged[k].hi});
+        queue.push_back('{live: 1'b1, id: next_id, addr: merged[k].addr, lo: merged[k].lo, hi: merged[k].hi});
+        next_id++;
         allocated++;
       end else begin
         drops[merged[k].mp] += merged[k].lo + merged[k].hi;
@@ -366,7 +388,7 @@ module bank_path_tb;
     sweep_addr   = addr_t'(addr);
     step();
     idle_inputs();
-    repeat (6)
+    repeat (7)
       step();
     if (last_result !== expected) begin
       $display("ERROR cycle %0d: word %0d swept %h, expected %h", cycle, addr, last_result, expected);
@@ -385,7 +407,7 @@ module bank_path_tb;
       step();
     end
     idle(STAGE_ENTRIES + 8);
-    if (u_staging.used != '0 || u_staging.entry_valid != '0 || queue.size() != 0) begin
+    if (u_staging.occupied != '0 || u_staging.entry_valid != '0 || queue.size() != 0) begin
       $display("ERROR cycle %0d: staging not empty after the sweep", cycle);
       errors++;
     end
@@ -440,6 +462,8 @@ module bank_path_tb;
     for (int k = 0; k < BANK_SLOTS; k++)
       merged[k] = '{valid: 1'b0, addr: 0, lo: 0, hi: 0, mp: 0};
     op_expect = '{valid: 1'b0, addr: 0, lo: 0, hi: 0, clear: 1'b0};
+    sweep_pending = 1'b0;
+    next_id       = 0;
 
     // Reset clear: 512 writes from the first edge after release
     repeat (3)
