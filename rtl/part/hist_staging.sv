@@ -193,40 +193,36 @@ module hist_staging
       entry_valid <= filled | (entry_valid & ~leaving);
   end
 
-  // Fill and match are one-hot per entry, so plain AND-OR selects suffice.
-  // A count adds zero when nothing matches, so it needs no hold.
-  addr_t      fill_addr [STAGE_ENTRIES];
-  logic [3:0] fill_lo   [STAGE_ENTRIES];
-  logic [3:0] fill_hi   [STAGE_ENTRIES];
-  logic [3:0] match_lo  [STAGE_ENTRIES];
-  logic [3:0] match_hi  [STAGE_ENTRIES];
+  // At most one update fills or matches an entry, so one AND-OR select takes
+  // its counts either way. A count adds zero when nothing matches.
+  logic [BANK_SLOTS-1:0] take     [STAGE_ENTRIES];
+  addr_t                 take_addr [STAGE_ENTRIES];
+  logic [3:0]            take_lo   [STAGE_ENTRIES];
+  logic [3:0]            take_hi   [STAGE_ENTRIES];
 
   always_comb begin
     for (int e = 0; e < STAGE_ENTRIES; e++) begin
-      fill_addr[e] = '0;
-      fill_lo[e]   = '0;
-      fill_hi[e]   = '0;
-      match_lo[e]  = '0;
-      match_hi[e]  = '0;
+      take[e]      = fill[e] | match[e];
+      take_addr[e] = '0;
+      take_lo[e]   = '0;
+      take_hi[e]   = '0;
       for (int k = 0; k < BANK_SLOTS; k++) begin
-        fill_addr[e] = fill_addr[e] | ({ADDR_BITS{fill[e][k]}} & update_addr[k]);
-        fill_lo[e]   = fill_lo[e] | ({4{fill[e][k]}} & update_inc_lo[k]);
-        fill_hi[e]   = fill_hi[e] | ({4{fill[e][k]}} & update_inc_hi[k]);
-        match_lo[e]  = match_lo[e] | ({4{match[e][k]}} & update_inc_lo[k]);
-        match_hi[e]  = match_hi[e] | ({4{match[e][k]}} & update_inc_hi[k]);
+        take_addr[e] = take_addr[e] | ({ADDR_BITS{take[e][k]}} & update_addr[k]);
+        take_lo[e]   = take_lo[e] | ({4{take[e][k]}} & update_inc_lo[k]);
+        take_hi[e]   = take_hi[e] | ({4{take[e][k]}} & update_inc_hi[k]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < STAGE_ENTRIES; e++) begin
-      if (fill[e] != '0) begin
-        entry_addr[e]   <= fill_addr[e];
-        entry_cnt_lo[e] <= 8'(fill_lo[e]);
-        entry_cnt_hi[e] <= 8'(fill_hi[e]);
+      if (filled[e]) begin
+        entry_addr[e]   <= take_addr[e];
+        entry_cnt_lo[e] <= 8'(take_lo[e]);
+        entry_cnt_hi[e] <= 8'(take_hi[e]);
       end else begin
-        entry_cnt_lo[e] <= entry_cnt_lo[e] + 8'(match_lo[e]);
-        entry_cnt_hi[e] <= entry_cnt_hi[e] + 8'(match_hi[e]);
+        entry_cnt_lo[e] <= entry_cnt_lo[e] + 8'(take_lo[e]);
+        entry_cnt_hi[e] <= entry_cnt_hi[e] + 8'(take_hi[e]);
       end
     end
   end
