@@ -1,0 +1,67 @@
+# -----------------------------------------------------------------------------
+# tools.mk : recipes that run gatesyn, laypnr, eqcheck and poppy
+# -----------------------------------------------------------------------------
+THREADS      ?= 8
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PNR_EXE      := $(shell command -v laypnr)
+
+# -----------------------------------------------------------------------------
+# Synthesis: $(call synthesize,TOP,OUT,SDC,MACRO_LIBS,MACRO_LEFS,BOXES,JSON)
+# -----------------------------------------------------------------------------
+define synthesize
+	mkdir -p $(2)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
+	  gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" \
+	  $$(jq -r '.files[]' $(7)) > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-042|^cells|^area|^worst" $(2)/synth.log
+endef
+
+# -----------------------------------------------------------------------------
+# Layout flow stages: $(call layout,CONFIG,WORK,TARGETS..)
+# -----------------------------------------------------------------------------
+define layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(1) \
+	  WORK_HOME=$(2) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(3)
+endef
+
+# A script in the router's session: $(call pnr_script,SCRIPT,LOG)
+define pnr_script
+	$(PNR_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
+
+# -----------------------------------------------------------------------------
+# Equivalence: $(call equivalence,TOP,DIR,NETLIST,STAGES,CLOCKS,JSON)
+# -----------------------------------------------------------------------------
+# eqcheck wants its inputs one folder below its working folder, and the scan
+# outputs off both sides; scan_en is held at 0.
+define equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	cd $(2) && gatesyn ref --top $(1) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --blackbox RM_IHPSG13_2P_512x32_c2_bm_bist --remove-port scan_out \
+	  -o in/ref.v --findings in/ref.found $$(jq -r '.files[] | "$(CURDIR)/" + .' $(CURDIR)/$(6)) > ref.log 2>&1
+	python3 flow/scripts/drop_port.py $(3) scan_out $(2)/in/net.v
+	cp -r $(4) $(2)/in/stages
+	printf '%s\n' \
+	  "input_paths: [[in/ref.v, in/ref.v.boxes], [in/net.v, in/ref.v.boxes]]" \
+	  "verilog_design1_top: $(1)" \
+	  "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(5)]" \
+	  "constants: {scan_en: 0}" \
+	  "hints: [in/stages]" \
+	  "budget_wall_s: 3600" \
+	  "threads: $(THREADS)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(2)/job.yaml
+	cd $(2) && eqcheck --config job.yaml
+endef
+
+# -----------------------------------------------------------------------------
+# Simulation: $(call simulate,FILELIST,TOP,SEED)
+# -----------------------------------------------------------------------------
+define simulate
+	poppy sim -f $(1) --top $(2) --seed $(3)
+endef
