@@ -21,16 +21,16 @@ module hist_merge
   // Same-word compare
   // --------------------------------------------------------------------------
 
-  // same_word[k][j]: event j is valid and falls in the word of event k
+  // same_word[k][j], j > k: events k and j are both valid and in one word
   logic [BANK_SLOTS-1:0] same_word [BANK_SLOTS];
 
   always_comb begin
     for (int k = 0; k < BANK_SLOTS; k++) begin
       for (int j = 0; j < BANK_SLOTS; j++) begin
-        if (j == k)
-          same_word[k][j] = slot_events[j].valid;
+        if (j > k)
+          same_word[k][j] = slot_events[k].valid && slot_events[j].valid && slot_events[j].addr == slot_events[k].addr;
         else
-          same_word[k][j] = slot_events[j].valid && slot_events[j].addr == slot_events[k].addr;
+          same_word[k][j] = 1'b0;
       end
     end
   end
@@ -41,10 +41,13 @@ module hist_merge
 
   // An event opens a word update when no lower slot holds the same word; the
   // update keeps that slot position, so updates stay ordered by lowest slot.
+  // Only the update of the lowest slot is used, so its count takes the
+  // higher slots alone.
   logic [BANK_SLOTS-1:0] first;
   logic [BANK_SLOTS-1:0] members_lo [BANK_SLOTS];
   logic [BANK_SLOTS-1:0] members_hi [BANK_SLOTS];
   logic [BANK_SLOTS-1:0] halves;
+  logic [BANK_SLOTS-1:0] own;
 
   always_comb begin
     for (int j = 0; j < BANK_SLOTS; j++)
@@ -53,9 +56,10 @@ module hist_merge
     for (int k = 0; k < BANK_SLOTS; k++) begin
       first[k] = slot_events[k].valid;
       for (int j = 0; j < k; j++)
-        first[k] = first[k] && !same_word[k][j];
-      members_lo[k] = same_word[k] & ~halves;
-      members_hi[k] = same_word[k] & halves;
+        first[k] = first[k] && !same_word[j][k];
+      own           = BANK_SLOTS'(1) << k;
+      members_lo[k] = (same_word[k] | own) & ~halves;
+      members_hi[k] = (same_word[k] | own) & halves;
     end
   end
 
