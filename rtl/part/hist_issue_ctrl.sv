@@ -14,21 +14,25 @@ module hist_issue_ctrl (
   // Issue window
   // --------------------------------------------------------------------------
 
-  // Open covers the issue edges up to sf+1 and the tail adds sf+2 to sf+5, so
-  // a subframe of N slots gets N issue edges however late its events arrive.
-  localparam logic [2:0] TAIL_EDGES = 3'd4;
+  // The enable is a flop because the staging issue path is deep. It follows
+  // open a cycle late, which only delays the first issue after a gap while
+  // staging is still empty. The tail keeps it set for the edges sf+2 to sf+5,
+  // so a subframe of N slots gets N issue edges.
+  localparam logic [1:0] TAIL_EDGES = 2'd3;
 
-  logic [2:0] tail;
+  logic [1:0] tail;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      tail <= 3'd0;
-    else if (subframe_end)
-      tail <= TAIL_EDGES;
-    else if (tail != 3'd0)
-      tail <= tail - 3'd1;
+    if (!rst_n) begin
+      tail         <= 2'd0;
+      issue_enable <= 1'b0;
+    end else begin
+      if (subframe_end)
+        tail <= TAIL_EDGES;
+      else if (tail != 2'd0)
+        tail <= tail - 2'd1;
+      issue_enable <= open || tail != 2'd0;
+    end
   end
-
-  assign issue_enable = open || tail != 3'd0;
 
 endmodule

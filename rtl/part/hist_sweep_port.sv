@@ -4,7 +4,7 @@
 module hist_sweep_port
   import hist_pkg::*;
 #(
-  parameter int BANK_LATENCY = 6
+  parameter int BANK_LATENCY = 7
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -34,32 +34,30 @@ module hist_sweep_port
   // --------------------------------------------------------------------------
   // Request register
   // --------------------------------------------------------------------------
-  logic                 request;
-  logic [2:0]           request_mp;
-  logic [WORD_BITS-1:0] request_word;
+
+  // The bank and address are decoded ahead of the register so that staging
+  // sees the sweep straight from flops.
+  logic [1:0] pk_bank;
+  addr_t      pk_addr;
+  logic       request_first;
+  logic [2:0] request_mp;
+
+  assign {pk_bank, pk_addr} = word_location(shape_h, pk_mp, pk_word);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      request <= 1'b0;
-    else
-      request <= pk_req;
+    if (!rst_n) begin
+      request_first <= 1'b0;
+      sweep_valid   <= '0;
+    end else begin
+      request_first <= pk_req && pk_word == '0;
+      for (int bank = 0; bank < BANKS; bank++)
+        sweep_valid[bank] <= pk_req && pk_bank == 2'(bank);
+    end
   end
 
   always_ff @(posedge clk) begin
-    request_mp   <= pk_mp;
-    request_word <= pk_word;
-  end
-
-  // --------------------------------------------------------------------------
-  // Bank and address
-  // --------------------------------------------------------------------------
-  logic [1:0] request_bank;
-
-  assign {request_bank, sweep_addr} = word_location(shape_h, request_mp, request_word);
-
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++)
-      sweep_valid[bank] = request && request_bank == 2'(bank);
+    request_mp <= pk_mp;
+    sweep_addr <= pk_addr;
   end
 
   // --------------------------------------------------------------------------
@@ -68,6 +66,8 @@ module hist_sweep_port
 
   // Only the first word of a macropixel needs its tag, and the banks return
   // results in request order at a fixed latency, so a delay line is enough.
+  // BANK_LATENCY counts the edges from this register to the bank result flops
+  // (staging lookup, issue register and the bank pipeline).
   logic       tag_first [BANK_LATENCY];
   logic [2:0] tag_mp    [BANK_LATENCY];
 
@@ -76,7 +76,7 @@ module hist_sweep_port
       for (int stage = 0; stage < BANK_LATENCY; stage++)
         tag_first[stage] <= 1'b0;
     end else begin
-      tag_first[0] <= request && request_word == '0;
+      tag_first[0] <= request_first;
       for (int stage = 1; stage < BANK_LATENCY; stage++)
         tag_first[stage] <= tag_first[stage-1];
     end
