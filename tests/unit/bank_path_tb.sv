@@ -5,8 +5,9 @@ module bank_path_tb;
   import hist_pkg::*;
 
   parameter int STAGE_ENTRIES = 8;
-  parameter int SEED          = 1;
   parameter int RANDOM_CYCLES = 20000;
+
+  int seed = 1;
 
   // --------------------------------------------------------------------------
   // Clock and stimulus
@@ -446,7 +447,8 @@ module bank_path_tb;
   int     mark;
 
   initial begin
-    void'($urandom(SEED));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
     idle_inputs();
     issue_enable = 1'b0;
     cycle        = 0;
@@ -696,8 +698,8 @@ module bank_path_tb;
     end
 
     if (errors != 0)
-      $fatal(1, "FAIL: %0d errors (STAGE_ENTRIES %0d, seed %0d)", errors, STAGE_ENTRIES, SEED);
-    $display("PASS (STAGE_ENTRIES %0d, seed %0d, %0d cycles)", STAGE_ENTRIES, SEED, cycle);
+      $fatal(1, "FAIL: %0d errors (STAGE_ENTRIES %0d, seed %0d)", errors, STAGE_ENTRIES, seed);
+    $display("PASS (STAGE_ENTRIES %0d, seed %0d, %0d cycles)", STAGE_ENTRIES, seed, cycle);
     $finish;
   end
 

@@ -9,12 +9,13 @@ cd "$(dirname "$0")/../.."
 entries=${1:-8}
 seed=${2:-1}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-out=build/unit/bank_path_${entries}_${seed}
+out=build/unit/bank_path_${entries}
 mkdir -p "$out"
 
+# Rebuilt every run, which takes about half a minute
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   +define+FUNCTIONAL \
-  --top-module bank_path_tb -GSTAGE_ENTRIES="$entries" -GSEED="$seed" \
+  --top-module bank_path_tb -GSTAGE_ENTRIES="$entries" \
   --Mdir "$out" -o bank_path_tb \
   rtl/common/hist_pkg.sv \
   rtl/common/hist_sram_2p.sv \
@@ -25,5 +26,5 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   tests/unit/bank_path_tb.sv > "$out/build.log" 2>&1 || { tail -n 40 "$out/build.log"; exit 1; }
 
-"$out/bank_path_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" | tee "$out/run.log"
-grep -q '^PASS' "$out/run.log"
+"$out/bank_path_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" +seed="$seed" | tee "$out/run_$seed.log"
+grep -q '^PASS' "$out/run_$seed.log"
