@@ -41,6 +41,7 @@ module hist_staging
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
+
   // Occupied entries run from the head to the tail in arrival order. Each is
   // valid, or a hole left by a sweep until the head passes it.
   entries_t   entry_valid;
@@ -73,10 +74,10 @@ module hist_staging
   // The lookup is registered and the hit entry is taken one edge later, which
   // keeps the sweep compare off the match path. An entry that left in between
   // is not valid any more and gives nothing.
-  logic                     sweep_taking;
-  addr_t                    sweep_taking_addr;
-  logic [STAGE_ENTRIES-1:0] sweep_found;
-  logic [STAGE_ENTRIES-1:0] sweep_take;
+  logic     sweep_taking;
+  addr_t    sweep_taking_addr;
+  entries_t sweep_found;
+  entries_t sweep_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
