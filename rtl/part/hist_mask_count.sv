@@ -32,29 +32,30 @@ module hist_mask_count
   // --------------------------------------------------------------------------
   // Next mask set
   // --------------------------------------------------------------------------
-  for (genvar row = 0; row < ROWS_IN_BAND; row++) begin : g_mask_next
-    logic             row_clk;
-    logic [LANES-1:0] row_mask;
 
-    hist_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (mask_valid && mask_addr[5:4] == row),
-      .test_enable (test_mode),
-      .gated_clk   (row_clk)
-    );
+  // Each pair of mask bits has its own clock gate, so a beat loads its pair
+  // without a hold multiplexer on the other bits.
+  for (genvar row = 0; row < ROWS_IN_BAND; row++) begin : g_mask_row
+    for (genvar pair = 0; pair < LANES/2; pair++) begin : g_mask_pair
+      logic       pair_clk;
+      logic [1:0] pair_mask;
 
-    always_ff @(posedge row_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        row_mask <= '0;
-      end else begin
-        for (int pair = 0; pair < LANES/2; pair++) begin
-          if (mask_addr[3:0] == 4'(pair))
-            row_mask[2*pair +: 2] <= mask_data;
-        end
+      hist_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (mask_valid && mask_addr == 6'(row*16 + pair)),
+        .test_enable (test_mode),
+        .gated_clk   (pair_clk)
+      );
+
+      always_ff @(posedge pair_clk or negedge rst_n) begin
+        if (!rst_n)
+          pair_mask <= 2'b00;
+        else
+          pair_mask <= mask_data;
       end
-    end
 
-    assign mask_next[row] = row_mask;
+      assign mask_next[row][2*pair +: 2] = pair_mask;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -85,48 +86,65 @@ module hist_mask_count
   assign events = accept ? (lane_valid & ~mask_cur[row_in_band]) : '0;
 
   // --------------------------------------------------------------------------
-  // Counters
+  // Lane read and increment
   // --------------------------------------------------------------------------
-  count_t           lane_next [LANES];
-  logic [LANES-1:0] count_we  [ROWS_IN_BAND];
+
+  // The flush reads a row through the same lane multiplexers as the slots
+  // and writes zero back through the same path.
+  logic [1:0] read_row;
+  count_t     current   [LANES];
+  count_t     lane_next [LANES];
+
+  assign read_row = flush_valid ? flush_addr[5:4] : row_in_band;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      count_t current;
-      current = count[row_in_band][lane];
+      current[lane] = count[read_row][lane];
       if (flush_valid)
         lane_next[lane] = '0;
-      else if (&current)
-        lane_next[lane] = current;
+      else if (&current[lane])
+        lane_next[lane] = current[lane];
       else
-        lane_next[lane] = current + count_t'(1);
-    end
-
-    for (int row = 0; row < ROWS_IN_BAND; row++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        count_we[row][lane] = (accept && lane_valid[lane] && row_in_band == 2'(row)) ||
-                              (flush_valid && flush_addr[5:4] == 2'(row) && flush_addr[3:0] == 4'(lane/2));
-      end
+        lane_next[lane] = current[lane] + count_t'(1);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int row = 0; row < ROWS_IN_BAND; row++)
-        for (int lane = 0; lane < LANES; lane++)
-          count[row][lane] <= '0;
-    end else begin
-      for (int row = 0; row < ROWS_IN_BAND; row++)
-        for (int lane = 0; lane < LANES; lane++)
-          if (count_we[row][lane])
-            count[row][lane] <= lane_next[lane];
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+
+  // One clock gate per counter replaces a hold multiplexer on each of its
+  // 15 flops.
+  for (genvar row = 0; row < ROWS_IN_BAND; row++) begin : g_count_row
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_count_lane
+      logic   counter_clk;
+      logic   write;
+      count_t value;
+
+      assign write = (accept && lane_valid[lane] && row_in_band == 2'(row)) ||
+                     (flush_valid && flush_addr == 6'(row*16 + lane/2));
+
+      hist_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (test_mode),
+        .gated_clk   (counter_clk)
+      );
+
+      always_ff @(posedge counter_clk or negedge rst_n) begin
+        if (!rst_n)
+          value <= '0;
+        else
+          value <= lane_next[lane];
+      end
+
+      assign count[row][lane] = value;
     end
   end
 
   // --------------------------------------------------------------------------
   // Flush read
   // --------------------------------------------------------------------------
-  assign flush_data = {count[flush_addr[5:4]][{flush_addr[3:0], 1'b1}],
-                       count[flush_addr[5:4]][{flush_addr[3:0], 1'b0}]};
+  assign flush_data = {current[{flush_addr[3:0], 1'b1}], current[{flush_addr[3:0], 1'b0}]};
 
 endmodule

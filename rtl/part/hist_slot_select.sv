@@ -42,7 +42,7 @@ module hist_slot_select
   endfunction
 
   // --------------------------------------------------------------------------
-  // Selection
+  // Shape
   // --------------------------------------------------------------------------
   logic [1:0] w_log;
   logic [1:0] h_log;
@@ -50,6 +50,29 @@ module hist_slot_select
   assign w_log = shape_log2(shape_w);
   assign h_log = shape_log2(shape_h);
 
+  // --------------------------------------------------------------------------
+  // Windows
+  // --------------------------------------------------------------------------
+
+  // A slot reaches at most two macropixels of a bank: the lower one, which
+  // depends on the shape and row, and in 4-high shapes the fixed upper one.
+  logic [2:0] mp_low;
+  window_t    window_low;
+
+  always_comb begin
+    if (h_log == 2'd2)
+      mp_low = 3'(BANK);
+    else if (h_log == 2'd1)
+      mp_low = {aligned_row[1], 2'(BANK)};
+    else
+      mp_low = {aligned_row, 1'(BANK/2)};
+  end
+
+  assign window_low = band_windows[mp_low];
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
   for (genvar slot = 0; slot < BANK_SLOTS; slot++) begin : g_slot
     always_comb begin
       slot_valid[slot] = 1'b0;
@@ -64,16 +87,12 @@ module hist_slot_select
       end
     end
 
-    always_comb begin
-      if (h_log == 2'd2)
-        slot_mp[slot] = (slot < (1 << w_log)) ? 3'(BANK) : 3'(BANK + 4);
-      else if (h_log == 2'd1)
-        slot_mp[slot] = {aligned_row[1], 2'(BANK)};
-      else
-        slot_mp[slot] = {aligned_row, 1'(BANK/2)};
-    end
+    // Slots past the macropixel width take the upper one in 4-high shapes
+    logic upper;
 
-    assign slot_window[slot] = band_windows[slot_mp[slot]];
+    assign upper             = h_log == 2'd2 && slot >= (1 << w_log);
+    assign slot_mp[slot]     = upper ? 3'(BANK + 4) : mp_low;
+    assign slot_window[slot] = upper ? band_windows[BANK + 4] : window_low;
   end
 
 endmodule

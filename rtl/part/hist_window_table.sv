@@ -20,31 +20,32 @@ module hist_window_table
   window_t table_q [BANDS][MACROPIXELS];
 
   // --------------------------------------------------------------------------
-  // Band rows
+  // Entries
   // --------------------------------------------------------------------------
+
+  // Each entry has its own clock gate, so a write needs no hold multiplexer
+  // on the other entries of its band row.
   for (genvar row = 0; row < BANDS; row++) begin : g_row
-    logic    row_clk;
-    window_t row_windows [MACROPIXELS];
+    for (genvar mp = 0; mp < MACROPIXELS; mp++) begin : g_entry
+      logic    entry_clk;
+      window_t entry;
 
-    hist_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_enable && address[5:3] == row),
-      .test_enable (test_mode),
-      .gated_clk   (row_clk)
-    );
+      hist_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_enable && address == 6'(row*8 + mp)),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
 
-    always_ff @(posedge row_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int mp = 0; mp < MACROPIXELS; mp++)
-          row_windows[mp] <= '0;
-      end else begin
-        for (int mp = 0; mp < MACROPIXELS; mp++)
-          if (address[2:0] == 3'(mp))
-            row_windows[mp] <= write_data;
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n)
+          entry <= '0;
+        else
+          entry <= write_data;
       end
-    end
 
-    assign table_q[row] = row_windows;
+      assign table_q[row][mp] = entry;
+    end
   end
 
   // --------------------------------------------------------------------------
