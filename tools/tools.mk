@@ -26,7 +26,7 @@ endef
 
 # A script in the router's session: $(call pnr_script,SCRIPT,LOG)
 define pnr_script
-	$(PNR_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(PNR_EXE) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 endef
 
 # -----------------------------------------------------------------------------
