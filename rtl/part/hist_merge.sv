@@ -7,14 +7,14 @@ module hist_merge
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  slot_event_t           slot_events  [BANK_SLOTS],
-  input  logic [2:0]            slot_mp      [BANK_SLOTS],
+  input  slot_event_t           slot_events   [BANK_SLOTS],
+  input  logic [2:0]            slot_mp       [BANK_SLOTS],
 
   output logic [BANK_SLOTS-1:0] update_valid,
-  output addr_t                 update_addr  [BANK_SLOTS],
+  output addr_t                 update_addr   [BANK_SLOTS],
   output logic [3:0]            update_inc_lo [BANK_SLOTS],
   output logic [3:0]            update_inc_hi [BANK_SLOTS],
-  output logic [2:0]            update_mp    [BANK_SLOTS]
+  output logic [2:0]            update_mp     [BANK_SLOTS]
 );
 
   // --------------------------------------------------------------------------
