@@ -4,9 +4,6 @@
 module part_smoke_tb;
   import hist_pkg::*;
 
-  timeunit      1ns;
-  timeprecision 1ps;
-
   parameter int SEED = 7;
 
   // --------------------------------------------------------------------------
