@@ -60,6 +60,32 @@ module hist_part
   assign unused_test = scan_en ^ (^scan_in);
 
   // --------------------------------------------------------------------------
+  // Applied configuration
+  // --------------------------------------------------------------------------
+
+  // The configuration is registered once to keep its wires from the top off
+  // the bin path. It changes only at a gap end, where the front end has not
+  // yet seen pix_busy fall, so no slot sees the one-cycle delay.
+  logic [1:0] shape_w;
+  logic [1:0] shape_h;
+  logic [4:0] roi_col;
+  logic [1:0] bin_width;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shape_w   <= 2'd2;
+      shape_h   <= 2'd2;
+      roi_col   <= 5'd0;
+      bin_width <= 2'd0;
+    end else begin
+      shape_w   <= cfg_shape_w;
+      shape_h   <= cfg_shape_h;
+      roi_col   <= cfg_roi_col;
+      bin_width <= cfg_bin_width;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Lane input registers (edge n)
   // --------------------------------------------------------------------------
   logic             slot_valid;
@@ -146,7 +172,7 @@ module hist_part
   hist_roi_align u_roi_align (
     .clk           (clk),
     .rst_n         (rst_n),
-    .roi_col       (cfg_roi_col),
+    .roi_col       (roi_col),
     .row_in_band   (slot_row[1:0]),
     .events        (events),
     .lane_time     (lane_time),
@@ -200,7 +226,7 @@ module hist_part
   hist_sweep_port u_sweep_port (
     .clk           (clk),
     .rst_n         (rst_n),
-    .shape_h       (cfg_shape_h),
+    .shape_h       (shape_h),
     .pk_req        (pk_req),
     .pk_mp         (pk_mp),
     .pk_word       (pk_word),
@@ -245,8 +271,8 @@ module hist_part
     hist_slot_select #(
       .BANK (bank)
     ) u_slot_select (
-      .shape_w       (cfg_shape_w),
-      .shape_h       (cfg_shape_h),
+      .shape_w       (shape_w),
+      .shape_h       (shape_h),
       .aligned_row   (aligned_row),
       .aligned_valid (aligned_valid),
       .aligned_time  (aligned_time),
@@ -263,8 +289,8 @@ module hist_part
       ) u_bin_unit (
         .clk        (clk),
         .rst_n      (rst_n),
-        .shape_h    (cfg_shape_h),
-        .bin_width  (cfg_bin_width),
+        .shape_h    (shape_h),
+        .bin_width  (bin_width),
         .valid      (slot_taken[slot]),
         .event_time (slot_time[slot]),
         .window     (slot_window[slot]),
@@ -272,7 +298,7 @@ module hist_part
         .slot_event (slot_events[slot])
       );
 
-      assign event_mp[slot] = location_macropixel(cfg_shape_h, 2'(bank), slot_events[slot].addr[8:7]);
+      assign event_mp[slot] = location_macropixel(shape_h, 2'(bank), slot_events[slot].addr[8:7]);
     end
 
     // Merge (edge n+3)
