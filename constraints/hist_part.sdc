@@ -16,11 +16,16 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 # Test controls
 # -----------------------------------------------------------------------------
 set test_value [expr {$sdc_mode eq "shift" ? 1 : 0}]
+
+# Functional mode holds the clock-gate test enables off, shift mode holds them
+# on.
+set_case_analysis $test_value [get_ports test_mode]
+
+# The layout flow leaves scan_en free, so that shift paths get hold repair at
+# the functional period.
 if {![info exists ::sdc_scan_free]} {
-  # Functional mode holds the scan muxes and the clock-gate test enables off,
-  # shift mode holds both on, so each mode times only its own paths.
+  # Each mode holds the scan muxes as it holds the test enables.
   set_case_analysis $test_value [get_ports scan_en]
-  set_case_analysis $test_value [get_ports test_mode]
 }
 
 # -----------------------------------------------------------------------------

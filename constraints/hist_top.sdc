@@ -16,12 +16,16 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk hclk}]
 # Test controls
 # -----------------------------------------------------------------------------
 set test_value [expr {$sdc_mode eq "shift" ? 1 : 0}]
+
+# Functional mode holds the clock-gate test enables and the reset synchroniser
+# bypass off, shift mode holds them on.
+set_case_analysis $test_value [get_ports test_mode]
+
+# The layout flow leaves scan_en free, so that shift paths get hold repair at
+# the functional period.
 if {![info exists ::sdc_scan_free]} {
-  # Functional mode holds the scan muxes, the clock-gate test enables and the
-  # reset synchroniser bypass off, shift mode holds them on, so each mode
-  # times only its own paths.
+  # Each mode holds the scan muxes as it holds the test enables.
   set_case_analysis $test_value [get_ports scan_en]
-  set_case_analysis $test_value [get_ports test_mode]
 }
 
 # -----------------------------------------------------------------------------
@@ -88,14 +92,16 @@ set_input_delay  {*}$hclk_launch -min 0.0 $ahb_inputs
 set_output_delay {*}$hclk_launch -max 9.0 $ahb_outputs
 set_output_delay {*}$hclk_launch -min 0.0 $ahb_outputs
 
-# Test
+# Test. The scan outputs carry nothing in functional mode, where they only have
+# to settle within the cycle: the chains of the west partitions cross the die.
+set scan_out_max [expr {$sdc_mode eq "shift" ? 4.3 : 0.0}]
 set_input_delay  {*}$clk_launch  -max 3.5 $clk_test_in
 set_input_delay  {*}$clk_launch  -min 0.0 $clk_test_in
-set_output_delay {*}$clk_launch  -max 4.3 $clk_test_out
+set_output_delay {*}$clk_launch  -max $scan_out_max $clk_test_out
 set_output_delay {*}$clk_launch  -min 0.0 $clk_test_out
 set_input_delay  {*}$hclk_launch -max 3.5 $hclk_test_in
 set_input_delay  {*}$hclk_launch -min 0.0 $hclk_test_in
-set_output_delay {*}$hclk_launch -max 4.3 $hclk_test_out
+set_output_delay {*}$hclk_launch -max $scan_out_max $hclk_test_out
 set_output_delay {*}$hclk_launch -min 0.0 $hclk_test_out
 
 # -----------------------------------------------------------------------------
