@@ -1,7 +1,6 @@
 # -----------------------------------------------------------------------------
 # config.mk : layout flow settings of the partition
 # -----------------------------------------------------------------------------
-PROJECT  ?= $(CURDIR)
 BUILD    ?= build/hist_part
 SRAM     := RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -47,7 +47,8 @@ WEST_DENSITY = 40         # percent allowed in the side channel
 TOP_MARGIN = 30.0         # die edge to the first partition, west and east
 PART_SPACING = 30.0       # between partitions
 SOUTH_BAND = 20.0         # lane buffers below the partitions
-TOP_EDGE = 4.8            # die edge to core on the other sides
+TOP_EDGE_X = 4.80         # die edge to core, room for the pins
+TOP_EDGE_Y = 3.78
 LOGIC_BAND_MIN = 150.0
 STAT_HALO = 10.0
 
@@ -200,16 +201,16 @@ def plan_top(args, counts, areas):
     std_area, flops = cell_area(counts, areas, {args.sram, args.part})
 
     die_w = snap(2 * TOP_MARGIN + 4 * part_w + 3 * PART_SPACING, SITE_W, up=True)
-    core_w = die_w - 2 * TOP_EDGE
-    part_y = snap(TOP_EDGE + SOUTH_BAND, ROW_H, up=True)
-    fixed_h = part_y - TOP_EDGE + part_h + STAT_HALO + sram_h + STAT_HALO
+    core_w = die_w - 2 * TOP_EDGE_X
+    part_y = TOP_EDGE_Y + snap(SOUTH_BAND, ROW_H, up=True)
+    fixed_h = part_y - TOP_EDGE_Y + part_h + STAT_HALO + sram_h + STAT_HALO
     free_needed = std_area / args.utilisation
-    channel_area = 3 * PART_SPACING * part_h + 2 * (TOP_MARGIN - TOP_EDGE) * part_h
-    logic_h = (free_needed + 4 * sram_w * sram_h - channel_area - core_w * (part_y - TOP_EDGE)) / core_w
+    channel_area = 3 * PART_SPACING * part_h + 2 * (TOP_MARGIN - TOP_EDGE_X) * part_h
+    logic_h = (free_needed + 4 * sram_w * sram_h - channel_area - core_w * (part_y - TOP_EDGE_Y)) / core_w
     logic_h = max(LOGIC_BAND_MIN, logic_h - STAT_HALO - sram_h - STAT_HALO)
     core_h = snap(fixed_h + logic_h, ROW_H, up=True)
-    die_h = snap(core_h + 2 * TOP_EDGE, ROW_H, up=True)
-    core = (TOP_EDGE, TOP_EDGE, die_w - TOP_EDGE, TOP_EDGE + core_h)
+    die_h = snap(core_h + 2 * TOP_EDGE_Y, ROW_H, up=True)
+    core = (TOP_EDGE_X, TOP_EDGE_Y, die_w - TOP_EDGE_X, TOP_EDGE_Y + core_h)
 
     parts = []
     for index in range(4):

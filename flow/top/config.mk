@@ -1,0 +1,71 @@
+# -----------------------------------------------------------------------------
+# config.mk : layout flow settings of the block top
+# -----------------------------------------------------------------------------
+BUILD    ?= build/hist_top
+PART     ?= build/hist_part
+SRAM     := RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# -----------------------------------------------------------------------------
+# Design and libraries
+# -----------------------------------------------------------------------------
+export PLATFORM              = ihp-sg13g2
+export DESIGN_NAME           = hist_top
+export DESIGN_NICKNAME       = hist_top
+export SYNTH_NETLIST_FILES   = $(BUILD)/synth/hist_top.v
+export SDC_FILE              = constraints/hist_top_func.sdc
+export HIST_SDC              = $(SDC_FILE)
+
+# The partition is the placed abstract, one timing view a corner.
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                               $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
+                               $(PART)/views/hist_part_slow.lib
+export FAST_LIB_FILES        = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                               $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
+                               $(PART)/views/hist_part_fast.lib
+export LIB_FILES             = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS       = $(SRAM_DIR)/lef/$(SRAM).lef $(PART)/views/hist_part.lef
+export ADDITIONAL_LIBS       = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PART)/views/hist_part_slow.lib
+export ADDITIONAL_GDS        = $(SRAM_DIR)/gds/$(SRAM).gds
+
+export PLATFORM_TCL          = flow/scripts/platform.tcl
+export LAYER_PARASITICS_FILE = flow/scripts/parasitics.tcl
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+-include $(BUILD)/floorplan/floorplan.mk
+export PLAN_TCL              = $(BUILD)/floorplan/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL         = flow/scripts/pins_top.tcl
+export MACRO_PLACEMENT_TCL   = flow/scripts/macros.tcl
+export TAPCELL_TCL           = flow/scripts/cut_rows.tcl
+export MACRO_PLACE_HALO      = 0 0
+export PDN_TCL               = flow/scripts/pdn_top.tcl
+export MAKE_TRACKS           = flow/scripts/tracks.tcl
+export FASTROUTE_TCL         = flow/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export REMOVE_ABC_BUFFERS    = 1
+export POST_FLOORPLAN_TCL    = flow/scripts/scan_swap.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 0
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS                   = clk 128 141 hclk 142 143
+export SCAN_NO_END                   = *meta* *stage1*
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export HOLD_SLACK_MARGIN      = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/scripts/post_cts.tcl
+
+export SKIP_REPORT_METRICS    = 1
