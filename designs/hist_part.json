@@ -1,7 +1,26 @@
 {
   "top": "hist_part",
   "files": [
-    "rtl/common/hist_pkg.sv"
+    "rtl/common/hist_pkg.sv",
+    "rtl/common/hist_clock_gate.sv",
+    "rtl/common/hist_reset_sync.sv",
+    "rtl/common/hist_sram_2p.sv",
+    "rtl/common/hist_sync2.sv",
+    "rtl/part/hist_bank.sv",
+    "rtl/part/hist_bin_unit.sv",
+    "rtl/part/hist_drop_counters.sv",
+    "rtl/part/hist_flush.sv",
+    "rtl/part/hist_issue_ctrl.sv",
+    "rtl/part/hist_lane_input.sv",
+    "rtl/part/hist_mask_count.sv",
+    "rtl/part/hist_merge.sv",
+    "rtl/part/hist_part.sv",
+    "rtl/part/hist_roi_align.sv",
+    "rtl/part/hist_slot_filter.sv",
+    "rtl/part/hist_slot_select.sv",
+    "rtl/part/hist_staging.sv",
+    "rtl/part/hist_sweep_port.sv",
+    "rtl/part/hist_window_table.sv"
   ],
   "inc": [],
   "clocks": [
@@ -19,8 +38,21 @@
   "more_resets": [],
   "bench": {
     "top": "hist_tb",
-    "files": [],
-    "inc": [],
+    "files": [
+      "rtl/top/hist_ahb_bridge.sv",
+      "rtl/top/hist_frame_ctrl.sv",
+      "rtl/top/hist_link_fifo.sv",
+      "rtl/top/hist_peak_search.sv",
+      "rtl/top/hist_perf.sv",
+      "rtl/top/hist_rebalance.sv",
+      "rtl/top/hist_regs.sv",
+      "rtl/top/hist_stats.sv",
+      "rtl/top/hist_top.sv",
+      "tb/hist_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -1,7 +1,35 @@
 {
   "top": "hist_top",
   "files": [
-    "rtl/common/hist_pkg.sv"
+    "rtl/common/hist_pkg.sv",
+    "rtl/common/hist_clock_gate.sv",
+    "rtl/common/hist_reset_sync.sv",
+    "rtl/common/hist_sram_2p.sv",
+    "rtl/common/hist_sync2.sv",
+    "rtl/part/hist_bank.sv",
+    "rtl/part/hist_bin_unit.sv",
+    "rtl/part/hist_drop_counters.sv",
+    "rtl/part/hist_flush.sv",
+    "rtl/part/hist_issue_ctrl.sv",
+    "rtl/part/hist_lane_input.sv",
+    "rtl/part/hist_mask_count.sv",
+    "rtl/part/hist_merge.sv",
+    "rtl/part/hist_part.sv",
+    "rtl/part/hist_roi_align.sv",
+    "rtl/part/hist_slot_filter.sv",
+    "rtl/part/hist_slot_select.sv",
+    "rtl/part/hist_staging.sv",
+    "rtl/part/hist_sweep_port.sv",
+    "rtl/part/hist_window_table.sv",
+    "rtl/top/hist_ahb_bridge.sv",
+    "rtl/top/hist_frame_ctrl.sv",
+    "rtl/top/hist_link_fifo.sv",
+    "rtl/top/hist_peak_search.sv",
+    "rtl/top/hist_perf.sv",
+    "rtl/top/hist_rebalance.sv",
+    "rtl/top/hist_regs.sv",
+    "rtl/top/hist_stats.sv",
+    "rtl/top/hist_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,8 +58,12 @@
   ],
   "bench": {
     "top": "hist_tb",
-    "files": [],
-    "inc": [],
+    "files": [
+      "tb/hist_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -51,7 +83,8 @@
   "spec": "doc/spec.rst",
   "model": "model/hist_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "hist_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -37,7 +37,7 @@ class Case:
         self.name = name
         self.summary = summary
         self.notes = []
-        self.model = HistModel(stage_entries=8)
+        self.model = HistModel(stage_entries=4)
         self.commands = []
         self.record_mark = None
         self.record_count = 0

@@ -40,8 +40,8 @@ CLOCKS = [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
 MACROS = ["RM_IHPSG13_2P_512x32_c2_bm_bist"]
 
 
-def design(top_name, files, bench_files, clocks, more_resets, instance, flow):
-    bench_entry = {"top": "hist_tb", "files": bench_files, "inc": [],
+def design(top_name, files, bench_files, clocks, more_resets, instance, flow, macros):
+    bench_entry = {"top": "hist_tb", "files": bench_files, "inc": ["tb"],
                    "data": ["tests/cases"], "seconds": 40, "plusargs": RUNS}
     if instance:
         bench_entry["instance"] = instance
@@ -55,7 +55,7 @@ def design(top_name, files, bench_files, clocks, more_resets, instance, flow):
         "bench": bench_entry,
         "spec": "doc/spec.rst",
         "model": "model/hist_model.py",
-        "macros": MACROS,
+        "macros": macros,
         "platform": "ihp-sg13g2",
         "flow": flow,
         "goal": {"figure": "bench_updates_per_cycle", "claimed": 16},
@@ -69,7 +69,7 @@ def design(top_name, files, bench_files, clocks, more_resets, instance, flow):
 part_design = design(
     "hist_part", common + part, top + bench, [CLOCKS[0]], [], "dut.u_part0",
     {"config": "flow/part/config.mk",
-     "sdc": ["constraints/hist_part_func.sdc"]})
+     "sdc": ["constraints/hist_part_func.sdc"]}, MACROS)
 
 # ----------------------------------------------------------------------------
 # Top
@@ -78,7 +78,7 @@ top_design = design(
     "hist_top", common + part + top, bench, CLOCKS,
     [{"port": "hresetn", "active": "low", "sync": True}], None,
     {"config": "flow/top/config.mk",
-     "sdc": ["constraints/hist_top_func.sdc"]})
+     "sdc": ["constraints/hist_top_func.sdc"]}, MACROS + ["hist_part"])
 
 for name, content in (("hist_part", part_design), ("hist_top", top_design)):
     path = os.path.join(ROOT, "designs", name + ".json")

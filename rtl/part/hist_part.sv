@@ -4,7 +4,7 @@
 module hist_part
   import hist_pkg::*;
 #(
-  parameter int STAGE_ENTRIES = 8,
+  parameter int STAGE_ENTRIES = 4,
   parameter int SCAN_CHAINS   = 32
 ) (
   input  logic                       clk,
