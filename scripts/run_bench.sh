@@ -31,9 +31,15 @@ for hex in tests/cases/*.hex; do
     fi
 done
 
-# Build
+# Build, through ccache when the machine has it
 mkdir -p "$build"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+if command -v ccache > /dev/null; then
+    export OBJCACHE=ccache
+    export CCACHE_DIR=$PWD/build/ccache
+fi
+if [ -n "${NOBUILD:-}" ] && [ -x "$build/obj/hist_tb" ]; then
+    :
+elif ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
         +define+FUNCTIONAL +incdir+tb --top-module hist_tb -Mdir "$build/obj" -o hist_tb \
         $rtl \
         "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \

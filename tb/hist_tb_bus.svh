@@ -2,11 +2,44 @@
 // hist_tb_bus.svh : AHB-Lite master, front-end driver and register access
 // ----------------------------------------------------------------------------
 
+bit last_hresetn = 1'b1;
+
+// ============================================================================
+// Edges
+// ============================================================================
+// Stimulus changes a little after each edge and outputs are sampled at the edge,
+// so no input ever moves on the edge that samples it.
+localparam real DRIVE_NS = 1.0;
+
+task automatic clk_tick();
+  @(posedge clk);
+  #(DRIVE_NS);
+endtask
+
+task automatic hclk_tick();
+  @(posedge hclk);
+  #(DRIVE_NS);
+endtask
+
 // ============================================================================
 // AHB-Lite master
 // ============================================================================
 realtime ahb_done_time;
 int      ahb_done_waits;
+bit      bench_started;
+int      rst_n_low_edges;
+
+// bridge outputs in hresetn, and irq after rst_n
+always @(posedge hclk) begin
+  if (bench_started) begin
+    if (!hresetn && !last_hresetn && (!hreadyout || hresp || irq))
+      fail($sformatf("during hresetn: hreadyout %0d hresp %0d irq %0d", hreadyout, hresp, irq));
+    rst_n_low_edges = rst_n ? 0 : rst_n_low_edges + 1;
+    if (rst_n_low_edges > 3 && irq)
+      fail("irq still high three hclk cycles into rst_n");
+  end
+  last_hresetn = hresetn;
+end
 
 task automatic ahb_idle();
   hsel   <= 1'b0;
@@ -21,8 +54,12 @@ endtask
 task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output bit error,
                             output bit aborted);
-  bit error_phase;
-  int waits;
+  bit          error_phase;
+  int          waits;
+  bit          accepted;
+  bit          done;
+  bit          response;
+  logic [31:0] data;
 
   rdata       = '0;
   error       = 1'b0;
@@ -38,12 +75,14 @@ task automatic ahb_transfer(input bit write, input logic [11:0] address, input l
   hsize  <= size;
   do begin
     @(posedge hclk);
+    accepted = hready;
+    #(DRIVE_NS);
     if (!hresetn) begin
       aborted = 1'b1;
       ahb_idle();
       return;
     end
-  end while (!hready);
+  end while (!accepted);
 
   // data phase
   hsel   <= 1'b0;
@@ -53,22 +92,26 @@ task automatic ahb_transfer(input bit write, input logic [11:0] address, input l
   hwdata <= wdata;
   forever begin
     @(posedge hclk);
+    done     = hreadyout;
+    response = hresp;
+    data     = hrdata;
+    #(DRIVE_NS);
     if (!hresetn) begin
       aborted = 1'b1;
       break;
     end
-    if (hreadyout) begin
-      if (hresp && !error_phase)
+    if (done) begin
+      if (response && !error_phase)
         fail($sformatf("ERROR response to 0x%03h without its first cycle", address));
-      if (!hresp && error_phase)
+      if (!response && error_phase)
         fail($sformatf("ERROR response to 0x%03h completed as OKAY", address));
-      error = hresp;
-      rdata = hrdata;
+      error = response;
+      rdata = data;
       break;
     end
     if (error_phase)
       fail($sformatf("ERROR response to 0x%03h held hreadyout low twice", address));
-    error_phase = hresp;
+    error_phase = response;
     waits++;
     if (waits > 4000)
       fail($sformatf("transfer to 0x%03h never completes", address));
@@ -88,6 +131,8 @@ task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
   ahb_transfer(1'b1, address, data, 3'b010, rdata, error, aborted);
   if (aborted || error)
     fail($sformatf("write of %08h to 0x%03h ended with %s", data, address, aborted ? "reset" : "ERROR"));
+  if (is_local(address) && ahb_done_waits != 0)
+    fail($sformatf("write to bridge address 0x%03h took %0d wait states", address, ahb_done_waits));
   model_reg_write(address, data);
 endtask
 
@@ -97,6 +142,8 @@ task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
   ahb_transfer(1'b0, address, '0, 3'b010, data, error, aborted);
   if (aborted || error)
     fail($sformatf("read of 0x%03h ended with %s", address, aborted ? "reset" : "ERROR"));
+  if (is_local(address) && ahb_done_waits != 0)
+    fail($sformatf("read of bridge address 0x%03h took %0d wait states", address, ahb_done_waits));
 endtask
 
 task automatic reg_check(input logic [11:0] address, input logic [31:0] expected, input string what);
@@ -182,7 +229,7 @@ logic [127:0]  s_valid;
 logic [1535:0] s_time;
 
 task automatic wait_clk(input int cycles);
-  repeat (cycles) @(posedge clk);
+  repeat (cycles) clk_tick();
 endtask
 
 task automatic fe_idle();
@@ -206,28 +253,34 @@ task automatic fe_slot(input int row, input bit sf_end);
   pix_sf_end    <= sf_end;
   pix_valid     <= s_valid;
   pix_time      <= s_time;
-  @(posedge clk);
+  clk_tick();
   fe_idle();
 endtask
 
 // waits for pix_busy to rise and fall, plus one edge for the monitor to see the end
 task automatic fe_wait_gap(input int limit);
   int n;
-  n = 0;
-  while (!pix_busy) begin
+  bit busy;
+  n    = 0;
+  busy = 1'b0;
+  while (!busy) begin
     @(posedge clk);
+    busy = pix_busy;
+    #(DRIVE_NS);
     n++;
     if (n > 64)
       fail("pix_busy did not rise after pix_sf_end");
   end
   n = 0;
-  while (pix_busy) begin
+  while (busy) begin
     @(posedge clk);
+    busy = pix_busy;
+    #(DRIVE_NS);
     n++;
     if (n > limit)
       fail($sformatf("gap did not end within %0d cycles", limit));
   end
-  @(posedge clk);
+  clk_tick();
 endtask
 
 task automatic slot_clear();
@@ -303,6 +356,6 @@ endtask
 // a one-slot subframe, used as the first subframe after a reset or to resynchronise
 task automatic single_slot_subframe(input int band);
   slot_clear();
-  @(posedge clk);
+  clk_tick();
   fe_slot(band * 4, 1'b1);
 endtask

@@ -57,7 +57,7 @@ task automatic play_case(input string name);
       end
       4'h2: begin
         if (!aligned)
-          @(posedge clk);
+          clk_tick();
         aligned = 1'b1;
         events  = command[19:0];
         slot_clear();
@@ -78,7 +78,7 @@ task automatic play_case(input string name);
       end
       4'h5: begin
         if (!aligned)
-          @(posedge clk);
+          clk_tick();
         aligned = 1'b1;
         wait_clk(command[23:0]);
         index += 1;
@@ -92,7 +92,7 @@ task automatic play_case(input string name);
   // every listed record, and nothing after them
   waited = 0;
   while (case_expected.size() != 0) begin
-    @(posedge clk);
+    clk_tick();
     waited++;
     if (waited > 4000)
       fail($sformatf("case %s: %0d records never arrived, next %s", name, case_expected.size(),

@@ -5,7 +5,7 @@
 // ============================================================================
 // State
 // ============================================================================
-localparam int STAGE_ENTRIES = 8;
+localparam int STAGE_ENTRIES = 4;
 
 typedef enum int {M_UNINIT, M_RESET, M_CLEAR, M_OPEN, M_GAP} model_state_t;
 
@@ -182,11 +182,12 @@ task automatic model_reset();
       m_stage_used[p][b] = 0;
   end
 
-  // the window table has no stated reset value
   for (int p = 0; p < 4; p++)
     for (int band = 0; band < 8; band++)
-      for (int m = 0; m < 8; m++)
-        m_window_known[p][band][m] = 1'b0;
+      for (int m = 0; m < 8; m++) begin
+        m_window[p][band][m]       = 0;
+        m_window_known[p][band][m] = 1'b1;
+      end
 
   m_records.delete();
 endtask
@@ -646,9 +647,10 @@ task automatic model_step();
       if (dl_valid)
         fail("dl_valid high during the clear");
       if (!busy_now) begin
-        m_last_clear_length = cycle - m_clear_start_edge;
-        if (m_last_clear_length < 510 || m_last_clear_length > 518)
-          fail($sformatf("clear after rst_n lasted %0d edges, expected 512 plus the synchroniser",
+        // released at r, the second edge that samples rst_n high, pix_busy falls at r+512
+        m_last_clear_length = cycle - 1 - (m_clear_start_edge + 1);
+        if (m_last_clear_length != 512)
+          fail($sformatf("pix_busy fell %0d edges after the synchronised release, expected 512",
                          m_last_clear_length));
         model_gap_end(1'b1);
       end
@@ -671,10 +673,8 @@ task automatic model_step();
   endcase
 
   if (pend_valid) begin
-    // the top's counters leave reset with the synchroniser, so early clear slots may go uncounted
-    if (m_state == M_CLEAR && pend_edge < m_clear_start_edge + 4)
-      m_overrun_slack++;
-    else
+    // slots up to r are sampled while the synchronised reset holds, and nothing counts them
+    if (m_state != M_CLEAR || pend_edge > m_clear_start_edge + 1)
       model_slot(pend_edge, !busy_now, pend_row, pend_sf_end, pend_pix_valid, pend_pix_time);
   end
 
@@ -691,9 +691,14 @@ endtask
 // ============================================================================
 // Register view
 // ============================================================================
+function automatic bit is_local(input logic [11:0] address);
+  logic [11:0] word;
+  word = {address[11:2], 2'b00};
+  return word == A_ID || word == A_BRIDGE || word == 12'h03C || word > A_STAT_DATA;
+endfunction
+
 task automatic model_reg_write(input logic [11:0] address, input logic [31:0] data);
-  int p;
-  case (address)
+  case ({address[11:2], 2'b00})
     A_CONFIG:          m_config_staged = data & 32'h0000_31FF;
     A_PEAK_THRESHOLD:  m_peak_threshold = data[15:0];
     A_HOT_LIMIT:       m_hot_limit = data[14:0];
@@ -720,7 +725,7 @@ endtask
 function automatic logic [31:0] model_reg_value(input logic [11:0] address);
   logic [31:0] value;
   value = '0;
-  case (address)
+  case ({address[11:2], 2'b00})
     A_ID:              value = 32'h4849_5354;
     A_BRIDGE:          value = 32'd1;
     A_CONFIG:          value = m_config_staged;

@@ -10,12 +10,13 @@ localparam int GAP_LIMIT = 20000;
 
 // both resets at their minimum length, hresetn released on an hclk edge
 task automatic reset_both();
+  bench_started = 1'b1;
   fe_idle();
   ahb_idle();
-  @(posedge hclk);
+  hclk_tick();
   rst_n   <= 1'b0;
   hresetn <= 1'b0;
-  repeat (5) @(posedge hclk);
+  repeat (5) hclk_tick();
   hresetn <= 1'b1;
   rst_n   <= 1'b1;
 endtask
@@ -24,15 +25,19 @@ endtask
 task automatic wait_ready();
   logic [31:0] data;
   int          n;
-  @(posedge clk);
-  n = 0;
-  while (pix_busy) begin
+  bit          busy;
+  clk_tick();
+  n    = 0;
+  busy = 1'b1;
+  while (busy) begin
     @(posedge clk);
+    busy = pix_busy;
+    #(DRIVE_NS);
     n++;
     if (n > 800)
       fail("pix_busy stayed high after the clear");
   end
-  @(posedge clk);
+  clk_tick();
   n = 0;
   do begin
     reg_read(A_BRIDGE, data);
@@ -65,7 +70,7 @@ endtask
 // ============================================================================
 task automatic workload_subframe(input int band, input int slots);
   int row;
-  @(posedge clk);
+  clk_tick();
   for (int k = 0; k < slots; k++) begin
     row = $urandom % 4;
     if (k < 4)
@@ -137,7 +142,7 @@ task automatic shapes_subframe(input int band, input int slots);
   int height;
   int row;
   height = shape_size(m_config_active[3:2]);
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < slots; s++) begin
     row = (height == 1) ? (s % 2) * 2 : $urandom % 4;
     slot_traffic(band, row, 100, 30, 0, 1'b1, s % 2);
@@ -209,7 +214,7 @@ endtask
 // directed: forwarding, saturation, window ends
 // ============================================================================
 task automatic directed_forwarding_subframe();
-  @(posedge clk);
+  clk_tick();
 
   // five consecutive slots; partition 0 one pattern per bank, partition 1 shared-bank cases
   for (int s = 0; s < 5; s++) begin
@@ -295,13 +300,13 @@ task automatic saturation_subframe(input int band, input int slots);
   slot_event(65, 511);
   slot_event(66, 256);
   slot_event(67, 256);
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < slots; s++)
     fe_slot(band * 4, s == slots - 1);
 endtask
 
 task automatic roi_subframe(input int band);
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 24; s++) begin
     slot_clear();
     for (int column = 0; column < 128; column++)
@@ -311,7 +316,7 @@ task automatic roi_subframe(input int band);
     if (s == 11) begin
       wait_clk(8);
       set_window(1, band, 0, 100);
-      @(posedge clk);
+      clk_tick();
     end
   end
 endtask
@@ -409,7 +414,7 @@ task automatic test_staging();
   join
 
   // band 0: the free-entry boundary on partition 0 bank 0, then dense bursts
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 4; s++) begin
     slot_clear();
     for (int lane = 0; lane < 4; lane++) begin
@@ -437,7 +442,7 @@ task automatic test_staging();
   reg_write(A_IRQ_STATUS, 32'hF);
 
   // band 1: sparse, so no drop and the drop flag stays clear
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 40; s++) begin
     slot_traffic(1, s % 4, 3, 50, 0, 1'b0, 0);
     fe_slot(4 + s % 4, s == 39);
@@ -447,7 +452,7 @@ task automatic test_staging();
   check_counters("sparse");
 
   // band 2: three words a macropixel, full staging still merges
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 60; s++) begin
     slot_clear();
     for (int column = 0; column < 128; column++)
@@ -467,6 +472,7 @@ endtask
 task automatic test_protocol();
   int  n;
   bit  seen_busy;
+  bit  busy;
 
   fe_junk = 1'b1;
   start_run();
@@ -476,7 +482,7 @@ task automatic test_protocol();
     write_band_windows(band, 0, 37 * band);
 
   // first subframe after reset: dropped with no error, even with a foreign band inside
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 5; s++) begin
     slot_traffic(3, s % 4, 50, 20, 0, 1'b0, 0);
     fe_slot((s == 2) ? 25 : 12 + s % 4, s == 4);
@@ -485,7 +491,7 @@ task automatic test_protocol();
   check_counters("first subframe");
 
   // band 4 with foreign slots inside, then a slot every cycle through the gap
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 30; s++) begin
     slot_traffic(4, s % 4, 60, 30, 5, 1'b0, 0);
     fe_slot((s % 7 == 3) ? 20 + s % 4 : (s == 10) ? 1 : 16 + s % 4, s == 29);
@@ -500,10 +506,12 @@ task automatic test_protocol();
     pix_valid     <= s_valid;
     pix_time      <= s_time;
     @(posedge clk);
+    busy = pix_busy;
+    #(DRIVE_NS);
     n++;
-    if (pix_busy)
+    if (busy)
       seen_busy = 1'b1;
-    if (seen_busy && !pix_busy)
+    if (seen_busy && !busy)
       break;
     if (n > GAP_LIMIT)
       fail("gap did not end under overrun");
@@ -520,14 +528,14 @@ task automatic test_protocol();
   note($sformatf("%0d overrun slots", m_overruns));
 
   // out of step: band 2 where 6 is expected, one error, then back in step at band 3
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 6; s++) begin
     slot_traffic(3, s % 4, 20, 0, 0, 1'b0, 0);
     fe_slot((s == 3) ? 24 : 8 + s % 4, s == 5);
   end
   fe_wait_gap(GAP_LIMIT);
   check_counters("out of step");
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 20; s++) begin
     slot_traffic(3, s % 4, 60, 30, 0, 1'b0, 0);
     fe_slot(12 + s % 4, s == 19);
@@ -538,10 +546,10 @@ task automatic test_protocol();
 
   // one-slot subframe of band 4, then band 5 ending on a foreign slot
   slot_traffic(4, 1, 80, 50, 0, 1'b0, 0);
-  @(posedge clk);
+  clk_tick();
   fe_slot(17, 1'b1);
   fe_wait_gap(GAP_LIMIT);
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 6; s++) begin
     slot_traffic(5, s % 4, 60, 30, 0, 1'b0, 0);
     fe_slot((s == 5) ? 6 : 20 + s % 4, s == 5);
@@ -580,7 +588,7 @@ task automatic test_link();
   // band 0 under random stalls
   link_mode          = 1;
   link_ready_percent = 30;
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 200; s++) begin
     slot_traffic(0, s % 4, 60, 40, 5, 1'b0, 0);
     fe_slot(s % 4, s == 199);
@@ -592,14 +600,14 @@ task automatic test_link();
 
   // band 1 with the link closed: the sweep must wait, and pix_busy stays high
   link_mode = 2;
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 100; s++) begin
     slot_traffic(1, s % 4, 60, 40, 5, 1'b0, 0);
     fe_slot(4 + s % 4, s == 99);
   end
   wait_clk(4);
   for (n = 0; n < 30000; n++) begin
-    @(posedge clk);
+    clk_tick();
     if (!pix_busy)
       fail("gap ended while the link accepted nothing");
   end
@@ -615,7 +623,7 @@ task automatic test_link();
   // band 2 with a mostly open link
   link_mode          = 1;
   link_ready_percent = 85;
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 100; s++) begin
     slot_traffic(2, s % 4, 60, 40, 5, 1'b0, 0);
     fe_slot(8 + s % 4, s == 99);
@@ -632,18 +640,23 @@ endtask
 // ============================================================================
 task automatic ahb_non_transfer(input bit select, input logic [1:0] trans, input logic [11:0] address,
                                 input logic [31:0] data);
-  @(posedge hclk);
+  bit done;
+  bit response;
+  hclk_tick();
   hsel   <= select;
   haddr  <= address;
   htrans <= trans;
   hwrite <= 1'b1;
   hsize  <= 3'b010;
-  @(posedge hclk);
+  hclk_tick();
   hsel   <= 1'b0;
   htrans <= 2'b00;
   hwdata <= data;
   @(posedge hclk);
-  if (!hreadyout || hresp)
+  done     = hreadyout;
+  response = hresp;
+  #(DRIVE_NS);
+  if (!done || response)
     fail($sformatf("idle bus cycle (hsel %0d htrans %0d) was answered", select, trans));
   ahb_idle();
 endtask
@@ -651,41 +664,51 @@ endtask
 // address phase of the second read inside the data phase of the first
 task automatic ahb_read_pair(input logic [11:0] first, input logic [11:0] second);
   logic [31:0] data;
+  bit          done;
+  bit          response;
   int          waits;
-  @(posedge hclk);
+  hclk_tick();
   hsel   <= 1'b1;
   haddr  <= first;
   htrans <= 2'b10;
   hwrite <= 1'b0;
   hsize  <= 3'b010;
-  @(posedge hclk);
+  hclk_tick();
   haddr  <= second;
   waits = 0;
   do begin
     @(posedge hclk);
+    done     = hreadyout;
+    response = hresp;
+    data     = hrdata;
+    #(DRIVE_NS);
     waits++;
     if (waits > 200)
       fail("first read of a pair never completes");
-  end while (!hreadyout);
-  if (hresp || hrdata !== model_reg_value(first))
-    fail($sformatf("pipelined read of 0x%03h gave %08h resp %0d", first, hrdata, hresp));
+  end while (!done);
+  if (response || data !== model_reg_value(first))
+    fail($sformatf("pipelined read of 0x%03h gave %08h resp %0d", first, data, response));
   hsel   <= 1'b0;
   htrans <= 2'b00;
   waits = 0;
   do begin
     @(posedge hclk);
+    done     = hreadyout;
+    response = hresp;
+    data     = hrdata;
+    #(DRIVE_NS);
     waits++;
     if (waits > 200)
       fail("second read of a pair never completes");
-  end while (!hreadyout);
-  if (hresp || hrdata !== model_reg_value(second))
-    fail($sformatf("pipelined read of 0x%03h gave %08h resp %0d", second, hrdata, hresp));
+  end while (!done);
+  if (response || data !== model_reg_value(second))
+    fail($sformatf("pipelined read of 0x%03h gave %08h resp %0d", second, data, response));
   ahb_idle();
 endtask
 
 task automatic check_irq_pin(input string what);
   bit expected;
-  repeat (8) @(posedge hclk);
+  repeat (8) hclk_tick();
   expected = |(m_irq_status & m_irq_enable);
   if (irq !== expected)
     fail($sformatf("%s: irq %0d, expected %0d (status %h enable %h)", what, irq, expected,
@@ -715,6 +738,7 @@ task automatic test_regs();
   reg_expect_error(1'b1, A_LEAD, 32'h5, 3'b010, "write in the clear");
   reg_check(A_ID, 32'h4849_5354, "ID in the clear");
   reg_check(A_BRIDGE, 32'h0, "BRIDGE in the clear");
+  reg_check(12'h050, 32'h0, "unused address in the clear");
   wait_ready();
 
   // reset values
@@ -763,28 +787,39 @@ task automatic test_regs();
   end
   reg_check_model(A_CONFIG, "after refused writes");
 
+  // byte address bits 1:0 are ignored
+  reg_write(A_PEAK_THRESHOLD + 1, 32'h5);
+  reg_check_model(A_PEAK_THRESHOLD + 3, "PEAK_THRESHOLD at an unaligned address");
+  reg_write(A_PEAK_THRESHOLD, 2);
+
   // bus cycles that are not transfers, and a SEQ transfer
   ahb_non_transfer(1'b1, 2'b00, A_LEAD, 32'h77);
   ahb_non_transfer(1'b1, 2'b01, A_LEAD, 32'h78);
   ahb_non_transfer(1'b0, 2'b10, A_LEAD, 32'h79);
   reg_check_model(A_LEAD, "after idle bus cycles");
   begin
-    logic [31:0] rdata;
-    bit          error;
-    bit          aborted;
+    bit done;
+    bit response;
     hsel   <= 1'b1;
     haddr  <= A_LEAD;
     htrans <= 2'b11;
     hwrite <= 1'b1;
     hsize  <= 3'b010;
-    @(posedge hclk);
-    while (!hready) @(posedge hclk);
+    do begin
+      @(posedge hclk);
+      done = hready;
+      #(DRIVE_NS);
+    end while (!done);
     hsel   <= 1'b0;
     htrans <= 2'b00;
     hwdata <= 32'h21;
-    @(posedge hclk);
-    while (!hreadyout) @(posedge hclk);
-    if (hresp)
+    do begin
+      @(posedge hclk);
+      done     = hreadyout;
+      response = hresp;
+      #(DRIVE_NS);
+    end while (!done);
+    if (response)
       fail("SEQ write ended with ERROR");
     model_reg_write(A_LEAD, 32'h21);
     ahb_idle();
@@ -839,7 +874,7 @@ task automatic test_regs();
 
   // band 0: a target below a parked window, hot and saturated pixels
   reg_write(A_STAT_INDEX, {2'd1, 9'd18});
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 16; s++) begin
     slot_clear();
     for (int lane = 0; lane < 4; lane++) slot_event(lane, 100);
@@ -849,8 +884,10 @@ task automatic test_regs();
     if (s % 4 == 2 && s < 12) slot_event(71, 300);
     if (s % 4 == 0) slot_event(96 + 10, 5);
     if (s % 4 == 0) slot_event(96 + 11, 5);
-    if (s == 8)
+    if (s == 8) begin
       reg_write(A_CONFIG, 32'h0000_100A);
+      clk_tick();
+    end
     fe_slot(s % 4, s == 15);
   end
 
@@ -884,7 +921,7 @@ task automatic test_regs();
   check_counters("band 7 out of step");
 
   // band 0 again with masks in force and the wrapped window
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 16; s++) begin
     slot_clear();
     for (int lane = 0; lane < 4; lane++) slot_event(lane, 100);
@@ -913,7 +950,7 @@ task automatic scramble_inputs(input int cycles);
   link_mode   = 1;
   hready_free = 1'b1;
   for (int k = 0; k < cycles; k++) begin
-    @(posedge clk);
+    clk_tick();
     pix_row_valid <= $urandom;
     pix_row       <= $urandom;
     pix_sf_end    <= $urandom;
@@ -938,7 +975,7 @@ task automatic scramble_inputs(input int cycles);
 endtask
 
 task automatic accepted_subframe(input int band, input int slots);
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < slots; s++) begin
     slot_traffic(band, s % 4, 60, 40, 5, 1'b0, 0);
     fe_slot(band * 4 + s % 4, s == slots - 1);
@@ -962,8 +999,11 @@ task automatic first_cycle_access(input int kind, input bit clk_in_clear);
         fail("first-cycle write aborted");
       if (clk_in_clear && !error)
         fail("write in the first cycle after rst_n completed without ERROR");
+      if (!clk_in_clear && error)
+        fail("write in the first cycle after hresetn ended with ERROR, it should wait for clk_ready");
       if (!error)
         model_reg_write(A_PEAK_THRESHOLD, 32'h0000_0123);
+      reg_check_model(A_PEAK_THRESHOLD, "write in the first cycle after reset");
     end
     default: begin
       ahb_transfer(1'b0, A_HOT_LIMIT, '0, 3'b010, rdata, error, aborted);
@@ -971,6 +1011,8 @@ task automatic first_cycle_access(input int kind, input bit clk_in_clear);
         fail("first-cycle read aborted");
       if (clk_in_clear && !error)
         fail("read in the first cycle after rst_n completed without ERROR");
+      if (!clk_in_clear && error)
+        fail("read in the first cycle after hresetn ended with ERROR, it should wait for clk_ready");
       if (!error && rdata !== model_reg_value(A_HOT_LIMIT))
         fail($sformatf("HOT_LIMIT read in the first cycle after reset gave %08h", rdata));
     end
@@ -986,7 +1028,7 @@ task automatic sweep_rst_n_point(input real offset_ns, input int kind);
   realtime     release_time;
   realtime     start_time;
 
-  @(posedge hclk);
+  hclk_tick();
   start_time = $realtime;
   fork
     begin
@@ -1032,15 +1074,15 @@ task automatic sweep_hresetn_point(input int offset_cycles, input int kind, inpu
 
   old_lead = m_lead;
   new_lead = 32'h0000_0200 + offset_cycles;
-  @(posedge hclk);
+  hclk_tick();
   fork
     ahb_transfer(1'b1, A_LEAD, new_lead, 3'b010, rdata, error, aborted);
     begin
-      repeat (offset_cycles) @(posedge hclk);
+      repeat (offset_cycles) hclk_tick();
       hresetn <= 1'b0;
       if (with_rst_n)
         rst_n <= 1'b0;
-      repeat (5) @(posedge hclk);
+      repeat (5) hclk_tick();
       hresetn <= 1'b1;
       if (with_rst_n)
         rst_n <= 1'b1;
@@ -1094,7 +1136,7 @@ task automatic test_resets();
   // rst_n alone in mid-traffic, with a clk register read pending
   reg_write(A_LEAD, 77);
   reg_write(A_CONFIG, 32'h0000_1005);
-  @(posedge clk);
+  clk_tick();
   fork
     begin
       for (int s = 0; s < 700; s++) begin
@@ -1130,7 +1172,7 @@ task automatic test_resets();
   check_counters("after rst_n alone");
   reg_check_model(A_LEAD, "after rst_n alone");
   reg_check_model(A_CONFIG, "after rst_n alone");
-  @(posedge clk);
+  clk_tick();
   for (int s = 0; s < 8; s++) begin
     slot_traffic(1, s % 4, 50, 30, 5, 1'b0, 0);
     fe_slot(4 + s % 4, s == 7);
@@ -1148,14 +1190,14 @@ task automatic test_resets();
   reg_write(A_LEAD, 55);
   reg_write(A_PEAK_THRESHOLD, 9);
   write_band_windows(3, 0, 77);
-  @(posedge clk);
+  clk_tick();
   fork
     accepted_subframe(3, 120);
     begin
       wait_clk(30);
-      @(posedge hclk);
+      hclk_tick();
       hresetn <= 1'b0;
-      repeat (5) @(posedge hclk);
+      repeat (5) hclk_tick();
       hresetn <= 1'b1;
       first_cycle_access(0, 1'b0);
       reg_check_model(A_LEAD, "LEAD after hresetn alone");
@@ -1169,10 +1211,10 @@ task automatic test_resets();
   write_band_windows(4, 0, 99);
   accepted_subframe(4, 80);
   wait_clk(400);
-  @(posedge hclk);
+  hclk_tick();
   rst_n   <= 1'b0;
   hresetn <= 1'b0;
-  repeat (5) @(posedge hclk);
+  repeat (5) hclk_tick();
   rst_n   <= 1'b1;
   hresetn <= 1'b1;
   first_cycle_access(0, 1'b1);
