@@ -2,7 +2,6 @@
 # -----------------------------------------------------------------------------
 # xcheck.sh : four-state reset check of hist_top in poppy
 # -----------------------------------------------------------------------------
-# Usage: tools/xcheck.sh [--self-test | +PLUSARG ...]   (SEEDS="1 2 3" by default)
 set -u
 cd "$(dirname "$0")/.."
 
