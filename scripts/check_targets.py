@@ -339,7 +339,7 @@ def test_report(drops):
 
 
 def self_test():
-    # Core 96 x 75.6 um less a 48 x 37.8 um SRAM: 5443 um2; a cell is 18.1 um2
+    # The core is 96 x 75.6 um less a 48 x 37.8 um SRAM (5443 um2), and a cell is 18.1 um2
     cases = [
         ("good", 100, [0, 120000, 245000, 370000], "0 clk 300\n1 clk 12\n", {"VDD": 1.4, "VSS": 1.2},
          {"VDD": 1.5, "VSS": 1.0}, None),

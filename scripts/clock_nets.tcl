@@ -1,17 +1,13 @@
 # -----------------------------------------------------------------------------
 # clock_nets.tcl : upper clock nets on Metal4/Metal5 with the wide rule
 # -----------------------------------------------------------------------------
-# Environment: CLOCK_DEF (or CLOCK_ODB), CLOCK_LEFS, CLOCK_PORTS, PARTITION_MASTERS,
-# CLOCK_NETS_SELF_TEST=1 for the self-test.
-
-set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) \
-                      : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
-set sram_lef "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
-
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
 }
+
+set platform [env_or PLATFORM_DIR "[env_or FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2"]
+set sram_lef "[env_or PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 
 set trunk_layers  {Metal4 Metal5}
 set clock_ports   [env_or CLOCK_PORTS "clk hclk"]

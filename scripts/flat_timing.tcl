@@ -1,8 +1,10 @@
 # -----------------------------------------------------------------------------
 # flat_timing.tcl : flat clock and slack check across both levels
 # -----------------------------------------------------------------------------
-# Runs in sta or openroad from the project root. Each mode and corner is timed
-# in a session of its own, started from this one.
+# Each mode and corner is timed in a session of its own, started from this one,
+# so that one corner's clock latencies never mix with the other's. Run it in sta
+# or the router's session. OpenROAD's hierarchical link leaves the boundary nets
+# partly annotated, which this check reports as a failure.
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
