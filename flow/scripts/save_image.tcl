@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# save_image.tcl : picture of a placed stage
+# save_image.tcl : placement and congestion pictures of a stage
 # -----------------------------------------------------------------------------
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -8,8 +8,9 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(STAGE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Blockages/*" visible true
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+set resolution $::env(IMAGE_RESOLUTION)
+set quiet [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}]
+
+save_image -resolution $resolution {*}$quiet $::env(IMAGE_DIR)/layout.png
+save_image -resolution $resolution {*}$quiet \
+  -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $::env(IMAGE_DIR)/congestion.png
