@@ -92,9 +92,9 @@ set_input_delay  {*}$hclk_launch -min 0.0 $ahb_inputs
 set_output_delay {*}$hclk_launch -max 9.0 $ahb_outputs
 set_output_delay {*}$hclk_launch -min 0.0 $ahb_outputs
 
-# Test. The scan outputs carry nothing in functional mode, where they only have
-# to settle within the cycle: the chains of the west partitions cross the die.
-set scan_out_max [expr {$sdc_mode eq "shift" ? 4.3 : 0.0}]
+# Test. The scan outputs carry nothing in functional mode, where they get a
+# small budget: the chains of the west partitions cross the whole die.
+set scan_out_max [expr {$sdc_mode eq "shift" ? 4.3 : 1.0}]
 set_input_delay  {*}$clk_launch  -max 3.5 $clk_test_in
 set_input_delay  {*}$clk_launch  -min 0.0 $clk_test_in
 set_output_delay {*}$clk_launch  -max $scan_out_max $clk_test_out
