@@ -9,6 +9,38 @@ synth = "build/hist_part/synth/hist_part.v"
 def   = "build/hist_part/final/hist_part.def"
 gds   = "build/hist_part/final/hist_part.gds"
 
+# -----------------------------------------------------------------------------
+# Port budgets, derived from the top's (specification, section on budgets)
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name   = "clk"
+modes  = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name     = ["pix_valid*", "pix_time*"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 4.0]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name     = ["pix_row_valid", "pix_row*", "pix_sf_end"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 4.5]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name     = ["pix_open", "cfg_shape_*", "cfg_roi_col*", "cfg_bin_width*", "cfg_win_we", "cfg_win_addr*", "cfg_win_wdata*", "pk_req", "pk_mp*", "pk_word*", "st_mask_*", "rst_n", "scan_en", "test_mode", "scan_in*"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 3.5]
+driver   = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = ["pix_issue*", "cfg_win_rdata*", "pk_rvalid", "pk_rdata*", "pk_window*", "pk_drops*", "st_cnt_*", "scan_out*"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 4.3]
+load_ff   = 10
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -17,11 +49,11 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # -----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/hist_part_func.sdc"]
+sdc  = ["constraints/hist_part_func.sdc", "constraints/grade.tcl"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/hist_part_shift.sdc"]
+sdc  = ["constraints/hist_part_shift.sdc", "constraints/grade.tcl"]
 
 # -----------------------------------------------------------------------------
 # Scan added after synthesis

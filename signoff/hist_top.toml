@@ -23,11 +23,11 @@ lib  = { slow = "build/hist_part/views/hist_part_slow.lib", typical = "build/his
 # -----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/hist_top_func.sdc"]
+sdc  = ["constraints/hist_top_func.sdc", "constraints/grade.tcl"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/hist_top_shift.sdc"]
+sdc  = ["constraints/hist_top_shift.sdc", "constraints/grade.tcl"]
 
 # -----------------------------------------------------------------------------
 # Scan added after synthesis
