@@ -2,6 +2,7 @@
 # tools.mk : recipes that run gatesyn, laypnr, eqcheck and poppy
 # -----------------------------------------------------------------------------
 THREADS      ?= 8
+comma        := ,
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PNR_EXE      := $(shell command -v laypnr)
 
@@ -30,33 +31,39 @@ define pnr_script
 endef
 
 # -----------------------------------------------------------------------------
-# Equivalence: $(call equivalence,TOP,DIR,NETLIST,STAGES,CLOCKS,JSON)
+# Equivalence: $(call equivalence,TOP,DIR,NETLIST,STAGES,CLOCK,JSON,MACRO_LIBS,RESET)
 # -----------------------------------------------------------------------------
 # eqcheck wants its inputs one folder below its working folder, and the scan
-# outputs off both sides; scan_en is held at 0.
+# outputs off both sides; scan_en is held at 0. The reference holds x where
+# the RTL leaves a value open, so those bits may take any value.
+EQ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(7)
+
 define equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
-	cd $(2) && gatesyn ref --top $(1) --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --blackbox RM_IHPSG13_2P_512x32_c2_bm_bist --remove-port scan_out \
+	cd $(2) && gatesyn ref --top $(1) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
 	  -o in/ref.v --findings in/ref.found $$(jq -r '.files[] | "$(CURDIR)/" + .' $(CURDIR)/$(6)) > ref.log 2>&1
 	python3 flow/scripts/drop_port.py $(3) scan_out $(2)/in/net.v
 	cp -r $(4) $(2)/in/stages
 	printf '%s\n' \
-	  "input_paths: [[in/ref.v, in/ref.v.boxes], [in/net.v, in/ref.v.boxes]]" \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: $(1)" \
 	  "verilog_design2_top: $(1)" \
-	  "liberty_files: [$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]" \
+	  "liberty_files: ['$(subst $(eval) ,'$(comma) ',$(strip $(EQ_LIBS)))']" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
-	  "clock: [$(5)]" \
+	  "clock: ['$(5)']" \
+	  "reset: {$(8): 0}" \
+	  "reset_cycles: 2" \
 	  "constants: {scan_en: 0}" \
-	  "hints: [in/stages]" \
+	  "hints: ['in/stages']" \
 	  "budget_wall_s: 3600" \
 	  "threads: $(THREADS)" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(2)/job.yaml
-	cd $(2) && eqcheck --config job.yaml
+	cd $$(realpath $(2)) && eqcheck --config job.yaml
 endef
 
 # -----------------------------------------------------------------------------
