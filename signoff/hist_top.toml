@@ -9,6 +9,62 @@ synth = "build/hist_top/synth/hist_top.v"
 def   = "build/hist_top/final/hist_top.def"
 gds   = "build/hist_top/final/hist_top.gds"
 
+# -----------------------------------------------------------------------------
+# Port budgets beyond the specification's locked ones
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name    = "*"
+modes   = ["func", "shift"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name     = "dl_ready"
+modes    = ["func", "shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "pix_busy"
+modes     = ["func", "shift"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func", "shift"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name     = ["pix_row_valid", "pix_row*", "pix_sf_end", "pix_valid*", "pix_time*"]
+modes    = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "dl_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name      = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp", "irq"]
+modes     = ["shift"]
+input_ns  = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func", "shift"]
+input_ns = [0.0, 3.5]
+
+# The scan outputs carry no function in the functional mode.
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.3]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
