@@ -86,6 +86,7 @@ detail-part: $(PART)/place/placed.def
 $(PART)/place/placed.def: $(PART)/stamps/detail.sum
 	time $(call layout,flow/part/config.mk,$(PART)/orfs,do-3_4_place_resized do-3_5_place_dp \
 	  do-3_place do-3_place.sdc do-3_6_place_repair_timing)
+	cp $(PART_RESULTS)/3_6_place_repair_timing.odb $(PART_RESULTS)/3_place.odb
 	cp $(PART_RESULTS)/3_6_place_repair_timing.odb $(PART)/place/placed.odb
 	STAGE_ODB=$(PART)/place/placed.odb STAGE_DEF=$@.tmp STAGE_NETLIST=$(PART)/place/placed.v \
 	  $(call pnr_script,flow/scripts/write_def.tcl,$(PART)/place/write_placed.log)
@@ -171,6 +172,7 @@ $(TOP)/stamps/detail.sum: $(TOP)/place/global.def FORCE
 $(TOP)/place/placed.def: $(TOP)/stamps/detail.sum
 	time $(call layout,flow/top/config.mk,$(TOP)/orfs,do-3_4_place_resized do-3_5_place_dp \
 	  do-3_place do-3_place.sdc do-3_6_place_repair_timing)
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP)/place/placed.odb
 	STAGE_ODB=$(TOP)/place/placed.odb STAGE_DEF=$@.tmp STAGE_NETLIST=$(TOP)/place/placed.v \
 	  $(call pnr_script,flow/scripts/write_def.tcl,$(TOP)/place/write_placed.log)
