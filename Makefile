@@ -126,7 +126,7 @@ $(PART)/views/hist_part.lef: $(PART)/place/placed.def
 # Partition: equivalence of the placed netlist with the RTL
 # -----------------------------------------------------------------------------
 eqcheck-part: $(PART)/place/placed.def
-	$(call equivalence,hist_part,$(PART)/eqcheck,$(PART)/place/placed.v,$(PART)/synth/stages,clk,$(PART_JSON),$(SRAM_SLOW),rst_n)
+	$(call equivalence,hist_part,$(PART)/equivalence,$(PART)/place/placed.v,$(PART)/synth/stages,clk,$(PART_JSON),$(SRAM_SLOW),rst_n)
 
 # -----------------------------------------------------------------------------
 # Top: synthesis with the partition as a placed macro

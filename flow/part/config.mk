@@ -49,7 +49,11 @@ export POST_FLOORPLAN_TCL    = flow/scripts/scan_swap.tcl
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-export PLACE_DENSITY                 = 0.60
+# One site of padding on each side of a cell spreads the front region's hot
+# spots; it took the placed partition's global-route overflow from 15,379 to
+# 8,630 (run place_padding).
+export PLACE_DENSITY                 = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
