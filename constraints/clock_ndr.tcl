@@ -2,8 +2,8 @@
 # clock_ndr.tcl : wide, spaced clock trunks on Metal4 and Metal5
 # -----------------------------------------------------------------------------
 # A net above the leaf level drives no clock pin of a register or macro. Those
-# nets take double width and double spacing on the two upper signal layers;
-# the leaf nets keep the default rule.
+# nets take double width and double spacing on the two upper signal layers,
+# and the leaf nets keep the default rule.
 
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 

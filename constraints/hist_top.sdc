@@ -92,8 +92,8 @@ set_input_delay  {*}$hclk_launch -min 0.0 $ahb_inputs
 set_output_delay {*}$hclk_launch -max 9.0 $ahb_outputs
 set_output_delay {*}$hclk_launch -min 0.0 $ahb_outputs
 
-# Test. The scan outputs carry nothing in functional mode, where they get a
-# small budget: the chains of the west partitions cross the whole die.
+# Test. The scan outputs carry nothing in functional mode, where the chains of
+# the west partitions cross the whole die, so there they get 1 ns.
 set scan_out_max [expr {$sdc_mode eq "shift" ? 4.3 : 1.0}]
 set_input_delay  {*}$clk_launch  -max 3.5 $clk_test_in
 set_input_delay  {*}$clk_launch  -min 0.0 $clk_test_in
@@ -108,7 +108,7 @@ set_output_delay {*}$hclk_launch -min 0.0 $hclk_test_out
 # Asynchronous reset
 # -----------------------------------------------------------------------------
 # rst_n has no clock. Its assertion is bounded to one clk period so that every
-# reset pin sees it in the same cycle; removal is not timed because the
+# reset pin sees it in the same cycle. Removal is not timed because the
 # synchroniser releases the reset.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
