@@ -2,7 +2,7 @@
 # grade.tcl : automotive grade 1 derates
 # -----------------------------------------------------------------------------
 # Grade 1 adds 5% of late cell delay on top of the 5% on-chip variation, on
-# data and clock paths alike; sourced after the SDC of every mode.
+# data and clock paths alike. It is sourced after the SDC of every mode.
 
 # -----------------------------------------------------------------------------
 # Cells

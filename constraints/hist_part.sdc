@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 # The mode file sets sdc_mode (func or shift) and clk_period before sourcing
 # this file. The layout flow sets sdc_scan_free, and the timing views set
-# sdc_no_drivers; both are unset in sign-off.
+# sdc_no_drivers. Sign-off sets neither.
 
 # -----------------------------------------------------------------------------
 # Clock
