@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # fastroute.tcl : global routing layers and capacity
 # -----------------------------------------------------------------------------
-# Metal2 holds most pin access, so it gets the largest reserve; the upper
+# Metal2 holds most pin access, so it gets the largest reserve, and the upper
 # layers keep most of their tracks. Clock nets above the leaves run on the
 # two upper layers only.
 
