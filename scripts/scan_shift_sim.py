@@ -7,13 +7,15 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 from pathlib import Path
 
 MAX_LENGTH = 300
 PERIOD_NS = 40.0
-SIM_TIMEOUT_S = 900
+SIM_TIMEOUT_S = 1800
+ICARUS_LIMIT = 100000
 EXTRA_CYCLES = 64
 
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -306,6 +308,11 @@ class Design:
                 return f"(through {cell})"
         return None
 
+    def leaf_count(self, module=None):
+        module = module or self.top
+        return sum(self.leaf_count(cell) if cell in self.modules else 1
+                   for cell, _, _ in self.modules[module].instances)
+
     def scan_flops(self, path=None):
         path = path or [(self.top, "")]
         found = []
@@ -407,25 +414,46 @@ def write_bench(work, top, cycles, holds, clocks):
     (work / "scan_shift_tb.v").write_text("\n".join(lines) + "\n")
 
 
-def simulate(work, netlists, models, top, cycles, patterns, holds, clocks):
+def run_step(command, log, what, cwd=None):
+    """Runs one step in a process group of its own, so that a time-out ends all of it."""
+    with open(log, "w") as stream:
+        process = subprocess.Popen(command, cwd=cwd, stdout=stream, stderr=subprocess.STDOUT, text=True,
+                                   start_new_session=True)
+        try:
+            status = process.wait(timeout=SIM_TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise CheckError(f"{what} took more than {SIM_TIMEOUT_S} s, see {log}")
+    if status != 0:
+        lines = [line for line in Path(log).read_text().splitlines() if "rror" in line] or ["?"]
+        raise CheckError(f"{what} failed, see {log}: {lines[0][:200]}")
+    return Path(log).read_text()
+
+
+def simulate(work, netlists, models, top, cycles, patterns, holds, clocks, simulator):
     high, low = top.ports["scan_in"][1:]
     width = abs(high - low) + 1
     with open(work / "pattern.mem", "w") as stream:
         for cycle in range(cycles):
             stream.write("".join(str(patterns.get(bit, [0] * cycles)[cycle]) for bit in range(width - 1, -1, -1)) + "\n")
     write_bench(work, top, cycles, holds, clocks)
-    compile_log = work / "compile.log"
-    command = ["iverilog", "-g2012", "-o", str(work / "shift.vvp"), "-s", "scan_shift_tb", str(models),
-               *[str(Path(netlist).resolve()) for netlist in netlists], str(work / "scan_shift_tb.v")]
-    result = subprocess.run(command, capture_output=True, text=True, timeout=SIM_TIMEOUT_S)
-    compile_log.write_text(result.stdout + result.stderr)
-    if result.returncode != 0:
-        raise CheckError(f"the simulator could not build the netlist, see {compile_log}: "
-                         + (result.stderr.strip().splitlines() or ["?"])[0])
-    result = subprocess.run(["vvp", "-n", "shift.vvp"], cwd=work, capture_output=True, text=True,
-                            timeout=SIM_TIMEOUT_S)
-    (work / "sim.log").write_text(result.stdout + result.stderr)
-    if result.returncode != 0 or "SHIFT DONE" not in result.stdout:
+    sources = [str(models), *[str(Path(netlist).resolve()) for netlist in netlists], str(work / "scan_shift_tb.v")]
+    (work / "scan_out.txt").unlink(missing_ok=True)
+
+    # Icarus keeps four states; Verilator builds large netlists far faster and starts from random values
+    if simulator == "icarus":
+        run_step(["iverilog", "-g2012", "-o", str(work / "shift.vvp"), "-s", "scan_shift_tb", *sources],
+                 work / "compile.log", "the netlist build")
+        output = run_step(["vvp", "-n", "shift.vvp"], work / "sim.log", "the shift simulation", cwd=work)
+    else:
+        run_step(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                  "--x-assign", "unique", "--x-initial", "unique", "--top-module", "scan_shift_tb",
+                  "-Mdir", str(work / "obj"), "-o", "shift", *sources],
+                 work / "compile.log", "the netlist build")
+        output = run_step([str((work / "obj" / "shift").resolve()), "+verilator+rand+reset+2"],
+                          work / "sim.log", "the shift simulation", cwd=work)
+    if "SHIFT DONE" not in output:
         raise CheckError(f"the shift simulation did not finish, see {work / 'sim.log'}")
     rows = (work / "scan_out.txt").read_text().split()
     if len(rows) != cycles:
@@ -445,7 +473,7 @@ def arrival(sent, seen, inverted):
 # =============================================================================
 # Check
 # =============================================================================
-def check(netlists, top_name, cell_lib, macro_libs, work, max_length, holds, seed):
+def check(netlists, top_name, cell_lib, macro_libs, work, max_length, holds, seed, simulator="auto"):
     work.mkdir(parents=True, exist_ok=True)
     for netlist in netlists:
         if not Path(netlist).is_file():
@@ -493,7 +521,10 @@ def check(netlists, top_name, cell_lib, macro_libs, work, max_length, holds, see
     for out_bit, (in_bit, _, _, _) in chains.items():
         if in_bit.startswith("scan_in["):
             patterns[int(in_bit[8:-1])] = [rng.randint(0, 1) for _ in range(cycles)]
-    seen = simulate(work, netlists, models, top, cycles, patterns, holds, clock_ports(top)) if chains else []
+    if simulator == "auto":
+        simulator = "icarus" if design.leaf_count() <= ICARUS_LIMIT else "verilator"
+    print(f"scan {top_name}: {design.leaf_count()} cells, shift simulated in {simulator}")
+    seen = simulate(work, netlists, models, top, cycles, patterns, holds, clock_ports(top), simulator) if chains else []
     rows = []
     for out_bit, (in_bit, flops, inverted, clocks) in sorted(chains.items(), key=lambda item: bit_index(item[0])):
         sent = patterns.get(bit_index(in_bit))
@@ -621,10 +652,11 @@ def main():
     parser.add_argument("--work", default=None)
     parser.add_argument("--max-length", type=int, default=MAX_LENGTH)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", choices=("auto", "icarus", "verilator"), default="auto")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
 
-    for tool in ("yosys", "iverilog", "vvp"):
+    for tool in ("yosys", "iverilog", "vvp", "verilator"):
         if shutil.which(tool) is None:
             print(f"scan: FAIL, {tool} is not on PATH")
             return 1
@@ -638,7 +670,7 @@ def main():
     holds = {"scan_en": 1, "test_mode": 1, "rst_n": 1, "hresetn": 1, "hready": 1}
     try:
         rows, failures, total, loose = check(arguments.netlist, arguments.top, arguments.liberty, macro_libs,
-                                             work, arguments.max_length, holds, arguments.seed)
+                                             work, arguments.max_length, holds, arguments.seed, arguments.simulator)
     except (CheckError, subprocess.TimeoutExpired, OSError) as error:
         print(f"scan {arguments.top}: FAIL, {error}")
         return 1
