@@ -33,10 +33,23 @@ module hist_staging
   output logic [3:0]            drop_events   [MACROPIXELS]
 );
 
-  localparam int INDEX_BITS = $clog2(STAGE_ENTRIES);
-
-  typedef logic [INDEX_BITS-1:0]    index_t;
   typedef logic [STAGE_ENTRIES-1:0] entries_t;
+
+  // Rotation of an entry vector by one place towards higher entries
+  function automatic entries_t rotate(input entries_t bits);
+    return {bits[STAGE_ENTRIES-2:0], bits[STAGE_ENTRIES-1]};
+  endfunction
+
+  // Sum of two one-hot counts, none set past STAGE_ENTRIES - 1
+  function automatic entries_t count_add(input entries_t a, input entries_t b);
+    entries_t sum;
+    for (int o = 0; o < STAGE_ENTRIES; o++) begin
+      sum[o] = 1'b0;
+      for (int i = 0; i <= o; i++)
+        sum[o] = sum[o] || (a[i] && b[o-i]);
+    end
+    return sum;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Entries
@@ -50,22 +63,8 @@ module hist_staging
   logic [7:0] entry_cnt_lo [STAGE_ENTRIES];
   logic [7:0] entry_cnt_hi [STAGE_ENTRIES];
 
-  index_t     head;
   entries_t   head_onehot;
   entries_t   tail_onehot;
-
-  // --------------------------------------------------------------------------
-  // Balanced population count of one slot mask
-  // --------------------------------------------------------------------------
-  function automatic logic [3:0] count_ones(input logic [7:0] bits);
-    logic [1:0] pair [4];
-    logic [2:0] quad [2];
-    for (int i = 0; i < 4; i++)
-      pair[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i+1]};
-    for (int i = 0; i < 2; i++)
-      quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i+1]};
-    return {1'b0, quad[0]} + {1'b0, quad[1]};
-  endfunction
 
   // --------------------------------------------------------------------------
   // Sweep lookup
@@ -100,17 +99,15 @@ module hist_staging
   // Head and issue
   // --------------------------------------------------------------------------
   logic     head_valid;
+  logic     head_hole;
   logic     issue_allowed;
   logic     issue_go;
   logic     pop;
   entries_t leaving;
+  entries_t matchable;
 
-  always_comb begin
-    for (int e = 0; e < STAGE_ENTRIES; e++)
-      head_onehot[e] = head == index_t'(e);
-  end
-
-  assign head_valid = entry_valid[head];
+  assign head_valid = |(head_onehot & entry_valid);
+  assign head_hole  = |(head_onehot & occupied & ~entry_valid);
 
   // A sweep op takes the issue register, so the head waits for that cycle.
   assign issue_allowed = issue_enable && !sweep_taking;
@@ -118,10 +115,23 @@ module hist_staging
 
   // The head steps over a hole without an op, with or without issue enable,
   // so the buffer is empty again shortly after a sweep.
-  assign pop = issue_go || (occupied[head] && !head_valid);
+  assign pop = issue_go || head_hole;
 
   // Validity of the head is left out here because matches need it anyway.
   assign leaving = sweep_take | (head_onehot & {STAGE_ENTRIES{issue_allowed}});
+
+  // head_ready is the head while no sweep op is due, set up a cycle ahead so
+  // that the match sees the leaving entries one gate after the flops.
+  entries_t head_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_ready <= entries_t'(1);
+    else
+      head_ready <= (pop ? rotate(head_onehot) : head_onehot) & {STAGE_ENTRIES{!sweep_valid}};
+  end
+
+  assign matchable = entry_valid & ~sweep_found & ~(head_ready & {STAGE_ENTRIES{issue_enable}});
 
   // --------------------------------------------------------------------------
   // Match
@@ -136,7 +146,7 @@ module hist_staging
     matched = '0;
     for (int e = 0; e < STAGE_ENTRIES; e++) begin
       for (int k = 0; k < BANK_SLOTS; k++) begin
-        match[e][k] = update_valid[k] && entry_valid[e] && !leaving[e] && entry_addr[e] == update_addr[k];
+        match[e][k] = update_valid[k] && matchable[e] && entry_addr[e] == update_addr[k];
         matched[k]  = matched[k] || match[e][k];
       end
     end
@@ -151,42 +161,132 @@ module hist_staging
   // that entry is free. Free entries are those not occupied before the edge,
   // so the entry issued at this edge is not free yet. Updates that reach no
   // free entry are dropped.
-  logic [3:0]            rank      [BANK_SLOTS];
-  index_t                offset    [STAGE_ENTRIES];
-  logic [BANK_SLOTS-1:0] fill      [STAGE_ENTRIES];
+  //
+  // Ranks are one-hot counts, summed in a prefix tree of log2(BANK_SLOTS)
+  // levels. A count of STAGE_ENTRIES or more has no bit set and can never
+  // fill. offset[e] marks the place of entry e past the tail if it is free.
+  localparam int LEVELS = $clog2(BANK_SLOTS);
+
+  entries_t              prefix    [LEVELS+1][BANK_SLOTS];
+  entries_t              rank      [BANK_SLOTS];
+  entries_t              offset    [STAGE_ENTRIES];
+  entries_t              free_rank;
   logic [BANK_SLOTS-1:0] placed;
   logic [BANK_SLOTS-1:0] dropped;
-  entries_t              filled;
+
+  always_comb begin
+    for (int e = 0; e < STAGE_ENTRIES; e++)
+      for (int o = 0; o < STAGE_ENTRIES; o++)
+        offset[e][o] = tail_onehot[(e - o + STAGE_ENTRIES) % STAGE_ENTRIES] && !occupied[e];
+
+    free_rank = '0;
+    for (int e = 0; e < STAGE_ENTRIES; e++)
+      free_rank = free_rank | offset[e];
+  end
 
   always_comb begin
     for (int k = 0; k < BANK_SLOTS; k++)
-      rank[k] = count_ones(unmatched & ((8'd1 << k) - 8'd1));
+      prefix[0][k] = unmatched[k] ? entries_t'(2) : entries_t'(1);
 
-    for (int e = 0; e < STAGE_ENTRIES; e++) begin
-      offset[e] = '0;
-      for (int o = 0; o < STAGE_ENTRIES; o++)
-        if (tail_onehot[(e - o + STAGE_ENTRIES) % STAGE_ENTRIES])
-          offset[e] = offset[e] | index_t'(o);
-    end
-
-    placed = '0;
-    for (int e = 0; e < STAGE_ENTRIES; e++) begin
+    for (int level = 0; level < LEVELS; level++) begin
       for (int k = 0; k < BANK_SLOTS; k++) begin
-        fill[e][k] = !occupied[e] && unmatched[k] && rank[k] == 4'(offset[e]);
-        placed[k]  = placed[k] || fill[e][k];
+        if (k[level])
+          prefix[level+1][k] = count_add(prefix[level][((k >> level) << level) - 1], prefix[level][k]);
+        else
+          prefix[level+1][k] = prefix[level][k];
       end
-      filled[e] = fill[e] != '0;
     end
+
+    rank[0] = entries_t'(1);
+    for (int k = 1; k < BANK_SLOTS; k++)
+      rank[k] = prefix[LEVELS][k-1];
+
+    for (int k = 0; k < BANK_SLOTS; k++)
+      placed[k] = (rank[k] & free_rank) != '0;
     dropped = unmatched & ~placed;
+  end
+
+  // --------------------------------------------------------------------------
+  // Compaction of the unmatched updates
+  // --------------------------------------------------------------------------
+
+  // The fill data does not wait for the ranks: a merge tree packs the
+  // unmatched updates in order, so that packed_update[LEVELS][n] is the n-th
+  // one. At each level a block takes its left half's packed updates and then
+  // its right half's, chosen by the one-hot count of the left half. The top
+  // bit of a packed update tells that it exists.
+  localparam int UPDATE_BITS = 1 + ADDR_BITS + 8;
+
+  typedef logic [UPDATE_BITS-1:0] update_t;
+  typedef logic [BANK_SLOTS:0]    count_t;
+
+  update_t packed_update [LEVELS+1][BANK_SLOTS];
+  count_t  block_count   [LEVELS+1][BANK_SLOTS];
+
+  always_comb begin
+    for (int k = 0; k < BANK_SLOTS; k++) begin
+      packed_update[0][k] = {unmatched[k], update_addr[k], update_inc_lo[k], update_inc_hi[k]};
+      block_count[0][k]   = unmatched[k] ? count_t'(2) : count_t'(1);
+    end
+
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int base = 0; base < BANK_SLOTS; base += 2 << level) begin
+        int size;
+        size = 1 << level;
+
+        block_count[level+1][base] = '0;
+        for (int left = 0; left <= size; left++)
+          for (int right = 0; right <= size; right++)
+            block_count[level+1][base][left+right] = block_count[level+1][base][left+right] ||
+              (block_count[level][base][left] && block_count[level][base+size][right]);
+
+        for (int i = 0; i < 2*size; i++) begin
+          packed_update[level+1][base+i] = '0;
+          for (int left = 0; left <= size; left++) begin
+            if (i < left)
+              packed_update[level+1][base+i] = packed_update[level+1][base+i] |
+                ({UPDATE_BITS{block_count[level][base][left]}} & packed_update[level][base+i]);
+            else if (i - left < size)
+              packed_update[level+1][base+i] = packed_update[level+1][base+i] |
+                ({UPDATE_BITS{block_count[level][base][left]}} & packed_update[level][base+size+i-left]);
+          end
+        end
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
   // Entry update
   // --------------------------------------------------------------------------
 
-  // At most 8 events a cycle reach an entry, and an entry waits at most
-  // STAGE_ENTRIES cycles while issue is enabled, so the 8-bit counts cannot
-  // wrap and need no saturation.
+  // A free entry never matches and an occupied one is never filled, so the
+  // entry registers choose by occupancy alone, which is known early. A free
+  // entry loads the packed update of its place, and only entry_valid tells
+  // whether it was filled.
+  entries_t   filled;
+  addr_t      fill_addr [STAGE_ENTRIES];
+  logic [3:0] fill_lo   [STAGE_ENTRIES];
+  logic [3:0] fill_hi   [STAGE_ENTRIES];
+  logic [3:0] match_lo  [STAGE_ENTRIES];
+  logic [3:0] match_hi  [STAGE_ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < STAGE_ENTRIES; e++) begin
+      update_t fill_update;
+      fill_update = '0;
+      for (int o = 0; o < STAGE_ENTRIES && o < BANK_SLOTS; o++)
+        fill_update = fill_update | ({UPDATE_BITS{offset[e][o]}} & packed_update[LEVELS][o]);
+      {filled[e], fill_addr[e], fill_lo[e], fill_hi[e]} = fill_update;
+
+      match_lo[e] = '0;
+      match_hi[e] = '0;
+      for (int k = 0; k < BANK_SLOTS; k++) begin
+        match_lo[e] = match_lo[e] | ({4{match[e][k]}} & update_inc_lo[k]);
+        match_hi[e] = match_hi[e] | ({4{match[e][k]}} & update_inc_hi[k]);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       entry_valid <= '0;
@@ -194,36 +294,18 @@ module hist_staging
       entry_valid <= filled | (entry_valid & ~leaving);
   end
 
-  // At most one update fills or matches an entry, so one AND-OR select takes
-  // its counts either way. A count adds zero when nothing matches.
-  logic [BANK_SLOTS-1:0] take     [STAGE_ENTRIES];
-  addr_t                 take_addr [STAGE_ENTRIES];
-  logic [3:0]            take_lo   [STAGE_ENTRIES];
-  logic [3:0]            take_hi   [STAGE_ENTRIES];
-
-  always_comb begin
-    for (int e = 0; e < STAGE_ENTRIES; e++) begin
-      take[e]      = fill[e] | match[e];
-      take_addr[e] = '0;
-      take_lo[e]   = '0;
-      take_hi[e]   = '0;
-      for (int k = 0; k < BANK_SLOTS; k++) begin
-        take_addr[e] = take_addr[e] | ({ADDR_BITS{take[e][k]}} & update_addr[k]);
-        take_lo[e]   = take_lo[e] | ({4{take[e][k]}} & update_inc_lo[k]);
-        take_hi[e]   = take_hi[e] | ({4{take[e][k]}} & update_inc_hi[k]);
-      end
-    end
-  end
-
+  // At most 8 events a cycle reach an entry, and an entry waits at most
+  // STAGE_ENTRIES cycles while issue is enabled, so the 8-bit counts cannot
+  // wrap and need no saturation.
   always_ff @(posedge clk) begin
     for (int e = 0; e < STAGE_ENTRIES; e++) begin
-      if (filled[e]) begin
-        entry_addr[e]   <= take_addr[e];
-        entry_cnt_lo[e] <= 8'(take_lo[e]);
-        entry_cnt_hi[e] <= 8'(take_hi[e]);
+      if (occupied[e]) begin
+        entry_cnt_lo[e] <= entry_cnt_lo[e] + 8'(match_lo[e]);
+        entry_cnt_hi[e] <= entry_cnt_hi[e] + 8'(match_hi[e]);
       end else begin
-        entry_cnt_lo[e] <= entry_cnt_lo[e] + 8'(take_lo[e]);
-        entry_cnt_hi[e] <= entry_cnt_hi[e] + 8'(take_hi[e]);
+        entry_addr[e]   <= fill_addr[e];
+        entry_cnt_lo[e] <= 8'(fill_lo[e]);
+        entry_cnt_hi[e] <= 8'(fill_hi[e]);
       end
     end
   end
@@ -233,26 +315,25 @@ module hist_staging
   // --------------------------------------------------------------------------
 
   // Filled entries form one run from the tail, and the new tail is the entry
-  // that ends the run. A run over every entry leaves the tail in place.
+  // that ends the run. No run, or a run over every entry, leaves the tail in
+  // place.
+  entries_t run_end;
   entries_t tail_next;
 
   always_comb begin
-    for (int e = 0; e < STAGE_ENTRIES; e++) begin
-      if (filled == '0 || filled == '1)
-        tail_next[e] = tail_onehot[e];
-      else
-        tail_next[e] = filled[(e + STAGE_ENTRIES - 1) % STAGE_ENTRIES] && !filled[e];
-    end
+    for (int e = 0; e < STAGE_ENTRIES; e++)
+      run_end[e] = filled[(e + STAGE_ENTRIES - 1) % STAGE_ENTRIES] && !filled[e];
+    tail_next = run_end | (tail_onehot & {STAGE_ENTRIES{run_end == '0}});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head        <= '0;
+      head_onehot <= entries_t'(1);
       tail_onehot <= entries_t'(1);
       occupied    <= '0;
     end else begin
       if (pop)
-        head <= (head == index_t'(STAGE_ENTRIES - 1)) ? '0 : head + 1'b1;
+        head_onehot <= rotate(head_onehot);
       tail_onehot <= tail_next;
       occupied    <= filled | (occupied & ~(head_onehot & {STAGE_ENTRIES{pop}}));
     end
@@ -263,13 +344,22 @@ module hist_staging
   // --------------------------------------------------------------------------
   logic [7:0] sweep_cnt_lo;
   logic [7:0] sweep_cnt_hi;
+  addr_t      head_addr;
+  logic [7:0] head_cnt_lo;
+  logic [7:0] head_cnt_hi;
 
   always_comb begin
     sweep_cnt_lo = '0;
     sweep_cnt_hi = '0;
+    head_addr    = '0;
+    head_cnt_lo  = '0;
+    head_cnt_hi  = '0;
     for (int e = 0; e < STAGE_ENTRIES; e++) begin
       sweep_cnt_lo = sweep_cnt_lo | ({8{sweep_take[e]}} & entry_cnt_lo[e]);
       sweep_cnt_hi = sweep_cnt_hi | ({8{sweep_take[e]}} & entry_cnt_hi[e]);
+      head_addr    = head_addr | ({ADDR_BITS{head_onehot[e]}} & entry_addr[e]);
+      head_cnt_lo  = head_cnt_lo | ({8{head_onehot[e]}} & entry_cnt_lo[e]);
+      head_cnt_hi  = head_cnt_hi | ({8{head_onehot[e]}} & entry_cnt_hi[e]);
     end
   end
 
@@ -291,9 +381,9 @@ module hist_staging
       op_inc_lo <= sweep_cnt_lo;
       op_inc_hi <= sweep_cnt_hi;
     end else begin
-      op_addr   <= entry_addr[head];
-      op_inc_lo <= entry_cnt_lo[head];
-      op_inc_hi <= entry_cnt_hi[head];
+      op_addr   <= head_addr;
+      op_inc_lo <= head_cnt_lo;
+      op_inc_hi <= head_cnt_hi;
     end
   end
 
