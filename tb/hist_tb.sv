@@ -181,7 +181,7 @@ module hist_tb;
     hsize         = 3'b010;
     hwdata        = '0;
 
-    watchdog_ns = 3.0e6;
+    watchdog_ns = (test_name == "model_cases") ? 6.0e6 : 2.0e6;
     fork
       begin
         #(watchdog_ns);
@@ -203,6 +203,8 @@ module hist_tb;
     endcase
 
     if (!bench_failed) begin
+      note($sformatf("%0d subframes accepted, %0d dropped, %0d records checked", m_subframes_accepted,
+                     m_subframes_dropped, m_records_seen));
       $display("BENCH PASS");
       $finish;
     end

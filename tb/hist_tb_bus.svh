@@ -76,13 +76,14 @@ task automatic ahb_transfer(input bit write, input logic [11:0] address, input l
   do begin
     @(posedge hclk);
     accepted = hready;
-    #(DRIVE_NS);
     if (!hresetn) begin
+      #(DRIVE_NS);
       aborted = 1'b1;
       ahb_idle();
       return;
     end
   end while (!accepted);
+  #(DRIVE_NS);
 
   // data phase
   hsel   <= 1'b0;
@@ -95,7 +96,6 @@ task automatic ahb_transfer(input bit write, input logic [11:0] address, input l
     done     = hreadyout;
     response = hresp;
     data     = hrdata;
-    #(DRIVE_NS);
     if (!hresetn) begin
       aborted = 1'b1;
       break;
@@ -118,6 +118,7 @@ task automatic ahb_transfer(input bit write, input logic [11:0] address, input l
   end
   ahb_done_time  = $realtime;
   ahb_done_waits = waits;
+  #(DRIVE_NS);
   ahb_idle();
 endtask
 
@@ -229,7 +230,10 @@ logic [127:0]  s_valid;
 logic [1535:0] s_time;
 
 task automatic wait_clk(input int cycles);
-  repeat (cycles) clk_tick();
+  if (cycles <= 0)
+    return;
+  repeat (cycles) @(posedge clk);
+  #(DRIVE_NS);
 endtask
 
 task automatic fe_idle();
@@ -262,11 +266,10 @@ task automatic fe_wait_gap(input int limit);
   int n;
   bit busy;
   n    = 0;
-  busy = 1'b0;
+  busy = pix_busy;
   while (!busy) begin
     @(posedge clk);
     busy = pix_busy;
-    #(DRIVE_NS);
     n++;
     if (n > 64)
       fail("pix_busy did not rise after pix_sf_end");
@@ -275,12 +278,12 @@ task automatic fe_wait_gap(input int limit);
   while (busy) begin
     @(posedge clk);
     busy = pix_busy;
-    #(DRIVE_NS);
     n++;
     if (n > limit)
       fail($sformatf("gap did not end within %0d cycles", limit));
   end
-  clk_tick();
+  @(posedge clk);
+  #(DRIVE_NS);
 endtask
 
 task automatic slot_clear();

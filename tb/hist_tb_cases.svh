@@ -92,7 +92,7 @@ task automatic play_case(input string name);
   // every listed record, and nothing after them
   waited = 0;
   while (case_expected.size() != 0) begin
-    clk_tick();
+    @(posedge clk);
     waited++;
     if (waited > 4000)
       fail($sformatf("case %s: %0d records never arrived, next %s", name, case_expected.size(),
@@ -103,12 +103,32 @@ task automatic play_case(input string name);
   note($sformatf("case %s passed, %0d records", name, records));
 endtask
 
+// +cases=first,last plays the cases from the first to the last of the list (all by default)
 task automatic test_model_cases();
-  string only;
-  if ($value$plusargs("case=%s", only)) begin
-    play_case(only);
-    return;
+  string range;
+  int    first;
+  int    last;
+  int    comma;
+  first = 0;
+  last  = CASE_COUNT - 1;
+  if ($value$plusargs("cases=%s", range)) begin
+    comma = -1;
+    for (int k = 0; k < range.len(); k++)
+      if (range[k] == ",")
+        comma = k;
+    if (comma < 0)
+      fail($sformatf("+cases=%s needs two case names", range));
+    first = -1;
+    last  = -1;
+    for (int k = 0; k < CASE_COUNT; k++) begin
+      if (case_names[k] == range.substr(0, comma - 1))
+        first = k;
+      if (case_names[k] == range.substr(comma + 1, range.len() - 1))
+        last = k;
+    end
+    if (first < 0 || last < first)
+      fail($sformatf("+cases=%s does not name a range of the case list", range));
   end
-  for (int k = 0; k < CASE_COUNT; k++)
+  for (int k = first; k <= last; k++)
     play_case(case_names[k]);
 endtask
