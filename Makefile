@@ -226,15 +226,89 @@ ci-flow: $(PART)/place/global.def
 # -----------------------------------------------------------------------------
 # Model, bench and tests
 # -----------------------------------------------------------------------------
+SIGNOFF_OUT := build/signoff
+
+# Murphi models of the bank path (outside CI: apt package rumur)
 model:
-	@echo "model: no recipe yet"
+	model/murphi/run.sh
 
+# Every bench run, the full set, outside sign-off
 bench:
-	@echo "bench: no recipe yet"
+	scripts/run_bench.sh
 
+# Reference model against its hand-worked cases, and the committed cases
+# against their generator
 test:
-	@echo "test: no recipe yet"
+	python3 -m pytest -q tests/test_model.py
+	python3 model/gen_cases.py --check
 
+# Sign-off groups that need only the sources, one output folder each
+.PHONY: ci ci-design-part ci-design-top
+ci-design-part:
+	signoff run signoff/hist_part.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_part
+
+ci-design-top:
+	signoff run signoff/hist_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top
+
+# Continuous integration: lock, design and bench at both levels, the model
+# tests, the partition through global placement with its floorplan check,
+# the equivalence of that netlist with the RTL, and the early sign-off of
+# both levels
+ci: test ci-design-part ci-design-top ci-flow eqcheck-part early-part early-top
+	@echo "ci: every step passed"
+
+# -----------------------------------------------------------------------------
+# Own checks: reset X check, scan shift, clock nets, flat timing, targets
+# -----------------------------------------------------------------------------
+PART_FINAL_V   ?= build/signoff/hist_part/layout/final.v
+TOP_FINAL_V    ?= build/signoff/hist_top/layout/final.v
+PART_FINAL_DEF ?= $(PART)/final/hist_part.def
+TOP_FINAL_DEF  ?= $(TOP)/final/hist_top.def
+PART_LEF       := $(PART)/views/hist_part.lef
+TECH_LEF       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF       := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+# Flat timing: the router's session takes about half a minute for the whole block, sta about eight
+FLAT_STA       ?= $(PNR_EXE)
+
+.PHONY: xcheck scan-part scan-top clock-nets-part clock-nets-top flat-timing \
+        targets own-checks own-checks-self-test
+
+xcheck:
+	tools/xcheck.sh
+
+scan-part:
+	python3 scripts/scan_shift_sim.py --top hist_part --netlist $(PART_FINAL_V) --work build/scan_sim/hist_part
+
+scan-top:
+	python3 scripts/scan_shift_sim.py --top hist_top --netlist $(TOP_FINAL_V) --netlist $(PART_FINAL_V) \
+	  --work build/scan_sim/hist_top
+
+clock-nets-part:
+	CLOCK_DEF=$(PART_FINAL_DEF) CLOCK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	  openroad -exit -no_init -threads 4 scripts/clock_nets.tcl
+
+clock-nets-top:
+	CLOCK_DEF=$(TOP_FINAL_DEF) CLOCK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(PART_LEF)" \
+	  openroad -exit -no_init -threads 4 scripts/clock_nets.tcl
+
+flat-timing:
+	FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_PART_NETLIST=$(PART_FINAL_V) FLAT_THREADS=4 \
+	  $(FLAT_STA) -exit -no_init -threads 4 scripts/flat_timing.tcl
+
+targets:
+	python3 scripts/check_targets.py --part-def $(PART_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
+	  --part-lef $(PART_LEF) --chains $(PART)/place/scan_chains.rpt --chains $(TOP)/place/scan_chains.rpt \
+	  --report build/signoff/hist_part/report.json --report build/signoff/hist_top/report.json
+
+own-checks: xcheck scan-part scan-top clock-nets-part clock-nets-top flat-timing targets
+
+# Each check judged on made-up good and bad inputs; needs no layout
+own-checks-self-test:
+	tools/xcheck.sh --self-test
+	python3 scripts/scan_shift_sim.py --self-test
+	CLOCK_NETS_SELF_TEST=1 openroad -exit -no_init scripts/clock_nets.tcl
+	FLAT_SELF_TEST=1 sta -exit -no_init scripts/flat_timing.tcl
+	python3 scripts/check_targets.py --self-test
 clean:
 	rm -rf $(PART) $(TOP)
 
