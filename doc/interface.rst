@@ -593,10 +593,10 @@ Software window read and a           The read waits until the index has
 rebalance write                      stood at the port for three cycles with
                                      no write, and returns the table after
                                      the write.
-Software window write during the     Slots whose bin stage follows the write
-acquisition of that band             use the new window. Which slot is first
-                                     is free, because the write crosses
-                                     clocks.
+Software window write during the     Slots whose slot registers load after
+acquisition of that band             the write use the new window. Which
+                                     slot is first is free, because the
+                                     write crosses clocks.
 STAT_DATA access and CLEAR, the      The access waits until they end, by
 flush or the mask load of that SRAM  about sf+70. During CLEAR the access
                                      ends with ERROR before it waits.

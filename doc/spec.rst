@@ -188,7 +188,8 @@ Slot filter         The copy of section 2.2. Gives accept, the row in band,
 Mask and count      Current and next mask sets (128 bits each) and a 15-bit
                     saturating count per pixel of the band.
 Region alignment    Shifts the lanes so that aligned lane j is lane
-                    ``cfg_roi_col`` + j.
+                    ``cfg_roi_col`` + j, the times before the lane input
+                    registers and the valid lanes after the masks.
 Slot selection      Gives each of the 8 slots of each bank its fixed aligned
                     lane and the window of its macropixel.
 Bin unit            Difference, range check, bin, bank and address of each
@@ -218,11 +219,13 @@ following table, each with the work done in the cycle before it.
 =====  ===============================  ========================================
 Edge   Register                         Work in the cycle before
 =====  ===============================  ========================================
-n      Lane input                       (pins)
-n+1    Aligned lanes, pixel counts      Slot filter, masks, count increment,
-                                        region alignment
-n+2    Slot events (valid, address,     Slot selection, window, difference,
-       half) for each bank slot         range check, bin, bank and address
+n      Lane input, times aligned to     Region alignment of the times from the
+       the region                       pins
+n+1    Slot registers (valid, time,     Slot filter, masks, count increment,
+       window) of each bank slot,       region alignment of the valid lanes,
+       pixel counts                     slot selection, window read
+n+2    Slot events (valid, address,     Difference, range check, bin, bank and
+       half) for each bank slot         address
 n+3    Word updates of each bank        Same-word merge, increments, order
 n+4    Staging entries                  Match, allocate, drop count
 =====  ===============================  ========================================
@@ -312,8 +315,8 @@ bw    Bin width  Span (512 << bw)   Limit L             Rebalance step
 
 Times and windows are in units of the front end's time count. The limit L
 is 4096 - (512 << bw), the largest window whose span ends within the time
-range. The window of a slot is read in the bin stage, so a window written
-during acquisition applies from the next slot on.
+range. The window of a slot is read into its slot register, so a window
+written during acquisition applies from the next slot on.
 
 3.6 Merging
 -----------

@@ -11,7 +11,7 @@ module hist_lane_input
   input  logic [4:0]                pix_row,
   input  logic                      pix_sf_end,
   input  logic [LANES-1:0]          pix_valid,
-  input  logic [LANES*TIME_BITS-1:0] pix_time,
+  input  time_t                     region_time [LANES],
 
   output logic                      slot_valid,
   output logic [4:0]                slot_row,
@@ -39,8 +39,7 @@ module hist_lane_input
   always_ff @(posedge clk) begin
     slot_row   <= pix_row;
     lane_valid <= pix_valid;
-    for (int lane = 0; lane < LANES; lane++)
-      lane_time[lane] <= pix_time[lane*TIME_BITS +: TIME_BITS];
+    lane_time  <= region_time;
   end
 
 endmodule

@@ -12,7 +12,7 @@ module hist_mask_count
   input  logic                  accept,
   input  logic [1:0]            row_in_band,
   input  logic [LANES-1:0]      lane_valid,
-  output logic [LANES-1:0]      events,
+  output logic [LANES-1:0]      unmasked,
 
   input  logic                  mask_valid,
   input  logic [5:0]            mask_addr,
@@ -83,7 +83,9 @@ module hist_mask_count
     end
   end
 
-  assign events = accept ? (lane_valid & ~mask_cur[row_in_band]) : '0;
+  // The slot registers apply the accept decision, so that open, which
+  // arrives late from the top, stays off the lane shift.
+  assign unmasked = lane_valid & ~mask_cur[row_in_band];
 
   // --------------------------------------------------------------------------
   // Lane read and increment

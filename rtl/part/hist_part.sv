@@ -65,34 +65,63 @@ module hist_part
 
   // The configuration is registered once to keep its wires from the top off
   // the bin path. It changes only at a gap end, where the front end has not
-  // yet seen pix_busy fall, so no slot sees the one-cycle delay.
-  logic [1:0] shape_w;
-  logic [1:0] shape_h;
-  logic [4:0] roi_col;
-  logic [1:0] bin_width;
+  // yet seen pix_busy fall, so no slot sees the one-cycle delay. Each bank
+  // and each group of the region shifter has its own copy, which keeps the
+  // fan-out of these static flops low.
+  localparam int ROI_GROUPS = 16;
+
+  logic [1:0] shape_w   [BANKS];
+  logic [1:0] shape_h   [BANKS];
+  logic [1:0] bin_width [BANKS];
+  logic [4:0] roi_col   [ROI_GROUPS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shape_w   <= 2'd2;
-      shape_h   <= 2'd2;
-      roi_col   <= 5'd0;
-      bin_width <= 2'd0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        shape_w[bank]   <= 2'd2;
+        shape_h[bank]   <= 2'd2;
+        bin_width[bank] <= 2'd0;
+      end
+      for (int group = 0; group < ROI_GROUPS; group++)
+        roi_col[group] <= 5'd0;
     end else begin
-      shape_w   <= cfg_shape_w;
-      shape_h   <= cfg_shape_h;
-      roi_col   <= cfg_roi_col;
-      bin_width <= cfg_bin_width;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        shape_w[bank]   <= cfg_shape_w;
+        shape_h[bank]   <= cfg_shape_h;
+        bin_width[bank] <= cfg_bin_width;
+      end
+      for (int group = 0; group < ROI_GROUPS; group++)
+        roi_col[group] <= cfg_roi_col;
     end
   end
 
   // --------------------------------------------------------------------------
   // Lane input registers (edge n)
   // --------------------------------------------------------------------------
+
+  // Times are shifted to the region of interest on their way from the pins,
+  // where the input budget leaves room, so the slot stage only selects.
+  // Validity is shifted after the masks, which are kept by pixel.
+  time_t            pin_time    [LANES];
+  time_t            region_time [LANES];
   logic             slot_valid;
   logic [4:0]       slot_row;
   logic             slot_end;
   logic [LANES-1:0] lane_valid;
-  time_t            lane_time [LANES];
+  time_t            lane_time   [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pin_time
+    assign pin_time[lane] = pix_time[lane*TIME_BITS +: TIME_BITS];
+  end
+
+  hist_roi_align #(
+    .WIDTH  (TIME_BITS),
+    .GROUPS (ROI_GROUPS)
+  ) u_time_align (
+    .roi_col   (roi_col),
+    .lane_data (pin_time),
+    .aligned   (region_time)
+  );
 
   hist_lane_input u_lane_input (
     .clk           (clk),
@@ -101,7 +130,7 @@ module hist_part
     .pix_row       (pix_row),
     .pix_sf_end    (pix_sf_end),
     .pix_valid     (pix_valid),
-    .pix_time      (pix_time),
+    .region_time   (region_time),
     .slot_valid    (slot_valid),
     .slot_row      (slot_row),
     .slot_end      (slot_end),
@@ -114,21 +143,23 @@ module hist_part
   // --------------------------------------------------------------------------
   logic       accept;
   logic       subframe_end;
-  logic [2:0] subframe_band;
+  logic [2:0] window_band;
+  logic       drop_clear;
 
   hist_slot_filter u_slot_filter (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .slot_valid     (slot_valid),
-    .slot_band      (slot_row[4:2]),
-    .slot_end       (slot_end),
-    .open           (pix_open),
-    .accept         (accept),
-    .subframe_end   (subframe_end),
-    .subframe_band  (subframe_band)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .slot_valid         (slot_valid),
+    .slot_band          (slot_row[4:2]),
+    .slot_end           (slot_end),
+    .open               (pix_open),
+    .keep_band          (drop_clear),
+    .accept             (accept),
+    .subframe_end       (subframe_end),
+    .window_band        (window_band)
   );
 
-  logic [LANES-1:0]          events;
+  logic [LANES-1:0]          unmasked;
   logic                      flush_valid;
   logic [5:0]                flush_addr;
   logic [2*COUNT_BITS-1:0]   flush_data;
@@ -141,7 +172,7 @@ module hist_part
     .accept      (accept),
     .row_in_band (slot_row[1:0]),
     .lane_valid  (lane_valid),
-    .events      (events),
+    .unmasked    (unmasked),
     .mask_valid  (st_mask_valid),
     .mask_addr   (st_mask_addr),
     .mask_data   (st_mask_data),
@@ -163,27 +194,32 @@ module hist_part
   );
 
   // --------------------------------------------------------------------------
-  // Region alignment (edge n+1)
+  // Region alignment of the valid lanes (n to n+1)
   // --------------------------------------------------------------------------
-  logic [1:0]       aligned_row;
+  logic             unmasked_lane [LANES];
+  logic             aligned_lane  [LANES];
   logic [LANES-1:0] aligned_valid;
-  time_t            aligned_time [LANES];
 
-  hist_roi_align u_roi_align (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .roi_col       (roi_col),
-    .row_in_band   (slot_row[1:0]),
-    .events        (events),
-    .lane_time     (lane_time),
-    .aligned_row   (aligned_row),
-    .aligned_valid (aligned_valid),
-    .aligned_time  (aligned_time)
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_valid_lane
+    assign unmasked_lane[lane] = unmasked[lane];
+    assign aligned_valid[lane] = aligned_lane[lane];
+  end
+
+  hist_roi_align #(
+    .WIDTH  (1),
+    .GROUPS (ROI_GROUPS)
+  ) u_valid_align (
+    .roi_col   (roi_col),
+    .lane_data (unmasked_lane),
+    .aligned   (aligned_lane)
   );
 
   // --------------------------------------------------------------------------
   // Window table
   // --------------------------------------------------------------------------
+  // The band is the one of the slot at the lane registers, so the slot
+  // registers take the windows of its subframe. In the gap it is the swept
+  // subframe's band whenever a sweep result takes its window.
   window_t band_windows [MACROPIXELS];
 
   hist_window_table u_window_table (
@@ -194,7 +230,7 @@ module hist_part
     .address      (cfg_win_addr),
     .write_data   (cfg_win_wdata),
     .read_data    (cfg_win_rdata),
-    .band         (subframe_band),
+    .band         (window_band),
     .band_windows (band_windows)
   );
 
@@ -220,13 +256,12 @@ module hist_part
   logic [31:0]          result_data [BANKS];
   logic [3:0]           drop_events [BANKS][MACROPIXELS];
   logic [DROP_BITS-1:0] drop_count  [MACROPIXELS];
-  logic                 drop_clear;
   logic [2:0]           drop_clear_mp;
 
   hist_sweep_port u_sweep_port (
     .clk           (clk),
     .rst_n         (rst_n),
-    .shape_h       (shape_h),
+    .shape_h       (shape_h[0]),
     .pk_req        (pk_req),
     .pk_mp         (pk_mp),
     .pk_word       (pk_word),
@@ -260,7 +295,7 @@ module hist_part
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
-    // Slot selection and bin units (edge n+2)
+    // Slot registers (edge n+1) and bin units (edge n+2)
     logic [BANK_SLOTS-1:0] slot_taken;
     time_t                 slot_time   [BANK_SLOTS];
     window_t               slot_window [BANK_SLOTS];
@@ -271,11 +306,14 @@ module hist_part
     hist_slot_select #(
       .BANK (bank)
     ) u_slot_select (
-      .shape_w       (shape_w),
-      .shape_h       (shape_h),
-      .aligned_row   (aligned_row),
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .shape_w       (shape_w[bank]),
+      .shape_h       (shape_h[bank]),
+      .accept        (accept),
+      .row_in_band   (slot_row[1:0]),
       .aligned_valid (aligned_valid),
-      .aligned_time  (aligned_time),
+      .aligned_time  (lane_time),
       .band_windows  (band_windows),
       .slot_valid    (slot_taken),
       .slot_time     (slot_time),
@@ -289,8 +327,8 @@ module hist_part
       ) u_bin_unit (
         .clk        (clk),
         .rst_n      (rst_n),
-        .shape_h    (shape_h),
-        .bin_width  (bin_width),
+        .shape_h    (shape_h[bank]),
+        .bin_width  (bin_width[bank]),
         .valid      (slot_taken[slot]),
         .event_time (slot_time[slot]),
         .window     (slot_window[slot]),
@@ -298,7 +336,7 @@ module hist_part
         .slot_event (slot_events[slot])
       );
 
-      assign event_mp[slot] = location_macropixel(shape_h, 2'(bank), slot_events[slot].addr[8:7]);
+      assign event_mp[slot] = location_macropixel(shape_h[bank], 2'(bank), slot_events[slot].addr[8:7]);
     end
 
     // Merge (edge n+3)

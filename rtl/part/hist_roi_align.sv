@@ -3,18 +3,13 @@
 // ----------------------------------------------------------------------------
 module hist_roi_align
   import hist_pkg::*;
-(
-  input  logic             clk,
-  input  logic             rst_n,
-
-  input  logic [4:0]       roi_col,
-  input  logic [1:0]       row_in_band,
-  input  logic [LANES-1:0] events,
-  input  time_t            lane_time [LANES],
-
-  output logic [1:0]       aligned_row,
-  output logic [LANES-1:0] aligned_valid,
-  output time_t            aligned_time [LANES]
+#(
+  parameter int WIDTH  = 1,
+  parameter int GROUPS = 1
+) (
+  input  logic [4:0]       roi_col     [GROUPS],
+  input  logic [WIDTH-1:0] lane_data   [LANES],
+  output logic [WIDTH-1:0] aligned     [LANES]
 );
 
   localparam int STAGES = 5;
@@ -22,42 +17,27 @@ module hist_roi_align
   // --------------------------------------------------------------------------
   // Logarithmic shifter
   // --------------------------------------------------------------------------
-  logic [LANES-1:0] valid_stage [STAGES+1];
-  time_t            time_stage  [STAGES+1][LANES];
+
+  // Aligned lane j takes lane roi_col + j, and zero past the last lane. Each
+  // group of lanes has its own copy of roi_col to keep the select fan-out
+  // low.
+  logic [WIDTH-1:0] stage_data [STAGES+1][LANES];
 
   always_comb begin
-    valid_stage[0] = events;
-    time_stage[0]  = lane_time;
+    stage_data[0] = lane_data;
 
     for (int stage = 0; stage < STAGES; stage++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (!roi_col[stage]) begin
-          valid_stage[stage+1][lane] = valid_stage[stage][lane];
-          time_stage[stage+1][lane]  = time_stage[stage][lane];
-        end else if (lane + (1 << stage) < LANES) begin
-          valid_stage[stage+1][lane] = valid_stage[stage][lane + (1 << stage)];
-          time_stage[stage+1][lane]  = time_stage[stage][lane + (1 << stage)];
-        end else begin
-          valid_stage[stage+1][lane] = 1'b0;
-          time_stage[stage+1][lane]  = time_stage[stage][lane];
-        end
+        if (!roi_col[lane / (LANES / GROUPS)][stage])
+          stage_data[stage+1][lane] = stage_data[stage][lane];
+        else if (lane + (1 << stage) < LANES)
+          stage_data[stage+1][lane] = stage_data[stage][lane + (1 << stage)];
+        else
+          stage_data[stage+1][lane] = '0;
       end
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Aligned lane registers
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      aligned_valid <= '0;
-    else
-      aligned_valid <= valid_stage[STAGES];
-  end
-
-  always_ff @(posedge clk) begin
-    aligned_row  <= row_in_band;
-    aligned_time <= time_stage[STAGES];
-  end
+  assign aligned = stage_data[STAGES];
 
 endmodule

@@ -9,16 +9,18 @@ module hist_slot_filter (
   input  logic [2:0] slot_band,
   input  logic       slot_end,
   input  logic       open,
+  input  logic       keep_band,
 
   output logic       accept,
   output logic       subframe_end,
-  output logic [2:0] subframe_band
+  output logic [2:0] window_band
 );
 
   logic       band_known;
   logic [2:0] expected_band;
   logic       in_subframe;
   logic       subframe_ok;
+  logic [2:0] subframe_band;
 
   logic       band_known_next;
   logic [2:0] expected_band_next;
@@ -62,6 +64,17 @@ module hist_slot_filter (
         expected_band_next = subframe_band_next + 3'd1;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Window band
+  // --------------------------------------------------------------------------
+
+  // The band of an accepted slot, known before the decision: a first slot
+  // brings its own band, a later one has the subframe's. Open is left out
+  // because it arrives late from the top and a slot it refuses has no
+  // events. keep_band holds the subframe's band while a sweep result takes
+  // its window.
+  assign window_band = (slot_valid && !in_subframe && !keep_band) ? slot_band : subframe_band;
 
   // --------------------------------------------------------------------------
   // State

@@ -6,9 +6,13 @@ module hist_slot_select
 #(
   parameter int BANK = 0
 ) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
   input  logic [1:0]            shape_w,
   input  logic [1:0]            shape_h,
-  input  logic [1:0]            aligned_row,
+  input  logic                  accept,
+  input  logic [1:0]            row_in_band,
   input  logic [LANES-1:0]      aligned_valid,
   input  time_t                 aligned_time [LANES],
   input  window_t               band_windows [MACROPIXELS],
@@ -57,42 +61,71 @@ module hist_slot_select
   // A slot reaches at most two macropixels of a bank: the lower one, which
   // depends on the shape and row, and in 4-high shapes the fixed upper one.
   logic [2:0] mp_low;
-  window_t    window_low;
+  logic [2:0] mp_low_q;
+  window_t    window_low_q;
+  window_t    window_high_q;
 
   always_comb begin
     if (h_log == 2'd2)
       mp_low = 3'(BANK);
     else if (h_log == 2'd1)
-      mp_low = {aligned_row[1], 2'(BANK)};
+      mp_low = {row_in_band[1], 2'(BANK)};
     else
-      mp_low = {aligned_row, 1'(BANK/2)};
+      mp_low = {row_in_band, 1'(BANK/2)};
   end
 
-  assign window_low = band_windows[mp_low];
+  always_ff @(posedge clk) begin
+    mp_low_q      <= mp_low;
+    window_low_q  <= band_windows[mp_low];
+    window_high_q <= band_windows[BANK + 4];
+  end
 
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
+  logic [BANK_SLOTS-1:0] lane_valid;
+  time_t                 lane_time  [BANK_SLOTS];
+  logic [BANK_SLOTS-1:0] upper;
+  logic [BANK_SLOTS-1:0] upper_q;
+
   for (genvar slot = 0; slot < BANK_SLOTS; slot++) begin : g_slot
     always_comb begin
-      slot_valid[slot] = 1'b0;
-      slot_time[slot]  = aligned_time[slot_lane(slot, 2, 2)];
+      lane_valid[slot] = 1'b0;
+      lane_time[slot]  = aligned_time[slot_lane(slot, 2, 2)];
       for (int h = 0; h < 3; h++) begin
         for (int w = 0; w < 3; w++) begin
           if (h_log == 2'(h) && w_log == 2'(w) && slot_lane(slot, w, h) >= 0) begin
-            slot_valid[slot] = aligned_valid[slot_lane(slot, w, h)];
-            slot_time[slot]  = aligned_time[slot_lane(slot, w, h)];
+            lane_valid[slot] = aligned_valid[slot_lane(slot, w, h)];
+            lane_time[slot]  = aligned_time[slot_lane(slot, w, h)];
           end
         end
       end
     end
 
     // Slots past the macropixel width take the upper one in 4-high shapes
-    logic upper;
+    assign upper[slot] = h_log == 2'd2 && slot >= (1 << w_log);
+  end
 
-    assign upper             = h_log == 2'd2 && slot >= (1 << w_log);
-    assign slot_mp[slot]     = upper ? 3'(BANK + 4) : mp_low;
-    assign slot_window[slot] = upper ? band_windows[BANK + 4] : window_low;
+  // --------------------------------------------------------------------------
+  // Slot registers (edge n+1)
+  // --------------------------------------------------------------------------
+
+  // The accept decision comes last, because open arrives late from the top.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      slot_valid <= '0;
+    else
+      slot_valid <= lane_valid & {BANK_SLOTS{accept}};
+  end
+
+  always_ff @(posedge clk) begin
+    slot_time <= lane_time;
+    upper_q   <= upper;
+  end
+
+  for (genvar slot = 0; slot < BANK_SLOTS; slot++) begin : g_window
+    assign slot_mp[slot]     = upper_q[slot] ? 3'(BANK + 4) : mp_low_q;
+    assign slot_window[slot] = upper_q[slot] ? window_high_q : window_low_q;
   end
 
 endmodule
