@@ -62,6 +62,8 @@ int          m_gap_issues;
 int          m_gap_slots;
 int          m_gap_start_edge;
 int          m_last_gap_length;
+int          m_open_gap_length;
+bit          m_gap_stalled;
 int          m_clear_start_edge;
 int          m_last_clear_length;
 int          m_subframes_accepted;
@@ -491,6 +493,7 @@ task automatic model_subframe_end(input int sf);
   m_gap_issues     = m_sub_issues;
   m_gap_slots      = m_sub_slots;
   m_gap_start_edge = sf;
+  m_gap_stalled    = 1'b0;
   if (m_subframe_ok)
     m_subframes_accepted++;
   else
@@ -649,19 +652,33 @@ task automatic model_step();
       if (!busy_now) begin
         // released at r, the second edge that samples rst_n high, pix_busy falls at r+512
         m_last_clear_length = cycle - 1 - (m_clear_start_edge + 1);
-        if (m_last_clear_length != 512)
+        if (!test_mode && m_last_clear_length != 512)
           fail($sformatf("pix_busy fell %0d edges after the synchronised release, expected 512",
+                         m_last_clear_length));
+        // without the synchroniser the release is one or two edges earlier
+        if (test_mode && (m_last_clear_length < 510 || m_last_clear_length > 511))
+          fail($sformatf("pix_busy fell %0d edges after the second edge with rst_n high in test mode",
                          m_last_clear_length));
         model_gap_end(1'b1);
       end
     end
     M_GAP: begin
+      if (!dl_ready)
+        m_gap_stalled = 1'b1;
       if (cycle == m_gap_sf_edge + 2 && !busy_now)
         fail($sformatf("pix_busy not high at edge sf+1 (sf = %0d)", m_gap_sf_edge));
       if (!busy_now && cycle > m_gap_sf_edge + 2) begin
         m_last_gap_length = cycle - 1 - m_gap_sf_edge;
         if (m_last_gap_length < 8201)
           fail($sformatf("gap of %0d cycles is shorter than the sweep", m_last_gap_length));
+        // with dl_ready high throughout, the sweep never stalls and every gap is as long
+        if (!m_gap_stalled) begin
+          if (m_open_gap_length == 0)
+            m_open_gap_length = m_last_gap_length;
+          if (m_last_gap_length != m_open_gap_length || m_last_gap_length > 8260)
+            fail($sformatf("gap of %0d cycles with an open link, earlier gaps %0d", m_last_gap_length,
+                           m_open_gap_length));
+        end
         model_gap_end(1'b0);
       end
     end
@@ -674,7 +691,7 @@ task automatic model_step();
 
   if (pend_valid) begin
     // slots up to r are sampled while the synchronised reset holds, and nothing counts them
-    if (m_state != M_CLEAR || pend_edge > m_clear_start_edge + 1)
+    if (m_state != M_CLEAR || pend_edge > m_clear_start_edge + 1 || test_mode)
       model_slot(pend_edge, !busy_now, pend_row, pend_sf_end, pend_pix_valid, pend_pix_time);
   end
 

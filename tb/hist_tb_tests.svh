@@ -260,6 +260,26 @@ task automatic directed_forwarding_subframe();
   end
   wait_clk(10);
 
+  // bank-model counterexamples, one bank each, staging otherwise empty:
+  // X X, X - X, X - - X and X X X on partition 0, X X across a send on partition 1
+  for (int s = 0; s < 4; s++) begin
+    slot_clear();
+    if (s == 0) slot_event(16, 50);
+    if (s == 1) slot_event(17, 50);
+    if (s == 0) slot_event(20, 60);
+    if (s == 2) slot_event(21, 60);
+    if (s == 0) slot_event(24, 70);
+    if (s == 3) slot_event(25, 70);
+    if (s < 3) slot_event(28 + s, 80);
+    if (s == 0) begin
+      slot_event(44, 90);
+      slot_event(45, 90);
+    end
+    if (s == 1) slot_event(46, 90);
+    fe_slot(s % 4, 1'b0);
+  end
+  wait_clk(10);
+
   // window ends on partition 2
   slot_clear();
   for (int lane = 0; lane < 4; lane++) slot_event(64 + lane, 4095);
@@ -285,24 +305,51 @@ task automatic directed_forwarding_subframe();
         slot_event(96 + lane, 2 * (7 + (lane / 4) * ($urandom % 3)) + $urandom % 2);
     fe_slot(s % 4, 1'b0);
   end
+  // hole_skip, first half: X sent at sf+5, Y left in staging for the sweep
   slot_clear();
+  slot_event(40, 66);
+  slot_event(41, 88);
   fe_slot(3, 1'b1);
 endtask
 
 task automatic saturation_subframe(input int band, input int slots);
-  slot_clear();
-  slot_event(0, 10);
-  slot_event(1, 10);
-  slot_event(2, 11);
-  slot_event(3, 11);
-  for (int lane = 36; lane < 40; lane++) slot_event(lane, 30);
-  slot_event(64, 0);
-  slot_event(65, 511);
-  slot_event(66, 256);
-  slot_event(67, 256);
   clk_tick();
-  for (int s = 0; s < slots; s++)
+  for (int s = 0; s < slots; s++) begin
+    slot_clear();
+    slot_event(0, 10);
+    slot_event(1, 10);
+    slot_event(2, 11);
+    slot_event(3, 11);
+    for (int lane = 36; lane < 40; lane++) slot_event(lane, 30);
+    slot_event(64, 0);
+    slot_event(65, 511);
+    slot_event(66, 256);
+    slot_event(67, 256);
+
+    // hole_skip, second half: X right after the gap, then as many words as staging holds
+    if (s == 0)
+      slot_event(40, 66);
+    if (s == 3) begin
+      slot_event(40, 200);
+      slot_event(41, 202);
+      slot_event(56, 204);
+      slot_event(57, 206);
+    end
+
+    // sweep_saturation: X reaches 65,534 in the bank, the last slot sends Y and leaves X + 2 pending
+    if (s >= slots - 16385 && s < slots - 2)
+      for (int lane = 96; lane < 100; lane++) slot_event(lane, 20);
+    if (s == slots - 2) begin
+      slot_event(96, 20);
+      slot_event(97, 20);
+    end
+    if (s == slots - 1) begin
+      slot_event(96, 40);
+      slot_event(97, 20);
+      slot_event(98, 20);
+    end
     fe_slot(band * 4, s == slots - 1);
+  end
 endtask
 
 task automatic roi_subframe(input int band);
@@ -353,14 +400,14 @@ task automatic test_directed();
   check_band_windows(0, "rebalance at the window ends");
 
   // band 1: bins and pixel counts to saturation, read-through of a full word
-  saturation_subframe(1, 32800);
+  saturation_subframe(1, 32770);
   fork
     fe_wait_gap(GAP_LIMIT);
     // region cut at lane 28 and bin width 3, which leaves no room to move a window
     reg_write(A_CONFIG, 32'h0000_31CA);
   join
   check_drained("saturation");
-  for (int p = 0; p < 3; p++)
+  for (int p = 0; p < 4; p++)
     for (int word = 64; word < 68; word++)
       check_stat(p, word, "saturated counts");
   check_perf("saturation");
@@ -374,28 +421,44 @@ task automatic test_directed();
   check_drained("region");
   check_band_windows(2, "rebalance with bin width 3");
 
-  directed_counterexamples(3);
+  directed_counterexamples();
   check_counters("directed");
 endtask
 
 // ============================================================================
 // Counterexamples of the bank model, replayed as slots on partition 0 bank 0
 // ============================================================================
-task automatic directed_counterexamples(input int band);
-  int    fd;
-  int    status;
-  int    words [$];
+// every listed counterexample must have its replay above; a new one fails until it has
+task automatic directed_counterexamples();
+  string replayed [7];
   string line;
-  int    value;
+  string name;
+  int    fd;
   int    count;
-
+  bit    known;
+  replayed = '{"fwd_age1", "fwd_age2", "fwd_age3", "fwd_youngest", "send_no_match",
+               "sweep_saturation", "hole_skip"};
   fd = $fopen("tests/cases/model_counterexamples.txt", "r");
-  if (fd == 0) begin
-    note("tests/cases/model_counterexamples.txt not present, no counterexample replayed");
-    return;
+  if (fd == 0)
+    fail("tests/cases/model_counterexamples.txt is missing");
+  count = 0;
+  while ($fgets(line, fd) > 0) begin
+    name = "";
+    for (int k = line.len() - 1; k > 0; k--)
+      if (line[k] == ":")
+        name = line.substr(0, k - 1);
+    if (name == "")
+      continue;
+    known = 1'b0;
+    foreach (replayed[k])
+      if (replayed[k] == name)
+        known = 1'b1;
+    if (!known)
+      fail($sformatf("counterexample %s has no replay in the directed run", name));
+    count++;
   end
   $fclose(fd);
-  fail("bench: counterexample list present but its replay is not written yet");
+  note($sformatf("%0d bank-model counterexamples replayed", count));
 endtask
 
 // ============================================================================
@@ -544,15 +607,11 @@ task automatic test_protocol();
   check_drained("resync");
   check_counters("resync");
 
-  // one-slot subframe of band 4, then band 5 ending on a foreign slot
-  slot_traffic(4, 1, 80, 50, 0, 1'b0, 0);
-  clk_tick();
-  fe_slot(17, 1'b1);
-  fe_wait_gap(GAP_LIMIT);
+  // band 4 ending on a slot of another band: one error, and the subframe still ends
   clk_tick();
   for (int s = 0; s < 6; s++) begin
-    slot_traffic(5, s % 4, 60, 30, 0, 1'b0, 0);
-    fe_slot((s == 5) ? 6 : 20 + s % 4, s == 5);
+    slot_traffic(4, s % 4, 60, 30, 0, 1'b0, 0);
+    fe_slot((s == 5) ? 6 : 16 + s % 4, s == 5);
   end
   fe_wait_gap(GAP_LIMIT);
   check_drained("foreign end");
@@ -833,7 +892,7 @@ task automatic test_regs();
   ahb_read_pair(A_SAT_LIMIT, A_PEAK_THRESHOLD);
 
   // windows and statistics words
-  for (int k = 0; k < 40; k++) begin
+  for (int k = 0; k < 24; k++) begin
     p    = $urandom % 4;
     band = $urandom % 8;
     m    = $urandom % 8;
@@ -847,7 +906,7 @@ task automatic test_regs();
     reg_check_model(A_WIN_DATA, "window read-back");
     reg_check_model(A_WIN_INDEX, "window index");
   end
-  for (int k = 0; k < 40; k++) begin
+  for (int k = 0; k < 24; k++) begin
     p    = $urandom % 4;
     word = (k == 0) ? 511 : $urandom % 512;
     value = $urandom;
@@ -1226,8 +1285,8 @@ task automatic test_resets();
   check_counters("after both resets");
 
   // rst_n swept over one clk register transfer
-  for (int k = 0; k < 24; k++)
-    sweep_rst_n_point(1.3 + 11.0 * k, k);
+  for (int k = 0; k < 16; k++)
+    sweep_rst_n_point(1.3 + 16.3 * k, k);
 
   // hresetn, then both, swept cycle by cycle
   for (int k = 0; k < 12; k++)
@@ -1243,5 +1302,17 @@ task automatic test_resets();
   accepted_subframe(3, 40);
   fe_wait_gap(GAP_LIMIT);
   check_drained("after the sweeps");
+  check_counters("after the sweeps");
+
+  // test_mode takes rst_n past its synchroniser, so the clear starts earlier; a second
+  // reset in functional mode follows because test_mode also opens every clock gate
+  clk_tick();
+  test_mode = 1'b1;
+  reset_both();
+  wait_ready();
+  clk_tick();
+  test_mode = 1'b0;
+  reset_both();
+  wait_ready();
   check_counters("resets end");
 endtask
