@@ -11,6 +11,8 @@ const
   COUNT_MAX         : 3;
   INC_MAX           : 2;
 
+  BAD_AGE1          : false;
+  BAD_AGE2          : false;
   BAD_FORWARDING    : false;
   BAD_PRIORITY      : false;
   BAD_CLEAR_FORWARD : false;
@@ -23,7 +25,7 @@ type
   source_t : enum { FROM_WRITE, FROM_LAST, FROM_OLDER, FROM_SRAM, FROM_ZERO };
 
   -- expect is a ghost field: the word after an update, or the result of a
-  -- clear. Fields of an empty stage stay undefined.
+  -- sweep op. Fields of an empty stage stay undefined.
   op_t : record
     valid  : boolean;
     sweep  : boolean;
@@ -52,6 +54,7 @@ var
   last_data   : count_t;
   older_data  : count_t;
 
+  -- ghost: events of each word in send order
   ghost       : array[word_t] of count_t;
 
 -- ----------------------------------------------------------------------------
@@ -94,8 +97,8 @@ var
   match2 : boolean;
   match3 : boolean;
 begin
-  match1 := holds(ahead1, op.addr);
-  match2 := holds(ahead2, op.addr);
+  match1 := holds(ahead1, op.addr) & !BAD_AGE1;
+  match2 := holds(ahead2, op.addr) & !BAD_AGE2;
   match3 := holds(ahead3, op.addr) & !BAD_FORWARDING;
 
   if BAD_PRIORITY then

@@ -19,10 +19,18 @@ runs=(
   "bank_pipe_w3  bank_pipe  WORDS=3 INC_MAX=1 COUNT_MAX=2"
 )
 
-# Each broken variant sets one switch in one named run.
+# Each broken variant sets one switch in one named run. --long adds two
+# larger runs, which are kept out of make for their run time.
 bad=""
 case "$1" in
   "")                  ;;
+  --long)
+    runs+=("staging_e3i2   staging    ENTRIES=3 UPDATE_MAX=2 COUNT_MAX=3")
+    runs+=("bank_pipe_w3i2 bank_pipe  WORDS=3 INC_MAX=2 COUNT_MAX=3")
+    limit=900
+    ;;
+  --bad-age1)          bad="bank_pipe_w2 BAD_AGE1" ;;
+  --bad-age2)          bad="bank_pipe_w2 BAD_AGE2" ;;
   --bad-forwarding)    bad="bank_pipe_w2 BAD_FORWARDING" ;;
   --bad-priority)      bad="bank_pipe_w2 BAD_PRIORITY" ;;
   --bad-clear-forward) bad="bank_pipe_w2 BAD_CLEAR_FORWARD" ;;
@@ -54,7 +62,7 @@ echo "$(rumur --version), $(cc --version | head -n 1)"
 # Generate, compile, run
 # ----------------------------------------------------------------------------
 failed=0
-printf '%-14s %-8s %12s %8s\n' "run" "result" "states" "seconds"
+printf '%-32s %-8s %10s %8s\n' "run" "result" "states" "seconds"
 
 for entry in "${runs[@]}"; do
   read -r name model overrides <<< "$entry"
@@ -98,7 +106,7 @@ for entry in "${runs[@]}"; do
   else
     result="FAIL"
   fi
-  printf '%-14s %-8s %12s %8s\n' "$name" "$result" "${states:--}" "$seconds"
+  printf '%-32s %-8s %10s %8s\n' "$name" "$result" "${states:--}" "$seconds"
 
   if [ "$result" != PASS ]; then
     failed=1

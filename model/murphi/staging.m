@@ -220,17 +220,17 @@ end;
 
 procedure staging_edge(slot : slot_rec; send_on : boolean; request : boolean; request_addr : word_t);
 var
-  allowed   : boolean;
-  send      : boolean;
-  hole      : boolean;
-  take      : boolean;
-  matched   : boolean;
-  taken     : array[word_t] of boolean;
-  unmatched : words_t;
-  a         : word_t;
-  inc       : update_t;
-  result    : count_t;
-  next_hit  : boolean;
+  allowed    : boolean;
+  send       : boolean;
+  hole       : boolean;
+  take       : boolean;
+  matched    : boolean;
+  taken      : array[word_t] of boolean;
+  unmatched  : words_t;
+  a          : word_t;
+  inc        : update_t;
+  result     : count_t;
+  next_hit   : boolean;
   next_entry : entry_t;
 begin
   -- sweep lookup for the next edge, from the entries before this edge
