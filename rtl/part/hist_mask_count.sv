@@ -11,6 +11,7 @@ module hist_mask_count
   input  logic                  open,
   input  logic                  accept,
   input  logic [1:0]            row_in_band,
+  input  logic [1:0]            row_next,
   input  logic [LANES-1:0]      lane_valid,
   output logic [LANES-1:0]      unmasked,
 
@@ -20,6 +21,8 @@ module hist_mask_count
 
   input  logic                  flush_valid,
   input  logic [5:0]            flush_addr,
+  input  logic                  flush_next,
+  input  logic [1:0]            flush_row_next,
   output logic [2*COUNT_BITS-1:0] flush_data
 );
 
@@ -92,22 +95,46 @@ module hist_mask_count
   // --------------------------------------------------------------------------
 
   // The flush reads a row through the same lane multiplexers as the slots
-  // and writes zero back through the same path.
-  logic [1:0] read_row;
+  // and writes zero back through the same path. The row select is set up a
+  // cycle ahead, from the pins and the flush's next beat, in flops with a
+  // copy for each lane pair, so that it reaches the wide multiplexers
+  // straight from flops.
+  localparam int SELECT_COPIES = LANES / 2;
+
+  // Saturating increment in two halves, the upper one picked incremented by
+  // the carry of the lower, so no carry ripples through all 15 bits
+  localparam int LOW_BITS = 8;
+
+  function automatic count_t increment(input count_t value);
+    logic [LOW_BITS:0]              low;
+    logic [COUNT_BITS-LOW_BITS-1:0] high_up;
+    logic [COUNT_BITS-LOW_BITS-1:0] high;
+    low     = {1'b0, value[LOW_BITS-1:0]} + 1'b1;
+    high_up = value[COUNT_BITS-1:LOW_BITS] + 1'b1;
+    high    = low[LOW_BITS] ? high_up : value[COUNT_BITS-1:LOW_BITS];
+    if (&value)
+      return value;
+    return {high, low[LOW_BITS-1:0]};
+  endfunction
+
+  logic [1:0] read_row  [SELECT_COPIES];
   count_t     current   [LANES];
   count_t     lane_next [LANES];
 
-  assign read_row = flush_valid ? flush_addr[5:4] : row_in_band;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int copy = 0; copy < SELECT_COPIES; copy++)
+        read_row[copy] <= '0;
+    end else begin
+      for (int copy = 0; copy < SELECT_COPIES; copy++)
+        read_row[copy] <= flush_next ? flush_row_next : row_next;
+    end
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      current[lane] = count[read_row][lane];
-      if (flush_valid)
-        lane_next[lane] = '0;
-      else if (&current[lane])
-        lane_next[lane] = current[lane];
-      else
-        lane_next[lane] = current[lane] + count_t'(1);
+      current[lane] = count[read_row[lane / 2]][lane];
+      lane_next[lane] = flush_valid ? '0 : increment(current[lane]);
     end
   end
 

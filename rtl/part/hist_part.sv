@@ -162,35 +162,42 @@ module hist_part
   logic [LANES-1:0]          unmasked;
   logic                      flush_valid;
   logic [5:0]                flush_addr;
+  logic                      flush_next;
+  logic [1:0]                flush_row_next;
   logic [2*COUNT_BITS-1:0]   flush_data;
 
   hist_mask_count u_mask_count (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .open        (pix_open),
-    .accept      (accept),
-    .row_in_band (slot_row[1:0]),
-    .lane_valid  (lane_valid),
-    .unmasked    (unmasked),
-    .mask_valid  (st_mask_valid),
-    .mask_addr   (st_mask_addr),
-    .mask_data   (st_mask_data),
-    .flush_valid (flush_valid),
-    .flush_addr  (flush_addr),
-    .flush_data  (flush_data)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .open           (pix_open),
+    .accept         (accept),
+    .row_in_band    (slot_row[1:0]),
+    .row_next       (pix_row[1:0]),
+    .lane_valid     (lane_valid),
+    .unmasked       (unmasked),
+    .mask_valid     (st_mask_valid),
+    .mask_addr      (st_mask_addr),
+    .mask_data      (st_mask_data),
+    .flush_valid    (flush_valid),
+    .flush_addr     (flush_addr),
+    .flush_next     (flush_next),
+    .flush_row_next (flush_row_next),
+    .flush_data     (flush_data)
   );
 
   hist_flush u_flush (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .start        (subframe_end),
-    .read_valid   (flush_valid),
-    .read_addr    (flush_addr),
-    .read_data    (flush_data),
-    .st_cnt_valid (st_cnt_valid),
-    .st_cnt_addr  (st_cnt_addr),
-    .st_cnt_data  (st_cnt_data)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (subframe_end),
+    .read_valid    (flush_valid),
+    .read_addr     (flush_addr),
+    .read_next     (flush_next),
+    .read_row_next (flush_row_next),
+    .read_data     (flush_data),
+    .st_cnt_valid  (st_cnt_valid),
+    .st_cnt_addr   (st_cnt_addr),
+    .st_cnt_data   (st_cnt_data)
   );
 
   // --------------------------------------------------------------------------
