@@ -20,6 +20,25 @@ module hist_bin_unit
 );
 
   // --------------------------------------------------------------------------
+  // Configuration copy
+  // --------------------------------------------------------------------------
+
+  // Each unit keeps its own copy of the static bin width and height, so
+  // that their selects have a small fan-out.
+  logic [1:0] width_code;
+  logic [1:0] height_code;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      width_code  <= 2'd0;
+      height_code <= 2'd2;
+    end else begin
+      width_code  <= bin_width;
+      height_code <= shape_h;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Difference and range
   // --------------------------------------------------------------------------
   logic [TIME_BITS:0] diff;
@@ -29,7 +48,7 @@ module hist_bin_unit
   assign diff = {1'b0, event_time} - {1'b0, window};
 
   always_comb begin
-    case (bin_width)
+    case (width_code)
       2'd0:    in_range = !diff[12] && diff[11:9] == 3'd0;
       2'd1:    in_range = !diff[12] && diff[11:10] == 2'd0;
       2'd2:    in_range = !diff[12] && !diff[11];
@@ -37,7 +56,7 @@ module hist_bin_unit
     endcase
   end
 
-  assign bin = BIN_BITS'(diff[11:0] >> bin_width);
+  assign bin = BIN_BITS'(diff[11:0] >> width_code);
 
   // --------------------------------------------------------------------------
   // Bank address
@@ -46,7 +65,7 @@ module hist_bin_unit
   addr_t      addr;
   logic       bank_ok;
 
-  assign {bank, addr} = word_location(shape_h, mp, bin[8:1]);
+  assign {bank, addr} = word_location(height_code, mp, bin[8:1]);
   assign bank_ok      = bank == 2'(BANK);
 
   // --------------------------------------------------------------------------

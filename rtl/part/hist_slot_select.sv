@@ -45,14 +45,67 @@ module hist_slot_select
     return width*(BANK/2) + slot;
   endfunction
 
+  // Whether a lane is the slot's lane for any shape
+  function automatic bit lane_candidate(input int slot, input int lane);
+    for (int h = 0; h < 3; h++)
+      for (int w = 0; w < 3; w++)
+        if (slot_lane(slot, w, h) == lane)
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Shape
   // --------------------------------------------------------------------------
+
+  // The shape is static through a subframe, so its decodes are kept in flops:
+  // the height for the windows, and for each slot one flop per lane
+  // it can take. The wide multiplexers then see their selects straight from
+  // flops, with a small fan-out each.
   logic [1:0] w_log;
   logic [1:0] h_log;
+  logic       tall;
+  logic       middle;
 
   assign w_log = shape_log2(shape_w);
   assign h_log = shape_log2(shape_h);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tall   <= 1'b1;
+      middle <= 1'b0;
+    end else begin
+      tall   <= h_log == 2'd2;
+      middle <= h_log == 2'd1;
+    end
+  end
+
+  logic [LANES-1:0] pick [BANK_SLOTS];
+
+  for (genvar slot = 0; slot < BANK_SLOTS; slot++) begin : g_pick_slot
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_pick_lane
+      if (lane_candidate(slot, lane)) begin : g_candidate
+        logic shape_hit;
+
+        always_comb begin
+          shape_hit = 1'b0;
+          for (int h = 0; h < 3; h++)
+            for (int w = 0; w < 3; w++)
+              if (slot_lane(slot, w, h) == lane)
+                shape_hit = shape_hit || (h_log == 2'(h) && w_log == 2'(w));
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n)
+            pick[slot][lane] <= 1'b0;
+          else
+            pick[slot][lane] <= shape_hit;
+        end
+      end else begin : g_other
+        assign pick[slot][lane] = 1'b0;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Windows
@@ -66,9 +119,9 @@ module hist_slot_select
   window_t    window_high_q;
 
   always_comb begin
-    if (h_log == 2'd2)
+    if (tall)
       mp_low = 3'(BANK);
-    else if (h_log == 2'd1)
+    else if (middle)
       mp_low = {row_in_band[1], 2'(BANK)};
     else
       mp_low = {row_in_band, 1'(BANK/2)};
@@ -90,16 +143,10 @@ module hist_slot_select
 
   for (genvar slot = 0; slot < BANK_SLOTS; slot++) begin : g_slot
     always_comb begin
-      lane_valid[slot] = 1'b0;
-      lane_time[slot]  = aligned_time[slot_lane(slot, 2, 2)];
-      for (int h = 0; h < 3; h++) begin
-        for (int w = 0; w < 3; w++) begin
-          if (h_log == 2'(h) && w_log == 2'(w) && slot_lane(slot, w, h) >= 0) begin
-            lane_valid[slot] = aligned_valid[slot_lane(slot, w, h)];
-            lane_time[slot]  = aligned_time[slot_lane(slot, w, h)];
-          end
-        end
-      end
+      lane_valid[slot] = |(pick[slot] & aligned_valid);
+      lane_time[slot]  = '0;
+      for (int lane = 0; lane < LANES; lane++)
+        lane_time[slot] = lane_time[slot] | ({TIME_BITS{pick[slot][lane]}} & aligned_time[lane]);
     end
 
     // Slots past the macropixel width take the upper one in 4-high shapes
