@@ -151,20 +151,31 @@ module hist_bank
   logic [31:0] last_data;
   logic [31:0] older_data;
   logic [31:0] base;
-  logic [16:0] sum_lo;
-  logic [16:0] sum_hi;
-  logic [31:0] sum;
+  logic [15:0] sum_lo;
+  logic [15:0] sum_hi;
 
   assign base = ({32{take_write}} & write_data)
               | ({32{take_last}}  & last_data)
               | ({32{take_older}} & older_data)
               | ({32{take_sram}}  & read_data);
 
-  assign sum_lo = {1'b0, base[15:0]}  + {9'd0, sum_inc_lo};
-  assign sum_hi = {1'b0, base[31:16]} + {9'd0, sum_inc_hi};
+  // The upper byte of each half is incremented beside the lower byte's add
+  // and picked by its carry, so no carry ripples through all 16 bits of the
+  // loop.
+  function automatic logic [15:0] add_saturate(input logic [15:0] value, input logic [7:0] inc);
+    logic [8:0] low;
+    logic [7:0] high_up;
+    logic [7:0] high;
+    low     = {1'b0, value[7:0]} + {1'b0, inc};
+    high_up = value[15:8] + 8'd1;
+    high    = ({8{low[8]}} & high_up) | ({8{!low[8]}} & value[15:8]);
+    if (low[8] && (&value[15:8]))
+      return 16'hFFFF;
+    return {high, low[7:0]};
+  endfunction
 
-  assign sum[15:0]  = sum_lo[16] ? 16'hFFFF : sum_lo[15:0];
-  assign sum[31:16] = sum_hi[16] ? 16'hFFFF : sum_hi[15:0];
+  assign sum_lo = add_saturate(base[15:0], sum_inc_lo);
+  assign sum_hi = add_saturate(base[31:16], sum_inc_hi);
 
   // --------------------------------------------------------------------------
   // Write stage and reset clear
@@ -191,7 +202,7 @@ module hist_bank
   end
 
   always_ff @(posedge clk) begin
-    write_data <= sum;
+    write_data <= {sum_hi, sum_lo};
   end
 
   assign write_enable = write_valid || clearing;
