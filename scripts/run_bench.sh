@@ -7,7 +7,8 @@ cd "$(dirname "$0")/.."
 
 build=build/tb
 period=8.695
-tests=${TESTS:-"workload shapes directed staging protocol link regs resets model_cases"}
+# Every run at full length: the sign-off set in designs/hist_top.json is shorter
+runs=${RUNS:-"test=workload test=shapes test=directed,long test=staging test=protocol test=link test=regs test=resets test=model_cases"}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # RTL in package-first order
@@ -56,19 +57,20 @@ fi
 passed=0
 failed=0
 total_start=$(date +%s.%N)
-for test in $tests; do
-    log="$build/$test.log"
+for run in $runs; do
+    test=$run
+    log="$build/$run.log"
     start=$(date +%s.%N)
-    timeout 300 "$build/obj/hist_tb" "+test=$test" "+period_ns=$period" > "$log" 2>&1
+    timeout 300 "$build/obj/hist_tb" $(echo "+$run" | sed 's/,/ +/g') "+period_ns=$period" > "$log" 2>&1
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(grep -v '^- ' "$log" | tail -n 1)
     if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
         passed=$((passed + 1))
-        printf "%-12s PASS %6.1f s  %s\n" "$test" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+        printf "%-18s PASS %6.1f s  %s\n" "$test" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
     else
         failed=$((failed + 1))
         reason=$(grep -m 1 "BENCH FAIL\|%Error" "$log")
-        printf "%-12s FAIL %6.1f s  %s\n" "$test" "$seconds" "${reason:-$last}"
+        printf "%-18s FAIL %6.1f s  %s\n" "$test" "$seconds" "${reason:-$last}"
     fi
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)

@@ -103,31 +103,33 @@ task automatic play_case(input string name);
   note($sformatf("case %s passed, %0d records", name, records));
 endtask
 
-// +cases=first,last plays the cases from the first to the last of the list (all by default)
+// +cases=NAME plays one case, +cases=FIRST..LAST a range of the list; all by default
 task automatic test_model_cases();
   string range;
+  string first_name;
+  string last_name;
   int    first;
   int    last;
-  int    comma;
   first = 0;
   last  = CASE_COUNT - 1;
   if ($value$plusargs("cases=%s", range)) begin
-    comma = -1;
-    for (int k = 0; k < range.len(); k++)
-      if (range[k] == ",")
-        comma = k;
-    if (comma < 0)
-      fail($sformatf("+cases=%s needs two case names", range));
+    first_name = range;
+    last_name  = range;
+    for (int k = 0; k + 1 < range.len(); k++)
+      if (range[k] == "." && range[k + 1] == ".") begin
+        first_name = range.substr(0, k - 1);
+        last_name  = range.substr(k + 2, range.len() - 1);
+      end
     first = -1;
     last  = -1;
     for (int k = 0; k < CASE_COUNT; k++) begin
-      if (case_names[k] == range.substr(0, comma - 1))
+      if (case_names[k] == first_name)
         first = k;
-      if (case_names[k] == range.substr(comma + 1, range.len() - 1))
+      if (case_names[k] == last_name)
         last = k;
     end
     if (first < 0 || last < first)
-      fail($sformatf("+cases=%s does not name a range of the case list", range));
+      fail($sformatf("+cases=%s does not name a case or a range of the case list", range));
   end
   for (int k = first; k <= last; k++)
     play_case(case_names[k]);

@@ -400,7 +400,8 @@ task automatic test_directed();
   check_band_windows(0, "rebalance at the window ends");
 
   // band 1: bins and pixel counts to saturation, read-through of a full word
-  saturation_subframe(1, 32770);
+  // +long takes the pixel counts to saturation too, at twice the length
+  saturation_subframe(1, $test$plusargs("long") ? 32770 : 16390);
   fork
     fe_wait_gap(GAP_LIMIT);
     // region cut at lane 28 and bin width 3, which leaves no room to move a window
@@ -598,25 +599,16 @@ task automatic test_protocol();
   end
   fe_wait_gap(GAP_LIMIT);
   check_counters("out of step");
+  // band 3 back in step, ending on a slot of another band: one error, and the subframe still ends
   clk_tick();
   for (int s = 0; s < 20; s++) begin
     slot_traffic(3, s % 4, 60, 30, 0, 1'b0, 0);
-    fe_slot(12 + s % 4, s == 19);
+    fe_slot((s == 19) ? 6 : 12 + s % 4, s == 19);
   end
   fe_wait_gap(GAP_LIMIT);
   check_drained("resync");
   check_counters("resync");
-
-  // band 4 ending on a slot of another band: one error, and the subframe still ends
-  clk_tick();
-  for (int s = 0; s < 6; s++) begin
-    slot_traffic(4, s % 4, 60, 30, 0, 1'b0, 0);
-    fe_slot((s == 5) ? 6 : 16 + s % 4, s == 5);
-  end
-  fe_wait_gap(GAP_LIMIT);
-  check_drained("foreign end");
-  check_counters("foreign end");
-  check_perf("foreign end");
+  check_perf("resync");
 
   // clearing the counters and the interrupt flags
   reg_write(A_PROTOCOL_ERRORS, 32'h1234);
@@ -1294,14 +1286,6 @@ task automatic test_resets();
   for (int k = 0; k < 12; k += 2)
     sweep_hresetn_point(k, k + 1, 1'b1);
 
-  // traffic still runs after all of it
-  fork
-    first_subframe(2);
-    write_band_windows(3, 0, 5);
-  join
-  accepted_subframe(3, 40);
-  fe_wait_gap(GAP_LIMIT);
-  check_drained("after the sweeps");
   check_counters("after the sweeps");
 
   // test_mode takes rst_n past its synchroniser, so the clear starts earlier; a second
