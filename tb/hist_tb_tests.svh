@@ -326,6 +326,12 @@ task automatic saturation_subframe(input int band, input int slots);
     slot_event(66, 256);
     slot_event(67, 256);
 
+    // partition 1 bank 0: a new word on every lane, so macropixel 4 drops 4 events a slot
+    for (int lane = 0; lane < 4; lane++) begin
+      slot_event(32 + lane, 2 * ((4 * s + lane) % 256));
+      slot_event(48 + lane, 2 * ((4 * s + lane) % 256) + 1);
+    end
+
     // hole_skip, second half: X right after the gap, then as many words as staging holds
     if (s == 0)
       slot_event(40, 66);
@@ -789,6 +795,7 @@ task automatic test_regs();
   wait_clk(20);
   reg_expect_error(1'b0, A_CONFIG, '0, 3'b010, "read in the clear");
   reg_expect_error(1'b1, A_LEAD, 32'h5, 3'b010, "write in the clear");
+  reg_expect_error(1'b0, A_STAT_DATA, '0, 3'b010, "statistics read in the clear");
   reg_check(A_ID, 32'h4849_5354, "ID in the clear");
   reg_check(A_BRIDGE, 32'h0, "BRIDGE in the clear");
   reg_check(12'h050, 32'h0, "unused address in the clear");
@@ -836,6 +843,7 @@ task automatic test_regs();
       continue;
     reg_expect_error(1'b1, A_CONFIG, 32'h0000_3005, size[2:0], "write size");
     reg_expect_error(1'b0, A_ID, '0, size[2:0], "read size");
+    reg_expect_error(1'b0, 12'h050, '0, size[2:0], "read size");
     reg_expect_error(1'b0, A_LEAD, '0, size[2:0], "read size");
   end
   reg_check_model(A_CONFIG, "after refused writes");
@@ -1042,11 +1050,17 @@ task automatic first_cycle_access(input int kind, input bit clk_in_clear);
   logic [31:0] rdata;
   bit          error;
   bit          aborted;
-  case (kind % 3)
+  case (kind % 4)
     0: begin
       ahb_transfer(1'b0, A_ID, '0, 3'b010, rdata, error, aborted);
       if (error || aborted || rdata !== 32'h4849_5354)
         fail($sformatf("ID read in the first cycle after reset gave %08h error %0d", rdata, error));
+    end
+    3: begin
+      // the clk_ready synchroniser restarts at 0 with either reset
+      ahb_transfer(1'b0, A_BRIDGE, '0, 3'b010, rdata, error, aborted);
+      if (error || aborted || rdata !== 32'h0)
+        fail($sformatf("BRIDGE read in the first cycle after reset gave %08h error %0d", rdata, error));
     end
     1: begin
       ahb_transfer(1'b1, A_PEAK_THRESHOLD, 32'h0000_0123, 3'b010, rdata, error, aborted);
@@ -1244,7 +1258,9 @@ task automatic test_resets();
   // hresetn alone in mid-traffic: the clk domain keeps its registers and its records
   reg_write(A_LEAD, 55);
   reg_write(A_PEAK_THRESHOLD, 9);
+  reg_write(A_IRQ_ENABLE, 32'hF);
   write_band_windows(3, 0, 77);
+  check_irq_pin("before hresetn alone");
   clk_tick();
   fork
     accepted_subframe(3, 120);
@@ -1254,9 +1270,11 @@ task automatic test_resets();
       hresetn <= 1'b0;
       repeat (5) hclk_tick();
       hresetn <= 1'b1;
-      first_cycle_access(0, 1'b0);
+      first_cycle_access(3, 1'b0);
+      check_irq_pin("irq passed again after hresetn alone");
       reg_check_model(A_LEAD, "LEAD after hresetn alone");
       reg_check_model(A_PEAK_THRESHOLD, "PEAK_THRESHOLD after hresetn alone");
+      reg_check_model(A_IRQ_ENABLE, "IRQ_ENABLE after hresetn alone");
     end
   join
   fe_wait_gap(GAP_LIMIT);
