@@ -52,13 +52,13 @@ int          m_stage_used[4][4];
 int          m_stage_edge[4][4];
 
 // subframe bookkeeping
-int          m_sub_issues;
+int          m_sub_sends;
 int          m_sub_slots;
 int          m_sub_first_edge;
 int          m_gap_sf_edge;
 int          m_gap_band;
 bit          m_gap_ok;
-int          m_gap_issues;
+int          m_gap_sends;
 int          m_gap_slots;
 int          m_gap_start_edge;
 int          m_last_gap_length;
@@ -93,7 +93,7 @@ logic [127:0]   pend_pix_valid;
 logic [1535:0]  pend_pix_time;
 
 // ============================================================================
-// Helpers
+// Functions
 // ============================================================================
 function automatic int shape_size(input logic [1:0] code);
   if (code == 2'd0)
@@ -164,7 +164,7 @@ task automatic model_reset();
   m_expected_band   = 0;
   m_subframe_band   = 0;
   m_frame           = 0;
-  m_sub_issues      = 0;
+  m_sub_sends      = 0;
   m_sub_slots       = 0;
   for (int p = 0; p < 4; p++) begin
     for (int word = 0; word < 512; word++)
@@ -197,18 +197,18 @@ endtask
 // ============================================================================
 // Staging
 // ============================================================================
-task automatic stage_catch_up(input int p, input int b, input int last_issue_edge);
+task automatic stage_catch_up(input int p, input int b, input int last_send_edge);
   int edges;
-  int issues;
-  edges = last_issue_edge - m_stage_edge[p][b];
+  int sends;
+  edges = last_send_edge - m_stage_edge[p][b];
   if (edges <= 0)
     return;
-  issues = (edges < m_stage_used[p][b]) ? edges : m_stage_used[p][b];
-  for (int k = 0; k < m_stage_used[p][b] - issues; k++)
-    m_stage_addr[p][b][k] = m_stage_addr[p][b][k + issues];
-  m_stage_used[p][b] -= issues;
-  m_sub_issues += issues;
-  m_stage_edge[p][b] = last_issue_edge;
+  sends = (edges < m_stage_used[p][b]) ? edges : m_stage_used[p][b];
+  for (int k = 0; k < m_stage_used[p][b] - sends; k++)
+    m_stage_addr[p][b][k] = m_stage_addr[p][b][k + sends];
+  m_stage_used[p][b] -= sends;
+  m_sub_sends += sends;
+  m_stage_edge[p][b] = last_send_edge;
 endtask
 
 // word updates of one slot reach staging of bank b at edge t
@@ -221,13 +221,13 @@ task automatic stage_arrive(input int p, input int b, input int t, input int cou
 
   stage_catch_up(p, b, t - 1);
 
-  // issue of the head at edge t
+  // send of the head at edge t
   valid_before = m_stage_used[p][b];
   if (valid_before > 0) begin
     for (int k = 0; k < valid_before - 1; k++)
       m_stage_addr[p][b][k] = m_stage_addr[p][b][k + 1];
     m_stage_used[p][b]--;
-    m_sub_issues++;
+    m_sub_sends++;
   end
   m_stage_edge[p][b] = t;
 
@@ -435,7 +435,7 @@ task automatic model_subframe_end(input int sf);
 
   band = m_subframe_band;
 
-  // issue stops after edge sf+5, the rest is read through by the sweep
+  // sending stops after edge sf+5, the rest is read through by the sweep
   for (int p = 0; p < 4; p++)
     for (int b = 0; b < 4; b++) begin
       if (m_subframe_ok)
@@ -490,7 +490,7 @@ task automatic model_subframe_end(input int sf);
   m_gap_ok         = m_subframe_ok;
   m_gap_band       = band;
   m_gap_sf_edge    = sf;
-  m_gap_issues     = m_sub_issues;
+  m_gap_sends     = m_sub_sends;
   m_gap_slots      = m_sub_slots;
   m_gap_start_edge = sf;
   m_gap_stalled    = 1'b0;
@@ -506,7 +506,7 @@ task automatic model_gap_end(input bit after_clear);
   m_mask_cur = m_mask_next;
   if (!after_clear && m_gap_ok) begin
     m_irq_status[0] = 1'b1;
-    m_perf_updates  = m_gap_issues;
+    m_perf_updates  = m_gap_sends;
     m_perf_slots    = m_gap_slots;
     if (m_gap_band == 7)
       m_frame = (m_frame + 1) & 16'hFFFF;
@@ -541,7 +541,7 @@ task automatic model_slot(input int n, input bit open, input logic [4:0] row, in
   if (!m_in_subframe) begin
     m_subframe_band  = band;
     m_in_subframe    = !sf_end;
-    m_sub_issues     = 0;
+    m_sub_sends     = 0;
     m_sub_slots      = 0;
     m_sub_first_edge = n;
     for (int p = 0; p < 4; p++)

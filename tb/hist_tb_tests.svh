@@ -216,7 +216,7 @@ endtask
 task automatic directed_forwarding_subframe();
   clk_tick();
 
-  // five consecutive slots; partition 0 one pattern per bank, partition 1 shared-bank cases
+  // five consecutive slots; partition 0 one pattern per bank, partition 1 same-bank cases
   for (int s = 0; s < 5; s++) begin
     slot_clear();
     case (s)
@@ -389,7 +389,7 @@ task automatic test_directed();
     end
   join
 
-  // band 0: forwarding X,Y,X and X,Y,Z,X, issue-edge match, window ends
+  // band 0: forwarding X,Y,X and X,Y,Z,X, match on the send edge, window ends
   fork
     directed_forwarding_subframe();
     for (int p = 0; p < 4; p++)
