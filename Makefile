@@ -15,6 +15,7 @@ SRAM      := RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_LEF  := $(SRAM_DIR)/lef/$(SRAM).lef
 SRAM_SLOW := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_FAST := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 CELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 CELL_TYP  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -57,12 +58,13 @@ PART_LOGS    := $(PART)/orfs/logs/ihp-sg13g2/hist_part/base
 place-part: $(PART)/place/placed.def
 global-part: $(PART)/place/global.def
 
-$(PART)/stamps/global.sum: FORCE
+$(PART)/stamps/global.sum: $(PART)/synth/hist_part.v FORCE
 	$(call stamp,$@,$(PART)/synth/hist_part.v flow/part/config.mk $(FLOW_SCRIPTS) $(CONSTRAINTS))
 
 $(PART)/place/global.def: $(PART)/stamps/global.sum
 	python3 flow/scripts/floorplan.py --level part --top hist_part --netlist $(PART)/synth/hist_part.v \
-	  --liberty $(CELL_SLOW) --sram-lef $(SRAM_LEF) --out $(PART)/floorplan
+	  --liberty $(CELL_SLOW) --sram-lef $(SRAM_LEF) --out $(PART)/floorplan \
+	  --utilisation $$(sed -n 's/^export PLAN_UTILISATION *= *//p' flow/part/config.mk)
 	rm -rf $(PART)/orfs $(PART)/place
 	mkdir -p $(PART_RESULTS) $(PART)/place
 	cp $(PART)/synth/hist_part.v $(PART_RESULTS)/1_2_yosys.v
@@ -106,19 +108,111 @@ report-part:
 	  openroad -exit -no_init -threads $(THREADS) flow/scripts/save_image.tcl > $(PART)/reports/$(STAGE)/image.log 2>&1
 
 # -----------------------------------------------------------------------------
-# Partition: timing views of the placed layout, one corner a session
+# Partition: clock tree, routing and final layout
+# -----------------------------------------------------------------------------
+# The stages after placement run in a work folder of their own, so that a new
+# placement never removes a routing run. Each stage saves its database under
+# $(PART)/STAGE and restarts only when its inputs' content changes.
+PART_PNR         := $(PART)/pnr
+PART_PNR_RESULTS := $(PART_PNR)/results/ihp-sg13g2/hist_part/base
+PART_PNR_REPORTS := $(PART_PNR)/reports/ihp-sg13g2/hist_part/base
+PART_PNR_LOGS    := $(PART_PNR)/logs/ihp-sg13g2/hist_part/base
+PART_LAYOUT      := flow/part/config.mk flow/scripts/post_cts.tcl flow/scripts/fastroute.tcl \
+                    flow/scripts/platform.tcl flow/scripts/parasitics.tcl $(CONSTRAINTS)
+
+.PHONY: cts-part grt-part route-part final-part
+cts-part:   $(PART)/cts/cts.odb
+grt-part:   $(PART)/grt/grt.odb
+route-part: $(PART)/route/route.odb
+final-part: $(PART)/final/hist_part.def
+
+$(PART)/stamps/cts.sum: $(PART)/place/placed.def FORCE
+	$(call stamp,$@,$(PART)/place/placed.odb $(PART_RESULTS)/3_place.sdc $(PART_LAYOUT))
+
+$(PART)/cts/cts.odb: $(PART)/stamps/cts.sum
+	rm -rf $(PART_PNR) $(PART)/cts $(PART)/grt $(PART)/route $(PART)/final
+	mkdir -p $(PART_PNR_RESULTS) $(PART)/cts
+	cp $(PART)/place/placed.odb $(PART_PNR_RESULTS)/3_place.odb
+	cp $(PART_RESULTS)/3_place.sdc $(PART_PNR_RESULTS)/3_place.sdc
+	time $(call layout,flow/part/config.mk,$(PART_PNR),do-4_1_cts do-4_cts)
+	cp $(PART_PNR_RESULTS)/4_cts.odb $@
+	$(MAKE) --no-print-directory report-routed-part STAGE=cts
+
+$(PART)/stamps/grt.sum: $(PART)/cts/cts.odb FORCE
+	$(call stamp,$@,$(PART)/cts/cts.odb $(PART_LAYOUT))
+
+$(PART)/grt/grt.odb: $(PART)/stamps/grt.sum
+	rm -rf $(PART)/grt $(PART)/route $(PART)/final
+	mkdir -p $(PART)/grt
+	cp $(PART)/cts/cts.odb $(PART_PNR_RESULTS)/4_cts.odb
+	time $(call layout,flow/part/config.mk,$(PART_PNR),do-5_1_grt)
+	cp $(PART_PNR_RESULTS)/5_1_grt.odb $@
+	cp $(PART_PNR_REPORTS)/congestion*.rpt $(PART)/grt/ 2>/dev/null || true
+	grep -E "^Total|^Metal[0-9]" $(PART_PNR_LOGS)/5_1_grt.log | tail -6 | tee $(PART)/grt/overflow.rpt
+	$(MAKE) --no-print-directory report-routed-part STAGE=grt
+
+$(PART)/stamps/route.sum: $(PART)/grt/grt.odb FORCE
+	$(call stamp,$@,$(PART)/grt/grt.odb $(PART_LAYOUT))
+
+$(PART)/route/route.odb: $(PART)/stamps/route.sum
+	rm -rf $(PART)/route $(PART)/final
+	mkdir -p $(PART)/route
+	cp $(PART)/grt/grt.odb $(PART_PNR_RESULTS)/5_1_grt.odb
+	time $(call layout,flow/part/config.mk,$(PART_PNR),do-5_2_route)
+	cp $(PART_PNR_RESULTS)/5_2_route.odb $@
+
+# Fill, final report and the merged GDS
+$(PART)/stamps/final.sum: $(PART)/route/route.odb FORCE
+	$(call stamp,$@,$(PART)/route/route.odb flow/part/config.mk)
+
+$(PART)/final/hist_part.def: $(PART)/stamps/final.sum
+	rm -rf $(PART)/final
+	mkdir -p $(PART)/final
+	cp $(PART)/route/route.odb $(PART_PNR_RESULTS)/5_2_route.odb
+	time $(call layout,flow/part/config.mk,$(PART_PNR),do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	cp $(PART_PNR_RESULTS)/6_final.odb $(PART)/final/hist_part.odb
+	cp $(PART_PNR_RESULTS)/6_final.v $(PART)/final/hist_part.v
+	cp $(PART_PNR_RESULTS)/6_final.gds $(PART)/final/hist_part.gds
+	cp $(PART_PNR_RESULTS)/6_final.def $@.tmp
+	mv $@.tmp $@
+	$(MAKE) --no-print-directory report-routed-part STAGE=final
+
+# Timing and picture of a stage after placement (STAGE = cts, grt or final)
+.PHONY: report-routed-part
+report-routed-part:
+	mkdir -p $(PART)/reports/$(STAGE)
+	STAGE_ODB=$(PART)/$(STAGE)/$(if $(filter final,$(STAGE)),hist_part,$(STAGE)).odb \
+	  REPORT_DIR=$(PART)/reports/$(STAGE) REPORT_STAGE=$(STAGE) REPORT_SDC=constraints/hist_part_func.sdc \
+	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
+	  $(call pnr_script,flow/scripts/report_routed.tcl,$(PART)/reports/$(STAGE).log)
+	grep -E "report_routed" $(PART)/reports/$(STAGE).log || true
+
+# -----------------------------------------------------------------------------
+# Partition: timing views of the routed layout, one corner a session
 # -----------------------------------------------------------------------------
 views-part: $(PART)/views/hist_part.lef
 
-$(PART)/views/hist_part.lef: $(PART)/place/placed.def
+# The views come from the final layout. PART_VIEWS_FROM = placed takes them
+# from the placed partition instead, for the top's early checks in CI.
+PART_VIEWS_FROM ?= final
+PART_VIEW_ODB   := $(if $(filter placed,$(PART_VIEWS_FROM)),$(PART)/place/placed.odb,$(PART)/final/hist_part.odb)
+PART_VIEW_DEF   := $(if $(filter placed,$(PART_VIEWS_FROM)),$(PART)/place/placed.def,$(PART)/final/hist_part.def)
+
+$(PART)/stamps/views.sum: $(PART_VIEW_DEF) FORCE
+	$(call stamp,$@,$(PART_VIEW_DEF) flow/scripts/write_views.tcl constraints/hist_part_func.sdc)
+
+$(PART)/views/hist_part.lef: $(PART)/stamps/views.sum
+	rm -rf $(PART)/views
 	mkdir -p $(PART)/views
 	for corner in slow typ fast; do \
 	  case $$corner in \
 	    slow) libs="$(CELL_SLOW) $(SRAM_SLOW)";; \
 	    typ)  libs="$(CELL_TYP) $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib";; \
-	    fast) libs="$(CELL_FAST) $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib";; \
+	    fast) libs="$(CELL_FAST) $(SRAM_FAST)";; \
 	  esac; \
-	  STAGE_ODB=$(PART)/place/placed.odb VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_DIR=$(PART)/views \
+	  STAGE_ODB=$(PART_VIEW_ODB) VIEW_ROUTED=$(if $(filter placed,$(PART_VIEWS_FROM)),0,1) \
+	    VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_DIR=$(PART)/views \
 	    $(call pnr_script,flow/scripts/write_views.tcl,$(PART)/views/$$corner.log); \
 	done
 
@@ -136,8 +230,8 @@ TOP_RESULTS := $(TOP)/orfs/results/ihp-sg13g2/hist_top/base
 
 synth-top: $(TOP)/synth/hist_top.v
 
-$(TOP)/stamps/synth.sum: FORCE
-	$(call stamp,$@,$(TOP_JSON) $(TOP_RTL) tools/synth.tcl $(CONSTRAINTS) $(wildcard $(PART)/views/hist_part_slow.lib))
+$(TOP)/stamps/synth.sum: $(PART)/views/hist_part.lef FORCE
+	$(call stamp,$@,$(TOP_JSON) $(TOP_RTL) tools/synth.tcl $(CONSTRAINTS) $(PART)/views/hist_part_slow.lib)
 
 $(TOP)/synth/hist_top.v: $(TOP)/stamps/synth.sum
 	$(call synthesize,hist_top,$(TOP)/synth,constraints/hist_top_func.sdc,$(SRAM_SLOW) $(PART)/views/hist_part_slow.lib,$(SRAM_LEF) $(PART)/views/hist_part.lef,hist_part,$(TOP_JSON))
@@ -148,7 +242,7 @@ $(TOP)/synth/hist_top.v: $(TOP)/stamps/synth.sum
 place-top: $(TOP)/place/placed.def
 global-top: $(TOP)/place/global.def
 
-$(TOP)/stamps/global.sum: FORCE
+$(TOP)/stamps/global.sum: $(TOP)/synth/hist_top.v FORCE
 	$(call stamp,$@,$(TOP)/synth/hist_top.v $(PART)/views/hist_part.lef flow/top/config.mk $(FLOW_SCRIPTS) $(CONSTRAINTS))
 
 $(TOP)/place/global.def: $(TOP)/stamps/global.sum
@@ -190,6 +284,84 @@ report-top:
 	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TOP)/place/$(STAGE).def MACRO_LEFS="$(SRAM_LEF) $(PART)/views/hist_part.lef" \
 	  IMAGE_DIR=$(TOP)/reports/$(STAGE) IMAGE_RESOLUTION=2.0 \
 	  openroad -exit -no_init -threads $(THREADS) flow/scripts/save_image.tcl > $(TOP)/reports/$(STAGE)/image.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Top: clock tree, routing and final layout
+# -----------------------------------------------------------------------------
+TOP_PNR         := $(TOP)/pnr
+TOP_PNR_RESULTS := $(TOP_PNR)/results/ihp-sg13g2/hist_top/base
+TOP_PNR_REPORTS := $(TOP_PNR)/reports/ihp-sg13g2/hist_top/base
+TOP_PNR_LOGS    := $(TOP_PNR)/logs/ihp-sg13g2/hist_top/base
+TOP_LAYOUT      := flow/top/config.mk flow/scripts/post_cts.tcl flow/scripts/fastroute.tcl \
+                   flow/scripts/part_antennas.tcl flow/scripts/platform.tcl flow/scripts/parasitics.tcl \
+                   $(CONSTRAINTS) $(PART)/views/hist_part.lef
+
+.PHONY: cts-top grt-top route-top final-top
+cts-top:   $(TOP)/cts/cts.odb
+grt-top:   $(TOP)/grt/grt.odb
+route-top: $(TOP)/route/route.odb
+final-top: $(TOP)/final/hist_top.def
+
+$(TOP)/stamps/cts.sum: $(TOP)/place/placed.def FORCE
+	$(call stamp,$@,$(TOP)/place/placed.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LAYOUT))
+
+$(TOP)/cts/cts.odb: $(TOP)/stamps/cts.sum
+	rm -rf $(TOP_PNR) $(TOP)/cts $(TOP)/grt $(TOP)/route $(TOP)/final
+	mkdir -p $(TOP_PNR_RESULTS) $(TOP)/cts
+	cp $(TOP)/place/placed.odb $(TOP_PNR_RESULTS)/3_place.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_PNR_RESULTS)/3_place.sdc
+	time $(call layout,flow/top/config.mk,$(TOP_PNR),do-4_1_cts do-4_cts)
+	cp $(TOP_PNR_RESULTS)/4_cts.odb $@
+	$(MAKE) --no-print-directory report-routed-top STAGE=cts
+
+$(TOP)/stamps/grt.sum: $(TOP)/cts/cts.odb FORCE
+	$(call stamp,$@,$(TOP)/cts/cts.odb $(TOP_LAYOUT))
+
+$(TOP)/grt/grt.odb: $(TOP)/stamps/grt.sum
+	rm -rf $(TOP)/grt $(TOP)/route $(TOP)/final
+	mkdir -p $(TOP)/grt
+	cp $(TOP)/cts/cts.odb $(TOP_PNR_RESULTS)/4_cts.odb
+	time $(call layout,flow/top/config.mk,$(TOP_PNR),do-5_1_grt)
+	cp $(TOP_PNR_RESULTS)/5_1_grt.odb $@
+	grep -E "^Total|^Metal[0-9]" $(TOP_PNR_LOGS)/5_1_grt.log | tail -6 | tee $(TOP)/grt/overflow.rpt
+	$(MAKE) --no-print-directory report-routed-top STAGE=grt
+
+$(TOP)/stamps/route.sum: $(TOP)/grt/grt.odb FORCE
+	$(call stamp,$@,$(TOP)/grt/grt.odb $(TOP_LAYOUT))
+
+$(TOP)/route/route.odb: $(TOP)/stamps/route.sum
+	rm -rf $(TOP)/route $(TOP)/final
+	mkdir -p $(TOP)/route
+	cp $(TOP)/grt/grt.odb $(TOP_PNR_RESULTS)/5_1_grt.odb
+	time $(call layout,flow/top/config.mk,$(TOP_PNR),do-5_2_route)
+	cp $(TOP_PNR_RESULTS)/5_2_route.odb $@
+
+# Fill, final report and the GDS with the partitions merged
+$(TOP)/stamps/final.sum: $(TOP)/route/route.odb $(PART)/final/hist_part.def FORCE
+	$(call stamp,$@,$(TOP)/route/route.odb flow/top/config.mk $(PART)/final/hist_part.gds)
+
+$(TOP)/final/hist_top.def: $(TOP)/stamps/final.sum
+	rm -rf $(TOP)/final
+	mkdir -p $(TOP)/final
+	cp $(TOP)/route/route.odb $(TOP_PNR_RESULTS)/5_2_route.odb
+	time $(call layout,flow/top/config.mk,$(TOP_PNR),do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	cp $(TOP_PNR_RESULTS)/6_final.odb $(TOP)/final/hist_top.odb
+	cp $(TOP_PNR_RESULTS)/6_final.v $(TOP)/final/hist_top.v
+	cp $(TOP_PNR_RESULTS)/6_final.gds $(TOP)/final/hist_top.gds
+	cp $(TOP_PNR_RESULTS)/6_final.def $@.tmp
+	mv $@.tmp $@
+	$(MAKE) --no-print-directory report-routed-top STAGE=final
+
+.PHONY: report-routed-top
+report-routed-top:
+	mkdir -p $(TOP)/reports/$(STAGE)
+	STAGE_ODB=$(TOP)/$(STAGE)/$(if $(filter final,$(STAGE)),hist_top,$(STAGE)).odb \
+	  REPORT_DIR=$(TOP)/reports/$(STAGE) REPORT_STAGE=$(STAGE) REPORT_SDC=constraints/hist_top_func.sdc \
+	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" \
+	  FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
+	  $(call pnr_script,flow/scripts/report_routed.tcl,$(TOP)/reports/$(STAGE).log)
+	grep -E "report_routed" $(TOP)/reports/$(STAGE).log || true
 
 # -----------------------------------------------------------------------------
 # Early sign-off of constraints, each level in its own folder
@@ -254,7 +426,8 @@ ci-design-top:
 # tests, the partition through global placement with its floorplan check,
 # the equivalence of that netlist with the RTL, and the early sign-off of
 # both levels
-ci: test ci-design-part ci-design-top ci-flow eqcheck-part early-part early-top
+ci: test ci-design-part ci-design-top ci-flow eqcheck-part early-part
+	$(MAKE) --no-print-directory early-top PART_VIEWS_FROM=placed
 	@echo "ci: every step passed"
 
 # -----------------------------------------------------------------------------

@@ -31,6 +31,9 @@ export LAYER_PARASITICS_FILE = flow/scripts/parasitics.tcl
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
+# Placement and repair add about 8% to the synthesized cell area, so the
+# outline is sized for 44% and the placed partition stays under 50%.
+export PLAN_UTILISATION      = 0.44
 -include $(BUILD)/floorplan/floorplan.mk
 export PLAN_TCL              = $(BUILD)/floorplan/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
@@ -63,9 +66,23 @@ export SCAN_NO_END                   = *meta* *stage1*
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
+# Fanout 8 is the library's limit, clock nets included. Without a bound on
+# skew the tree builder spends skew on timing.
 export CTS_CLUSTER_SIZE       = 8
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.25
 export HOLD_SLACK_MARGIN      = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 
 export SKIP_REPORT_METRICS    = 1
+
+# -----------------------------------------------------------------------------
+# Routing and fill
+# -----------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Decap cells break Metal1 spacing (M1.b) here, so fill is plain.
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export USE_FILL               = 0

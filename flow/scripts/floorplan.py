@@ -33,13 +33,13 @@ MFG = 0.005
 PART_MARGIN_X = 4.80      # die edge to core, room for the pins
 PART_MARGIN_Y = 3.78
 WEST_CHANNEL = 100.0      # side channel west of the SRAM stack
-EAST_SPACE = 12.0         # core edge to SRAM, east
+EAST_CHANNEL = 140.0      # side channel east of the SRAM stack
 SRAM_HALO = 10.0          # keep-out around each SRAM
 PAIR_GAP = 7.56           # between back-to-back SRAMs
-BANK_CHANNEL = 100.0      # C12, pins of B1 and B2 face it
+BANK_CHANNEL = 160.0      # C12, pins of B1 and B2 face it
 NORTH_CHANNEL = 100.0     # bank 3 and the ports to the top
 FRONT_MIN = 200.0
-WEST_DENSITY = 40         # percent allowed in the side channel
+SIDE_DENSITY = 40         # percent allowed in the side channels
 
 # -----------------------------------------------------------------------------
 # Top plan, um
@@ -136,7 +136,7 @@ def plan_part(args, counts, areas):
     if srams != 4:
         sys.exit("floorplan.py: expected 4 SRAMs, found %d" % srams)
 
-    core_w = snap(WEST_CHANNEL + sram_w + EAST_SPACE, SITE_W, up=True)
+    core_w = snap(WEST_CHANNEL + sram_w + EAST_CHANNEL, SITE_W, up=True)
     free_area = std_area / args.utilisation
     core_h_needed = (free_area + srams * sram_w * sram_h) / core_w
     stack_h = 4 * sram_h + 2 * PAIR_GAP + BANK_CHANNEL + NORTH_CHANNEL + 2 * SRAM_HALO
@@ -163,6 +163,9 @@ def plan_part(args, counts, areas):
         halos.append((max(core[0], origin_x + x - SRAM_HALO), origin_y + y - SRAM_HALO,
                       min(core[2], origin_x + x + sram_w + SRAM_HALO), origin_y + y + sram_h + SRAM_HALO))
     west = (core[0], origin_y + b0_y - SRAM_HALO, origin_x + sram_x - SRAM_HALO, origin_y + b3_y + sram_h + SRAM_HALO)
+    east = (origin_x + sram_x + sram_w + SRAM_HALO, west[1], core[2], west[3])
+    c12 = (west[2], origin_y + b1_y + sram_h + SRAM_HALO, east[0], origin_y + b2_y - SRAM_HALO)
+    north = (west[2], origin_y + b3_y + sram_h + SRAM_HALO, east[0], core[3])
 
     placed_free = core_w * core_h - srams * sram_w * sram_h
     figures = {
@@ -185,7 +188,9 @@ def plan_part(args, counts, areas):
         "set fp_stack      {%s}" % " ".join("{%.3f %.3f %s}" % (origin_x + x, origin_y + y, o) for x, y, o in stack),
         "set fp_halo       %.3f" % SRAM_HALO,
         "set fp_halos      {%s}" % " ".join(tcl_list(box) for box in halos),
-        "set fp_partial    {{%s %d}}" % (tcl_list(west)[1:-1], WEST_DENSITY),
+        "set fp_partial    {{%s %d} {%s %d}}" % (tcl_list(west)[1:-1], SIDE_DENSITY,
+                                                  tcl_list(east)[1:-1], SIDE_DENSITY),
+        "set fp_channels   {%s %s}" % (tcl_list(c12), tcl_list(north)),
         "set fp_front_top  %.3f" % (origin_y + front_h),
         "set fp_west_edge  %.3f" % (origin_x + sram_x - SRAM_HALO),
     ]
@@ -212,9 +217,13 @@ def plan_top(args, counts, areas):
     die_h = snap(core_h + 2 * TOP_EDGE_Y, ROW_H, up=True)
     core = (TOP_EDGE_X, TOP_EDGE_Y, die_w - TOP_EDGE_X, TOP_EDGE_Y + core_h)
 
+    # Snap the first corner and the spacing apart, so that every channel
+    # keeps the spacing rounded down to whole sites.
+    first_x = snap(TOP_MARGIN, SITE_W)
+    spacing = snap(PART_SPACING, SITE_W)
     parts = []
     for index in range(4):
-        x = snap(TOP_MARGIN + index * (part_w + PART_SPACING), SITE_W)
+        x = round(first_x + index * (part_w + spacing), 3)
         parts.append((x, part_y, "R0"))
     sram_y = snap(core[3] - STAT_HALO - sram_h, MFG)
     west_x = snap(core[0] + STAT_HALO, SITE_W, up=True)
