@@ -12,8 +12,8 @@ match, allocate and drop, the end of sending after the subframe, and the
 sweep's lookup, read-through, saturation and clear. Its bank is one in-order
 read-modify-write. ``model/murphi/bank_pipe.m`` models that bank cycle by
 cycle, from the staging output register to the port B write, with every
-forwarding source. Together they show that the bank path keeps the
-histogram equal to the events that reached staging.
+forwarding source. Together they show, at these sizes, that the bank path
+keeps the histogram equal to the events that reached staging.
 
 Both models keep one half of each word, because the two halves have
 separate adders and the same control. Fields of an empty stage or entry,
