@@ -63,9 +63,26 @@ export SCAN_NO_END                   = *meta* *stage1*
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
+# Fanout 8 is the library's limit, clock nets included. Without a bound on
+# skew the tree builder spends skew on timing.
 export CTS_CLUSTER_SIZE       = 8
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2
 export HOLD_SLACK_MARGIN      = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 
 export SKIP_REPORT_METRICS    = 1
+
+# -----------------------------------------------------------------------------
+# Routing and fill
+# -----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = flow/scripts/part_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Decap cells break Metal1 spacing (M1.b) here, so fill is plain. The
+# partitions' GDS is merged into the top's.
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export USE_FILL               = 0
+export ADDITIONAL_GDS        += $(PART)/final/hist_part.gds

@@ -1,0 +1,55 @@
+# -----------------------------------------------------------------------------
+# report_routed.tcl : timing and clock tree of a stage after placement
+# -----------------------------------------------------------------------------
+# Reads one saved stage in functional mode with the slow and fast corners and
+# propagated clocks. Wires are estimated until the final stage, which is
+# extracted.
+
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_ODB)
+
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+source constraints/grade.tcl
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+if {$::env(REPORT_STAGE) eq "final"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Timing
+# -----------------------------------------------------------------------------
+set stream [open $report_dir/wns.rpt w]
+puts $stream "setup_wns [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $stream "setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+puts $stream "hold_wns  [sta::format_time [sta::worst_slack_cmd min] 3]"
+puts $stream "hold_tns  [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+close $stream
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $report_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits.rpt
+
+# -----------------------------------------------------------------------------
+# Clock tree, slow corner
+# -----------------------------------------------------------------------------
+report_clock_latency -scenes slow -digits 3 > $report_dir/clock.rpt
+report_clock_latency -scenes fast -digits 3 >> $report_dir/clock.rpt
+report_clock_skew -setup -scenes slow -digits 3 >> $report_dir/clock.rpt
+
+puts "report_routed.tcl: [join [split [string trim [exec cat $report_dir/wns.rpt]] \n] {, }]"
