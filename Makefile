@@ -20,7 +20,10 @@ CELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 CELL_TYP  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-FLOW_SCRIPTS := $(wildcard flow/scripts/*.tcl flow/scripts/*.py)
+# Scripts that shape the layout up to placement; later stages list their own
+FLOW_SCRIPTS := $(filter-out %/eco_hold.tcl %/report_routed.tcl %/write_views.tcl %/part_antennas.tcl \
+                  %/save_image.tcl %/report_place.tcl %/write_def.tcl %/post_cts.tcl, \
+                  $(wildcard flow/scripts/*.tcl flow/scripts/*.py))
 CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
 
 .PHONY: all synth-part place-part global-part detail-part views-part eqcheck-part \
@@ -65,7 +68,7 @@ $(PART)/place/global.def: $(PART)/stamps/global.sum
 	python3 flow/scripts/floorplan.py --level part --top hist_part --netlist $(PART)/synth/hist_part.v \
 	  --liberty $(CELL_SLOW) --sram-lef $(SRAM_LEF) --out $(PART)/floorplan \
 	  --utilisation $$(sed -n 's/^export PLAN_UTILISATION *= *//p' flow/part/config.mk)
-	rm -rf $(PART)/orfs $(PART)/place
+	rm -rf $(PART)/orfs $(PART)/place/global.*
 	mkdir -p $(PART_RESULTS) $(PART)/place
 	cp $(PART)/synth/hist_part.v $(PART_RESULTS)/1_2_yosys.v
 	cp constraints/hist_part_func.sdc $(PART_RESULTS)/1_2_yosys.sdc
@@ -90,6 +93,7 @@ $(PART)/place/placed.def: $(PART)/stamps/detail.sum
 	  do-3_place do-3_place.sdc do-3_6_place_repair_timing)
 	cp $(PART_RESULTS)/3_6_place_repair_timing.odb $(PART_RESULTS)/3_place.odb
 	cp $(PART_RESULTS)/3_6_place_repair_timing.odb $(PART)/place/placed.odb
+	cp $(PART_RESULTS)/3_place.sdc $(PART)/place/placed.sdc
 	STAGE_ODB=$(PART)/place/placed.odb STAGE_DEF=$@.tmp STAGE_NETLIST=$(PART)/place/placed.v \
 	  $(call pnr_script,flow/scripts/write_def.tcl,$(PART)/place/write_placed.log)
 	mv $@.tmp $@
@@ -120,33 +124,37 @@ PART_PNR_LOGS    := $(PART_PNR)/logs/ihp-sg13g2/hist_part/base
 PART_LAYOUT      := flow/part/config.mk flow/scripts/post_cts.tcl flow/scripts/fastroute.tcl \
                     flow/scripts/platform.tcl flow/scripts/parasitics.tcl $(CONSTRAINTS)
 
-.PHONY: cts-part grt-part route-part final-part
+.PHONY: cts-part grt-part route-part eco-part final-part
+eco-part:   $(PART)/eco/eco.odb
 cts-part:   $(PART)/cts/cts.odb
 grt-part:   $(PART)/grt/grt.odb
 route-part: $(PART)/route/route.odb
 final-part: $(PART)/final/hist_part.def
 
 $(PART)/stamps/cts.sum: $(PART)/place/placed.def FORCE
-	$(call stamp,$@,$(PART)/place/placed.odb $(PART_RESULTS)/3_place.sdc $(PART_LAYOUT))
+	$(call stamp,$@,$(PART)/place/placed.odb $(PART)/place/placed.sdc $(PART_LAYOUT))
 
 $(PART)/cts/cts.odb: $(PART)/stamps/cts.sum
-	rm -rf $(PART_PNR) $(PART)/cts $(PART)/grt $(PART)/route $(PART)/final
+	rm -rf $(PART_PNR) $(PART)/cts
 	mkdir -p $(PART_PNR_RESULTS) $(PART)/cts
 	cp $(PART)/place/placed.odb $(PART_PNR_RESULTS)/3_place.odb
-	cp $(PART_RESULTS)/3_place.sdc $(PART_PNR_RESULTS)/3_place.sdc
+	cp $(PART)/place/placed.sdc $(PART_PNR_RESULTS)/3_place.sdc
 	time $(call layout,flow/part/config.mk,$(PART_PNR),do-4_1_cts do-4_cts)
 	cp $(PART_PNR_RESULTS)/4_cts.odb $@
+	cp $(PART_PNR_RESULTS)/4_cts.sdc $(PART)/cts/cts.sdc
 	$(MAKE) --no-print-directory report-routed-part STAGE=cts
 
 $(PART)/stamps/grt.sum: $(PART)/cts/cts.odb FORCE
 	$(call stamp,$@,$(PART)/cts/cts.odb $(PART_LAYOUT))
 
 $(PART)/grt/grt.odb: $(PART)/stamps/grt.sum
-	rm -rf $(PART)/grt $(PART)/route $(PART)/final
-	mkdir -p $(PART)/grt
+	rm -rf $(PART)/grt
+	mkdir -p $(PART)/grt $(PART_PNR_RESULTS)
 	cp $(PART)/cts/cts.odb $(PART_PNR_RESULTS)/4_cts.odb
+	cp $(PART)/cts/cts.sdc $(PART_PNR_RESULTS)/4_cts.sdc
 	time $(call layout,flow/part/config.mk,$(PART_PNR),do-5_1_grt)
 	cp $(PART_PNR_RESULTS)/5_1_grt.odb $@
+	cp $(PART_PNR_RESULTS)/5_1_grt.sdc $(PART)/grt/grt.sdc
 	cp $(PART_PNR_REPORTS)/congestion*.rpt $(PART)/grt/ 2>/dev/null || true
 	grep -E "^Total|^Metal[0-9]" $(PART_PNR_LOGS)/5_1_grt.log | tail -6 | tee $(PART)/grt/overflow.rpt
 	$(MAKE) --no-print-directory report-routed-part STAGE=grt
@@ -155,20 +163,35 @@ $(PART)/stamps/route.sum: $(PART)/grt/grt.odb FORCE
 	$(call stamp,$@,$(PART)/grt/grt.odb $(PART_LAYOUT))
 
 $(PART)/route/route.odb: $(PART)/stamps/route.sum
-	rm -rf $(PART)/route $(PART)/final
-	mkdir -p $(PART)/route
+	rm -rf $(PART)/route
+	mkdir -p $(PART)/route $(PART_PNR_RESULTS)
 	cp $(PART)/grt/grt.odb $(PART_PNR_RESULTS)/5_1_grt.odb
+	cp $(PART)/grt/grt.sdc $(PART_PNR_RESULTS)/5_1_grt.sdc
 	time $(call layout,flow/part/config.mk,$(PART_PNR),do-5_2_route)
 	cp $(PART_PNR_RESULTS)/5_2_route.odb $@
 
+# Hold repair on the extracted routed layout
+$(PART)/stamps/eco.sum: $(PART)/route/route.odb FORCE
+	$(call stamp,$@,$(PART)/route/route.odb flow/scripts/eco_hold.tcl $(CONSTRAINTS))
+
+$(PART)/eco/eco.odb: $(PART)/stamps/eco.sum
+	rm -rf $(PART)/eco
+	mkdir -p $(PART)/eco
+	ECO_IN=$(PART)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(PART)/eco ECO_SDC=constraints/hist_part_func.sdc \
+	  ECO_HOLD_MARGIN=0.05 SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
+	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(PART)/eco/eco.log)
+	grep "eco_hold.tcl" $(PART)/eco/eco.log
+	mv $@.tmp $@
+
 # Fill, final report and the merged GDS
-$(PART)/stamps/final.sum: $(PART)/route/route.odb FORCE
-	$(call stamp,$@,$(PART)/route/route.odb flow/part/config.mk)
+$(PART)/stamps/final.sum: $(PART)/eco/eco.odb FORCE
+	$(call stamp,$@,$(PART)/eco/eco.odb flow/part/config.mk)
 
 $(PART)/final/hist_part.def: $(PART)/stamps/final.sum
 	rm -rf $(PART)/final
-	mkdir -p $(PART)/final
-	cp $(PART)/route/route.odb $(PART_PNR_RESULTS)/5_2_route.odb
+	mkdir -p $(PART)/final $(PART_PNR_RESULTS)
+	cp $(PART)/eco/eco.odb $(PART_PNR_RESULTS)/5_2_route.odb
+	cp $(PART)/grt/grt.sdc $(PART_PNR_RESULTS)/5_1_grt.sdc
 	time $(call layout,flow/part/config.mk,$(PART_PNR),do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	cp $(PART_PNR_RESULTS)/6_final.odb $(PART)/final/hist_part.odb
@@ -248,7 +271,7 @@ $(TOP)/stamps/global.sum: $(TOP)/synth/hist_top.v FORCE
 $(TOP)/place/global.def: $(TOP)/stamps/global.sum
 	python3 flow/scripts/floorplan.py --level top --top hist_top --netlist $(TOP)/synth/hist_top.v \
 	  --liberty $(CELL_SLOW) --sram-lef $(SRAM_LEF) --part-lef $(PART)/views/hist_part.lef --out $(TOP)/floorplan
-	rm -rf $(TOP)/orfs $(TOP)/place
+	rm -rf $(TOP)/orfs $(TOP)/place/global.*
 	mkdir -p $(TOP_RESULTS) $(TOP)/place
 	cp $(TOP)/synth/hist_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp constraints/hist_top_func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
@@ -268,6 +291,7 @@ $(TOP)/place/placed.def: $(TOP)/stamps/detail.sum
 	  do-3_place do-3_place.sdc do-3_6_place_repair_timing)
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP)/place/placed.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP)/place/placed.sdc
 	STAGE_ODB=$(TOP)/place/placed.odb STAGE_DEF=$@.tmp STAGE_NETLIST=$(TOP)/place/placed.v \
 	  $(call pnr_script,flow/scripts/write_def.tcl,$(TOP)/place/write_placed.log)
 	mv $@.tmp $@
@@ -296,33 +320,37 @@ TOP_LAYOUT      := flow/top/config.mk flow/scripts/post_cts.tcl flow/scripts/fas
                    flow/scripts/part_antennas.tcl flow/scripts/platform.tcl flow/scripts/parasitics.tcl \
                    $(CONSTRAINTS) $(PART)/views/hist_part.lef
 
-.PHONY: cts-top grt-top route-top final-top
+.PHONY: cts-top grt-top route-top eco-top final-top
+eco-top:   $(TOP)/eco/eco.odb
 cts-top:   $(TOP)/cts/cts.odb
 grt-top:   $(TOP)/grt/grt.odb
 route-top: $(TOP)/route/route.odb
 final-top: $(TOP)/final/hist_top.def
 
 $(TOP)/stamps/cts.sum: $(TOP)/place/placed.def FORCE
-	$(call stamp,$@,$(TOP)/place/placed.odb $(TOP_RESULTS)/3_place.sdc $(TOP_LAYOUT))
+	$(call stamp,$@,$(TOP)/place/placed.odb $(TOP)/place/placed.sdc $(TOP_LAYOUT))
 
 $(TOP)/cts/cts.odb: $(TOP)/stamps/cts.sum
-	rm -rf $(TOP_PNR) $(TOP)/cts $(TOP)/grt $(TOP)/route $(TOP)/final
+	rm -rf $(TOP_PNR) $(TOP)/cts
 	mkdir -p $(TOP_PNR_RESULTS) $(TOP)/cts
 	cp $(TOP)/place/placed.odb $(TOP_PNR_RESULTS)/3_place.odb
-	cp $(TOP_RESULTS)/3_place.sdc $(TOP_PNR_RESULTS)/3_place.sdc
+	cp $(TOP)/place/placed.sdc $(TOP_PNR_RESULTS)/3_place.sdc
 	time $(call layout,flow/top/config.mk,$(TOP_PNR),do-4_1_cts do-4_cts)
 	cp $(TOP_PNR_RESULTS)/4_cts.odb $@
+	cp $(TOP_PNR_RESULTS)/4_cts.sdc $(TOP)/cts/cts.sdc
 	$(MAKE) --no-print-directory report-routed-top STAGE=cts
 
 $(TOP)/stamps/grt.sum: $(TOP)/cts/cts.odb FORCE
 	$(call stamp,$@,$(TOP)/cts/cts.odb $(TOP_LAYOUT))
 
 $(TOP)/grt/grt.odb: $(TOP)/stamps/grt.sum
-	rm -rf $(TOP)/grt $(TOP)/route $(TOP)/final
-	mkdir -p $(TOP)/grt
+	rm -rf $(TOP)/grt
+	mkdir -p $(TOP)/grt $(TOP_PNR_RESULTS)
 	cp $(TOP)/cts/cts.odb $(TOP_PNR_RESULTS)/4_cts.odb
+	cp $(TOP)/cts/cts.sdc $(TOP_PNR_RESULTS)/4_cts.sdc
 	time $(call layout,flow/top/config.mk,$(TOP_PNR),do-5_1_grt)
 	cp $(TOP_PNR_RESULTS)/5_1_grt.odb $@
+	cp $(TOP_PNR_RESULTS)/5_1_grt.sdc $(TOP)/grt/grt.sdc
 	grep -E "^Total|^Metal[0-9]" $(TOP_PNR_LOGS)/5_1_grt.log | tail -6 | tee $(TOP)/grt/overflow.rpt
 	$(MAKE) --no-print-directory report-routed-top STAGE=grt
 
@@ -330,20 +358,35 @@ $(TOP)/stamps/route.sum: $(TOP)/grt/grt.odb FORCE
 	$(call stamp,$@,$(TOP)/grt/grt.odb $(TOP_LAYOUT))
 
 $(TOP)/route/route.odb: $(TOP)/stamps/route.sum
-	rm -rf $(TOP)/route $(TOP)/final
-	mkdir -p $(TOP)/route
+	rm -rf $(TOP)/route
+	mkdir -p $(TOP)/route $(TOP_PNR_RESULTS)
 	cp $(TOP)/grt/grt.odb $(TOP_PNR_RESULTS)/5_1_grt.odb
+	cp $(TOP)/grt/grt.sdc $(TOP_PNR_RESULTS)/5_1_grt.sdc
 	time $(call layout,flow/top/config.mk,$(TOP_PNR),do-5_2_route)
 	cp $(TOP_PNR_RESULTS)/5_2_route.odb $@
 
+# Hold repair on the extracted routed layout
+$(TOP)/stamps/eco.sum: $(TOP)/route/route.odb FORCE
+	$(call stamp,$@,$(TOP)/route/route.odb flow/scripts/eco_hold.tcl $(CONSTRAINTS))
+
+$(TOP)/eco/eco.odb: $(TOP)/stamps/eco.sum
+	rm -rf $(TOP)/eco
+	mkdir -p $(TOP)/eco
+	ECO_IN=$(TOP)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc \
+	  ECO_HOLD_MARGIN=0.05 SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
+	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(TOP)/eco/eco.log)
+	grep "eco_hold.tcl" $(TOP)/eco/eco.log
+	mv $@.tmp $@
+
 # Fill, final report and the GDS with the partitions merged
-$(TOP)/stamps/final.sum: $(TOP)/route/route.odb $(PART)/final/hist_part.def FORCE
-	$(call stamp,$@,$(TOP)/route/route.odb flow/top/config.mk $(PART)/final/hist_part.gds)
+$(TOP)/stamps/final.sum: $(TOP)/eco/eco.odb $(PART)/final/hist_part.def FORCE
+	$(call stamp,$@,$(TOP)/eco/eco.odb flow/top/config.mk $(PART)/final/hist_part.gds)
 
 $(TOP)/final/hist_top.def: $(TOP)/stamps/final.sum
 	rm -rf $(TOP)/final
-	mkdir -p $(TOP)/final
-	cp $(TOP)/route/route.odb $(TOP_PNR_RESULTS)/5_2_route.odb
+	mkdir -p $(TOP)/final $(TOP_PNR_RESULTS)
+	cp $(TOP)/eco/eco.odb $(TOP_PNR_RESULTS)/5_2_route.odb
+	cp $(TOP)/grt/grt.sdc $(TOP_PNR_RESULTS)/5_1_grt.sdc
 	time $(call layout,flow/top/config.mk,$(TOP_PNR),do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	cp $(TOP_PNR_RESULTS)/6_final.odb $(TOP)/final/hist_top.odb

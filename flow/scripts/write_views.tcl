@@ -21,7 +21,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

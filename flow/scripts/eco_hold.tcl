@@ -1,0 +1,70 @@
+# -----------------------------------------------------------------------------
+# eco_hold.tcl : hold and slew repair on the routed layout
+# -----------------------------------------------------------------------------
+# The flow repairs hold on estimated wires. This stage repairs what the
+# extracted layout still misses, with a small margin, and routes the changed
+# nets again. Timing sees extracted wires only with -for_timing.
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source constraints/grade.tcl
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/fastroute.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+puts "eco_hold.tcl: before, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+
+# Nets of new or moved cells lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_hold.tcl: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 0
+check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+puts "eco_hold.tcl: after, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+write_db $::env(ECO_OUT)
