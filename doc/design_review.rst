@@ -94,7 +94,7 @@ following table.
        forwarding source (three with this timing), compared a cycle early,
        youngest first. Port A data is never used for a word that port B
        writes on the same edge.
-     - Bank model, ``+test=directed``, case staging_drops, test
+     - Bank model, ``+test=directed``, case staging_drops (``+long``), test
        ``test_r1_repeated_word_keeps_every_count``
    * - R2
      - A new event matches a staging entry on the edge that entry leaves for
@@ -102,14 +102,14 @@ following table.
      - Serious
      - The entry that leaves on an edge takes no match. The event allocates a new
        entry, or is dropped and counted when none is free.
-     - Bank model, ``+test=staging``, case staging_drops, tests
+     - Bank model, ``+test=staging``, case staging_drops (``+long``), tests
        ``test_r2_*``
    * - R3
      - A bank half holds 65,535 and a pending entry adds 2. The 16-bit
        read-through sum gives 1 and the peak is missed.
      - Serious
      - The read-through sum saturates at 65,535 in each half.
-     - ``+test=directed``, case saturation, test
+     - ``+test=directed``, case saturation (``+long``), test
        ``test_r3_read_through_saturates``
    * - R4
      - A 2x1 shape with slots on rows 0 and 2 puts every event into banks 0
@@ -117,8 +117,8 @@ following table.
      - Serious
      - For shapes one pixel high, bank = 2 (m mod 2) + (w mod 2) at address
        (m div 2) x 128 + (w div 2).
-     - ``+test=workload`` (W x 1 on rows 0 and 2), case shapes_flat
-       (PERF_UPDATES 16 a slot), test
+     - ``+test=shapes`` (2 x 1 and 4 x 1 on rows 0 and 2, PERF_UPDATES 16 a
+       slot), case shapes_flat (``+long``), test
        ``test_r4_flat_shape_reaches_four_updates_per_cycle``
    * - R5
      - Rebalancing needs the old window to turn a peak bin into a time, but
@@ -127,7 +127,7 @@ following table.
      - The sweep port returns each macropixel's window with its first word,
        the configuration port reads back, and peak records carry absolute
        times.
-     - ``+test=regs``, cases window_ends and rebalance_wrap
+     - ``+test=regs``, cases window_ends and rebalance_wrap (``+long``)
    * - R6
      - ``rst_n`` alone during band 3 restarts the block at band 0 while the
        front end carries on, and the offset never closes.
@@ -136,6 +136,7 @@ following table.
        subframe whose first slot is outside the expected band is dropped,
        counted as a protocol error and reloads the expectation.
      - ``+test=resets``, ``+test=protocol``, case dropped_subframe
+       (``+long``)
    * - R7
      - A clk-domain register access is waiting on the handshake when
        ``rst_n`` asserts. The bus stalls through reset and the clear, then the
@@ -162,7 +163,7 @@ following table.
      - The gap starts with the ``pix_sf_end`` slot, ``pix_busy`` rises on the
        next edge, and every slot from then to the gap end is dropped and
        counted as an overrun.
-     - ``+test=protocol``, case dropped_subframe
+     - ``+test=protocol``, case dropped_subframe (``+long``)
    * - R10
      - A peak at time 20 with an offset of 32 gives a window of 4084, and a
        window of 3,900 maps time 100 into bin 296.
@@ -231,7 +232,7 @@ following table.
      - Indirect statistics accesses wait while the count flush and the mask
        load run. The interface specification states how a mask write meets a
        hot-bit set.
-     - ``+test=regs``, case masks_from_stats
+     - ``+test=regs``, case masks_from_stats (``+long``)
    * - R20
      - An asynchronous ``rst_n`` moves ``dl_valid`` and ``pix_busy`` at any
        time.
@@ -267,8 +268,9 @@ given in the following table.
      - Serious
      - With no peak, a window at the clamp or above wraps to 0. Otherwise it
        steps by 256 << width, up to the clamp.
-     - Cases rebalance_wrap (3584, 0, 256, 512, then the target at 1000
-       gives 968) and window_ends, test
+     - ``+test=regs`` (3584 wraps to 0, then the target at 100 gives 68),
+       cases window_ends and rebalance_wrap (``+long``, 3584, 0, 256, 512,
+       then the target at 1000 gives 968), test
        ``test_wrap_then_find_target_at_1000``
    * - S2
      - A CONFIG write during the sweep changes the shape, so the rest of the
@@ -277,7 +279,7 @@ given in the following table.
      - Serious
      - CONFIG is staged and applied at the gap end (or the end of the clear).
        CONFIG reads return the staged value, CONFIG_ACTIVE the applied one.
-     - ``+test=shapes``, case shapes_tall, test
+     - ``+test=shapes``, case shapes_tall (``+long``), test
        ``test_config_is_staged_until_gap_end``
    * - S3
      - A subframe dropped for being out of step still flushed its counts over
@@ -286,7 +288,7 @@ given in the following table.
      - Serious
      - A dropped subframe writes no statistics, no window and no record. Its
        gap still loads the next band's masks and clears the histograms.
-     - ``+test=protocol``, case dropped_subframe, test
+     - ``+test=protocol``, case dropped_subframe (``+long``), test
        ``test_dropped_subframe_writes_no_statistics_or_windows``
    * - S4
      - ``hresetn`` or ``rst_n`` asserts during a register access, the payload

@@ -9,6 +9,11 @@ localparam int CASE_WORDS = 262144;
 string       case_names [CASE_COUNT] = '{"basic_4x4", "shapes_tall", "shapes_flat", "staging_drops",
                                          "saturation", "window_ends", "masks_from_stats",
                                          "rebalance_wrap", "dropped_subframe"};
+
+// Every gap sweeps 8,192 words, so the full set takes about 400,000 cycles. The sign-off
+// run plays the cases marked here, and the other runs check the rest on their own
+// stimulus (doc/design_review.rst); +long plays every case.
+bit          case_short [CASE_COUNT] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0};
 logic [31:0] case_words [CASE_WORDS];
 
 task automatic play_case(input string name);
@@ -103,7 +108,7 @@ task automatic play_case(input string name);
   note($sformatf("case %s passed, %0d records", name, records));
 endtask
 
-// +cases=NAME plays one case, +cases=FIRST..LAST a range of the list; all by default
+// +cases=NAME plays one case, +cases=FIRST..LAST a range of the list, +long all of them
 task automatic test_model_cases();
   string range;
   string first_name;
@@ -132,5 +137,6 @@ task automatic test_model_cases();
       fail($sformatf("+cases=%s does not name a case or a range of the case list", range));
   end
   for (int k = first; k <= last; k++)
-    play_case(case_names[k]);
+    if (case_short[k] || range != "" || $test$plusargs("long"))
+      play_case(case_names[k]);
 endtask

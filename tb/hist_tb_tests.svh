@@ -138,7 +138,11 @@ endtask
 // ============================================================================
 // shapes: every W x H, update rate per partition
 // ============================================================================
-task automatic shapes_subframe(input int band, input int slots);
+bit shapes_window_written;
+
+// with window_slot set, the window of partition 1 macropixel 0 is written after that slot,
+// and applies from the next one
+task automatic shapes_subframe(input int band, input int slots, input int window_slot);
   int height;
   int row;
   height = shape_size(m_config_active[3:2]);
@@ -147,6 +151,12 @@ task automatic shapes_subframe(input int band, input int slots);
     row = (height == 1) ? (s % 2) * 2 : $urandom % 4;
     slot_traffic(band, row, 100, 30, 0, 1'b1, s % 2);
     fe_slot(band * 4 + row, s == slots - 1);
+    if (s == window_slot) begin
+      wait_clk(8);
+      set_window(1, band, 0, 100);
+      shapes_window_written = 1'b1;
+      clk_tick();
+    end
   end
 endtask
 
@@ -169,6 +179,12 @@ task automatic test_shapes();
     height      = shape_size(height_code);
     region      = width * ((height == 4) ? 8 : (height == 2) ? 4 : 2);
     roi         = $urandom % (33 - region);
+    // 1 x 4 from lane 28 is cut at lane 31, with bin width 3, which leaves no room to move a window;
+    // each bank still takes one update a slot
+    if (k == 6) begin
+      roi       = 28;
+      bin_width = 3;
+    end
     // the last 4 x 4 uses code 3, which is taken as 4
     if (k == 8) begin
       width_code  = 3;
@@ -188,14 +204,31 @@ task automatic test_shapes();
 
   for (int k = 0; k < 9; k++) begin
     reg_check_model(A_CONFIG_ACTIVE, "shape applied at the gap end");
-    width  = shape_size(m_config_active[1:0]);
-    height = shape_size(m_config_active[3:2]);
-    shapes_subframe(k % 8, 40);
+    width     = shape_size(m_config_active[1:0]);
+    height    = shape_size(m_config_active[3:2]);
+    roi       = m_config_active[8:4];
+    bin_width = m_config_active[13:12];
+
+    // the next shape is written during this one and waits for the gap end; in the cut
+    // region a window is written first, with the slots held back
+    shapes_window_written = (k != 6);
+    fork
+      shapes_subframe(k % 8, 40, (k == 6) ? 11 : -1);
+      if (k < 8) begin
+        wait (shapes_window_written);
+        reg_write(A_CONFIG, shape_config[k + 1]);
+      end
+    join
     fork
       fe_wait_gap(GAP_LIMIT);
-      if (k < 8) begin
-        reg_write(A_CONFIG, shape_config[k + 1]);
-        write_band_windows((k + 1) % 8, (k + 1) % 4, 31 * k + 5);
+      begin
+        if (k < 8) begin
+          reg_check_model(A_CONFIG, "next shape staged");
+          reg_check_model(A_CONFIG_ACTIVE, "shape kept in the gap");
+          write_band_windows((k + 1) % 8, shape_config[k + 1][13:12], 31 * k + 5);
+        end
+        if (k > 0)
+          check_band_windows(k - 1, "rebalance of the shape before");
       end
     join
     check_drained("shapes");
@@ -204,9 +237,10 @@ task automatic test_shapes();
     if (m_perf_updates != rate * m_perf_slots)
       fail($sformatf("%0d x %0d: %0d updates over %0d slots, expected %0d a slot", width, height,
                      m_perf_updates, m_perf_slots, rate));
-    note($sformatf("%0d x %0d roi %0d bw %0d: %0d updates a slot", width, height,
-                   m_config_active[8:4], m_config_active[13:12], m_perf_updates / m_perf_slots));
+    note($sformatf("%0d x %0d roi %0d bw %0d: %0d updates a slot", width, height, roi, bin_width,
+                   m_perf_updates / m_perf_slots));
   end
+  check_band_windows(0, "rebalance of the last shape");
   check_counters("shapes");
 endtask
 
@@ -358,22 +392,6 @@ task automatic saturation_subframe(input int band, input int slots);
   end
 endtask
 
-task automatic roi_subframe(input int band);
-  clk_tick();
-  for (int s = 0; s < 24; s++) begin
-    slot_clear();
-    for (int column = 0; column < 128; column++)
-      slot_event(column, $urandom % 4096);
-    fe_slot(band * 4 + s % 4, s == 23);
-    // a window written during acquisition applies from the next slot
-    if (s == 11) begin
-      wait_clk(8);
-      set_window(1, band, 0, 100);
-      clk_tick();
-    end
-  end
-endtask
-
 task automatic test_directed();
   int r10_window [8];
   r10_window = '{3584, 0, 3900, 3583, 3584, 4095, 1000, 0};
@@ -396,37 +414,24 @@ task automatic test_directed();
       for (int m = 0; m < 8; m++)
         set_window(p, 1, m, 0);
   join
-  fork
-    fe_wait_gap(GAP_LIMIT);
-    for (int p = 0; p < 4; p++)
-      for (int m = 0; m < 8; m++)
-        set_window(p, 2, m, 0);
-  join
+  fe_wait_gap(GAP_LIMIT);
   check_drained("forwarding");
-  check_band_windows(0, "rebalance at the window ends");
 
-  // band 1: bins and pixel counts to saturation, read-through of a full word
+  // band 1: bins and pixel counts to saturation, read-through of a full word, hot pixels
   // +long takes the pixel counts to saturation too, at twice the length
-  saturation_subframe(1, $test$plusargs("long") ? 32770 : 16390);
   fork
-    fe_wait_gap(GAP_LIMIT);
-    // region cut at lane 28 and bin width 3, which leaves no room to move a window
-    reg_write(A_CONFIG, 32'h0000_31CA);
+    saturation_subframe(1, $test$plusargs("long") ? 32770 : 16390);
+    begin
+      reg_write(A_HOT_LIMIT, 4000);
+      check_band_windows(0, "rebalance at the window ends");
+    end
   join
+  fe_wait_gap(GAP_LIMIT);
   check_drained("saturation");
   for (int p = 0; p < 4; p++)
     for (int word = 64; word < 68; word++)
       check_stat(p, word, "saturated counts");
   check_perf("saturation");
-
-  // band 2: the region and bin width above, one window written mid-subframe
-  roi_subframe(2);
-  fork
-    fe_wait_gap(GAP_LIMIT);
-    reg_write(A_CONFIG, 32'h0000_000A);
-  join
-  check_drained("region");
-  check_band_windows(2, "rebalance with bin width 3");
 
   directed_counterexamples();
   check_counters("directed");
@@ -478,7 +483,7 @@ task automatic test_staging();
     first_subframe(7);
     begin
       reg_write(A_PEAK_THRESHOLD, 4);
-      for (int band = 0; band < 3; band++)
+      for (int band = 0; band < 2; band++)
         write_band_windows(band, 0, 50 * band + 3);
     end
   join
@@ -511,27 +516,25 @@ task automatic test_staging();
   check_perf("staging drops");
   reg_write(A_IRQ_STATUS, 32'hF);
 
-  // band 1: sparse, so no drop and the drop flag stays clear
+  // band 1: sparse slots leave the drop flag clear, then three words a macropixel fill
+  // staging and still merge
   clk_tick();
   for (int s = 0; s < 40; s++) begin
     slot_traffic(1, s % 4, 3, 50, 0, 1'b0, 0);
-    fe_slot(4 + s % 4, s == 39);
+    fe_slot(4 + s % 4, 1'b0);
   end
-  fe_wait_gap(GAP_LIMIT);
-  check_drained("sparse");
+  wait_clk(20);
   check_counters("sparse");
-
-  // band 2: three words a macropixel, full staging still merges
   clk_tick();
   for (int s = 0; s < 60; s++) begin
     slot_clear();
     for (int column = 0; column < 128; column++)
-      slot_event(column, m_window[column / 32][2][(column % 32) / 4] + 2 * ($urandom % 3) * (1 + column % 32)
+      slot_event(column, m_window[column / 32][1][(column % 32) / 4] + 2 * ($urandom % 3) * (1 + column % 32)
                          + $urandom % 2);
-    fe_slot(8 + s % 4, s == 59);
+    fe_slot(4 + s % 4, s == 59);
   end
   fe_wait_gap(GAP_LIMIT);
-  check_drained("merges");
+  check_drained("sparse and merges");
   check_counters("merges");
   check_perf("merges");
 endtask
@@ -611,7 +614,17 @@ task automatic test_protocol();
     slot_traffic(3, s % 4, 60, 30, 0, 1'b0, 0);
     fe_slot((s == 19) ? 6 : 12 + s % 4, s == 19);
   end
-  fe_wait_gap(GAP_LIMIT);
+
+  // the dropped band 2 left its statistics words and windows alone
+  fork
+    fe_wait_gap(GAP_LIMIT);
+    begin
+      check_band_windows(2, "dropped band 2");
+      for (int p = 0; p < 4; p++)
+        for (int word = 128; word < 192; word += 5)
+          check_stat(p, word, "dropped band 2");
+    end
+  join
   check_drained("resync");
   check_counters("resync");
   check_perf("resync");
@@ -637,12 +650,11 @@ task automatic test_link();
     first_subframe(7);
     begin
       reg_write(A_PEAK_THRESHOLD, 4);
-      for (int band = 0; band < 3; band++)
-        write_band_windows(band, 0, 91 * band + 7);
+      write_band_windows(0, 0, 7);
     end
   join
 
-  // band 0 under random stalls
+  // band 0 under random stalls, the link closed in mid-sweep, then a mostly open link
   link_mode          = 1;
   link_ready_percent = 30;
   clk_tick();
@@ -650,18 +662,10 @@ task automatic test_link();
     slot_traffic(0, s % 4, 60, 40, 5, 1'b0, 0);
     fe_slot(s % 4, s == 199);
   end
-  fe_wait_gap(GAP_LIMIT);
-  wait_clk(200);
-  check_drained("random stalls");
-  note($sformatf("gap under random stalls: %0d cycles", m_last_gap_length));
+  wait_clk(2000);
 
-  // band 1 with the link closed: the sweep must wait, and pix_busy stays high
+  // the sweep must wait, and pix_busy stays high
   link_mode = 2;
-  clk_tick();
-  for (int s = 0; s < 100; s++) begin
-    slot_traffic(1, s % 4, 60, 40, 5, 1'b0, 0);
-    fe_slot(4 + s % 4, s == 99);
-  end
   wait_clk(4);
   for (n = 0; n < 4000; n++) begin
     @(posedge clk);
@@ -671,25 +675,15 @@ task automatic test_link();
   #(DRIVE_NS);
   if (!dl_valid)
     fail("no record offered while the link was closed");
-  link_mode = 0;
+  link_mode          = 1;
+  link_ready_percent = 85;
   fe_wait_gap(GAP_LIMIT);
-  check_drained("closed link");
+  wait_clk(200);
+  check_drained("stalled link");
   // the sweep runs until the FIFO and its reservations are full, a few macropixels in
   if (m_last_gap_length < 4000 + 4096)
     fail("gap did not stretch with the closed link");
-  note($sformatf("gap with a closed link: %0d cycles", m_last_gap_length));
-
-  // band 2 with a mostly open link
-  link_mode          = 1;
-  link_ready_percent = 85;
-  clk_tick();
-  for (int s = 0; s < 100; s++) begin
-    slot_traffic(2, s % 4, 60, 40, 5, 1'b0, 0);
-    fe_slot(8 + s % 4, s == 99);
-  end
-  fe_wait_gap(GAP_LIMIT);
-  wait_clk(100);
-  check_drained("mostly open link");
+  note($sformatf("gap with random stalls and a closed link: %0d cycles", m_last_gap_length));
   link_mode = 0;
   check_counters("link");
 endtask
@@ -774,12 +768,13 @@ task automatic check_irq_pin(input string what);
                    m_irq_status, m_irq_enable));
 endtask
 
-task automatic test_regs();
+// read-back, refused sizes, unused addresses and bus cycles that are not transfers;
+// run in the gap after the mask load, because SAT_LIMIT passes through 0 here
+task automatic regs_bus_checks();
   logic [11:0] rw_registers [8];
   logic [11:0] ro_registers [6];
   logic [11:0] unused [5];
   logic [31:0] value;
-  logic [31:0] saved;
   int          p;
   int          band;
   int          m;
@@ -789,26 +784,6 @@ task automatic test_regs();
                    A_WIN_INDEX, A_STAT_INDEX};
   ro_registers = '{A_ID, A_BRIDGE, A_CONFIG_ACTIVE, A_STATUS, A_PERF_UPDATES, A_PERF_SLOTS};
   unused       = '{12'h03C, 12'h050, 12'h100, 12'h7FC, 12'hFFC};
-
-  // during the clear: clk registers answer ERROR, the bridge registers answer
-  reset_both();
-  wait_clk(20);
-  reg_expect_error(1'b0, A_CONFIG, '0, 3'b010, "read in the clear");
-  reg_expect_error(1'b1, A_LEAD, 32'h5, 3'b010, "write in the clear");
-  reg_expect_error(1'b0, A_STAT_DATA, '0, 3'b010, "statistics read in the clear");
-  reg_check(A_ID, 32'h4849_5354, "ID in the clear");
-  reg_check(A_BRIDGE, 32'h0, "BRIDGE in the clear");
-  reg_check(12'h050, 32'h0, "unused address in the clear");
-  wait_ready();
-
-  // reset values
-  for (int k = 0; k < 6; k++)
-    reg_check_model(ro_registers[k], "reset value");
-  for (int k = 0; k < 8; k++)
-    reg_check_model(rw_registers[k], "reset value");
-  for (int k = 0; k < 4; k++)
-    reg_check_model(A_PROTOCOL_ERRORS + 4 * k, "reset value");
-  reg_check_model(A_STAT_DATA, "reset value");
 
   // read-back of every writable field
   for (int k = 0; k < 8; k++) begin
@@ -909,26 +884,72 @@ task automatic test_regs();
   for (int k = 0; k < 24; k++) begin
     p    = $urandom % 4;
     word = (k == 0) ? 511 : $urandom % 512;
+    if (p == 3 && word == 5)
+      word = 6;
     value = $urandom;
     reg_write(A_STAT_INDEX, {p[1:0], word[8:0]});
     reg_write(A_STAT_DATA, value);
     reg_check_model(A_STAT_DATA, "statistics read-back");
     reg_write(A_STAT_DATA, 32'h0);
   end
+endtask
+
+task automatic test_regs();
+  logic [11:0] rw_registers [8];
+  logic [11:0] ro_registers [6];
+  int          band0_window [4][8];
+
+  rw_registers = '{A_CONFIG, A_PEAK_THRESHOLD, A_HOT_LIMIT, A_SAT_LIMIT, A_LEAD, A_IRQ_ENABLE,
+                   A_WIN_INDEX, A_STAT_INDEX};
+  ro_registers = '{A_ID, A_BRIDGE, A_CONFIG_ACTIVE, A_STATUS, A_PERF_UPDATES, A_PERF_SLOTS};
+
+  // during the clear: clk registers answer ERROR, the bridge registers answer
+  reset_both();
+  wait_clk(20);
+  reg_expect_error(1'b0, A_CONFIG, '0, 3'b010, "read in the clear");
+  reg_expect_error(1'b1, A_LEAD, 32'h5, 3'b010, "write in the clear");
+  reg_expect_error(1'b0, A_STAT_DATA, '0, 3'b010, "statistics read in the clear");
+  reg_check(A_ID, 32'h4849_5354, "ID in the clear");
+  reg_check(A_BRIDGE, 32'h0, "BRIDGE in the clear");
+  reg_check(12'h050, 32'h0, "unused address in the clear");
+  wait_ready();
+
+  // reset values
+  for (int k = 0; k < 6; k++)
+    reg_check_model(ro_registers[k], "reset value");
+  for (int k = 0; k < 8; k++)
+    reg_check_model(rw_registers[k], "reset value");
+  for (int k = 0; k < 4; k++)
+    reg_check_model(A_PROTOCOL_ERRORS + 4 * k, "reset value");
+  reg_check_model(A_STAT_DATA, "reset value");
 
   // band 0 windows for the rebalance cases, and one software mask bit
   for (int q = 0; q < 4; q++)
     for (int k = 0; k < 8; k++)
-      set_window(q, 0, k, 0);
-  set_window(0, 0, 0, 3584);
-  set_window(0, 0, 1, 3400);
-  set_window(0, 0, 2, 500);
-  set_window(0, 0, 3, 3584);
+      band0_window[q][k] = 0;
+  band0_window[0][0] = 3584;
+  band0_window[0][1] = 3400;
+  band0_window[0][2] = 500;
+  band0_window[0][3] = 3584;
+  for (int q = 0; q < 4; q++)
+    for (int k = 0; k < 8; k++)
+      set_window(q, 0, k, band0_window[q][k]);
   reg_write(A_STAT_INDEX, {2'd3, 9'd5});
   reg_write(A_STAT_DATA, 32'h0000_8000);
 
-  // first subframe: its gap loads band 0 masks with the software bit
-  first_subframe(7);
+  // first subframe: its gap loads band 0 masks with the software bit; the bus checks
+  // start once the mask load is over, and the band 0 windows are written again after them
+  single_slot_subframe(7);
+  fork
+    fe_wait_gap(GAP_LIMIT);
+    begin
+      wait_clk(100);
+      regs_bus_checks();
+      for (int q = 0; q < 4; q++)
+        for (int k = 0; k < 8; k++)
+          set_window(q, 0, k, band0_window[q][k]);
+    end
+  join
   reg_write(A_IRQ_ENABLE, 32'h0);
   reg_write(A_IRQ_STATUS, 32'hF);
   check_irq_pin("all disabled");
@@ -963,11 +984,6 @@ task automatic test_regs();
   fe_wait_gap(GAP_LIMIT);
   check_drained("band 0 of regs");
   reg_check_model(A_CONFIG_ACTIVE, "CONFIG after the gap");
-  check_band_windows(0, "rebalance after band 0");
-  for (int q = 0; q < 4; q++)
-    for (int w = 0; w < 64; w++)
-      if (m_stat[q][w] != 0 || w % 16 == 0)
-        check_stat(q, w, "statistics of band 0");
 
   // IRQ: done flag enabled
   check_counters("band 0 of regs");
@@ -977,8 +993,19 @@ task automatic test_regs();
   check_irq_pin("SF_DONE cleared");
   reg_write(A_IRQ_ENABLE, 32'hA);
 
-  // band 7 out of step: one error, and its gap loads band 0 masks
-  first_subframe(7);
+  // band 7 out of step: one error, and its gap loads band 0 masks and leaves band 0 alone,
+  // so the band 0 windows and statistics are read back in it
+  single_slot_subframe(7);
+  fork
+    fe_wait_gap(GAP_LIMIT);
+    begin
+      check_band_windows(0, "rebalance after band 0");
+      for (int q = 0; q < 4; q++)
+        for (int w = 0; w < 64; w++)
+          if (m_stat[q][w] != 0 || w % 16 == 0)
+            check_stat(q, w, "statistics of band 0");
+    end
+  join
   check_irq_pin("PROTOCOL enabled");
   check_counters("band 7 out of step");
 
@@ -1193,14 +1220,41 @@ task automatic test_resets();
   reg_check_model(A_CONFIG, "after the random start");
   reg_check_model(A_LEAD, "after the random start");
   random_targets();
+
+  // an overrun in the first gap raises irq for the hresetn case below
   fork
     first_subframe(7);
-    for (int band = 0; band < 2; band++)
-      write_band_windows(band, 0, 211 * band + 9);
+    begin
+      for (int band = 0; band < 3; band++)
+        write_band_windows(band, 0, 211 * band + 9);
+      reg_write(A_LEAD, 55);
+      reg_write(A_PEAK_THRESHOLD, 9);
+      reg_write(A_IRQ_ENABLE, 32'hF);
+      clk_tick();
+      slot_clear();
+      fe_slot(0, 1'b0);
+    end
   join
-  accepted_subframe(0, 60);
+  check_irq_pin("before hresetn alone");
+
+  // hresetn alone in mid-traffic: the clk domain keeps its registers and its records
+  fork
+    accepted_subframe(0, 60);
+    begin
+      wait_clk(30);
+      hclk_tick();
+      hresetn <= 1'b0;
+      repeat (5) hclk_tick();
+      hresetn <= 1'b1;
+      first_cycle_access(3, 1'b0);
+      check_irq_pin("irq passed again after hresetn alone");
+      reg_check_model(A_LEAD, "LEAD after hresetn alone");
+      reg_check_model(A_PEAK_THRESHOLD, "PEAK_THRESHOLD after hresetn alone");
+      reg_check_model(A_IRQ_ENABLE, "IRQ_ENABLE after hresetn alone");
+    end
+  join
   fe_wait_gap(GAP_LIMIT);
-  check_drained("after the random start");
+  check_drained("after hresetn alone");
 
   // rst_n alone in mid-traffic, with a clk register read pending
   reg_write(A_LEAD, 77);
@@ -1252,38 +1306,11 @@ task automatic test_resets();
   join
   check_counters("first subframe after rst_n");
   accepted_subframe(2, 60);
-  fe_wait_gap(GAP_LIMIT);
-  check_drained("after rst_n alone");
 
-  // hresetn alone in mid-traffic: the clk domain keeps its registers and its records
-  reg_write(A_LEAD, 55);
-  reg_write(A_PEAK_THRESHOLD, 9);
-  reg_write(A_IRQ_ENABLE, 32'hF);
-  write_band_windows(3, 0, 77);
-  check_irq_pin("before hresetn alone");
-  clk_tick();
-  fork
-    accepted_subframe(3, 120);
-    begin
-      wait_clk(30);
-      hclk_tick();
-      hresetn <= 1'b0;
-      repeat (5) hclk_tick();
-      hresetn <= 1'b1;
-      first_cycle_access(3, 1'b0);
-      check_irq_pin("irq passed again after hresetn alone");
-      reg_check_model(A_LEAD, "LEAD after hresetn alone");
-      reg_check_model(A_PEAK_THRESHOLD, "PEAK_THRESHOLD after hresetn alone");
-      reg_check_model(A_IRQ_ENABLE, "IRQ_ENABLE after hresetn alone");
-    end
-  join
-  fe_wait_gap(GAP_LIMIT);
-  check_drained("after hresetn alone");
-
-  // both resets during a sweep with records in flight
-  write_band_windows(4, 0, 99);
-  accepted_subframe(4, 80);
-  wait_clk(400);
+  // both resets in the sweep of band 2, once partitions 0 and 1 have sent their records
+  wait_clk(5000);
+  if (m_records.size() == 0 || !pix_busy)
+    fail("bench: both resets missed the sweep of band 2");
   hclk_tick();
   rst_n   <= 1'b0;
   hresetn <= 1'b0;
