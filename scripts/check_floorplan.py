@@ -27,15 +27,13 @@ FILL = re.compile(r"sg13g2_(fill|decap)_")
 SIDES = {
     "hist_part": [
         (r"pix_.*", "south"),
-        (r"(pk|st|cfg)_.*", "north"),
-        (r"clk|rst_n|scan_en|test_mode|scan_in\[.*", "west"),
-        (r"scan_out\[.*", "east"),
+        (r"clk|rst_n|scan_en|test_mode|scan_(in|out)\[.*|(pk|st|cfg)_.*", "north"),
     ],
     "hist_top": [
         (r"pix_.*", "south"),
         (r"clk|hclk|rst_n|hresetn|dl_.*|h(sel|addr|trans|write|size|wdata|ready|rdata|readyout|resp).*|irq", "north"),
-        (r"scan_en|test_mode|scan_in\[.*", "west"),
-        (r"scan_out\[.*", "east"),
+        (r"scan_en|test_mode|scan_in\[([0-9]|[1-5][0-9]|6[0-3]|12[89]|13[0-9]|14[0-3])\]|scan_out\[([0-9]|[1-5][0-9]|6[0-3])\]", "west"),
+        (r"scan_(in|out)\[.*", "east"),
     ],
 }
 CHAINS = {"hist_part": 32, "hist_top": 16}

@@ -1,9 +1,11 @@
 # -----------------------------------------------------------------------------
-# eco_hold.tcl : hold and slew repair on the routed layout
+# eco_hold.tcl : setup and hold repair on the routed layout
 # -----------------------------------------------------------------------------
-# The flow repairs hold on estimated wires. This stage repairs what the
-# extracted layout still misses, with a small margin, and routes the changed
-# nets again. Timing sees extracted wires only with -for_timing.
+# The flow repairs on estimated wires. This stage repairs what the extracted
+# layout still misses, with margins, and routes the changed nets again. The
+# setup margin covers sign-off's slow-corner extraction, which has 12% more
+# capacitance than these nominal rules. Timing sees extracted wires only
+# with -for_timing.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -35,6 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 

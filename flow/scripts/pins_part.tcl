@@ -64,24 +64,21 @@ for {set slot 0} {$slot < $slots} {incr slot} {
 }
 
 # -----------------------------------------------------------------------------
-# North edge: configuration, sweep and statistics ports
+# North edge: clock over the side channel, then test, configuration, sweep,
+# statistics and scan outputs
 # -----------------------------------------------------------------------------
-set north [concat [ports cfg_*] [ports pk_*] [ports st_*]]
-set north_step [snap [expr {($core_right - $core_left - 20.0) / [llength $north]}] $track_x]
-place_run $north Metal4 north [snap [expr {$core_left + 10.0}] $track_x] $north_step
+# Every port but the lanes faces the top's logic band. The clock enters over
+# the side channel, and the long run down to the front region is buffered
+# inside the partition. Scan inputs sit at the west end and outputs at the
+# east end, as the chains run west to east.
+set clock_x [snap [expr {($core_left + $fp_west_edge) / 2.0}] $track_x]
+place_pin -pin_name clk -layer Metal4 -location [list $clock_x $::die_top] -force_to_die_boundary
 
-# -----------------------------------------------------------------------------
-# West edge: clock at the top of the front region, then reset and scan inputs
-# -----------------------------------------------------------------------------
-set west_step [expr {6 * $track_y}]
-set west [concat clk rst_n scan_en test_mode [ports {scan_in\[*}]]
-place_run $west Metal3 west [snap [expr {$fp_front_top - 4.0}] $track_y] [expr {-$west_step}]
-
-# -----------------------------------------------------------------------------
-# East edge: scan outputs beside the front region
-# -----------------------------------------------------------------------------
-set east [ports {scan_out\[*}]
-place_run $east Metal3 east [snap [expr {$fp_front_top - 4.0}] $track_y] [expr {-$west_step}]
+set north [concat [ports {scan_in\[*}] rst_n scan_en test_mode [ports cfg_*] [ports pk_*] [ports st_*] \
+  [ports {scan_out\[*}]]
+set north_left [expr {$fp_west_edge + 10.0}]
+set north_step [snap [expr {($core_right - $north_left - 10.0) / [llength $north]}] $track_x]
+place_run $north Metal4 north [snap $north_left $track_x] $north_step
 
 # -----------------------------------------------------------------------------
 # Every port placed

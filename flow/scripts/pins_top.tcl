@@ -84,12 +84,26 @@ set north_step [snap [expr {($centre_right - $centre_left - 40.0) / [llength $no
 place_run $north Metal4 north [snap [expr {$centre_left + 20.0}] $track_x] $north_step
 
 # -----------------------------------------------------------------------------
-# West and east edges: scan, from the partitions' front regions up
+# West and east edges: scan, beside the logic band
 # -----------------------------------------------------------------------------
-set scan_step  [expr {6 * $track_y}]
-set scan_start [snap [expr {[lindex $fp_parts 0 1] + 40.0}] $track_y]
-place_run [concat scan_en test_mode [ports {scan_in\[*}]] Metal3 west $scan_start $scan_step
-place_run [ports {scan_out\[*}] Metal3 east $scan_start $scan_step
+# The partitions' scan ports face the logic band, so the scan pins stand at
+# its height. Partitions 0 and 1 take the west edge and partitions 2 and 3
+# the east edge; the top's own chains enter west and leave east.
+proc port_range {bus first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+set top_chains [expr {[llength [ports {scan_in\[*}]] - 1}]
+set west [concat scan_en test_mode [port_range scan_in 0 63] [port_range scan_out 0 63] \
+  [port_range scan_in 128 $top_chains]]
+set east [concat [port_range scan_in 64 127] [port_range scan_out 64 127] [port_range scan_out 128 $top_chains]]
+set scan_step  [expr {2 * $track_y}]
+set scan_start [snap [expr {[lindex $fp_parts 0 1] + [lindex $fp_part_size 1] + 6.0}] $track_y]
+place_run $west Metal3 west $scan_start $scan_step
+place_run $east Metal3 east $scan_start $scan_step
 
 # -----------------------------------------------------------------------------
 # Every port placed

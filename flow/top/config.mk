@@ -57,6 +57,7 @@ export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = flow/scripts/lane_buffers.tcl
 export SCAN_CHAINS                   = clk 128 141 hclk 142 143
 export SCAN_NO_END                   = *meta* *stage1*
 
@@ -68,6 +69,9 @@ export SCAN_NO_END                   = *meta* *stage1*
 export CTS_CLUSTER_SIZE       = 8
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2
 export HOLD_SLACK_MARGIN      = 0.1
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# flow's nominal rules.
+export SETUP_SLACK_MARGIN     = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 
