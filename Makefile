@@ -29,7 +29,7 @@ CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
 .PHONY: all synth-part place-part global-part detail-part views-part eqcheck-part \
         synth-top place-top global-top detail-top early-part early-top ci-flow \
         check-floorplan model bench test clean FORCE
-all: place-part
+all: handoff
 
 # Content stamp: rewritten only when the listed files' content changes, so a
 # stage restarts only when its inputs really differ.
@@ -525,6 +525,35 @@ own-checks-self-test:
 	CLOCK_NETS_SELF_TEST=1 openroad -exit -no_init scripts/clock_nets.tcl
 	FLAT_SELF_TEST=1 sta -exit -no_init scripts/flat_timing.tcl
 	python3 scripts/check_targets.py --self-test
+# -----------------------------------------------------------------------------
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+# -----------------------------------------------------------------------------
+HANDOFF := build/handoff
+
+.PHONY: handoff signoff
+handoff: $(PART)/final/hist_part.def $(PART)/views/hist_part.lef $(TOP)/final/hist_top.def
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/hist_part $(HANDOFF)/hist_top $(HANDOFF)/constraints
+	cp $(PART)/final/hist_part.gds $(PART)/final/hist_part.v $(PART)/final/hist_part.def $(HANDOFF)/hist_part/
+	cp $(PART_PNR_RESULTS)/6_final.spef $(HANDOFF)/hist_part/hist_part.spef
+	cp $(PART)/views/hist_part.lef $(PART)/views/hist_part_*.lib $(HANDOFF)/hist_part/
+	cp $(TOP)/final/hist_top.gds $(TOP)/final/hist_top.v $(TOP)/final/hist_top.def $(HANDOFF)/hist_top/
+	cp $(TOP_PNR_RESULTS)/6_final.spef $(HANDOFF)/hist_top/hist_top.spef
+	cp constraints/*.sdc constraints/grade.tcl $(HANDOFF)/constraints/
+	ls -R $(HANDOFF)
+
+# Every level from its sources to GDS, the sign-off command on each, the
+# partition first, then the project's own checks. Each step runs even when
+# an earlier one fails, and the target fails unless every level ends PASS or
+# OPEN and the own checks pass.
+signoff: handoff
+	-signoff run signoff/hist_part.toml --out build/signoff/hist_part 2>&1 | tee build/signoff_hist_part.log
+	-signoff run signoff/hist_top.toml --out build/signoff/hist_top 2>&1 | tee build/signoff_hist_top.log
+	$(MAKE) --no-print-directory -k own-checks
+	grep -H "^SIGNOFF" build/signoff_hist_part.log build/signoff_hist_top.log
+	grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff_hist_part.log
+	grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff_hist_top.log
+
 clean:
 	rm -rf $(PART) $(TOP)
 

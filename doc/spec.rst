@@ -22,17 +22,21 @@ AHB-Lite port on ``hclk`` (50 MHz, asynchronous to ``clk``).
 The block has two levels. The partition ``hist_part`` is hardened once and
 placed four times (``u_part0`` to ``u_part3``), each taking 32 adjacent
 pixel columns. The top ``hist_top`` holds the frame statistics, the peak
-search, the registers and the clock spine. The planned sizes are given in
-the following table.
+search, the registers and the clock spine. The planned sizes, with the
+cells of the first synthesis (run ``route_first``), are given in the
+following table.
 
-=========  =========  =======================  =====================
-Level      Instances  Cells (estimate)         SRAMs
-=========  =========  =======================  =====================
-hist_part  4          18,000 each              4 histogram banks
-hist_top   1          14,000 of its own        4 statistics SRAMs
-Block                 86,000 placed,           20
-                      32,000 unique
-=========  =========  =======================  =====================
+=========  =========  ==============  ==================  =====================
+Level      Instances  Cells (plan)    Cells (synthesis)   SRAMs
+=========  =========  ==============  ==================  =====================
+hist_part  4          36,000 each     38,421 each         4 histogram banks
+hist_top   1          28,000 own      12,239 own          4 statistics SRAMs
+Block                 172,000         165,923             20
+=========  =========  ==============  ==================  =====================
+
+The partition holds 7,433 registers, most of them in the staging entries,
+the pixel counters and the lane and slot pipelines. Four staging entries
+per bank, the smallest depth, give the figure above.
 
 Every SRAM is ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 512 words of 32 bits with
 a read port A, a write port B and a bit mask (685.49 x 219.77 um, all signal
@@ -753,40 +757,47 @@ South      ``pix_valid`` and ``pix_time`` of each lane straight below its
            and ``pix_busy`` at the middle channel
 North      ``dl_*``, AHB-Lite, ``irq``, ``clk``, ``hclk``, ``rst_n`` and
            ``hresetn`` at the centre column
-West       ``scan_*`` bits [63:0], [134:128] and [142], with ``scan_en``
-           and ``test_mode``
-East       ``scan_*`` bits [127:64], [141:135] and [143]
+West       ``scan_in`` and ``scan_out`` bits [63:0] (partitions 0 and 1),
+           ``scan_in`` bits [143:128], ``scan_en`` and ``test_mode``, all
+           beside the logic band
+East       ``scan_in`` and ``scan_out`` bits [127:64] (partitions 2 and 3)
+           and ``scan_out`` bits [143:128], beside the logic band
 =========  ================================================================
 
 6.2 Partition
 -------------
 
-Each partition is about 0.80 x 2.2 mm. The front region at its south holds
+Each partition is 0.94 x 2.56 mm (section 9.1). The front region at its south holds
 the lane registers in column order along the edge, then the mask and count
 arrays, the bin units, the merge and the staging. Above it the four SRAMs
 form one stack in R0 and MX pairs, so that two pin edges face one channel.
 From south to north the stack is B0 (pins south, bank 0 logic at the top of
 the front region), B1 (pins north), channel C12 (banks 1 and 2, about
-100 um), B2 (pins south), B3 (pins north) and a north channel (bank 3 and
+160 um), B2 (pins south), B3 (pins north) and a north channel (bank 3 and
 the ports to the top, about 100 um). A side channel of about 100 um on the
 west carries the update streams to banks 1 to 3 (about 30 bits each), the
 sweep, statistics and configuration buses and the clock trunk, because only
-Metal5 crosses an SRAM and it runs east to west.
+Metal5 crosses an SRAM and it runs east to west. A second side channel of
+about 140 um on the east takes the logic of the banks that does not fit
+beside the stack. Both side channels are held to 40% density at placement.
 
 The partition's lane inputs and ``pix_row_valid``, ``pix_row`` and
-``pix_sf_end`` are on its south edge, the lanes in column order. Its clock
-pin is on the west edge at the top of the front region. Every other port,
-to or from the top, is on the north edge.
+``pix_sf_end`` are on its south edge, the lanes in column order. Every
+other port is on the north edge, which faces the top's logic band: the
+clock pin above the west side channel, then the scan inputs, reset and
+test enables, the configuration, sweep and statistics ports, and the scan
+outputs at the east end.
 
 7 Clocking
 ==========
 
 The ``clk`` trunk runs from the north-edge pin down the centre column to a
-spine in the logic band, then down each partition's west channel (the die's
-west margin for ``u_part0``) to the partition clock pin. Inside the
-partition it branches north through the side channel to the bank channels
-and south into the front region. The pin height balances the two branches
-(about 2.1 mm each). The top's own flops and SRAMs are balanced to the
+spine in the logic band, and from the spine to each partition's clock pin
+on its north edge. Inside the partition the trunk runs south through the
+west side channel to the bank channels and on to the front region. A first
+layout with the pin on the west edge, at mid-height, left the top's tree
+reaching the pins round the partitions through the 30 um channels, and the
+top missed hold by 0.49 ns after the clock tree (run ``route_first``). The top's own flops and SRAMs are balanced to the
 partitions' leaves. ``hclk`` stays in the centre column. Every clock net
 above the leaf buffers runs on Metal4 or Metal5 with double width and double
 spacing. The clock budgets are given in the following table.
@@ -827,9 +838,12 @@ add (18 mV of 1.2 V each).
 ---------------------
 
 The partition's width is the SRAM width plus the channels: 100 um of side
-channel, 685.49 um of SRAM and 12 um on the east, 797.5 um of core. The
-height follows from the cells at 50% utilisation, counted as the placed
-standard-cell area over the core less the SRAMs. The first estimate is
+channel on the west, 685.49 um of SRAM and 140 um on the east, 925.9 um of
+core. The height follows from the cells, so that the placed standard-cell
+area over the core less the SRAMs stays at most 50%. Placement, the clock
+tree and repair add about 8% to the synthesized area, so the outline is
+planned at 44% of the synthesized cells. The first estimate below was made
+before the first synthesis. The first estimate is
 about 5,000 scan flops of 69 um2 (``sg13g2_sdfrbp_1``) and 13,000 other
 cells of about 10 um2, 475,000 um2 in all, plus 15% for the clock tree
 and repair, about 546,000 um2. The derivation is given in the following table.
@@ -846,18 +860,20 @@ First outline                                0.80 x 2.2 mm       47% at the
                                                                  estimate
 ===========================================  ==================  ==========
 
-The floorplan script sets the final height from the synthesized cell area
-at 50%. The SRAM stack with its halos and channels takes about 1.11 mm of
+The first synthesis gave 38,421 cells and 772,476 um2 of standard cells at
+four staging entries. At 44% the floorplan script sets the outline to
+935.52 x 2562.84 um, and the routed partition holds 47.2% (run
+``route_first``). The SRAM stack with its halos and channels takes about 1.11 mm of
 the height, and the front region the rest.
 
 9.2 Die
 -------
 
-The width is 30 um of margin on each side, four partitions of 0.80 mm and
-three channels of 30 um, about 3.35 mm. The height is the top band (20 um),
-the partitions (2.2 mm), the logic band (about 180 um, at least 150 um) and
-the SRAM row with its halos (about 240 um), about 2.65 mm. Two SRAMs at each
-end take 2 x 685.49 um, which leaves about 600 um for the centre column.
+The width is 30 um of margin on each side, four partitions of 935.52 um
+and three channels of 29.76 um, 3892.32 um. The height is the top band
+(22.7 um), the partitions (2562.84 um), the logic band (153.4 um) and the
+SRAM row with its halos (239.8 um), 2986.2 um. Two SRAMs at each
+end take 2 x 685.49 um, which leaves 1120 um for the centre column.
 
 9.3 Clock insertion and skew
 ----------------------------

@@ -102,3 +102,28 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous assertion, released through the two-stage reset synchroniser"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "hist_ahb_bridge"
+text   = ["default: begin"]
+reason = "the bridge state register is reset to IDLE and only ever loaded with the six named codes, so no input reaches the default arm"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.hs_req", "u_frame_ctrl.clk_ready", "u_regs.hs_ack", "u_regs.irq_level"]
+reason = "four-phase request and acknowledge, the clk domain's ready level and the interrupt level, each through two flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.hs_addr", "u_ahb_bridge.hs_write", "u_ahb_bridge.hs_wdata"]
+to     = ["u_regs.access_addr", "u_regs.access_write", "u_regs.access_wdata"]
+reason = "loaded before the request rises and held until the acknowledge returns; the clk side copies them only when the synchronised request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hs_rdata"]
+to     = ["u_ahb_bridge.hrdata"]
+reason = "loaded before the acknowledge rises and held until the next request; the hclk side copies it only when the synchronised acknowledge completes a read"
