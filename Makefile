@@ -554,6 +554,20 @@ signoff: handoff
 	grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff_hist_part.log
 	grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff_hist_top.log
 
+# Routed pictures for the README and the run records, written by
+# flow/scripts/save_image.tcl from the final layouts
+.PHONY: images
+images: $(PART)/final/hist_part.def $(TOP)/final/hist_top.def
+	mkdir -p build/images/hist_part build/images/hist_top
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(PART)/final/hist_part.def MACRO_LEFS=$(SRAM_LEF) \
+	  IMAGE_DIR=build/images/hist_part IMAGE_RESOLUTION=3.0 \
+	  openroad -exit -no_init -threads 4 flow/scripts/save_image.tcl > build/images/hist_part.log 2>&1
+	QT_QPA_PLATFORM=offscreen STAGE_DEF=$(TOP)/final/hist_top.def MACRO_LEFS="$(SRAM_LEF) $(PART)/views/hist_part.lef" \
+	  IMAGE_DIR=build/images/hist_top IMAGE_RESOLUTION=5.0 \
+	  openroad -exit -no_init -threads 4 flow/scripts/save_image.tcl > build/images/hist_top.log 2>&1
+	cp build/images/hist_part/layout.png doc/images/hist_part_routed.png
+	cp build/images/hist_top/layout.png doc/images/hist_top_routed.png
+
 clean:
 	rm -rf $(PART) $(TOP)
 
