@@ -1,26 +1,64 @@
 # -----------------------------------------------------------------------------
 # clock_ndr.tcl : wide, spaced clock trunks on Metal4 and Metal5
 # -----------------------------------------------------------------------------
-# A net above the leaf level drives no clock pin of a register or macro. Those
-# nets take double width and double spacing on the two upper signal layers,
-# and the leaf nets keep the default rule.
+# Every net from a clock port through buffers, inverters and clock gates is a
+# clock net. One that drives the clock pin of a register, a clock gate or an
+# SRAM is a leaf net and keeps the default rule, as the router counts it;
+# every other one, a partition's clock pin and a clock gate's output into its
+# own buffers included, takes double width and double spacing on the two
+# upper signal layers.
 
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 
+set block      [ord::get_db_block]
+set tree_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_lgcp_* sg13g2_slgcp_*}
+set queue      {}
+foreach port {clk hclk} {
+  set bterm [$block findBTerm $port]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    lappend queue [$bterm getNet]
+  }
+}
+
+set seen       [dict create]
 set trunk_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+set leaf_nets  0
+while {[llength $queue]} {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  $net setSigType CLOCK
+
   set leaf 0
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ([$master isBlock] || [$master isSequential])} {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    set tree   0
+    foreach pattern $tree_cells {
+      if {[string match $pattern [$master getName]]} { set tree 1 }
+    }
+    if {$tree} {
+      if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+      if {[string match "sg13g2_*lgcp_*" [$master getName]]} {
+        set leaf 1
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    } elseif {[$master isSequential] || ([$master isBlock] && [$master getName] ne "hist_part")} {
       set leaf 1
-      break
     }
   }
-  if {!$leaf} {
+
+  if {$leaf} {
+    incr leaf_nets
+  } else {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
   }
 }
-puts "clock_ndr.tcl: $trunk_nets trunk nets on clock_trunk"
+puts "clock_ndr.tcl: $trunk_nets trunk nets on clock_trunk, $leaf_nets leaf nets"

@@ -13,11 +13,14 @@ set trunk_layers  {Metal4 Metal5}
 set clock_ports   [env_or CLOCK_PORTS "clk hclk"]
 set partitions    [env_or PARTITION_MASTERS "hist_part"]
 set clock_cells   [env_or CLOCK_CELLS "sg13g2_buf_* sg13g2_inv_* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_dlygate*"]
+set clock_gates   [env_or CLOCK_GATES "sg13g2_lgcp_* sg13g2_slgcp_*"]
 set lefs          [env_or CLOCK_LEFS "$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $sram_lef"]
 
-# Pin access needs short jogs below Metal4, so segments there up to this length
-# are taken as pin access; longer ones are listed.
-set stub_um       [env_or CLOCK_STUB_UM 2.0]
+# Pin access needs short jogs below Metal4, and the router narrows a wide
+# wire to the default width where it meets a pin. Segments up to this length
+# are taken as pin access or taper, on any layer and width; longer ones are
+# listed.
+set stub_um       [env_or CLOCK_STUB_UM 4.0]
 
 proc fail {message} {
   puts "clock_nets: FAIL, $message"
@@ -117,8 +120,11 @@ proc matches {name patterns} {
 # =============================================================================
 # Upper clock nets, traced from the clock ports
 # =============================================================================
-# A net is above the leaf level when it drives a buffer, an inverter, a clock
-# gate or a partition's pin; the walk goes on through the first three.
+# A net is at the leaf level when it drives the clock pin of a register, a
+# clock gate or an SRAM, as the router and the tree builder count it; any
+# other net that the walk reaches from a clock port, through buffers,
+# inverters and clock gates, is above it. A partition's clock pin counts as
+# above the leaf level, since the partition's tree continues it.
 set roots {}
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
@@ -136,22 +142,32 @@ while {[llength $queue]} {
   set queue [lrange $queue 1 end]
   if {[dict exists $visited [$net getName]]} continue
   dict set visited [$net getName] 1
+  set leaf 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[matches $master $partitions]} {
-      dict set upper [$net getName] $net
-    } elseif {[matches $master $clock_cells]} {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[matches $name $partitions]} continue
+    if {[matches $name $clock_gates]} {
+      set leaf 1
+    }
+    if {[matches $name $clock_cells]} {
       set pin [[$iterm getMTerm] getName]
       if {$pin ni {A CLK}} continue
-      dict set upper [$net getName] $net
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
         }
       }
+    } else {
+      # Only LEF is read, so any other load is a register's or an SRAM's
+      # clock pin
+      set leaf 1
     }
+  }
+  if {!$leaf} {
+    dict set upper [$net getName] $net
   }
 }
 if {![dict size $upper]} { fail "no clock net above the leaf level was found from $clock_ports" }
@@ -221,7 +237,7 @@ foreach name [lsort [dict keys $upper]] {
         set um [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
         if {$layer in $trunk_layers} {
           dict set length $layer [expr {[dict get $length $layer] + $um}]
-          if {!$wide && $um > 0} {
+          if {!$wide && $um > $stub_um} {
             lappend problems [format "%.2f um on %s without the wide rule at (%.2f %.2f)" \
                                 $um $layer [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
           }

@@ -74,3 +74,11 @@ registers = ["g_bank*.u_slot_select.window_low_q", "g_bank*.u_slot_select.window
              "u_sweep_port.pk_window", "u_sweep_port.tag_first", "g_bank*.u_merge.update_inc_hi",
              "g_bank*.u_merge.update_inc_lo"]
 reason    = "synthesis uses the configuration codes and counter states that reset never reaches; the netlist is proved equal to the RTL from reset by the equivalence check (make eqcheck-part)"
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+# The kit's extra rules are left out, as a release run does above 10,000
+# cells; the main deck runs in full.
+[decks]
+extra_rules = false

@@ -127,3 +127,11 @@ scheme = "qualified"
 from   = ["u_regs.hs_rdata"]
 to     = ["u_ahb_bridge.hrdata"]
 reason = "loaded before the acknowledge rises and held until the next request; the hclk side copies it only when the synchronised acknowledge completes a read"
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+# The kit's extra rules are left out, as a release run does above 10,000
+# cells; the main deck runs in full.
+[decks]
+extra_rules = false

@@ -82,6 +82,9 @@ export SKIP_REPORT_METRICS    = 1
 # -----------------------------------------------------------------------------
 # Routing and fill
 # -----------------------------------------------------------------------------
+# The clock's layer range is not kept in the database, so global routing
+# reads it again.
+export PRE_GLOBAL_ROUTE_TCL         = flow/scripts/fastroute.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 64

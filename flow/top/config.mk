@@ -80,7 +80,7 @@ export SKIP_REPORT_METRICS    = 1
 # -----------------------------------------------------------------------------
 # Routing and fill
 # -----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL         = flow/scripts/part_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL         = flow/scripts/pre_grt_top.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 64
