@@ -197,9 +197,15 @@ task automatic test_shapes();
   random_targets();
   reg_write(A_PEAK_THRESHOLD, 3);
   reg_write(A_CONFIG, shape_config[0]);
+
+  // partition 0 band 0 masks row 3 columns 30 and 31 alone, the pair of the last mask beat
   fork
     first_subframe(7);
-    write_band_windows(0, 0, 17);
+    begin
+      write_band_windows(0, 0, 17);
+      reg_write(A_STAT_INDEX, {2'd0, 9'd63});
+      reg_write(A_STAT_DATA, 32'h8000_8000);
+    end
   join
 
   for (int k = 0; k < 9; k++) begin
@@ -227,8 +233,11 @@ task automatic test_shapes();
           reg_check_model(A_CONFIG_ACTIVE, "shape kept in the gap");
           write_band_windows((k + 1) % 8, shape_config[k + 1][13:12], 31 * k + 5);
         end
-        if (k > 0)
+        if (k > 0) begin
           check_band_windows(k - 1, "rebalance of the shape before");
+          for (int word = 0; word < 64; word++)
+            check_stat(0, 64 * (k - 1) + word, "pixel counts of the shape before");
+        end
       end
     join
     check_drained("shapes");
