@@ -128,6 +128,11 @@ from   = ["u_regs.hs_rdata"]
 to     = ["u_ahb_bridge.hrdata"]
 reason = "loaded before the acknowledge rises and held until the next request; the hclk side copies it only when the synchronised acknowledge completes a read"
 
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every register is a 32-bit word, so the byte address bits are not decoded, and sequential and non-sequential transfers are served alike (interface specification, AHB-Lite port)"
+
 # -----------------------------------------------------------------------------
 # Decks
 # -----------------------------------------------------------------------------
