@@ -76,7 +76,7 @@ part_design = design(
 # ----------------------------------------------------------------------------
 top_design = design(
     "hist_top", common + part + top, bench, CLOCKS,
-    [{"port": "hresetn", "active": "low", "sync": True}], None,
+    [{"port": "hresetn", "active": "low", "sync": False}], None,
     {"config": "flow/top/config.mk",
      "sdc": ["constraints/hist_top_func.sdc"]}, MACROS + ["hist_part"])
 
