@@ -52,6 +52,13 @@ task automatic start_run();
   wait_ready();
 endtask
 
+task automatic check_reset_windows(input int first, input int last);
+  for (int p = first; p <= last; p++)
+    for (int band = 0; band < 8; band++)
+      for (int m = 0; m < 8; m++)
+        check_window(p, band, m, "reset value");
+endtask
+
 task automatic check_drained(input string what);
   wait_clk(40);
   if (m_records.size() != 0)
@@ -109,6 +116,7 @@ task automatic test_workload();
   fork
     first_subframe(7);
     begin
+      check_reset_windows(3, 3);
       write_band_windows(0, 0, 101);
       write_band_windows(1, 0, 457);
     end
@@ -198,13 +206,18 @@ task automatic test_shapes();
   reg_write(A_PEAK_THRESHOLD, 3);
   reg_write(A_CONFIG, shape_config[0]);
 
-  // partition 0 band 0 masks row 3 columns 30 and 31 alone, the pair of the last mask beat
+  // band 0 masks the first and the last pair of each partition alone: the last pair is the
+  // one that the last mask beat carries, and the first one is loaded by the first beat
   fork
     first_subframe(7);
     begin
       write_band_windows(0, 0, 17);
-      reg_write(A_STAT_INDEX, {2'd0, 9'd63});
-      reg_write(A_STAT_DATA, 32'h8000_8000);
+      for (int p = 0; p < 4; p++) begin
+        reg_write(A_STAT_INDEX, {p[1:0], 9'd0});
+        reg_write(A_STAT_DATA, 32'h8000_8000);
+        reg_write(A_STAT_INDEX, {p[1:0], 9'd63});
+        reg_write(A_STAT_DATA, 32'h8000_8000);
+      end
     end
   join
 
@@ -235,8 +248,10 @@ task automatic test_shapes();
         end
         if (k > 0) begin
           check_band_windows(k - 1, "rebalance of the shape before");
-          for (int word = 0; word < 64; word++)
+          for (int word = 0; word < 64; word++) begin
             check_stat(0, 64 * (k - 1) + word, "pixel counts of the shape before");
+            check_stat(1 + (k - 1) % 3, 64 * (k - 1) + word, "pixel counts of the shape before");
+          end
         end
       end
     join
@@ -491,6 +506,7 @@ task automatic test_staging();
   fork
     first_subframe(7);
     begin
+      check_reset_windows(2, 2);
       reg_write(A_PEAK_THRESHOLD, 4);
       for (int band = 0; band < 2; band++)
         write_band_windows(band, 0, 50 * band + 3);
@@ -658,6 +674,7 @@ task automatic test_link();
   fork
     first_subframe(7);
     begin
+      check_reset_windows(0, 1);
       reg_write(A_PEAK_THRESHOLD, 4);
       write_band_windows(0, 0, 7);
     end
