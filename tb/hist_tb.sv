@@ -104,8 +104,8 @@ module hist_tb;
   int          seed;
   real         clk_period_ns;
   real         hclk_phase_ns;
-  int unsigned cycle;
-  bit          bench_failed;
+  int unsigned cycle = 0;
+  bit          bench_failed = 1'b0;
 
   task automatic fail(input string message);
     if (!bench_failed) begin

@@ -26,8 +26,8 @@ endtask
 // ============================================================================
 realtime ahb_done_time;
 int      ahb_done_waits;
-bit      bench_started;
-int      rst_n_low_edges;
+bit      bench_started = 1'b0;
+int      rst_n_low_edges = 0;
 
 // bridge outputs in hresetn, and irq after rst_n
 always @(posedge hclk) begin
@@ -225,7 +225,7 @@ endtask
 // ============================================================================
 // Front end
 // ============================================================================
-bit            fe_junk;
+bit            fe_junk = 1'b0;
 logic [127:0]  s_valid;
 logic [1535:0] s_time;
 

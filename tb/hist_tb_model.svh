@@ -62,30 +62,30 @@ int          m_gap_sends;
 int          m_gap_slots;
 int          m_gap_start_edge;
 int          m_last_gap_length;
-int          m_open_gap_length;
-bit          m_gap_stalled;
+int          m_open_gap_length = 0;
+bit          m_gap_stalled = 1'b0;
 int          m_clear_start_edge;
 int          m_last_clear_length;
-int          m_subframes_accepted;
-int          m_subframes_dropped;
-int          m_slot_probe_drops;
-int          m_probe_drops;
+int          m_subframes_accepted = 0;
+int          m_subframes_dropped = 0;
+int          m_slot_probe_drops = 0;
+int          m_probe_drops = 0;
 
 // expected records and link checks
 logic [63:0] m_records[$];
 bit          m_check_records = 1'b1;
-int          m_records_seen;
-bit          link_capture;
+int          m_records_seen = 0;
+bit          link_capture = 1'b0;
 logic [63:0] case_expected[$];
-int          link_mode;
+int          link_mode = 0;
 int          link_ready_percent = 50;
-bit          last_dl_valid;
-bit          last_dl_ready;
+bit          last_dl_valid = 1'b0;
+bit          last_dl_ready = 1'b0;
 logic [63:0] last_dl_data;
-bit          last_rst_n;
+bit          last_rst_n = 1'b0;
 
 // pending slot, processed one edge later once pix_busy shows whether it was open
-bit             pend_valid;
+bit             pend_valid = 1'b0;
 int             pend_edge;
 logic [4:0]     pend_row;
 bit             pend_sf_end;
