@@ -222,10 +222,34 @@ with_output_to_variable annotation { report_parasitic_annotation }
 if {![regexp {Found (\d+) unannotated drivers} $annotation - unannotated]} {
   session_fail "cannot read the parasitic annotation report"
 }
+
+# A driver whose net has no load (an SRAM's unused write-port output, an
+# unread input) has nothing to annotate; every other one must be annotated.
+set missing {}
 if {$unannotated > 0} {
   with_output_to_variable detail { report_parasitic_annotation -report_unannotated }
-  puts [join [lrange [split $detail "\n"] 0 12] "\n"]
-  session_fail "$unannotated drivers have no parasitics"
+  foreach line [split $detail "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set object [get_pins -quiet $name]
+    if {$object eq ""} { set object [get_ports -quiet $name] }
+    if {$object eq ""} {
+      lappend missing $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq ""} continue
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads]} {
+      lappend missing $name
+    }
+  }
+  puts "$label: [expr {$unannotated - [llength $missing]}] unannotated drivers have no load"
+}
+if {[llength $missing]} {
+  puts [join [lrange $missing 0 12] "\n"]
+  session_fail "[llength $missing] drivers with loads have no parasitics"
 }
 
 set ::clock_tree_built 1
@@ -252,9 +276,15 @@ with_output_to_variable latency_text { report_clock_latency -digits 4 }
 set problems {}
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
 foreach clock $clock_names {
-  # Registers, from the latency report
-  set pattern "Clock $clock\\s*\\nrise -> rise.*?\\n\\s*(\[-0-9.\]+)\\s+(\[-0-9.\]+)\\s+latency"
-  if {![regexp $pattern $latency_text - early late]} {
+  # Registers, from this clock's section of the latency report. Tcl takes a
+  # whole pattern as greedy when its first quantifier is, so the section is
+  # cut out first and its first latency line read.
+  set start [string first "Clock $clock\n" $latency_text]
+  if {$start < 0} { session_fail "cannot read the clock latency of $clock" }
+  set section [string range $latency_text [expr {$start + 1}] end]
+  set next [string first "\nClock " $section]
+  if {$next >= 0} { set section [string range $section 0 $next] }
+  if {![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $section - early late]} {
     session_fail "cannot read the clock latency of $clock"
   }
 
