@@ -1,0 +1,33 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of the runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is the
+worst at the slow corner for setup and at the fast corner for hold, in the
+flow's own reports unless the stage says sign-off. Overflow is global-route
+overflow over the adjusted capacity. Area is the standard-cell area. The
+runs are listed in the following table.
+
+=================  =========  =====================  =========  ========  ========  =========  =====  ============
+Run                Level      Stage reached          WNS (ns)   TNS (ns)  Hold      Overflow   DRC    Area (um2)
+=================  =========  =====================  =========  ========  ========  =========  =====  ============
+place_first        hist_part  placed                 +0.358     0         +0.063    15,379     -      710,841
+place_first        hist_top   placed                 -0.007     (n. r.)   +0.079    -          -      297,486
+place_padding      hist_part  placed                 +0.488     0         +0.127    8,630      -      (not read)
+route_first (1)    hist_part  GDS, sign-off          -0.248     -0.458    +0.086    1,963      (2)    (not read)
+route_first (1)    hist_top   clock tree             -2.513     -164.7    -0.486    160,270    -      -
+route_first (3)    hist_top   clock tree             -0.160     -1.54     +0.036    24,001     -      -
+signoff_first      hist_part  GDS, sign-off PASS     +0.268     0         +0.068    1,650      0      854,347
+signoff_first      hist_top   GDS, sign-off PASS     +0.072     0         +0.052    2          0      383,294
+=================  =========  =====================  =========  ========  ========  =========  =====  ============
+
+(1) The first layouts, with the partition's clock pin on its west edge; the
+partition's WNS and TNS are sign-off's, before the setup margin.
+(2) The deck was stopped before it ended, once the layout had changed.
+(3) The partition's clock pin on its north edge and the lane buffers placed
+under their pins; the top's scan pins still crossed the band under the
+partitions, and global routing stopped.
