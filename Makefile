@@ -461,16 +461,18 @@ test:
 # Sign-off groups that need only the sources, one output folder each
 .PHONY: ci ci-design-part ci-design-top
 ci-design-part:
-	signoff run signoff/hist_part.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_part
+	signoff run signoff/hist_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part
 
 ci-design-top:
-	signoff run signoff/hist_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top
+	signoff run signoff/hist_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 
-# Continuous integration: lock, design and bench at both levels, the model
-# tests, the partition through global placement with its floorplan check,
-# the equivalence of that netlist with the RTL, and the early sign-off of
-# both levels
-ci: test ci-design-part ci-design-top ci-flow eqcheck-part early-part
+# Continuous integration: lock, design, bench, coverage and mutants at both
+# levels side by side, the model tests, the partition through global
+# placement with its floorplan check, the equivalence of that netlist with
+# the RTL, and the early sign-off of both levels
+ci: test
+	$(MAKE) --no-print-directory -j2 ci-design-part ci-design-top
+	$(MAKE) --no-print-directory ci-flow eqcheck-part early-part
 	$(MAKE) --no-print-directory early-top PART_VIEWS_FROM=placed
 	@echo "ci: every step passed"
 

@@ -16,33 +16,54 @@ block is built as four identical hardened partitions (`hist_part`, 32 lanes
 and 4 SRAM banks each) under a top (`hist_top`) that holds the frame
 statistics (4 SRAMs), the peak search, the registers and the clock spine.
 
-![Placed partition](doc/images/hist_part_placed.png)
+![Routed block: four partitions, the logic band and the statistics SRAMs](doc/images/hist_top_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/integration.rst` holds the integration notes.
 
 ## Status
 
-**The block is not signed off.** The RTL of both levels is complete and both
-levels are synthesized and placed at the real clock. The table below compares
-the targets with what has been measured so far; each figure names the run in
-`runs/` that produced it, and a dash means the figure does not exist yet.
+**Both levels pass the sign-off command** (`SIGNOFF PASS hist_part: 28
+passed`, `SIGNOFF PASS hist_top: 30 passed`, run `signoff_first`), in the
+`func` and `shift` modes at the slow, typical and fast corners, with the
+kit's main DRC deck; the kit's extra DRC rules and the density rules were
+not run. Four items of the project's own checks and rules are still open and
+listed in `signoff/pending`. The RTL is frozen (see below). The table below
+compares the targets with the measured results; each figure names the run in
+`runs/` that produced it.
 
 | Target | Limit | hist_part | hist_top | Run |
 |---|---|---|---|---|
-| Clock `clk` | 8.695 ns (115 MHz) | | | |
-| Setup slack, slow corner, placed, ideal clocks | >= -0.43 ns at placement | +0.433 ns | +0.004 ns | place_first |
-| Hold slack, slow corner, placed | >= 0 | +0.090 ns | +0.087 ns | place_first |
-| Cells after synthesis | 36,000 planned (partition), 28,000 (top) | 37,128 | 12,230 | place_first |
-| Utilization, core less SRAMs | 50 % | 53.9 % | - | place_first |
-| Scan chains, longest | 300 flops | 32, 217 | 16, 240 | place_first |
-| Updates per cycle (bench) | 16 | - | - | - |
-| Pin-to-histogram latency (bench) | 9 cycles | - | - | - |
-| Clock insertion / skew | 2.7 / 0.3 ns (partition), 5.1 / 0.6 ns (block) | - | - | - |
-| Static IR drop per rail | 1.5 % per level, 3 % summed | - | - | - |
-| DRC, LVS, antennas | clean | - | - | - |
+| Clock `clk` | 8.695 ns (115 MHz) | met | met | signoff_first |
+| Setup slack, slow corner, sign-off | >= 0 | +0.268 ns | +0.072 ns | signoff_first |
+| Hold slack, fast corner, sign-off | >= 0 | +0.068 ns | +0.052 ns | signoff_first |
+| Cells after synthesis | 36,000 planned (partition), 28,000 (top) | 38,417 | 12,230 | signoff_first |
+| Utilization, core less SRAMs | 50 % | 48.4 % | - | signoff_first |
+| Die | - | 935.52 x 2562.84 um | 3892.32 x 2986.20 um | route_first |
+| Channels between partitions | 30 um | - | 29.76 um | signoff_first |
+| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | signoff_first |
+| Updates per cycle (bench) | 16 | 16 | 16 | signoff_first |
+| Pin-to-histogram latency (bench) | 9 cycles | 9 | 9 | signoff_first |
+| Clock insertion, partition | 2.7 ns | 1.534 ns | - | signoff_first |
+| Clock skew, partition | 0.3 ns | 0.212 ns | - | signoff_first |
+| Partition clock pins, spread | 0.1 ns | - | **0.294 ns (open)** | signoff_first |
+| Block insertion / skew, all `clk` sinks | 5.1 / 0.6 ns | - | 2.590 / 0.562 ns | signoff_first |
+| Clock nets above the leaves on Metal4/5, wide | no exception | **364 (open)** | **43 (open)** | signoff_first |
+| Static IR drop per rail, fed at the block pins | 1.5 % per level, 3 % summed | 0.068 % | 0.083 %, 0.151 % summed | signoff_first |
+| Power, bench workload | - | 30.07 mW | 135.65 mW (block) | signoff_first |
+| DRC, LVS, antennas | clean | clean | clean | signoff_first |
+| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | signoff_first |
+| Mutants, all and control | 85 %, 70 % | 96.7 %, 95 % | 86.7 %, 95 % | signoff_first |
+| Bench runs, simulator time | 40 s | **59 s (open)** | **57 s (open)** | signoff_first |
 
 Open items are listed in `signoff/pending`, each with its figure.
+
+### RTL freeze
+
+The RTL is frozen at commit d038d54, the last commit that changed `rtl/`;
+both signed-off layouts were built from it. A later RTL change needs a
+reason from a report, a review or a failing test, and is recorded in
+`runs/`.
 
 ## Test
 
@@ -50,8 +71,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the sign-off command's lock, design and
-bench checks at both levels, the partition's flow through placement with the
+It runs the reference model's tests, the sign-off command's lock, design,
+bench, coverage and mutant checks at both levels, the partition's flow through placement with the
 floorplan and scan check, the equivalence check of that netlist against the
 RTL, and the early sign-off of both levels. `make model` runs the Murphi
 models of the bank path (Debian package `rumur`), `make bench` runs every
