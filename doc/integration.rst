@@ -8,7 +8,8 @@ Pieris-HIST integration notes
 Pieris-HIST is delivered as the hard block ``hist_top``, which holds the
 four placed partitions ``hist_part``. The sensor front end connects on the
 south edge, the depth processor, the AHB-Lite fabric, the clocks and the
-resets on the north edge, and the scan chains on the west and east edges.
+resets on the north edge, and the scan chains on the west and east edges
+beside the logic band (partitions 0 and 1 west, 2 and 3 east).
 Its function, protocol and budgets are given in the Pieris-HIST
 specification, and its ports and registers in the Pieris-HIST interface
 specification.

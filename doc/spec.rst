@@ -974,12 +974,14 @@ the following table.
 =====================  ====================================================
 Run                    What it covers
 =====================  ====================================================
-``+test=workload``     Sustained subframes with slots back to back and all
-                       16 banks busy, a W x 1 shape on rows 0 and 2 at
-                       four updates per cycle per partition, the activity
-                       for power and the two figures below
-``+test=shapes``       Every pair of shape codes, region positions, bin
-                       widths and both ends of the time range
+``+test=workload``     Sustained subframes of the 4 x 4 shape on random
+                       rows, with slots back to back and all 16 banks
+                       busy, the activity for power and the two figures
+                       below
+``+test=shapes``       Every pair of shape codes, with 2 x 1 and 4 x 1 on
+                       rows 0 and 2 at four updates per cycle per
+                       partition, region positions, bin widths and both
+                       ends of the time range
 ``+test=directed``     Forwarding cases X, Y, X and X, Y, Z, X, an update
                        meeting an entry being sent, read-through
                        saturation at 65,535, window clamp and wrap, peak
@@ -999,7 +1001,9 @@ Run                    What it covers
                        length, in mid-traffic and in each cycle of a
                        crossing transfer, from a random start state, and an
                        access in the first cycle after each reset
-``+test=model_cases``  The cases written by the reference model
+``+test=model_cases``  A case written by the reference model
+                       (window_ends); with ``+long`` every case, each of
+                       whose checks a shorter run also makes
 =====================  ====================================================
 
 The workload run prints two figures, whose goals are given in the following
