@@ -179,7 +179,9 @@ following table.
      - Partition insertion at most 2.7 ns and skew 0.3 ns, partition pins
        within 0.1 ns, top sinks within 0.2 ns of the partitions' mean leaf
        arrival, top pin to partition pin at most 2.4 ns.
-     - Flat clock check at both corners
+     - Flat clock check at both corners (``make flat-timing``, run
+       signoff_first): block insertion and skew met; the partition pins
+       0.294 ns apart, open in signoff/pending
    * - R12
      - The staging depth rule only adds entries to reach the cell estimate.
      - Serious
@@ -191,9 +193,10 @@ following table.
      - About 540,000 um2 of cells is 54% of a 0.80 x 2.0 mm core less its
        SRAMs, above the 50% target.
      - Serious
-     - The outline is derived from the first synthesis at 50% of the core
-       less the macros (first estimate 0.80 x 2.2 mm).
-     - Floorplan check
+     - The outline is derived from the first synthesis, planned at 44% so
+       that the placed cells stay within 50% of the core less the macros
+       (0.94 x 2.56 mm, 48.4% routed).
+     - Floorplan check, targets check (run signoff_first)
    * - R14
      - 1,664 lane inputs need a buffer each at the top, and the tracks under
        the partitions hold no cell row.
@@ -222,10 +225,11 @@ following table.
    * - R18
      - The partition clock route doubles back past the SRAM stack.
      - Minor
-     - No change. The pin height balances the paths to bank 3 and to the
-       front region (about 2.1 mm each), and a higher pin shortens only the
-       first.
-     - Flat clock check
+     - The pin moved to the partition's north edge above the side channel,
+       because from mid-height on the west edge the top's tree reached it
+       round the partitions. The partition's own tree then runs south; its
+       insertion is 1.53 ns against 2.7 ns.
+     - Partition sign-off (clocks), run route_first
    * - R19
      - An indirect statistics read can meet a flush write on the same word.
      - Minor
