@@ -92,6 +92,15 @@ Mutants, all and control         86.7%, 95%                      85%, 70%
 Bench runs, simulator time       60.0 s                          40 s (note)
 ===============================  ==============================  =================
 
+Staging depth
+=============
+
+The partition is built with four staging entries per bank, the smallest
+depth, which gives the 38,417 cells above, nearest the planned size. At that
+depth the workload run drops nothing: its 400 back-to-back slots gave 6,400
+bank updates (``band 0: 400 slots, 6400 updates, gap 8219 cycles``), 16 a
+slot, so no update was dropped in staging.
+
 Project's own checks
 ====================
 
