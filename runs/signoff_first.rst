@@ -92,6 +92,14 @@ Mutants, all and control         86.7%, 95%                      85%, 70%
 Bench runs, simulator time       60.0 s                          40 s (note)
 ===============================  ==============================  =================
 
+RTL freeze
+==========
+
+Both signed-off layouts were built from the RTL of commit d038d54, the last
+commit that changed ``rtl/``. The RTL is frozen at that commit: a later
+change needs a reason from a report, a review or a failing test, and a
+record here.
+
 Staging depth
 =============
 
