@@ -53,3 +53,7 @@ min = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 11450000
