@@ -28,7 +28,7 @@ FLOW_SCRIPTS := $(filter-out %/eco_hold.tcl %/report_routed.tcl %/write_views.tc
                   $(wildcard flow/scripts/*.tcl flow/scripts/*.py))
 CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: all synth-part place-part global-part detail-part views-part eqcheck-part \
+.PHONY: all synth-part place-part global-part detail-part views-part equivalence-part \
         synth-top place-top global-top detail-top early-part early-top ci-flow \
         check-floorplan model bench test clean FORCE
 all: handoff
@@ -244,7 +244,7 @@ $(PART)/views/hist_part.lef: $(PART)/stamps/views.sum
 # -----------------------------------------------------------------------------
 # Partition: equivalence of the placed netlist with the RTL
 # -----------------------------------------------------------------------------
-eqcheck-part: $(PART)/place/placed.def
+equivalence-part: $(PART)/place/placed.def
 	$(call equivalence,hist_part,$(PART)/equivalence,$(PART)/place/placed.v,$(PART)/synth/stages,clk,$(PART_JSON),$(SRAM_SLOW),rst_n)
 
 # -----------------------------------------------------------------------------
@@ -476,7 +476,7 @@ ci-design-top:
 # the RTL, and the early sign-off of both levels
 ci: test
 	$(MAKE) --no-print-directory -j2 ci-design-part ci-design-top
-	$(MAKE) --no-print-directory ci-flow eqcheck-part early-part
+	$(MAKE) --no-print-directory ci-flow equivalence-part early-part
 	$(MAKE) --no-print-directory early-top PART_VIEWS_FROM=placed
 	@echo "ci: every step passed"
 
@@ -543,22 +543,13 @@ own-checks-self-test:
 	FLAT_SELF_TEST=1 sta -exit -no_init scripts/flat_timing.tcl
 	python3 scripts/check_targets.py --self-test
 	$(ANTENNA_PY) scripts/check_antenna.py --self-test --work build/antenna/self_test
-# -----------------------------------------------------------------------------
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-# -----------------------------------------------------------------------------
-HANDOFF := build/handoff
 
-.PHONY: handoff signoff
-handoff: $(PART)/final/hist_part.def $(PART)/views/hist_part.lef $(TOP)/final/hist_top.def
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/hist_part $(HANDOFF)/hist_top $(HANDOFF)/constraints
-	cp $(PART)/final/hist_part.gds $(PART)/final/hist_part.v $(PART)/final/hist_part.def $(HANDOFF)/hist_part/
-	cp $(PART_PNR_RESULTS)/6_final.spef $(HANDOFF)/hist_part/hist_part.spef
-	cp $(PART)/views/hist_part.lef $(PART)/views/hist_part_*.lib $(HANDOFF)/hist_part/
-	cp $(TOP)/final/hist_top.gds $(TOP)/final/hist_top.v $(TOP)/final/hist_top.def $(HANDOFF)/hist_top/
-	cp $(TOP_PNR_RESULTS)/6_final.spef $(HANDOFF)/hist_top/hist_top.spef
-	cp constraints/*.sdc constraints/grade.tcl $(HANDOFF)/constraints/
-	ls -R $(HANDOFF)
+include flow/handoff.mk
+
+# -----------------------------------------------------------------------------
+# Sign-off of both levels
+# -----------------------------------------------------------------------------
+.PHONY: signoff
 
 # Every level from its sources to GDS, the sign-off command on each, the
 # partition first, then the project's own checks. Each step runs even when

@@ -73,7 +73,7 @@ registers = ["g_bank*.u_slot_select.window_low_q", "g_bank*.u_slot_select.window
              "u_drop_counters.drop_count", "u_drop_counters.added", "g_bank*.u_staging.report_sum",
              "u_sweep_port.pk_window", "u_sweep_port.tag_first", "g_bank*.u_merge.update_inc_hi",
              "g_bank*.u_merge.update_inc_lo"]
-reason    = "synthesis uses the configuration codes and counter states that reset never reaches; the netlist is proved equal to the RTL from reset by the equivalence check (make eqcheck-part)"
+reason    = "synthesis uses the configuration codes and counter states that reset never reaches; the netlist is proved equal to the RTL from reset by the equivalence check (make equivalence-part)"
 
 # -----------------------------------------------------------------------------
 # Decks
