@@ -5,55 +5,130 @@ Pieris-HIST integration notes
 1 Block
 =======
 
-Pieris-HIST is delivered as the hard block ``hist_top``, which holds the
-four placed partitions ``hist_part``. The sensor front end connects on the
-south edge, the depth processor, the AHB-Lite fabric, the clocks and the
-resets on the north edge, and the scan chains on the west and east edges
-beside the logic band (partitions 0 and 1 west, 2 and 3 east).
-Its function, protocol and budgets are given in the Pieris-HIST
-specification, and its ports and registers in the Pieris-HIST interface
+Pieris-HIST is delivered as the hard block ``hist_top``, 3892.32 x
+2986.20 um, which holds four copies of the hardened partition ``hist_part``
+(935.52 x 2562.84 um, ``u_part0`` to ``u_part3`` from west to east). The
+sensor front end connects on the south edge, the depth processor, the
+AHB-Lite fabric, the clocks and the resets on the north edge, and the scan
+chains on the west and east edges beside the logic band. Signals are routed
+on Metal1 to Metal5 at both levels, and the supplies on TopMetal1 and
+TopMetal2. The function, protocol and budgets are given in the Pieris-HIST
+specification, and the ports and registers in the Pieris-HIST interface
 specification.
 
-2 Resets
+2 Pins
+======
+
+2.1 Block top
+-------------
+
+Every signal pin lies on the die edge, on the routing track grid. The pins
+of ``hist_top`` are given in the following table, with their span along the
+edge in the final layout of run ``top_closure``.
+
+=====  ======  ==============================================  ====================
+Edge   Layer   Pins                                            Span (um)
+=====  ======  ==============================================  ====================
+South  Metal4  ``pix_valid[127:0]``, ``pix_time[1535:0]``,     x 39.84 to 3851.04
+               each lane straight below its partition pin
+South  Metal4  ``pix_row_valid``, ``pix_row[4:0]``,            x 1940.64 to 1950.72
+               ``pix_sf_end``, ``pix_busy``, in the channel
+               between partitions 1 and 2
+North  Metal4  ``clk``, ``hclk``, ``rst_n``, ``hresetn``       x 1405.92 to 1426.08
+North  Metal4  ``dl_valid``, ``dl_ready``, ``dl_data[63:0]``   x 1432.80 to 1869.60
+North  Metal4  AHB-Lite: ``hsel`` to ``irq``                   x 1876.32 to 2454.24
+West   Metal3  ``scan_en``, ``test_mode``, ``scan_in[63:0]``,  y 2595.18 to 2716.98
+               ``scan_out[63:0]``, ``scan_in[143:128]``
+East   Metal3  ``scan_in[127:64]``, ``scan_out[127:64]``,      y 2595.18 to 2715.30
+               ``scan_out[143:128]``
+=====  ======  ==============================================  ====================
+
+Metal4 pins are 0.20 x 0.72 um and Metal3 pins 0.72 x 0.20 um. The LEF view
+gives the exact shapes.
+
+2.2 Partition
+-------------
+
+The partition is placed unmirrored, with its lane pins facing the block's
+south edge and every other pin facing the logic band. Its pins are given in
+the following table.
+
+=====  ======  ===============================================  ===================
+Edge   Layer   Pins                                             Span (um)
+=====  ======  ===============================================  ===================
+South  Metal4  ``pix_valid[31:0]``, ``pix_time[383:0]``, in     x 10.08 to 925.44
+               column order
+South  Metal4  ``pix_row_valid``, ``pix_row``, ``pix_sf_end``,   x 459.84 to 475.68
+               ``pix_open``, ``pix_issue[3:0]``, in the middle
+North  Metal4  ``clk``, over the west side channel              x 49.92
+North  Metal4  ``scan_in[31:0]``, ``rst_n``, ``scan_en``,       x 105.12 to 867.84
+               ``test_mode``, ``cfg_*``, ``pk_*``, ``st_*``,
+               ``scan_out[31:0]``, from west to east
+=====  ======  ===============================================  ===================
+
+3 Clocks
+========
+
+``clk`` (115 MHz) and ``hclk`` (50 MHz) need no relation to each other.
+Both pins are on the north edge, ``clk`` at x 1405.92 um and ``hclk`` at
+x 1412.64 um. Inside the block the clock nets above the leaf buffers take
+the clock trunk rule, double width and double spacing on Metal4 and Metal5,
+with the exceptions listed in section 10.
+
+Every port budget counts from the mean clock arrival at the block's own
+registers, so the front end, the depth processor and the AHB system balance
+their clocks to that arrival. The mean arrivals measured by sign-off, with
+the grade's derates, are given in the following table (run ``top_closure``).
+
+=========  ========  ========  ========
+Clock      slow      typ       fast
+=========  ========  ========  ========
+``clk``    2.168 ns  1.377 ns  0.910 ns
+``hclk``   0.383 ns  0.263 ns  0.195 ns
+=========  ========  ========  ========
+
+The limits inside the block are 5.1 ns of insertion from the ``clk`` pin to
+any flop or SRAM and 0.6 ns of skew over all ``clk`` sinks. Over all sinks,
+partitions included, the insertion is 2.022 to 2.307 ns at the slow corner,
+with a skew of 0.284 ns (run ``top_closure``). The Liberty views give the
+insertion at each clock pin as min and max clock tree path arcs, without
+derates.
+
+4 Resets
 ========
 
 The front end and the depth processor are reset with ``rst_n``, the same
-net that resets the block's ``clk`` domain. ``rst_n`` sets ``pix_busy`` and
-clears ``dl_valid`` asynchronously, at any point of a cycle. A neighbour
+net that resets the block's ``clk`` domain. ``rst_n`` is asserted
+asynchronously and reaches every reset pin within 8.0 ns. It sets
+``pix_busy`` and clears ``dl_valid`` at any point of a cycle, so a neighbour
 that is not reset with it could see a slot or a record cut in the middle.
+Its release needs no timing at the pin, because a two-stage synchroniser in
+the top releases all four partitions in the same cycle.
 
 ``hresetn`` is released synchronously to ``hclk`` by the AHB system, with
 the 9.0 ns input budget of the other AHB-Lite inputs, because it drives the
-block's ``hclk`` flops directly. Each reset is held for at least 100 ns. Both
-clocks must run while a reset is asserted and after it, so that the bridge
-can end a pending transfer and the block can clear its memories. CLEAR takes
-512 ``clk`` cycles (4.45 us) after ``rst_n`` is released, and ``pix_busy``
-falls when it ends.
+block's ``hclk`` flops directly. Each reset must be held for at least
+100 ns, one round trip of the clock-crossing handshake (Pieris-HIST
+specification, section 5.2). Both clocks must run while a reset is asserted
+and after it, so that the bridge can end a pending transfer and the block
+can clear its memories. CLEAR takes 512 ``clk`` cycles (4.45 us) after
+``rst_n`` is released, and ``pix_busy`` falls when it ends.
 
 After a reset the front end waits for ``pix_busy`` to fall and may then
 start at any band. The first subframe after ``rst_n`` is always dropped, so
 software loads windows, thresholds and statistics masks before the band of
 interest comes round. Software reads BRIDGE until ``clk_ready`` is 1 before
-its first access to a ``clk``-domain register.
+its first access to a ``clk``-domain register. What a transfer sees around
+each reset is given in the Pieris-HIST interface specification, section 7.
 
-3 Clocks
-========
-
-``clk`` (115 MHz) and ``hclk`` (50 MHz) need no relation to each other. The
-insertion delay of ``clk`` inside the block is at most 5.1 ns from the pin
-to any flop or SRAM, with a skew of at most 0.6 ns. The front end and the
-depth processor balance their clocks to the block's mean insertion delay,
-which the Liberty view of the routed block gives, because every port budget
-counts from the mean clock arrival at the block's registers. The AHB system
-does the same with ``hclk``.
-
-4 Port budgets
+5 Port budgets
 ==============
 
 Inputs must arrive within the maximum after the clock edge and hold until
 the minimum. Outputs leave the block so that the neighbour has the maximum
 for its own path, setup included, and needs no hold beyond the minimum. The
-budgets are given in the following table.
+budgets hold with every input driven as by ``sg13g2_buf_4`` and every output
+loaded with 10 fF. The budgets are given in the following table.
 
 =====================================  =====  ========  ========
 Ports                                  Clock  Max (ns)  Min (ns)
@@ -76,10 +151,33 @@ depth processor must take up to 96 records in each gap. While it holds
 ``dl_ready`` low the gap lasts longer and ``pix_busy`` stays high, so the
 front end must wait.
 
-5 Test modes
-============
+6 Power
+=======
 
-The values to apply in each mode are given in the following table.
+The block has one supply, ``VDD`` (1.2 V nominal) with ``VSS``. Its supply
+pins are horizontal TopMetal2 straps, 4 um wide and 75.6 um apart on each
+net, across the core from x 4.8 to 3887.52 um: 40 on ``VDD`` and 41 on
+``VSS``. TopMetal2 is the kit's top metal, so the chip's grid joins the
+straps on TopMetal2 itself. Inside the block, TopMetal1 straps carry the
+supply down to the Metal1 rails, and the partitions' own TopMetal1 straps
+(12 on ``VDD`` and 13 on ``VSS``, vertical, 2.2 um wide) are joined from the
+top's TopMetal2.
+
+At the bench workload (``+test=workload``, typical corner, ``clk`` at
+8.695 ns) the block takes 135.43 mW (run ``top_closure``). The static IR drop is budgeted at 3% per rail from
+the block's pins to any cell, 1.5% in the top and 1.5% in a partition. The
+sign-off figures assume that each level is fed with an ideal supply over
+all of its pins on their highest layer, the top on its TopMetal2 straps and
+the partition on its TopMetal1 straps. Fed that way, the top's own grid
+drops 0.083% (0.99 mV, run ``top_closure``) and a partition's 0.068%
+(0.81 mV, run ``signoff_first``). The drop of the chip's grid up to the
+block's pins comes on top of these and must be budgeted by the chip.
+
+7 Test
+======
+
+The block has two modes, ``func`` and ``shift``. The values to apply in each
+mode are given in the following table.
 
 ===============================  ==============  ===========================
 Port                             ``func``        ``shift``
@@ -95,32 +193,109 @@ Front-end, ``dl_ready`` and      functional      any value
 AHB-Lite inputs
 ===============================  ==============  ===========================
 
-``test_mode`` also forces every clock gate open. The 144 chains hold at
-most 300 flops each, and the ``hclk`` chains are ``scan_*[143:142]``.
+``test_mode`` also forces every clock gate open. Every flop is a mux-D scan
+flop, and no chain mixes ``clk`` and ``hclk`` flops. The chains are given in
+the following table.
 
-6 Power
-=======
+=======================  ======  ========  ======================================
+Bits of ``scan_in`` and  Chains  Clock     Runs through
+``scan_out``
+=======================  ======  ========  ======================================
+[32p+31:32p]             32      ``clk``   partition p (p = 0 to 3)
+[141:128]                14      ``clk``   the top's own flops
+[143:142]                2       ``hclk``  the AHB bridge and its synchronisers
+=======================  ======  ========  ======================================
 
-The block's supply pins are its TopMetal2 straps. Its static IR drop is
-budgeted at 3% per rail from these pins to any cell (1.5% in the top and
-1.5% in a partition). The drop of the chip's grid up to the pins adds to
-it and must be budgeted by the chip.
+The 144 chains hold 33,173 flops, and the longest holds 240, so a shift of
+240 cycles loads every chain. A partition's 32 chains hold 7,433 flops, the
+longest 233 (run ``signoff_first``). The chains of partitions 0 and 1 and
+the inputs of the top's own chains are on the west edge, and the chains of
+partitions 2 and 3 and the outputs of the top's own chains on the east edge.
 
-7 Hand-off views
+8 Antennas
+==========
+
+Both levels pass the kit's antenna rules in sign-off. A stricter copy of the
+kit's deck, which counts a diode only where the net joins it at or below the
+metal being measured, finds no item in either GDS (run ``top_closure``).
+
+Inside the block, each partition input has an ``sg13g2_antennanp`` diode
+just outside the partition's edge, and each top gate that a partition output
+drives has one beside it, placed before global routing. At the block's own
+edge the LEF view gives the gate area behind every input and the diffusion
+area behind every output, with the metal of the pin's net inside the block.
+The chip's antenna check must read these values. A long chip wire into a
+block input is protected as the top protects a partition input, by a diode
+beside the pin.
+
+9 Hand-off views
 ================
 
-The Makefile builds the views given in the following table from a clean
-checkout, for ``hist_top`` and for ``hist_part``.
+``make handoff`` writes the views of both levels from the final layouts into
+``build/handoff``, with the README of that folder, which states the corners
+and derates, and the checksums of every file. The views are given in the
+following table.
 
-============  ============================================================
-View          Contents
-============  ============================================================
-GDS           Layout, the top with the partitions merged
-LEF           Abstract with pins, blockages and supply pins
-Liberty       Timing at the slow (1.08 V, 125 C), typical and fast corners
-Netlist       Verilog, after scan insertion and routing
-SPEF          Extracted parasitics
-SDC           Constraints of ``func`` and ``shift``, with the port budgets
-Grade script  The derates of the grade (late cell 1.10, early 0.95, nets
-              1.05 and 0.95)
-============  ============================================================
+==============  ==================================  ================================  ===============================
+View            Files                               Made by                           For
+==============  ==================================  ================================  ===============================
+GDS             ``LEVEL.gds``                       copy of the final layout          chip assembly, DRC and LVS; the
+                                                    (``make final-part``,             top's holds the partitions
+                                                    ``make final-top``)               merged
+DEF             ``LEVEL.def``                       copy of the final layout          pin positions, flat analysis
+LEF             ``LEVEL.lef``                       ``write_views.tcl`` (partition,   placement and routing of the
+                                                    ``make views-part``),             chip; every layer used is
+                                                    ``write_views_top.tcl`` (top),    blocked over the footprint
+                                                    slow session
+Liberty         ``LEVEL_slow.lib``,                 the same scripts, one session a   timing of the chip with the
+                ``LEVEL_typ.lib``,                  corner                            block as a cell
+                ``LEVEL_fast.lib``
+Netlist         ``LEVEL.v``                         ``handoff_netlist.tcl`` from the  simulation and flat timing with
+                                                    final DEF                         the SPEF
+Netlist with    ``LEVEL.pg.v``                      ``handoff_netlist.tcl``, every    LVS and power-aware simulation
+supply pins                                         cell kept, fill included
+SPEF            ``LEVEL_slow.spef``,                ``handoff_spef.tcl`` from the     flat timing; slow with max RC,
+                ``LEVEL_typ.spef``,                 final DEF, as sign-off extracts   fast with min RC
+                ``LEVEL_fast.spef``
+SDC             ``LEVEL_func.sdc``,                 the committed constraints, with   timing of the block in each
+                ``LEVEL_shift.sdc``, ``LEVEL.sdc``  their shared file                 mode
+Grade           ``grade.tcl``                       the committed grade script        derates, applied after the SDC
+                                                                                      of every mode
+Clock rule      ``clock_ndr.tcl``                   the committed clock trunk rule    the rule that the block's
+                                                                                      clock trunks were routed with
+==============  ==================================  ================================  ===============================
+
+The SPEF of the three corners comes from one extraction with the kit's rules
+and the cut resistances that sign-off sets, and the corners differ only in
+the capacitance unit (1.12 for slow, 1 for typical and 0.88 for fast).
+Each Liberty view is written in a session with only its corner loaded,
+because with several loaded the fast view takes the slow clock-to-output and
+hides hold misses at the top. The views are written without the SDC's
+driving cells, which would otherwise count into every arc. The top's views
+are timed on the SPEF of their corner. The partition's are the views that
+the top was built and signed off with, timed on the flow's own extraction at
+nominal RC. The top's timing model leaves out the exceptions on its clock
+crossings.
+
+The mode SDC sources the shared file of its level, and its port budgets
+need the sign-off command's helper for the mean clock arrival. The grade
+adds 10% of late and takes 5% of early cell delay, and adds and takes 5% of
+net delay. The SDC sets the transition limits (1.0 ns, and 0.4 ns on clock
+paths) and a fanout limit of 8.
+
+10 Open items
+=============
+
+The items that are still open are given in the following table.
+
+==================================================  ====================  ============================
+Item                                                Figure                Run
+==================================================  ====================  ============================
+Clock nets above the leaves in the partition        364 exceptions on     ``signoff_first``
+without Metal4 or Metal5 wire, or with segments     541 nets
+over 4 um on Metal2 or Metal3
+The same in the top, all on the short nets behind   28 exceptions on      ``top_closure``
+its clock gates                                     135 nets
+The kit's extra DRC rules and density rules         not run               ``signoff_first``,
+                                                                          ``top_closure``
+==================================================  ====================  ============================

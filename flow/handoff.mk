@@ -1,17 +1,80 @@
 # -----------------------------------------------------------------------------
 # handoff.mk : hand-off views of both levels
 # -----------------------------------------------------------------------------
-HANDOFF := build/handoff
+HANDOFF            ?= build/handoff
+
+# Sources, which can point at a copy while the layouts are being rebuilt
+HANDOFF_PART_FINAL ?= $(PART)/final
+HANDOFF_PART_VIEWS ?= $(PART)/views
+HANDOFF_TOP_FINAL  ?= $(TOP)/final
+
+HANDOFF_LEFS       := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+HANDOFF_SRAM_LIB   := $(SRAM_DIR)/lib/$(SRAM)
+HANDOFF_LOGS       := $(HANDOFF)/logs
+
+HANDOFF_VIEWS := hist_part/hist_part.gds hist_part/hist_part.def hist_part/hist_part.lef \
+                 hist_part/hist_part.v hist_part/hist_part.pg.v \
+                 $(foreach corner,slow typ fast,hist_part/hist_part_$(corner).lib hist_part/hist_part_$(corner).spef) \
+                 hist_top/hist_top.gds hist_top/hist_top.def hist_top/hist_top.lef \
+                 hist_top/hist_top.v hist_top/hist_top.pg.v \
+                 $(foreach corner,slow typ fast,hist_top/hist_top_$(corner).lib hist_top/hist_top_$(corner).spef) \
+                 $(foreach level,hist_part hist_top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc) \
+                   constraints/$(level).sdc) \
+                 constraints/grade.tcl constraints/clock_ndr.tcl
+
+# A script in an openroad session: $(call open_script,SCRIPT,LOG)
+define open_script
+openroad -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
 
 .PHONY: handoff
-handoff: $(PART)/final/hist_part.def $(PART)/views/hist_part.lef $(TOP)/final/hist_top.def
+handoff: $(HANDOFF_PART_FINAL)/hist_part.def $(HANDOFF_PART_VIEWS)/hist_part.lef $(HANDOFF_TOP_FINAL)/hist_top.def
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/hist_part $(HANDOFF)/hist_top $(HANDOFF)/constraints
-	cp $(PART)/final/hist_part.gds $(PART)/final/hist_part.v $(PART)/final/hist_part.def $(HANDOFF)/hist_part/
-	cp $(PART_PNR_RESULTS)/6_final.spef $(HANDOFF)/hist_part/hist_part.spef
-	cp $(PART)/views/hist_part.lef $(PART)/views/hist_part_*.lib $(HANDOFF)/hist_part/
-	cp $(TOP)/final/hist_top.gds $(TOP)/final/hist_top.v $(TOP)/final/hist_top.def $(HANDOFF)/hist_top/
-	cp $(TOP_PNR_RESULTS)/6_final.spef $(HANDOFF)/hist_top/hist_top.spef
-	cp constraints/*.sdc constraints/grade.tcl $(HANDOFF)/constraints/
-	ls -R $(HANDOFF)
+	mkdir -p $(HANDOFF)/hist_part $(HANDOFF)/hist_top $(HANDOFF)/constraints $(HANDOFF_LOGS)
 
+# Partition: layout, abstract and the views that the top was signed off with
+	cp $(HANDOFF_PART_FINAL)/hist_part.gds $(HANDOFF_PART_FINAL)/hist_part.def $(HANDOFF)/hist_part/
+	cp $(HANDOFF_PART_VIEWS)/hist_part.lef $(HANDOFF_PART_VIEWS)/hist_part_slow.lib \
+	  $(HANDOFF_PART_VIEWS)/hist_part_typ.lib $(HANDOFF_PART_VIEWS)/hist_part_fast.lib $(HANDOFF)/hist_part/
+	SPEF_LEFS="$(HANDOFF_LEFS)" SPEF_DEF=$(HANDOFF_PART_FINAL)/hist_part.def SPEF_DIR=$(HANDOFF)/hist_part \
+	  $(call open_script,flow/scripts/handoff_spef.tcl,$(HANDOFF_LOGS)/hist_part_spef.log)
+	NETLIST_LEFS="$(HANDOFF_LEFS)" NETLIST_DEF=$(HANDOFF_PART_FINAL)/hist_part.def NETLIST_DIR=$(HANDOFF)/hist_part \
+	  $(call open_script,flow/scripts/handoff_netlist.tcl,$(HANDOFF_LOGS)/hist_part_netlist.log)
+
+# Top: layout, parasitics and netlists, then its views, one corner a session
+	cp $(HANDOFF_TOP_FINAL)/hist_top.gds $(HANDOFF_TOP_FINAL)/hist_top.def $(HANDOFF)/hist_top/
+	SPEF_LEFS="$(HANDOFF_LEFS) $(HANDOFF_PART_VIEWS)/hist_part.lef" SPEF_DEF=$(HANDOFF_TOP_FINAL)/hist_top.def \
+	  SPEF_DIR=$(HANDOFF)/hist_top \
+	  $(call open_script,flow/scripts/handoff_spef.tcl,$(HANDOFF_LOGS)/hist_top_spef.log)
+	NETLIST_LEFS="$(HANDOFF_LEFS) $(HANDOFF_PART_VIEWS)/hist_part.lef" NETLIST_DEF=$(HANDOFF_TOP_FINAL)/hist_top.def \
+	  NETLIST_DIR=$(HANDOFF)/hist_top \
+	  $(call open_script,flow/scripts/handoff_netlist.tcl,$(HANDOFF_LOGS)/hist_top_netlist.log)
+	for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(CELL_SLOW) $(SRAM_SLOW)";; \
+	    typ)  libs="$(CELL_TYP) $(HANDOFF_SRAM_LIB)_typ_1p20V_25C.lib";; \
+	    fast) libs="$(CELL_FAST) $(SRAM_FAST)";; \
+	  esac; \
+	  STAGE_ODB=$(HANDOFF_TOP_FINAL)/hist_top.odb VIEW_LIBS="$$libs $(HANDOFF)/hist_part/hist_part_$$corner.lib" \
+	    VIEW_SPEF=$(HANDOFF)/hist_top/hist_top_$$corner.spef VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF)/hist_top \
+	    $(call pnr_script,flow/scripts/write_views_top.tcl,$(HANDOFF_LOGS)/hist_top_views_$$corner.log); \
+	done
+
+# Constraints of both levels and the grade's set-up scripts
+	cp constraints/hist_part.sdc constraints/hist_part_func.sdc constraints/hist_part_shift.sdc \
+	  constraints/hist_top.sdc constraints/hist_top_func.sdc constraints/hist_top_shift.sdc \
+	  constraints/grade.tcl constraints/clock_ndr.tcl $(HANDOFF)/constraints/
+
+# Notes, checks and checksums
+	cp flow/handoff_readme.txt $(HANDOFF)/README.txt
+	grep -E "^set_timing_derate" constraints/grade.tcl | sed 's/^/    /' >> $(HANDOFF)/README.txt
+	printf '\nThe SDC of every mode sets the design rules:\n\n' >> $(HANDOFF)/README.txt
+	for level in hist_part hist_top; do \
+	  grep -E "^set_max_(transition|fanout)" constraints/$$level.sdc \
+	    | awk -v level=$$level '{ printf "    %-10s %s\n", level, $$0 }' >> $(HANDOFF)/README.txt; \
+	done
+	missing=0; for view in $(HANDOFF_VIEWS); do \
+	  if [ ! -s $(HANDOFF)/$$view ]; then echo "handoff: $$view missing or empty"; missing=1; fi; \
+	done; exit $$missing
+	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS) > SHA256SUMS
+	ls -lR $(HANDOFF)
