@@ -62,3 +62,102 @@ report_results                    > $out_dir/results.rpt
 report_cell_usage -flat           > $out_dir/cells.rpt
 report_checks -path_count 20      > $out_dir/timing.rpt
 report_check_types -violators     > $out_dir/limits.rpt
+
+# -----------------------------------------------------------------------------
+# Cells by unit
+# -----------------------------------------------------------------------------
+# Only registers, clock gates and macros keep their instance path in the flat
+# netlist. Every other cell is counted with the unit whose registers it loads
+# most, or, where it loads only ports and black boxes, with the unit whose
+# registers drive it most. The netlist is written before this and is not
+# touched by it.
+proc unit_of {name top} {
+  foreach level [split [lindex [split $name /] 0] .] {
+    if {[string match u_* $level]} {
+      return [regsub {[\[$].*} $level ""]
+    }
+  }
+  return $top
+}
+
+proc busiest_unit {pins top outside} {
+  array set tally {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port] || [lindex [split $name /] 0] in $outside} {
+      continue
+    }
+    incr tally([unit_of $name $top])
+  }
+  set best ""
+  set most 0
+  foreach unit [lsort [array names tally]] {
+    if {$tally($unit) > $most} {
+      set best $unit
+      set most $tally($unit)
+    }
+  }
+  return $best
+}
+
+# Black boxes and flip-flops
+set box_cells {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] in $boxes} {
+    lappend box_cells [get_full_name $cell]
+  }
+}
+
+foreach cell [all_registers -cells -edge_triggered] {
+  if {![get_property $cell is_macro]} {
+    set is_flop([get_full_name $cell]) 1
+  }
+}
+
+# Tally
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  set traced [regexp {^_[0-9]+_$} $name]
+  if {$traced} {
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set unit [busiest_unit [get_fanout -from $outputs -endpoints_only] $top $box_cells]
+    if {$unit eq ""} {
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      set unit [busiest_unit [get_fanin -to $inputs -startpoints_only] $top $box_cells]
+    }
+    if {$unit eq ""} {
+      set unit $top
+    }
+  } else {
+    set unit [unit_of $name $top]
+  }
+  if {![info exists unit_cells($unit)]} {
+    set unit_cells($unit)  0
+    set unit_flops($unit)  0
+    set unit_area($unit)   0.0
+    set unit_traced($unit) 0
+  }
+  incr unit_cells($unit)
+  incr unit_flops($unit) [info exists is_flop($name)]
+  incr unit_traced($unit) $traced
+  set unit_area($unit) [expr {$unit_area($unit) + [get_property $cell area]}]
+}
+
+# Report
+set row_format "%-20s %8s %10s %14s %8s"
+set report [open $out_dir/units.rpt w]
+puts $report [format $row_format unit cells registers area traced]
+set total_cells  0
+set total_flops  0
+set total_area   0.0
+set total_traced 0
+foreach unit [lsort [array names unit_cells]] {
+  puts $report [format $row_format $unit $unit_cells($unit) $unit_flops($unit) \
+    [format %.3f $unit_area($unit)] $unit_traced($unit)]
+  incr total_cells  $unit_cells($unit)
+  incr total_flops  $unit_flops($unit)
+  incr total_traced $unit_traced($unit)
+  set total_area [expr {$total_area + $unit_area($unit)}]
+}
+puts $report [format $row_format total $total_cells $total_flops [format %.3f $total_area] $total_traced]
+close $report
