@@ -20,13 +20,27 @@ CELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 CELL_TYP  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
+# LEF files of each level's routed layout, for the extraction
+PART_EXTRACT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
+TOP_EXTRACT_LEFS  := $(PART_EXTRACT_LEFS) $(PART)/views/hist_part.lef
+
+# Margins of the routed repair. With sign-off's wire values in the flow, the
+# setup margin only covers the nets that the repair routes again, and the
+# hold margin the few picoseconds by which flat timing reads hold inside a
+# partition worse than the partition alone.
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN  := 0.05
+
 # Scripts that shape the layout up to placement; later stages list their own
 FLOW_SCRIPTS := $(filter-out %/eco_hold.tcl %/report_routed.tcl %/write_views.tcl %/part_antennas.tcl \
                   %/save_image.tcl %/report_place.tcl %/write_def.tcl %/post_cts.tcl %/pre_grt_top.tcl \
                   %/post_cts_top.tcl %/part_clock_pins.tcl %/post_global_place_top.tcl %/stats_read_regs.tcl \
-                  %/hclk_pin_buffer.tcl, \
+                  %/hclk_pin_buffer.tcl %/clock_root.tcl %/reset_tree.tcl %/route_layers.tcl %/extract_corners.tcl %/extract_nominal.tcl, \
                   $(wildcard flow/scripts/*.tcl flow/scripts/*.py))
 CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
+ECO_SCRIPTS  := flow/scripts/eco_hold.tcl flow/scripts/corner_rc.tcl flow/scripts/rc_values.tcl \
+                flow/scripts/extract_corners.tcl flow/scripts/extract_nominal.tcl flow/scripts/route_layers.tcl \
+                flow/scripts/fastroute.tcl tools/net_layers.tcl
 
 .PHONY: all synth-part place-part global-part detail-part views-part equivalence-part \
         synth-top place-top global-top detail-top early-part early-top ci-flow \
@@ -64,12 +78,13 @@ place-part: $(PART)/place/placed.def
 global-part: $(PART)/place/global.def
 
 $(PART)/stamps/global.sum: $(PART)/synth/hist_part.v FORCE
-	$(call stamp,$@,$(PART)/synth/hist_part.v flow/part/config.mk $(FLOW_SCRIPTS) $(CONSTRAINTS))
+	$(call stamp,$@,$(PART)/synth/hist_part.v flow/part/config.mk $(FLOW_SCRIPTS) tools/net_layers.tcl $(CONSTRAINTS))
 
 $(PART)/place/global.def: $(PART)/stamps/global.sum
 	python3 flow/scripts/floorplan.py --level part --top hist_part --netlist $(PART)/synth/hist_part.v \
 	  --liberty $(CELL_SLOW) --sram-lef $(SRAM_LEF) --out $(PART)/floorplan \
-	  --utilisation $$(sed -n 's/^export PLAN_UTILISATION *= *//p' flow/part/config.mk)
+	  --utilisation $$(sed -n 's/^export PLAN_UTILISATION *= *//p' flow/part/config.mk) \
+	  --growth $$(sed -n 's/^export PLAN_GROWTH *= *//p' flow/part/config.mk)
 	rm -rf $(PART)/orfs $(PART)/place/global.*
 	mkdir -p $(PART_RESULTS) $(PART)/place
 	cp $(PART)/synth/hist_part.v $(PART_RESULTS)/1_2_yosys.v
@@ -123,7 +138,8 @@ PART_PNR         := $(PART)/pnr
 PART_PNR_RESULTS := $(PART_PNR)/results/ihp-sg13g2/hist_part/base
 PART_PNR_REPORTS := $(PART_PNR)/reports/ihp-sg13g2/hist_part/base
 PART_PNR_LOGS    := $(PART_PNR)/logs/ihp-sg13g2/hist_part/base
-PART_LAYOUT      := flow/part/config.mk flow/scripts/post_cts.tcl flow/scripts/fastroute.tcl \
+PART_LAYOUT      := flow/part/config.mk flow/scripts/post_cts.tcl flow/scripts/clock_root.tcl flow/scripts/reset_tree.tcl flow/scripts/fastroute.tcl \
+                    flow/scripts/route_layers.tcl tools/tools.mk tools/net_layers.tcl \
                     flow/scripts/platform.tcl flow/scripts/parasitics.tcl $(CONSTRAINTS)
 
 .PHONY: cts-part grt-part route-part eco-part final-part
@@ -174,13 +190,13 @@ $(PART)/route/route.odb: $(PART)/stamps/route.sum
 
 # Hold repair on the extracted routed layout
 $(PART)/stamps/eco.sum: $(PART)/route/route.odb FORCE
-	$(call stamp,$@,$(PART)/route/route.odb flow/scripts/eco_hold.tcl $(CONSTRAINTS))
+	$(call stamp,$@,$(PART)/route/route.odb $(ECO_SCRIPTS) $(CONSTRAINTS))
 
 $(PART)/eco/eco.odb: $(PART)/stamps/eco.sum
 	rm -rf $(PART)/eco
 	mkdir -p $(PART)/eco
 	ECO_IN=$(PART)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(PART)/eco ECO_SDC=constraints/hist_part_func.sdc \
-	  ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.3 SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(PART)/eco/eco.log)
 	grep "eco_hold.tcl" $(PART)/eco/eco.log
 	mv $@.tmp $@
@@ -209,6 +225,7 @@ report-routed-part:
 	mkdir -p $(PART)/reports/$(STAGE)
 	STAGE_ODB=$(PART)/$(STAGE)/$(if $(filter final,$(STAGE)),hist_part,$(STAGE)).odb \
 	  REPORT_DIR=$(PART)/reports/$(STAGE) REPORT_STAGE=$(STAGE) REPORT_SDC=constraints/hist_part_func.sdc \
+	  EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" \
 	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
 	  $(call pnr_script,flow/scripts/report_routed.tcl,$(PART)/reports/$(STAGE).log)
 	grep -E "report_routed" $(PART)/reports/$(STAGE).log || true
@@ -225,18 +242,22 @@ PART_VIEW_ODB   := $(if $(filter placed,$(PART_VIEWS_FROM)),$(PART)/place/placed
 PART_VIEW_DEF   := $(if $(filter placed,$(PART_VIEWS_FROM)),$(PART)/place/placed.def,$(PART)/final/hist_part.def)
 
 $(PART)/stamps/views.sum: $(PART_VIEW_DEF) FORCE
-	$(call stamp,$@,$(PART_VIEW_DEF) flow/scripts/write_views.tcl constraints/hist_part_func.sdc)
+	$(call stamp,$@,$(PART_VIEW_DEF) flow/scripts/write_views.tcl flow/scripts/extract_corners.tcl \
+	  flow/scripts/extract_nominal.tcl flow/scripts/rc_values.tcl constraints/hist_part_func.sdc)
 
 $(PART)/views/hist_part.lef: $(PART)/stamps/views.sum
 	rm -rf $(PART)/views
 	mkdir -p $(PART)/views
+	$(if $(filter placed,$(PART_VIEWS_FROM)),,EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" EXTRACT_DEF=$(PART_VIEW_DEF) \
+	  EXTRACT_SPEF=$(PART)/views/nominal.spef EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  openroad -exit -no_init -threads $(THREADS) flow/scripts/extract_nominal.tcl > $(PART)/views/extract.log 2>&1)
 	for corner in slow typ fast; do \
 	  case $$corner in \
 	    slow) libs="$(CELL_SLOW) $(SRAM_SLOW)";; \
 	    typ)  libs="$(CELL_TYP) $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib";; \
 	    fast) libs="$(CELL_FAST) $(SRAM_FAST)";; \
 	  esac; \
-	  STAGE_ODB=$(PART_VIEW_ODB) VIEW_ROUTED=$(if $(filter placed,$(PART_VIEWS_FROM)),0,1) \
+	  STAGE_ODB=$(PART_VIEW_ODB) VIEW_ROUTED=$(if $(filter placed,$(PART_VIEWS_FROM)),0,1) VIEW_SPEF=$(PART)/views/nominal.spef \
 	    VIEW_LIBS="$$libs" VIEW_CORNER=$$corner VIEW_DIR=$(PART)/views \
 	    $(call pnr_script,flow/scripts/write_views.tcl,$(PART)/views/$$corner.log); \
 	done
@@ -269,7 +290,7 @@ global-top: $(TOP)/place/global.def
 
 $(TOP)/stamps/global.sum: $(TOP)/synth/hist_top.v FORCE
 	$(call stamp,$@,$(TOP)/synth/hist_top.v $(PART)/views/hist_part.lef flow/top/config.mk $(FLOW_SCRIPTS) \
-	  flow/scripts/post_global_place_top.tcl flow/scripts/stats_read_regs.tcl $(CONSTRAINTS))
+	  flow/scripts/post_global_place_top.tcl flow/scripts/stats_read_regs.tcl tools/net_layers.tcl $(CONSTRAINTS))
 
 $(TOP)/place/global.def: $(TOP)/stamps/global.sum
 	python3 flow/scripts/floorplan.py --level top --top hist_top --netlist $(TOP)/synth/hist_top.v \
@@ -322,7 +343,7 @@ TOP_PNR_LOGS    := $(TOP_PNR)/logs/ihp-sg13g2/hist_top/base
 TOP_LAYOUT      := flow/top/config.mk flow/scripts/post_cts.tcl flow/scripts/post_cts_top.tcl \
                    flow/scripts/part_clock_pins.tcl flow/scripts/hclk_pin_buffer.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/part_antennas.tcl flow/scripts/pre_grt_top.tcl flow/scripts/platform.tcl \
-                   flow/scripts/parasitics.tcl \
+                   flow/scripts/parasitics.tcl flow/scripts/route_layers.tcl flow/scripts/clock_root.tcl flow/scripts/reset_tree.tcl tools/tools.mk tools/net_layers.tcl \
                    $(CONSTRAINTS) $(PART)/views/hist_part.lef
 
 .PHONY: cts-top grt-top route-top eco-top final-top
@@ -372,13 +393,13 @@ $(TOP)/route/route.odb: $(TOP)/stamps/route.sum
 
 # Hold repair on the extracted routed layout
 $(TOP)/stamps/eco.sum: $(TOP)/route/route.odb FORCE
-	$(call stamp,$@,$(TOP)/route/route.odb flow/scripts/eco_hold.tcl $(CONSTRAINTS))
+	$(call stamp,$@,$(TOP)/route/route.odb $(ECO_SCRIPTS) $(CONSTRAINTS))
 
 $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.sum
 	rm -rf $(TOP)/eco
 	mkdir -p $(TOP)/eco
 	ECO_IN=$(TOP)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc \
-	  ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.3 SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(TOP)/eco/eco.log)
 	grep "eco_hold.tcl" $(TOP)/eco/eco.log
 	mv $@.tmp $@
@@ -406,6 +427,7 @@ report-routed-top:
 	mkdir -p $(TOP)/reports/$(STAGE)
 	STAGE_ODB=$(TOP)/$(STAGE)/$(if $(filter final,$(STAGE)),hist_top,$(STAGE)).odb \
 	  REPORT_DIR=$(TOP)/reports/$(STAGE) REPORT_STAGE=$(STAGE) REPORT_SDC=constraints/hist_top_func.sdc \
+	  EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" \
 	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" \
 	  FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
 	  $(call pnr_script,flow/scripts/report_routed.tcl,$(TOP)/reports/$(STAGE).log)

@@ -18,7 +18,7 @@ import sys
 # Targets
 # -----------------------------------------------------------------------------
 UTILISATION = 0.50          # placed cells over the core less the SRAMs, at most
-PLAN_TOLERANCE = 0.02       # synthesized cells against the flow's planned share
+PLAN_TOLERANCE = 0.02       # estimated placed cells against the flow's planned share
 PLACED_FLOOR = 0.40         # below this the outline is oversized
 MAX_CHAIN = 300
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -154,14 +154,15 @@ def main():
     free = (core[2] - core[0]) * (core[3] - core[1]) - (sram_area if design == "hist_part" else block_area)
     cell_area = sum(macros[c[1]][0] * macros[c[1]][1] for c in cells)
     placed_util = cell_area / free
-    # The outline is planned below the target, to leave room for repair and
-    # the clock tree, and the placed share must stay within it
+    # The outline is planned for the target with the growth that placement,
+    # the tree and repair bring, and the placed share must stay within it
     if design == "hist_part":
         planned = float(settings.get("PLAN_UTILISATION", "nan"))
         if not planned <= UTILISATION:
             failures.append("PLAN_UTILISATION %s is missing or above %.2f" % (settings.get("PLAN_UTILISATION"), UTILISATION))
-        elif abs(plan["utilisation_synth"] - planned) > PLAN_TOLERANCE:
-            failures.append("planned utilisation %.3f is not %.2f +- %.2f" % (plan["utilisation_synth"], planned, PLAN_TOLERANCE))
+        elif abs(plan["utilisation_placed_estimate"] - planned) > PLAN_TOLERANCE:
+            failures.append("planned utilisation %.3f is not %.2f +- %.2f" % (
+                plan["utilisation_placed_estimate"], planned, PLAN_TOLERANCE))
         if not PLACED_FLOOR <= placed_util <= UTILISATION:
             failures.append("placed utilisation %.3f is not within %.2f to %.2f" % (placed_util, PLACED_FLOOR, UTILISATION))
 

@@ -10,7 +10,8 @@ import sys
 import tempfile
 from pathlib import Path
 
-UTILISATION_MAX = 50.0
+UTILISATION = 50.0
+UTILISATION_TOLERANCE = 1.0
 CHANNEL_MAX_UM = 30.0
 CHAIN_MAX = 300
 IR_DROP_MAX_PCT = 3.0
@@ -242,10 +243,11 @@ def run(arguments, only):
 
     def judge_utilisation():
         share, cells, core, blocks = utilisation(arguments.part_def, arguments.lef, arguments.lef)
+        low, high = UTILISATION - UTILISATION_TOLERANCE, UTILISATION + UTILISATION_TOLERANCE
         lines.append(f"utilisation: {share:.1f}% ({cells:.0f} um2 of cells over {core:.0f} um2 of core "
-                     f"less {blocks:.0f} um2 of SRAM), at most {UTILISATION_MAX:.0f}%")
-        if share > UTILISATION_MAX:
-            failures.append(f"utilisation: {share:.1f}% (at most {UTILISATION_MAX:.0f}%)")
+                     f"less {blocks:.0f} um2 of SRAM), {low:.1f}% to {high:.1f}%")
+        if not low <= round(share, 1) <= high:
+            failures.append(f"utilisation: {share:.1f}% ({low:.1f}% to {high:.1f}%)")
 
     def judge_channels():
         for west, east, gap in channels(arguments.top_def, arguments.part_lef, arguments.part_master,
@@ -339,18 +341,20 @@ def test_report(drops):
 
 
 def self_test():
-    # The core is 96 x 75.6 um less a 48 x 37.8 um SRAM (5443 um2), and a cell is 18.1 um2
+    # The core is 96 x 75.6 um less a 48 x 37.8 um SRAM (5443 um2), and a cell is 18.1 um2, so
+    # 150 cells fill 49.9%
     cases = [
-        ("good", 100, [0, 120000, 245000, 370000], "0 clk 300\n1 clk 12\n", {"VDD": 1.4, "VSS": 1.2},
+        ("good", 150, [0, 120000, 245000, 370000], "0 clk 300\n1 clk 12\n", {"VDD": 1.4, "VSS": 1.2},
          {"VDD": 1.5, "VSS": 1.0}, None),
         ("crowded", 200, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, {"VDD": 1.5}, "utilisation:"),
-        ("wide_channel", 100, [0, 120000, 251000, 370000], "0 clk 300\n", {"VDD": 1.4}, {"VDD": 1.5}, "channels:"),
-        ("long_chain", 100, [0, 120000, 245000, 370000], "0 clk 301\n", {"VDD": 1.4}, {"VDD": 1.5}, "chains:"),
-        ("unread_chain", 100, [0, 120000, 245000, 370000], "0 clk 200 extra\n", {"VDD": 1.4}, {"VDD": 1.5},
+        ("sparse", 145, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, {"VDD": 1.5}, "utilisation:"),
+        ("wide_channel", 150, [0, 120000, 251000, 370000], "0 clk 300\n", {"VDD": 1.4}, {"VDD": 1.5}, "channels:"),
+        ("long_chain", 150, [0, 120000, 245000, 370000], "0 clk 301\n", {"VDD": 1.4}, {"VDD": 1.5}, "chains:"),
+        ("unread_chain", 150, [0, 120000, 245000, 370000], "0 clk 200 extra\n", {"VDD": 1.4}, {"VDD": 1.5},
          "cannot read"),
-        ("summed_drop", 100, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.5, "VSS": 1.0},
+        ("summed_drop", 150, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.5, "VSS": 1.0},
          {"VDD": 1.6, "VSS": 1.0}, "ir: VDD"),
-        ("missing_report", 100, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, None, "missing"),
+        ("missing_report", 150, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, None, "missing"),
     ]
     wrong = 0
     with tempfile.TemporaryDirectory() as folder:

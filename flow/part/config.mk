@@ -31,9 +31,12 @@ export LAYER_PARASITICS_FILE = flow/scripts/parasitics.tcl
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Placement and repair add about 8% to the synthesized cell area, so the
-# outline is sized for 44% and the placed partition stays under 50%.
-export PLAN_UTILISATION      = 0.44
+# The outline is planned for 50% of placed cell area over the core less the
+# SRAMs. Scan, placement, the tree and repair took the cell area from
+# 772,476 um2 after synthesis to 854,347 um2 on the routed partition
+# (run signoff_first), a growth of 1.106.
+export PLAN_UTILISATION      = 0.50
+export PLAN_GROWTH           = 1.106
 -include $(BUILD)/floorplan/floorplan.mk
 export PLAN_TCL              = $(BUILD)/floorplan/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
@@ -60,6 +63,7 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+
 export SCAN_CHAINS                   = clk 0 31
 export SCAN_NO_END                   = *meta* *stage1*
 
@@ -76,15 +80,16 @@ export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts.tcl
+export CLOCK_ROOT_PORTS       = clk
+export RESET_PORT             = rst_n
 
 export SKIP_REPORT_METRICS    = 1
 
 # -----------------------------------------------------------------------------
 # Routing and fill
 # -----------------------------------------------------------------------------
-# The clock's layer range is not kept in the database, so global routing
-# reads it again.
-export PRE_GLOBAL_ROUTE_TCL         = flow/scripts/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL         = flow/scripts/route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL         = flow/scripts/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 64

@@ -2,10 +2,8 @@
 # eco_hold.tcl : setup and hold repair on the routed layout
 # -----------------------------------------------------------------------------
 # The flow repairs on estimated wires. This stage repairs what the extracted
-# layout still misses, with margins, and routes the changed nets again. The
-# setup margin covers sign-off's slow-corner extraction, which has 12% more
-# capacitance than these nominal rules. Timing sees extracted wires only
-# with -for_timing.
+# layout still misses, each corner with sign-off's wire values, and routes
+# the changed nets again with the clock trunk rules.
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -20,9 +18,10 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source constraints/grade.tcl
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/corner_rc.tcl
+source flow/scripts/extract_corners.tcl
 source flow/scripts/fastroute.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_corners $::env(ECO_DIR)/before
 
 set block [ord::get_db_block]
 
@@ -37,6 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
@@ -59,6 +59,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco_hold.tcl: [dict size $touched] nets to route again"
+source flow/scripts/route_layers.tcl
 global_route -end_incremental
 
 # -----------------------------------------------------------------------------
@@ -68,6 +69,6 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
   -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 0
 check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_corners $::env(ECO_DIR)/after
 puts "eco_hold.tcl: after, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
 write_db $::env(ECO_OUT)

@@ -5,7 +5,8 @@
 """Derive a level's floorplan from its synthesized netlist.
 
 The partition outline holds the standard cells, with each flop counted as its
-scan twin, at the target utilisation of the core less the SRAMs. The SRAM
+scan twin and the area grown by what placement, the tree and repair add, at
+the target utilisation of the core less the SRAMs. The SRAM
 stack and the channels are fixed by the plan; the front region takes the rest
 of the height. The top places the four partitions along the south edge and
 its statistics SRAMs along the north edge.
@@ -137,11 +138,12 @@ def plan_part(args, counts, areas):
         sys.exit("floorplan.py: expected 4 SRAMs, found %d" % srams)
 
     core_w = snap(WEST_CHANNEL + sram_w + EAST_CHANNEL, SITE_W, up=True)
-    free_area = std_area / args.utilisation
+    free_area = std_area * args.growth / args.utilisation
     core_h_needed = (free_area + srams * sram_w * sram_h) / core_w
     stack_h = 4 * sram_h + 2 * PAIR_GAP + BANK_CHANNEL + NORTH_CHANNEL + 2 * SRAM_HALO
     front_h = max(FRONT_MIN, core_h_needed - stack_h)
-    front_h = snap(front_h, ROW_H, up=True)
+    # Rounded down: the SRAM stack's own snapping adds up to a row
+    front_h = snap(front_h, ROW_H)
 
     # Stack from the south: B0 R0, B1 MX, C12, B2 R0, B3 MX, north channel.
     sram_x = snap(WEST_CHANNEL, SITE_W, up=True)
@@ -173,7 +175,9 @@ def plan_part(args, counts, areas):
         "std_cell_area_um2": round(std_area, 1),
         "flops": flops,
         "utilisation_target": args.utilisation,
+        "growth": args.growth,
         "utilisation_synth": round(std_area / placed_free, 4),
+        "utilisation_placed_estimate": round(std_area * args.growth / placed_free, 4),
         "die_um": [die_w, die_h],
         "core_um": list(core),
         "front_region_um": front_h,
@@ -279,6 +283,7 @@ def main():
     parser.add_argument("--part", default="hist_part")
     parser.add_argument("--part-lef")
     parser.add_argument("--utilisation", type=float, default=0.50)
+    parser.add_argument("--growth", type=float, default=1.0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
 # parasitics.tcl : wire values and grade derates after each SDC read
 # -----------------------------------------------------------------------------
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/corner_rc.tcl
 source constraints/grade.tcl

@@ -8,9 +8,13 @@ set ::clock_tree_built 1
 read_sdc $::env(HIST_SDC)
 source constraints/grade.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
+if {[info exists ::env(CLOCK_ROOT_PORTS)]} {
+  source flow/scripts/clock_root.tcl
+}
+source flow/scripts/reset_tree.tcl
 source constraints/clock_ndr.tcl
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement

@@ -2,8 +2,8 @@
 # report_routed.tcl : timing and clock tree of a stage after placement
 # -----------------------------------------------------------------------------
 # Reads one saved stage in functional mode with the slow and fast corners and
-# propagated clocks. Wires are estimated until the final stage, which is
-# extracted.
+# propagated clocks. Wires are estimated from placement after the tree, from
+# the global routes after global routing, and extracted on the final layout.
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
@@ -21,10 +21,13 @@ set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 source constraints/grade.tcl
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/corner_rc.tcl
+source flow/scripts/extract_corners.tcl
 
 if {$::env(REPORT_STAGE) eq "final"} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_corners $report_dir/spef
+} elseif {$::env(REPORT_STAGE) eq "grt"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -37,6 +40,19 @@ puts $stream "setup_wns [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $stream "setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $stream "hold_wns  [sta::format_time [sta::worst_slack_cmd min] 3]"
 puts $stream "hold_tns  [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+
+# Worst slack of each corner, and of the reset's recovery and removal
+proc worst_slack {side corner args} {
+  set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $paths]} { return none }
+  return [sta::format_time [[lindex $paths 0] slack] 3]
+}
+foreach corner {slow fast} {
+  puts $stream "setup_$corner [worst_slack max $corner]"
+  puts $stream "hold_$corner [worst_slack min $corner]"
+  puts $stream "recovery_$corner [worst_slack max $corner -path_group asynchronous]"
+  puts $stream "removal_$corner [worst_slack min $corner -path_group asynchronous]"
+}
 close $stream
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \

@@ -3,8 +3,9 @@
 # -----------------------------------------------------------------------------
 # One corner a session: with several loaded, every view takes the slow
 # clock-to-output. The SDC has no driving cells, which the model would
-# otherwise count into every arc. A routed partition is extracted and timed
-# with its clock tree, so the view carries the tree's latency.
+# otherwise count into every arc. A routed partition is timed on its
+# extracted wires with its clock tree, so the view carries the tree's
+# latency.
 
 set ::sdc_no_drivers 1
 foreach lib $::env(VIEW_LIBS) {
@@ -18,10 +19,13 @@ if {$routed} {
 }
 read_sdc constraints/hist_part_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/extract_corners.tcl
 
+# The routed layout's nominal parasitics, with the corner's factor
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_scaled_spef $::env(VIEW_SPEF) $::env(VIEW_DIR)/$::env(VIEW_CORNER).spef \
+    [dict get $::rc_views $::env(VIEW_CORNER)]
 } else {
   estimate_parasitics -placement
 }

@@ -74,6 +74,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts_top.tcl
+export RESET_LOAD             = u_part0 rst_n
 
 export SKIP_REPORT_METRICS    = 1
 
@@ -81,6 +82,7 @@ export SKIP_REPORT_METRICS    = 1
 # Routing and fill
 # -----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL         = flow/scripts/pre_grt_top.tcl
+export PRE_DETAIL_ROUTE_TCL         = flow/scripts/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export DETAILED_ROUTE_END_ITERATION = 64
