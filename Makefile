@@ -219,16 +219,21 @@ $(PART)/final/hist_part.def: $(PART)/stamps/final.sum
 	mv $@.tmp $@
 	$(MAKE) --no-print-directory report-routed-part STAGE=final
 
-# Timing and picture of a stage after placement (STAGE = cts, grt or final)
+# Timing and picture of a stage after placement (STAGE = cts, grt or final),
+# in the functional mode unless REPORT_MODE = shift
+REPORT_MODE   ?= func
+REPORT_SUFFIX := $(if $(filter func,$(REPORT_MODE)),,_$(REPORT_MODE))
+
 .PHONY: report-routed-part
 report-routed-part:
-	mkdir -p $(PART)/reports/$(STAGE)
+	mkdir -p $(PART)/reports/$(STAGE)$(REPORT_SUFFIX)
 	STAGE_ODB=$(PART)/$(STAGE)/$(if $(filter final,$(STAGE)),hist_part,$(STAGE)).odb \
-	  REPORT_DIR=$(PART)/reports/$(STAGE) REPORT_STAGE=$(STAGE) REPORT_SDC=constraints/hist_part_func.sdc \
+	  REPORT_DIR=$(PART)/reports/$(STAGE)$(REPORT_SUFFIX) REPORT_STAGE=$(STAGE) \
+	  REPORT_SDC=constraints/hist_part_$(REPORT_MODE).sdc \
 	  EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" \
 	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
-	  $(call pnr_script,flow/scripts/report_routed.tcl,$(PART)/reports/$(STAGE).log)
-	grep -E "report_routed" $(PART)/reports/$(STAGE).log || true
+	  $(call pnr_script,flow/scripts/report_routed.tcl,$(PART)/reports/$(STAGE)$(REPORT_SUFFIX).log)
+	grep -E "report_routed" $(PART)/reports/$(STAGE)$(REPORT_SUFFIX).log || true
 
 # -----------------------------------------------------------------------------
 # Partition: timing views of the routed layout, one corner a session
@@ -424,14 +429,15 @@ $(TOP)/final/hist_top.def: $(TOP)/stamps/final.sum
 
 .PHONY: report-routed-top
 report-routed-top:
-	mkdir -p $(TOP)/reports/$(STAGE)
+	mkdir -p $(TOP)/reports/$(STAGE)$(REPORT_SUFFIX)
 	STAGE_ODB=$(TOP)/$(STAGE)/$(if $(filter final,$(STAGE)),hist_top,$(STAGE)).odb \
-	  REPORT_DIR=$(TOP)/reports/$(STAGE) REPORT_STAGE=$(STAGE) REPORT_SDC=constraints/hist_top_func.sdc \
+	  REPORT_DIR=$(TOP)/reports/$(STAGE)$(REPORT_SUFFIX) REPORT_STAGE=$(STAGE) \
+	  REPORT_SDC=constraints/hist_top_$(REPORT_MODE).sdc \
 	  EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" \
 	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" \
 	  FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
-	  $(call pnr_script,flow/scripts/report_routed.tcl,$(TOP)/reports/$(STAGE).log)
-	grep -E "report_routed" $(TOP)/reports/$(STAGE).log || true
+	  $(call pnr_script,flow/scripts/report_routed.tcl,$(TOP)/reports/$(STAGE)$(REPORT_SUFFIX).log)
+	grep -E "report_routed" $(TOP)/reports/$(STAGE)$(REPORT_SUFFIX).log || true
 
 # -----------------------------------------------------------------------------
 # Early sign-off of constraints, each level in its own folder

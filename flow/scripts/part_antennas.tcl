@@ -18,7 +18,11 @@ proc add_diode {master net x y} {
   incr ::diode_count
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  # The reset tree's nets are kept from repair, not from diodes
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 
 foreach inst [$block getInsts] {
