@@ -68,9 +68,10 @@ export SCAN_NO_END                   = *meta* *stage1*
 # skew the tree builder spends skew on timing.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.2
+# Margins, not corrections: the flow has sign-off's wire values. Setup keeps
+# 0.3 ns for what the routes add to placement estimates, hold 0.1 ns for the
+# SRAM inputs (run flow_correlation).
 export HOLD_SLACK_MARGIN      = 0.1
-# Sign-off extracts the slow corner with 12% more capacitance than the
-# flow's nominal rules.
 export SETUP_SLACK_MARGIN     = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts_top.tcl
