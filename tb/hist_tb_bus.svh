@@ -41,6 +41,33 @@ always @(posedge hclk) begin
   last_hresetn = hresetn;
 end
 
+// pix_busy and dl_valid follow rst_n at once, not at the next clk edge
+localparam real RESET_SETTLE_NS = 0.5;
+
+always @(negedge rst_n) begin
+  if (bench_started) begin
+    #(RESET_SETTLE_NS);
+    if (pix_busy !== 1'b1 || dl_valid !== 1'b0)
+      fail($sformatf("%0.1f ns into rst_n: pix_busy %0d dl_valid %0d", RESET_SETTLE_NS, pix_busy, dl_valid));
+  end
+end
+
+// rst_n moves asynchronously, but never on a clk edge, where the edge's sampling would race
+// with the asynchronous reset; a change that would fall there comes 0.2 ns later
+realtime clk_last_edge   = 0;
+realtime clk_edge_period = 0;
+
+always @(posedge clk) begin
+  clk_edge_period = $realtime - clk_last_edge;
+  clk_last_edge   = $realtime;
+end
+
+task automatic drive_rst_n(input logic value);
+  if ($realtime - clk_last_edge < 0.1 || clk_last_edge + clk_edge_period - $realtime < 0.1)
+    #(0.2);
+  rst_n <= value;
+endtask
+
 task automatic ahb_idle();
   hsel   <= 1'b0;
   htrans <= 2'b00;

@@ -14,11 +14,11 @@ task automatic reset_both();
   fe_idle();
   ahb_idle();
   hclk_tick();
-  rst_n   <= 1'b0;
+  drive_rst_n(1'b0);
   hresetn <= 1'b0;
   repeat (5) hclk_tick();
   hresetn <= 1'b1;
-  rst_n   <= 1'b1;
+  drive_rst_n(1'b1);
 endtask
 
 // end of the clear, then clk_ready as seen through the bridge
@@ -26,6 +26,7 @@ task automatic wait_ready();
   logic [31:0] data;
   int          n;
   bit          busy;
+  realtime     clear_end;
   clk_tick();
   n    = 0;
   busy = 1'b1;
@@ -36,12 +37,19 @@ task automatic wait_ready();
     if (n > 800)
       fail("pix_busy stayed high after the clear");
   end
+  clear_end = $realtime - clk_period_ns;
   @(posedge clk);
   #(DRIVE_NS);
   n = 0;
+
+  // BRIDGE reads 1 from the third hclk edge after the clear end; a read takes its data at
+  // its address phase, one hclk period before it completes
   do begin
     reg_read(A_BRIDGE, data);
     n++;
+    if (!data[0] && ahb_done_time - 20.0 > clear_end + 3 * 20.0)
+      fail($sformatf("BRIDGE read 0 with its address phase %0.1f ns after the clear end",
+                     ahb_done_time - 20.0 - clear_end));
     if (n > 20)
       fail("clk_ready never rose after the clear");
   end while (!data[0]);
@@ -1158,21 +1166,34 @@ task automatic accepted_subframe(input int band, input int slots);
 endtask
 
 // first access after a reset ends, in the first hclk cycle
+localparam logic [11:0] A_UNMAPPED = 12'h100;
+
 task automatic first_cycle_access(input int kind, input bit clk_in_clear);
   logic [31:0] rdata;
   bit          error;
   bit          aborted;
-  case (kind % 4)
+  case (kind % 5)
     0: begin
       ahb_transfer(1'b0, A_ID, '0, 3'b010, rdata, error, aborted);
-      if (error || aborted || rdata !== 32'h4849_5354)
-        fail($sformatf("ID read in the first cycle after reset gave %08h error %0d", rdata, error));
+      if (error || aborted || rdata !== 32'h4849_5354 || ahb_done_waits != 0)
+        fail($sformatf("ID read in the first cycle after reset gave %08h error %0d after %0d waits",
+                       rdata, error, ahb_done_waits));
     end
     3: begin
-      // the clk_ready synchroniser restarts at 0 with either reset
+      // the clk_ready synchroniser restarts at 0 with either reset and passes clk_ready
+      // again two hclk edges after hresetn
       ahb_transfer(1'b0, A_BRIDGE, '0, 3'b010, rdata, error, aborted);
-      if (error || aborted || rdata !== 32'h0)
-        fail($sformatf("BRIDGE read in the first cycle after reset gave %08h error %0d", rdata, error));
+      if (error || aborted || rdata !== 32'h0 || ahb_done_waits != 0)
+        fail($sformatf("BRIDGE read in the first cycle after reset gave %08h error %0d after %0d waits",
+                       rdata, error, ahb_done_waits));
+      if (!clk_in_clear)
+        reg_check(A_BRIDGE, 32'h1, "BRIDGE read right after the first one after hresetn");
+    end
+    4: begin
+      ahb_transfer(1'b0, A_UNMAPPED, '0, 3'b010, rdata, error, aborted);
+      if (error || aborted || rdata !== 32'h0 || ahb_done_waits != 0)
+        fail($sformatf("unmapped read in the first cycle after reset gave %08h error %0d after %0d waits",
+                       rdata, error, ahb_done_waits));
     end
     1: begin
       ahb_transfer(1'b1, A_PEAK_THRESHOLD, 32'h0000_0123, 3'b010, rdata, error, aborted);
@@ -1201,29 +1222,35 @@ task automatic first_cycle_access(input int kind, input bit clk_in_clear);
   endcase
 endtask
 
-// rst_n asserted at offset_ns after the address phase of a LEAD write
-task automatic sweep_rst_n_point(input real offset_ns, input int kind);
+// rst_n asserted at offset_ns after the address phase of a LEAD write or read
+task automatic sweep_rst_n_point(input real offset_ns, input int kind, input bit write);
   logic [31:0] rdata;
+  logic [31:0] old_lead;
   bit          error;
   bit          aborted;
   realtime     assert_time;
   realtime     release_time;
   realtime     start_time;
 
+  // a read is only told apart from a reset value by a value of its own
+  if (!write)
+    reg_write(A_LEAD, 32'h0000_0300 + kind);
+  old_lead = m_lead;
+
   hclk_tick();
   start_time = $realtime;
   fork
     begin
-      ahb_transfer(1'b1, A_LEAD, 32'h0000_0100 + kind, 3'b010, rdata, error, aborted);
+      ahb_transfer(write, A_LEAD, 32'h0000_0100 + kind, 3'b010, rdata, error, aborted);
       if (aborted)
         fail("transfer aborted with hresetn high");
     end
     begin
       #(offset_ns);
-      rst_n <= 1'b0;
+      drive_rst_n(1'b0);
       assert_time = $realtime;
       #(100.0);
-      rst_n <= 1'b1;
+      drive_rst_n(1'b1);
       release_time = $realtime;
     end
   join
@@ -1233,6 +1260,9 @@ task automatic sweep_rst_n_point(input real offset_ns, input int kind);
   if (!error && ahb_done_time > assert_time + 5 * 20.0)
     fail($sformatf("transfer hit by rst_n at +%0.1f ns completed OKAY %0.1f ns after it", offset_ns,
                    ahb_done_time - assert_time));
+  if (!write && !error && rdata !== old_lead)
+    fail($sformatf("LEAD read hit by rst_n at +%0.1f ns ended OKAY with %08h, expected %08h",
+                   offset_ns, rdata, old_lead));
   if ($realtime < release_time)
     fail("bench: sweep point ended inside the reset");
 
@@ -1243,8 +1273,9 @@ task automatic sweep_rst_n_point(input real offset_ns, input int kind);
   reg_check_model(A_PEAK_THRESHOLD, "PEAK_THRESHOLD after rst_n");
 endtask
 
-// hresetn asserted for five hclk cycles from the given cycle of a LEAD write
-task automatic sweep_hresetn_point(input int offset_cycles, input int kind, input bit with_rst_n);
+// hresetn asserted for five hclk cycles from the given cycle of a LEAD write or read
+task automatic sweep_hresetn_point(input int offset_cycles, input int kind, input bit with_rst_n,
+                                   input bit write);
   logic [31:0] rdata;
   bit          error;
   bit          aborted;
@@ -1253,23 +1284,27 @@ task automatic sweep_hresetn_point(input int offset_cycles, input int kind, inpu
   logic [31:0] seen;
 
   old_lead = m_lead;
-  new_lead = 32'h0000_0200 + offset_cycles;
+  new_lead = write ? 32'h0000_0200 + offset_cycles : old_lead;
   hclk_tick();
   fork
-    ahb_transfer(1'b1, A_LEAD, new_lead, 3'b010, rdata, error, aborted);
+    ahb_transfer(write, A_LEAD, new_lead, 3'b010, rdata, error, aborted);
     begin
       repeat (offset_cycles) hclk_tick();
       hresetn <= 1'b0;
       if (with_rst_n)
-        rst_n <= 1'b0;
+        drive_rst_n(1'b0);
       repeat (5) hclk_tick();
       hresetn <= 1'b1;
       if (with_rst_n)
-        rst_n <= 1'b1;
+        drive_rst_n(1'b1);
     end
   join
+  if (!write && !aborted && !error && rdata !== old_lead)
+    fail($sformatf("LEAD read hit by hresetn at cycle %0d ended OKAY with %08h, expected %08h",
+                   offset_cycles, rdata, old_lead));
+
   // a write that completed before rst_n was reset with the rest of the clk domain
-  if (!aborted && !error && !with_rst_n)
+  if (write && !aborted && !error && !with_rst_n)
     model_reg_write(A_LEAD, new_lead);
 
   first_cycle_access(kind, with_rst_n);
@@ -1296,9 +1331,10 @@ task automatic test_resets();
   realtime     release_time;
   realtime     assert_time;
 
-  // random start state, then both resets together
+  // random start state, then both resets together; flops that start at zero hold the clk
+  // domain in its first clear for about 520 cycles, so the scramble runs well past it
   assert_time = 0;
-  scramble_inputs(300);
+  scramble_inputs(1200);
   reset_both();
   wait_ready();
   check_counters("after the random start");
@@ -1322,20 +1358,32 @@ task automatic test_resets();
   join
   check_irq_pin("before hresetn alone");
 
-  // hresetn alone in mid-traffic: the clk domain keeps its registers and its records
+  // hresetn alone in mid-traffic, with a clk register read waiting: the clk domain keeps its
+  // registers, windows and records
   fork
     accepted_subframe(0, 60);
     begin
       wait_clk(30);
       hclk_tick();
-      hresetn <= 1'b0;
-      repeat (5) hclk_tick();
-      hresetn <= 1'b1;
+      fork
+        begin
+          ahb_transfer(1'b0, A_LEAD, '0, 3'b010, rdata, error, aborted);
+          if (!aborted)
+            fail("bench: the LEAD read ended before hresetn asserted");
+        end
+        begin
+          repeat (2) hclk_tick();
+          hresetn <= 1'b0;
+          repeat (5) hclk_tick();
+          hresetn <= 1'b1;
+        end
+      join
       first_cycle_access(3, 1'b0);
       check_irq_pin("irq passed again after hresetn alone");
       reg_check_model(A_LEAD, "LEAD after hresetn alone");
       reg_check_model(A_PEAK_THRESHOLD, "PEAK_THRESHOLD after hresetn alone");
       reg_check_model(A_IRQ_ENABLE, "IRQ_ENABLE after hresetn alone");
+      check_band_windows(2, "window kept through hresetn alone");
     end
   join
   fe_wait_gap(GAP_LIMIT);
@@ -1380,6 +1428,23 @@ task automatic test_resets();
   check_counters("after rst_n alone");
   reg_check_model(A_LEAD, "after rst_n alone");
   reg_check_model(A_CONFIG, "after rst_n alone");
+  check_irq_pin("irq after rst_n alone");
+
+  // registers, windows and band 0 statistics back at their reset values
+  reg_check_model(A_CONFIG_ACTIVE, "after rst_n alone");
+  reg_check_model(A_PEAK_THRESHOLD, "after rst_n alone");
+  reg_check_model(A_HOT_LIMIT, "after rst_n alone");
+  reg_check_model(A_SAT_LIMIT, "after rst_n alone");
+  reg_check_model(A_IRQ_ENABLE, "after rst_n alone");
+  reg_check_model(A_PERF_UPDATES, "after rst_n alone");
+  reg_check_model(A_PERF_SLOTS, "after rst_n alone");
+  reg_check_model(A_WIN_INDEX, "after rst_n alone");
+  reg_check_model(A_STAT_INDEX, "after rst_n alone");
+  check_band_windows(0, "rst_n alone");
+  check_band_windows(2, "rst_n alone");
+  for (int p = 0; p < 4; p++)
+    for (int word = 3 * p; word < 64; word += 16)
+      check_stat(p, word, "rst_n alone");
   clk_tick();
   for (int s = 0; s < 8; s++) begin
     slot_traffic(1, s % 4, 50, 30, 5, 1'b0, 0);
@@ -1396,25 +1461,44 @@ task automatic test_resets();
   wait_clk(5000);
   if (m_records.size() == 0 || !pix_busy)
     fail("bench: both resets missed the sweep of band 2");
-  hclk_tick();
-  rst_n   <= 1'b0;
-  hresetn <= 1'b0;
-  repeat (5) hclk_tick();
-  rst_n   <= 1'b1;
-  hresetn <= 1'b1;
-  first_cycle_access(0, 1'b1);
+  // the front end presents a slot in every cycle through the reset and into the clear
+  fork
+    begin
+      clk_tick();
+      for (int s = 0; s < 150; s++) begin
+        slot_traffic(3, s % 4, 50, 30, 5, 1'b0, 0);
+        fe_slot(12 + s % 4, s % 16 == 15);
+      end
+    end
+    begin
+      wait_clk(10);
+      hclk_tick();
+      drive_rst_n(1'b0);
+      hresetn <= 1'b0;
+      repeat (5) hclk_tick();
+      drive_rst_n(1'b1);
+      hresetn <= 1'b1;
+      first_cycle_access(0, 1'b1);
+    end
+  join
   wait_ready();
   check_counters("after both resets");
 
-  // rst_n swept over one clk register transfer
-  for (int k = 0; k < 16; k++)
-    sweep_rst_n_point(1.3 + 16.3 * k, k);
+  // rst_n swept over a clk register write and a read, in steps shorter than a clk period;
+  // at the worst phase of the clocks the handshake is idle again 260 ns after the start
+  for (int k = 0; k < 33; k++) begin
+    sweep_rst_n_point(1.3 + 8.1 * k, k, 1'b1);
+    sweep_rst_n_point(1.3 + 8.1 * k, k + 2, 1'b0);
+  end
 
-  // hresetn, then both, swept cycle by cycle
-  for (int k = 0; k < 12; k++)
-    sweep_hresetn_point(k, k, 1'b0);
-  for (int k = 0; k < 12; k += 2)
-    sweep_hresetn_point(k, k + 1, 1'b1);
+  // hresetn alone over a write and a read, then both over a write, cycle by cycle; with
+  // hresetn the bus abandons a read, so the write alone is swept with both
+  for (int k = 0; k < 14; k++) begin
+    sweep_hresetn_point(k, k, 1'b0, 1'b1);
+    sweep_hresetn_point(k, k + 3, 1'b0, 1'b0);
+  end
+  for (int k = 0; k < 14; k++)
+    sweep_hresetn_point(k, k + 1, 1'b1, 1'b1);
 
   check_counters("after the sweeps");
 
