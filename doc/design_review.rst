@@ -194,10 +194,11 @@ following table.
      - About 540,000 um2 of cells is 54% of a 0.80 x 2.0 mm core less its
        SRAMs, above the 50% target.
      - Serious
-     - The outline is derived from the first synthesis, planned at 44% so
-       that the placed cells stay within 50% of the core less the macros
-       (0.94 x 2.56 mm, 48.4% routed).
-     - Floorplan check, targets check (run signoff_first)
+     - The outline is derived from the first synthesis, grown by what scan,
+       the tree and repair add (1.106, measured on run signoff_first), and
+       planned at 50% of the core less the macros (0.94 x 2.51 mm, 50.2%
+       routed).
+     - Floorplan check, targets check within 49% to 51% (run closure)
    * - R14
      - 1,664 lane inputs need a buffer each at the top, and the tracks under
        the partitions hold no cell row.
@@ -313,3 +314,46 @@ given in the following table.
        error. Its gap loads the masks of the band that follows.
      - Every case of tests/cases starts with it, ``+test=resets``, test
        ``test_first_subframe_after_reset_is_dropped_without_error``
+
+5 Findings on the routed layouts
+================================
+
+The routed layouts of runs signoff_first and top_closure were read against
+the plan. The findings and the fixes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The outline, planned at 44% of the synthesized area, placed at 48.4%
+       and gave a die of 2,397,588 um2, above its goal of 2,345,000 um2.
+     - Serious
+     - Planned at 50% of the grown area (R13), die 2,344,544 um2.
+     - Targets check, sign-off goals (runs outline_50, closure)
+   * - L2
+     - A clock gate's output into its own inverter lies within one routing
+       cell and was routed on Metal2 and Metal3 (196 such nets in the
+       partition), and repairs and the ECO routed trunk nets without the
+       clock layers.
+     - Serious
+     - Each trunk net gets the wide rule and its own Metal4-Metal5 range at
+       every routing step, the ECO included.
+     - Clock-net check of both levels (runs clock_trunks, closure)
+   * - L3
+     - The reset net of about 4,000 registers became chains of up to 21
+       buffers, which cost recovery time.
+     - Minor
+     - A reset tree grouped by place after the clock tree, kept from repair.
+     - Recovery and removal slack per corner (run reset_tree)
+   * - L4
+     - The flow timed both corners with nominal wires and read setup 0.14 ns
+       better than sign-off, which a 0.3 ns margin covered.
+     - Minor
+     - The flow takes sign-off's corner factors and extraction.
+     - Flow and sign-off slack within 16 ps (run flow_correlation)

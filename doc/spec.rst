@@ -22,21 +22,33 @@ AHB-Lite port on ``hclk`` (50 MHz, asynchronous to ``clk``).
 The block has two levels. The partition ``hist_part`` is hardened once and
 placed four times (``u_part0`` to ``u_part3``), each taking 32 adjacent
 pixel columns. The top ``hist_top`` holds the frame statistics, the peak
-search, the registers and the clock spine. The planned sizes, with the
-cells of the first synthesis (run ``route_first``), are given in the
-following table.
+search, the registers and the clock spine. The estimated cells and the
+sign-off limits of each level are given in the following table.
 
-=========  =========  ==============  ==================  =====================
-Level      Instances  Cells (plan)    Cells (synthesis)   SRAMs
-=========  =========  ==============  ==================  =====================
-hist_part  4          36,000 each     38,421 each         4 histogram banks
-hist_top   1          28,000 own      12,239 own          4 statistics SRAMs
-Block                 172,000         165,923             20
-=========  =========  ==============  ==================  =====================
+=========  =========  ================  ================  =====================
+Level      Instances  Cells, estimate   Cells, sign-off   SRAMs
+=========  =========  ================  ================  =====================
+hist_part  4          18,000 each       36,000 each       4 histogram banks
+hist_top   1          14,000 own        28,000 own        4 statistics SRAMs
+Block                 86,000 (32,000                      20
+                      unique)
+=========  =========  ================  ================  =====================
 
-The partition holds 7,433 registers, most of them in the staging entries,
-the pixel counters and the lane and slot pipelines. Four staging entries
-per bank, the smallest depth, give the figure above.
+The estimate was made before the first synthesis, from 5,000 scan flops and
+13,000 other cells per partition (section 9.1). The sign-off figures are not
+an estimate. They are the reference of the sign-off size check, which passes
+a synthesized netlist of up to 1.5 times as many cells, buffers and ties
+aside.
+
+After synthesis the partition holds 38,417 cells, 7,433 of them registers,
+and the top 12,230 of its own. The final layouts, fill aside, hold 48,533
+and 22,641 (run ``size_record``). The partition thus holds 2.1 times its
+estimate after synthesis and 2.7 times in its layout, and the top exceeds
+its own only in the layout. The logic of the staging alone, built with
+four entries per bank (the smallest depth), has 10,983 cells after
+synthesis, near the 13,000 estimated for all the partition's logic. The
+counts by unit and by origin in the layout are given in the run record
+*Run size_record: cells by unit, from synthesis to layout*.
 
 Every SRAM is ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 512 words of 32 bits with
 a read port A, a write port B and a bit mask (685.49 x 219.77 um, all signal
@@ -725,7 +737,7 @@ wrapper modules.
 6.1 Block
 ---------
 
-The die is a rectangle of about 3.35 x 2.65 mm. Its regions, from the south
+The die is a rectangle of 3.89 x 2.93 mm. Its regions, from the south
 edge to the north edge, are given in the following table.
 
 =============  =========  ==================================================
@@ -734,11 +746,11 @@ Region         Height     Contents
 Top band       about      Each lane's port buffer and hold cells straight
                20 um      below its partition pin, and the repeaters of the
                           frame-control nets
-Partitions     about      ``u_part0`` to ``u_part3`` side by side in column
-               2.2 mm     order, 30 um apart at most, 30 um from the west
+Partitions     2.51 mm    ``u_part0`` to ``u_part3`` side by side in column
+                          order, 30 um apart at most, 30 um from the west
                           and east edges
 Logic band     about      Clock spine, partition interface registers,
-               180 um     statistics logic, and the peak search below the
+               150 um     statistics logic, and the peak search below the
                           centre column
 SRAM row       about      S0 and S1 at the west end, S2 and S3 at the east
                240 um     end, pins facing south, each mostly over its
@@ -843,9 +855,10 @@ add (18 mV of 1.2 V each).
 The partition's width is the SRAM width plus the channels: 100 um of side
 channel on the west, 685.49 um of SRAM and 140 um on the east, 925.9 um of
 core. The height follows from the cells, so that the placed standard-cell
-area over the core less the SRAMs stays at most 50%. Placement, the clock
-tree and repair add about 8% to the synthesized area, so the outline is
-planned at 44% of the synthesized cells. The first estimate below was made
+area over the core less the SRAMs is 50%, within one point. Scan,
+placement, the clock tree and repair took the synthesized area up by a
+factor of 1.106 on the first routed partition (run signoff_first), so the
+outline is planned at 50% of the synthesized area times that factor. The first estimate below was made
 before the first synthesis. The first estimate is
 about 5,000 scan flops of 69 um2 (``sg13g2_sdfrbp_1``) and 13,000 other
 cells of about 10 um2, 475,000 um2 in all, plus 15% for the clock tree
@@ -863,10 +876,12 @@ First outline                                0.80 x 2.2 mm       47% at the
                                                                  estimate
 ===========================================  ==================  ==========
 
-The first synthesis gave 38,421 cells and 772,476 um2 of standard cells at
-four staging entries. At 44% the floorplan script sets the outline to
-935.52 x 2562.84 um, and the routed partition holds 47.2% (run
-``route_first``). The SRAM stack with its halos and channels takes about 1.11 mm of
+The first synthesis gave 38,421 cells and 772,476 um2 of standard cells, each flop counted as its scan twin, at
+four staging entries. Planned at 44%, the first outline was 935.52 x
+2562.84 um, and the routed partition held 48.4% (run signoff_first). Planned
+at 50% of the grown area, the floorplan script sets 935.52 x 2506.14 um
+(2,344,544 um2, under the goal of 2,345,000 um2), and the routed partition
+holds 50.2% (runs outline_50 and closure). The SRAM stack with its halos and channels takes about 1.11 mm of
 the height, and the front region the rest.
 
 9.2 Die
@@ -874,8 +889,9 @@ the height, and the front region the rest.
 
 The width is 30 um of margin on each side, four partitions of 935.52 um
 and three channels of 29.76 um, 3892.32 um. The height is the top band
-(22.7 um), the partitions (2562.84 um), the logic band (153.4 um) and the
-SRAM row with its halos (239.8 um), 2986.2 um. Two SRAMs at each
+(22.7 um), the partitions (2506.14 um), the logic band (153.4 um) and the
+SRAM row with its halos (239.8 um), 2929.5 um, which gives 11,402,550 um2
+against the goal of 11,450,000 um2. Two SRAMs at each
 end take 2 x 685.49 um, which leaves 1120 um for the centre column.
 
 9.3 Clock insertion and skew
@@ -1040,3 +1056,267 @@ model-checked in Murphi with ``make model`` before its RTL is written. The
 model, the size at which requests collide in it, what it leaves out and
 what had to be decided are described in Model check of the bank pipeline.
 Each counterexample it finds becomes a directed test.
+
+11.1 Verification matrix
+------------------------
+
+Each requirement of this specification and of the Pieris-HIST interface
+specification is shown by a bench run, a make target or a group of the
+sign-off command, as given in the following table. Every bench run compares
+the records and register reads with the reference model. The run column
+names the record in which the result stands. Layout figures are given in
+that record and are replaced by those of the release run. A check marked
+(1) was added to the bench after run ``top_closure``. It passes in ``make
+bench`` and in the sign-off command's ``bench`` group at both levels on the
+current sources, but no run record holds it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 48 14 18
+
+   * - Requirement
+     - Shown by
+     - Result
+     - Run
+   * - Slot filter, gaps, overruns and resynchronisation (sections 2.2 to
+       2.5)
+     - ``+test=protocol`` checks every outcome of the slot filter, a slot in
+       each cycle after ``pix_sf_end``, the edges of ``pix_busy`` and the
+       error and overrun counts. ``+test=resets`` checks that the first
+       subframe after ``rst_n`` is dropped without an error.
+     - pass
+     - top_closure
+   * - Shapes, region, bin arithmetic, masks and pixel counts (sections 3.3
+       to 3.5 and 3.11)
+     - ``+test=shapes`` runs every pair of shape codes, region positions and
+       bin widths, and reads the statistics back after each shape.
+       ``+test=model_cases`` plays case window_ends, and with ``+long``
+       (``make bench``) all nine cases.
+     - pass
+     - top_closure
+   * - Merge and staging, drop order and drop counts (sections 3.6 and 3.7)
+     - ``+test=staging`` checks full staging, the drop counts of every bank
+       and macropixel and the DROP interrupt. ``+test=workload`` drops
+       nothing at four entries.
+     - pass
+     - top_closure
+   * - One update per bank and cycle to any word, forwarding, saturation,
+       sweep read-through and clear (sections 3.8 to 3.10)
+     - ``+test=directed`` (with ``+long`` in ``make bench``) plays X, Y, X
+       and X, Y, Z, X, a match on the send edge, read-through at 65,535 and
+       the counterexamples of the bank model. ``make model`` runs the model
+       (Model check of the bank pipeline, section 3).
+     - pass
+     - top_closure, ``make model`` not recorded
+   * - Statistics, hot and saturated masks (section 4.3)
+     - ``+test=regs`` makes a pixel of every mask pair hot and accesses the
+       statistics during the flush and the mask load.
+     - pass
+     - top_closure
+   * - Peak search, records and rebalance (sections 4.4 to 4.6)
+     - ``+test=regs`` wraps a window at the clamp and finds a target after
+       it, ``+test=directed`` covers the window ends, and every run checks
+       its records.
+     - pass
+     - top_closure
+   * - Link FIFO and back-pressure (section 4.7)
+     - ``+test=link`` stalls the link at random and holds ``dl_ready`` low
+       for 4,000 cycles, which stalls the sweep. ``dl_data`` must hold while
+       stalled, and no record may be lost.
+     - pass
+     - top_closure
+   * - Registers and AHB-Lite transfers (interface specification, sections
+       4, 5 and 8)
+     - ``+test=regs`` checks reset values, every field, ERROR for other
+       sizes, unmapped addresses, IDLE and BUSY, pipelined reads, CONFIG
+       staging, indirect access and ``irq``.
+     - pass
+     - top_closure
+   * - Reference model
+     - ``make test`` runs the hand-worked checks of the model and compares
+       the committed cases with their generator, in ``make ci``.
+     - pass
+     - not recorded
+   * - Netlists equal to the RTL, coverage and mutants
+     - Sign-off groups ``rtl``, ``equiv``, ``coverage`` and ``mutants``, and
+       ``make equivalence-part`` in ``make ci``
+     - see run record
+     - top_closure, mutant_survivors
+   * - 16 bin updates per cycle (section 1.2)
+     - ``+test=workload`` prints ``FIGURE updates_per_cycle``, PERF_UPDATES
+       over PERF_SLOTS with all 16 banks busy, which the sign-off ``goals``
+       group judges.
+     - 16
+     - top_closure
+   * - An event in its histogram within 9 cycles (section 1.2)
+     - ``+test=workload`` checks that the events of the ``pix_sf_end`` slot
+       are counted in the first words that the sweep reads, and the
+       sign-off ``goals`` group judges the figure. The figure is printed as
+       9 once that check passes, because the edge of the first sweep
+       request is inside the block and is not seen at the pins.
+     - 9
+     - top_closure
+   * - Clocks, ``clk`` 8.695 ns and ``hclk`` 20 ns asynchronous, both 40 ns
+       in ``shift`` (section 5.1)
+     - Sign-off ``sdc`` group (periods against the locked limits) and
+       ``slack`` group, in both modes at the slow and fast corners
+     - see run record
+     - top_closure
+   * - Modes ``func`` and ``shift``, full scan, chains of at most 300 flops
+       on one clock (sections 5.4 and 5.5)
+     - Sign-off ``slack`` group in each mode, ``make scan-part`` and ``make
+       scan-top`` (a shift through every chain), ``make targets`` (chain
+       lengths)
+     - see run record
+     - signoff_first
+   * - Clock gating, at most 150 ps at the gated clock pins (section 5.6)
+     - Sign-off ``clocks`` group, clock slew at the typical corner
+     - see run record
+     - top_closure
+   * - Setup and hold uncertainty of 0.26 and 0.05 ns (section 10)
+     - Sign-off ``sdc`` group (uncertainty)
+     - see run record
+     - top_closure
+   * - Port budgets of the top and the partition (section 9.4)
+     - Sign-off ``sdc`` group (input and output delays, drivers and loads),
+       ``slack`` group, and ``clocks`` group (port registers near the mean
+       arrival)
+     - see run record
+     - top_closure
+   * - Clock insertion and skew, 5.1 and 0.6 ns for the block, 2.7 and
+       0.3 ns in the partition, partition pins within 0.1 ns (sections 7
+       and 9.3)
+     - ``make flat-timing`` in both modes at the slow and fast corners, and
+       the partition's sign-off ``clocks`` group
+     - see run record
+     - top_closure (block and pins), signoff_first (partition)
+   * - Utilisation of 50% within one point and channels of at most 30 um
+       (sections 9.1 and 9.2)
+     - ``make targets``, and the floorplan check in ``make ci-flow``
+     - pass, 50.2%
+     - closure
+   * - Static IR drop of 1.5% per rail and level, 3% summed (section 8)
+     - Sign-off ``ir`` group at each level, and ``make targets``, which adds
+       the drops of the two levels
+     - see run record
+     - signoff_first
+   * - Grade derates, 1.10 and 0.95 on cells, 1.05 and 0.95 on nets
+       (section 10)
+     - Sign-off ``sdc`` group (derates, and nothing looser than the kit).
+       The derates are listed in its timing reports.
+     - see run record
+     - top_closure
+   * - Transition limits of 1.0 ns on data nets and 0.4 ns on clock nets
+       (section 10)
+     - Sign-off ``electrical`` group (slew against the limits of the SDC).
+       Both limits are listed in its timing reports.
+     - see run record
+     - top_closure
+   * - Floorplan rules, with pin sides, macro orientation, keep-outs, chains
+       and routing layers (section 6)
+     - The floorplan check, run by ``make ci-flow`` on the partition's
+       global placement in CI and by ``make check-floorplan`` on the placed
+       layouts of both levels. Sign-off ``placement``, ``macros`` and
+       ``routing`` groups (top signal and supply layers).
+     - pass at the partition, not recorded at the top
+     - check_floorplan_fault (partition), top_closure (sign-off groups)
+   * - Clock nets above the leaf buffers on Metal4 or Metal5 with double
+       width and spacing (section 7)
+     - ``make clock-nets-part`` and ``make clock-nets-top``
+     - pass, no exception at either level
+     - clock_trunks, closure
+   * - ``rst_n`` alone in mid-traffic (section 5.2, and interface
+       specification, section 7)
+     - ``+test=resets``, step "rst_n alone in mid-traffic". Slots come in
+       every cycle through the reset and the clear, and a ``clk``-domain
+       read is waiting, which ends with ERROR or with OKAY and its data.
+       ``pix_busy`` is high and ``dl_valid`` low at every edge in reset and
+       CLEAR, CLEAR lasts exactly 512 cycles, slots up to edge r are
+       ignored and later ones counted as overruns, ID answers, and the next
+       subframe is dropped without an error. (1) ``pix_busy`` and
+       ``dl_valid`` follow within 0.5 ns of the assertion, every register,
+       the windows and the statistics are at their reset values, and
+       ``irq`` is low. The link FIFO holds records only in the step with
+       both resets.
+     - pass
+     - top_closure, (1) none
+   * - ``hresetn`` alone in mid-traffic
+     - ``+test=resets``, step "hresetn alone in mid-traffic". Accepted slots
+       come through the reset, ``hreadyout`` is 1 and ``hresp`` and ``irq``
+       are 0 at every ``hclk`` edge in reset, the ``clk`` registers and the
+       records of the subframe are kept, and ``irq`` passes again. (1) A
+       ``clk``-domain read is waiting when ``hresetn`` asserts, and the
+       windows are kept.
+     - pass
+     - top_closure, (1) none
+   * - An access in the first cycle after each reset ends, at each port
+       that takes transfers
+     - ``+test=resets``. AHB-Lite transfers start at the first ``hclk``
+       edge after every release, front-end slots come in every cycle across
+       the release of ``rst_n`` alone, of ``hresetn`` alone and (1) of both,
+       and ``dl_ready`` is high in every cycle while ``dl_valid`` stays low.
+       After ``rst_n`` and after both resets the ``clk`` registers end with
+       ERROR, after ``hresetn`` alone they wait and are served. (1) ID,
+       BRIDGE and an unmapped address answer OKAY with no wait state,
+       BRIDGE reads 0 and, after ``hresetn`` alone, 1 on the next read, and
+       BRIDGE reads 1 within three ``hclk`` cycles of the end of CLEAR,
+       which is checked after every reset of every run.
+     - pass
+     - top_closure, (1) none
+   * - Each reset at its minimum length of 100 ns, alone and together
+     - ``+test=resets`` holds ``rst_n`` for 100 ns, and ``hresetn`` alone or
+       both together for five ``hclk`` periods, in every step. ``rst_n``
+       moves 0.2 ns later where it would fall on a ``clk`` edge. ``make
+       xcheck`` releases both after 100 ns from an unknown start and finds
+       no control output unknown.
+     - pass
+     - top_closure, signoff_first (``make xcheck``)
+   * - Resets from a random start state
+     - ``+test=resets`` applies both resets at the minimum length after
+       1,200 cycles of random inputs on every port, with ``hready`` driven
+       apart from the slave (1). The second resets run of ``make bench``
+       starts every flop and memory from random values (1). The sign-off
+       ``gatesim`` group runs every bench run on both netlists from three
+       random starts and from all ones. Each reset alone is applied only
+       from states reached by traffic after a reset, because the other
+       domain is not defined before its own reset.
+     - pass
+     - top_closure (``gatesim``), (1) none
+   * - A reset in each cycle of a transfer between the clocks
+     - ``+test=resets``, the sweeps. ``rst_n`` hits a ``clk``-domain write
+       and a read at 33 points 8.1 ns apart, less than a ``clk`` period,
+       over the whole handshake at the worst phase of the clocks (1 for the
+       read and the finer steps). ``hresetn`` alone hits a write and a
+       read, and both resets hit a write, in each of 14 ``hclk`` cycles (1
+       for the read, the odd cycles with both resets and cycles 12 and 13).
+       Each transfer must end with ERROR, or with OKAY only while its
+       acknowledge was on its way. An OKAY read must return the value from
+       before the reset (1), a write must take effect once or not at all
+       with its own address and data, the other registers must not change,
+       and the access in the first cycle after must be answered as above.
+       Reads are not swept with both resets, because the bus abandons
+       them.
+     - pass
+     - top_closure, (1) none
+   * - Bench runs within 40 s of simulator time (sign-off bench rules)
+     - Sign-off ``bench`` group, the nine runs of the sign-off set. The
+       resets run now simulates 768 us instead of 416 us.
+     - see run record, which predates the longer resets run
+     - bench_time
+   * - Sign-off passes at both levels under the grade's derates and
+       transition limits, which appear in the timing reports (exit
+       criterion)
+     - ``make signoff``, the sign-off command at each level and then the
+       own checks
+     - see run record
+     - top_closure
+   * - The own clock-net script reports no exception (exit criterion)
+     - ``make clock-nets-part`` and ``make clock-nets-top``
+     - pass
+     - closure
+   * - Hand-over of the GDS, netlists, constraints and grade set-up of
+       both levels, with every target met (exit criterion)
+     - ``make handoff``
+     - not shown, with no run record of the hand-off, and the clock-net
+       rule is not met
+     - none

@@ -28,6 +28,13 @@ top_closure        hist_part  GDS, sign-off PASS     +0.268     0         +0.068
 top_closure        hist_top   GDS, sign-off PASS     +0.576     0         +0.082    68         0      378,580
 mutant_survivors   both       bench and mutants      -          -         -         -          -      -
 bench_time         both       bench runs             -          -         -         -          -      -
+size_record        both       synthesis, counts      -          -         -         -          -      -
+outline_50 (4)     hist_part  GDS                    +0.251     0         +0.087    3,628      0      867,541
+reset_tree (5)     hist_part  GDS                    +0.206     0         +0.089    4,539      0      881,027
+reset_tree (6)     hist_part  GDS                    -0.311     -0.545    +0.093    4,552      0      859,846
+flow_correlation   both       final report           -          -         -         -          -      -
+closure            hist_part  GDS, sign-off PASS     +0.577     0         +0.069    3,043      0      858,229
+closure            hist_top   GDS, sign-off PASS     +0.567     0         +0.084    67         0      383,080
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the
@@ -36,3 +43,7 @@ partition's WNS and TNS are sign-off's, before the setup margin.
 (3) The partition's clock pin on its north edge and the lane buffers placed
 under their pins; the top's scan pins still crossed the band under the
 partitions, and global routing stopped.
+(4) The outline planned at 50% with the trunk layer ranges, before the
+reset tree; also the first run of record clock_trunks. Flow figures.
+(5) The reset tree built after global placement and left to repair.
+(6) The same tree with its two lower levels kept from repair.

@@ -349,6 +349,14 @@ foreach {kind option} {setup -max hold -min} {
   }
 }
 
+# Worst paths across the hierarchy, for the records
+set path_dir [env_or FLAT_PATH_DIR build/flat_timing/paths]
+file mkdir $path_dir
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 4 \
+  > $path_dir/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 4 \
+  > $path_dir/${mode}_${corner}_hold.rpt
+
 if {[llength $problems]} {
   foreach problem $problems { puts "  $problem" }
   session_fail "[llength $problems] misses"
