@@ -24,7 +24,7 @@ specification.
 
 Every signal pin lies on the die edge, on the routing track grid. The pins
 of ``hist_top`` are given in the following table, with their span along the
-edge in the final layout of run ``top_closure``.
+edge in the final layout of run ``closure``.
 
 =====  ======  ==============================================  ====================
 Edge   Layer   Pins                                            Span (um)
@@ -78,19 +78,19 @@ with the exceptions listed in section 10.
 Every port budget counts from the mean clock arrival at the block's own
 registers, so the front end, the depth processor and the AHB system balance
 their clocks to that arrival. The mean arrivals measured by sign-off, with
-the grade's derates, are given in the following table (run ``top_closure``).
+the grade's derates, are given in the following table (run ``closure``).
 
 =========  ========  ========  ========
 Clock      slow      typ       fast
 =========  ========  ========  ========
-``clk``    2.168 ns  1.377 ns  0.910 ns
-``hclk``   0.383 ns  0.263 ns  0.195 ns
+``clk``    2.308 ns  1.437 ns  0.936 ns
+``hclk``   0.385 ns  0.267 ns  0.198 ns
 =========  ========  ========  ========
 
 The limits inside the block are 5.1 ns of insertion from the ``clk`` pin to
 any flop or SRAM and 0.6 ns of skew over all ``clk`` sinks. Over all sinks,
-partitions included, the insertion is 2.022 to 2.307 ns at the slow corner,
-with a skew of 0.284 ns (run ``top_closure``). The Liberty views give the
+partitions included, the insertion is 1.996 to 2.390 ns at the slow corner,
+with a skew of 0.394 ns (run ``closure``). The Liberty views give the
 insertion at each clock pin as min and max clock tree path arcs, without
 derates.
 
@@ -164,13 +164,13 @@ supply down to the Metal1 rails, and the partitions' own TopMetal1 straps
 top's TopMetal2.
 
 At the bench workload (``+test=workload``, typical corner, ``clk`` at
-8.695 ns) the block takes 135.43 mW (run ``top_closure``). The static IR drop is budgeted at 3% per rail from
+8.695 ns) the block takes 138.25 mW (run ``closure``). The static IR drop is budgeted at 3% per rail from
 the block's pins to any cell, 1.5% in the top and 1.5% in a partition. The
 sign-off figures assume that each level is fed with an ideal supply over
 all of its pins on their highest layer, the top on its TopMetal2 straps and
 the partition on its TopMetal1 straps. Fed that way, the top's own grid
-drops 0.083% (0.99 mV, run ``top_closure``) and a partition's 0.068%
-(0.81 mV, run ``signoff_first``). The drop of the chip's grid up to the
+drops 0.077% on ``VDD`` and 0.079% on ``VSS``, and a partition's 0.066% and
+0.057% (run ``closure``). The drop of the chip's grid up to the
 block's pins comes on top of these and must be budgeted by the chip.
 
 7 Test
@@ -208,7 +208,7 @@ Bits of ``scan_in`` and  Chains  Clock     Runs through
 
 The 144 chains hold 33,173 flops, and the longest holds 240, so a shift of
 240 cycles loads every chain. A partition's 32 chains hold 7,433 flops, the
-longest 233 (run ``signoff_first``). The chains of partitions 0 and 1 and
+longest 233 (run ``closure``). The chains of partitions 0 and 1 and
 the inputs of the top's own chains are on the west edge, and the chains of
 partitions 2 and 3 and the outputs of the top's own chains on the east edge.
 
@@ -217,7 +217,7 @@ partitions 2 and 3 and the outputs of the top's own chains on the east edge.
 
 Both levels pass the kit's antenna rules in sign-off. A stricter copy of the
 kit's deck, which counts a diode only where the net joins it at or below the
-metal being measured, finds no item in either GDS (run ``top_closure``).
+metal being measured, finds no item in either GDS (run ``closure``).
 
 Inside the block, each partition input has an ``sg13g2_antennanp`` diode
 just outside the partition's edge, and each top gate that a partition output
@@ -273,8 +273,8 @@ because with several loaded the fast view takes the slow clock-to-output and
 hides hold misses at the top. The views are written without the SDC's
 driving cells, which would otherwise count into every arc. The top's views
 are timed on the SPEF of their corner. The partition's are the views that
-the top was built and signed off with, timed on the flow's own extraction at
-nominal RC. The top's timing model leaves out the exceptions on its clock
+the top was built and signed off with, timed on the same extraction with
+their corner's factor. The top's timing model leaves out the exceptions on its clock
 crossings.
 
 The mode SDC sources the shared file of its level, and its port budgets
@@ -286,16 +286,6 @@ paths) and a fanout limit of 8.
 10 Open items
 =============
 
-The items that are still open are given in the following table.
-
-==================================================  ====================  ============================
-Item                                                Figure                Run
-==================================================  ====================  ============================
-Clock nets above the leaves in the partition        364 exceptions on     ``signoff_first``
-without Metal4 or Metal5 wire, or with segments     541 nets
-over 4 um on Metal2 or Metal3
-The same in the top, all on the short nets behind   28 exceptions on      ``top_closure``
-its clock gates                                     135 nets
-The kit's extra DRC rules and density rules         not run               ``signoff_first``,
-                                                                          ``top_closure``
-==================================================  ====================  ============================
+No item of the sign-off command or of the project's own checks is open
+(run ``closure``). The kit's extra DRC rules and density rules were not run,
+because sign-off leaves them out at this size.

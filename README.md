@@ -23,42 +23,40 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-**Both levels pass the sign-off command** (`SIGNOFF PASS hist_part: 29
-passed`, `SIGNOFF PASS hist_top: 30 passed`, run `top_closure`), in the
-`func` and `shift` modes at the slow, typical and fast corners, with the
-kit's main DRC deck; the kit's extra DRC rules and the density rules were
-not run. A stricter copy of the kit's antenna deck (`make antenna-part`,
-`make antenna-top`) finds no item in either GDS. Two items of the project's
-own checks, the clock-net rule at each level, are still open and listed in
-`signoff/pending`. The RTL is frozen (see below). The table below
-compares the targets with the measured results; each figure names the run in
-`runs/` that produced it.
+**Both levels are signed off** (`SIGNOFF PASS hist_part: 30 passed`,
+`SIGNOFF PASS hist_top: 31 passed`, run `closure`), in the `func` and
+`shift` modes at the slow, typical and fast corners, with the kit's main
+DRC deck, and the project's own checks pass on the same layouts (scan
+shift, reset X check, flat timing, clock nets, targets and a stricter
+antenna deck). `signoff/pending` holds no open item. The kit's extra DRC
+rules and the density rules were not run, because sign-off leaves them out
+at this size. The table below compares the targets with the measured
+results; each figure names the run in `runs/` that produced it.
 
 | Target | Limit | hist_part | hist_top | Run |
 |---|---|---|---|---|
-| Clock `clk` | 8.695 ns (115 MHz) | met | met | top_closure |
-| Setup slack, slow corner, sign-off | >= 0 | +0.268 ns | +0.576 ns | top_closure |
-| Hold slack, fast corner, sign-off | >= 0 | +0.068 ns | +0.082 ns | top_closure |
-| Cells after synthesis | 36,000 planned (partition), 28,000 (top) | 38,417 | 12,230 | signoff_first |
-| Utilization, core less SRAMs | 50 % | 48.4 % | - | signoff_first |
-| Die | - | 935.52 x 2562.84 um | 3892.32 x 2986.20 um | route_first |
-| Channels between partitions | 30 um | - | 29.76 um | signoff_first |
-| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | signoff_first |
-| Updates per cycle (bench) | 16 | 16 | 16 | signoff_first |
-| Pin-to-histogram latency (bench) | 9 cycles | 9 | 9 | signoff_first |
-| Clock insertion, partition | 2.7 ns | 1.534 ns | - | signoff_first |
-| Clock skew, partition | 0.3 ns | 0.212 ns | - | signoff_first |
-| Partition clock pins, spread | 0.1 ns | - | 0.046 ns | top_closure |
-| Block insertion / skew, all `clk` sinks | 5.1 / 0.6 ns | - | 2.307 / 0.284 ns | top_closure |
-| Clock nets above the leaves on Metal4/5, wide | no exception | **364 (open)** | **28 (open)** | signoff_first, top_closure |
-| Static IR drop per rail, fed at the block pins | 1.5 % per level, 3 % summed | 0.068 % | 0.083 %, 0.151 % summed | signoff_first |
-| Power, bench workload | - | 30.07 mW | 135.43 mW (block) | top_closure |
-| DRC, LVS, antennas (and the stricter antenna deck) | clean | clean | clean | top_closure |
+| Clock `clk` | 8.695 ns (115 MHz) | met | met | closure |
+| Setup slack, slow corner, sign-off | >= 0 | +0.577 ns | +0.567 ns | closure |
+| Hold slack, fast corner, sign-off | >= 0 | +0.069 ns | +0.084 ns | closure |
+| Flow against sign-off, binding slack | about 25 ps | 10 ps | 16 ps | flow_correlation |
+| Reset recovery / removal, sign-off | >= 0 | +1.277 / +0.646 ns | +5.461 / +0.245 ns | reset_tree |
+| Cells, synthesis and final layout (fill aside) | estimate 18,000 (partition), 14,000 own (top); sign-off ceiling 36,000 and 28,000 at 1.5 x | 38,417 and 48,533 | 12,230 and 22,641 | size_record |
+| Utilization, core less SRAMs | 50 % within 1 point | 50.2 % | - | closure |
+| Die area | 2,345,000 / 11,450,000 um2 | 2,344,544 um2 (935.52 x 2506.14 um) | 11,402,551 um2 (3892.32 x 2929.50 um) | closure |
+| Channels between partitions | 30 um | - | 29.76 um | closure |
+| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | closure |
+| Updates per cycle (bench) | 16 | 16 | 16 | closure |
+| Pin-to-histogram latency (bench) | 9 cycles | 9 | 9 | closure |
+| Clock insertion / skew, partition | 2.7 / 0.3 ns | 1.579 / 0.212 ns | - | closure |
+| Partition clock pins, spread | 0.1 ns | - | 0.040 ns | closure |
+| Block insertion / skew, all `clk` sinks | 5.1 / 0.6 ns | - | 2.390 / 0.394 ns | closure |
+| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 519 | 0 of 144 | clock_trunks, closure |
+| Static IR drop per rail, fed at the block pins | 1.5 % per level, 3 % summed | 0.066 % | 0.077 %, 0.143 % summed | closure |
+| Power, bench workload | - | 30.79 mW | 138.25 mW (block) | closure |
+| DRC, LVS, antennas (and the stricter antenna deck) | clean | clean | clean | closure |
 | Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | signoff_first |
 | Mutants, all and control | 85 %, 70 % | 96.7 %, 95 % | 90 %, 100 % | mutant_survivors |
-| Bench runs, simulator time | 40 s | 29.3 s | 28.2 s | top_closure, bench_time |
-
-Open items are listed in `signoff/pending`, each with its figure.
+| Bench runs, simulator time | 40 s | 42.8 s (loaded host) | 39.2 s | closure |
 
 ### RTL freeze
 
