@@ -24,7 +24,7 @@ specification.
 
 Every signal pin lies on the die edge, on the routing track grid. The pins
 of ``hist_top`` are given in the following table, with their span along the
-edge in the final layout of run ``closure``.
+edge in the final layout of run ``release_1_0``.
 
 =====  ======  ==============================================  ====================
 Edge   Layer   Pins                                            Span (um)
@@ -78,7 +78,7 @@ with the exceptions listed in section 10.
 Every port budget counts from the mean clock arrival at the block's own
 registers, so the front end, the depth processor and the AHB system balance
 their clocks to that arrival. The mean arrivals measured by sign-off, with
-the grade's derates, are given in the following table (run ``closure``).
+the grade's derates, are given in the following table (run ``release_1_0``).
 
 =========  ========  ========  ========
 Clock      slow      typ       fast
@@ -90,7 +90,7 @@ Clock      slow      typ       fast
 The limits inside the block are 5.1 ns of insertion from the ``clk`` pin to
 any flop or SRAM and 0.6 ns of skew over all ``clk`` sinks. Over all sinks,
 partitions included, the insertion is 1.996 to 2.390 ns at the slow corner,
-with a skew of 0.394 ns (run ``closure``). The Liberty views give the
+with a skew of 0.394 ns (run ``release_1_0``). The Liberty views give the
 insertion at each clock pin as min and max clock tree path arcs, without
 derates.
 
@@ -164,13 +164,13 @@ supply down to the Metal1 rails, and the partitions' own TopMetal1 straps
 top's TopMetal2.
 
 At the bench workload (``+test=workload``, typical corner, ``clk`` at
-8.695 ns) the block takes 138.25 mW (run ``closure``). The static IR drop is budgeted at 3% per rail from
+8.695 ns) the block takes 138.25 mW (run ``release_1_0``). The static IR drop is budgeted at 3% per rail from
 the block's pins to any cell, 1.5% in the top and 1.5% in a partition. The
 sign-off figures assume that each level is fed with an ideal supply over
 all of its pins on their highest layer, the top on its TopMetal2 straps and
 the partition on its TopMetal1 straps. Fed that way, the top's own grid
 drops 0.077% on ``VDD`` and 0.079% on ``VSS``, and a partition's 0.066% and
-0.057% (run ``closure``). The drop of the chip's grid up to the
+0.057% (run ``release_1_0``). The drop of the chip's grid up to the
 block's pins comes on top of these and must be budgeted by the chip.
 
 7 Test
@@ -208,7 +208,7 @@ Bits of ``scan_in`` and  Chains  Clock     Runs through
 
 The 144 chains hold 33,173 flops, and the longest holds 240, so a shift of
 240 cycles loads every chain. A partition's 32 chains hold 7,433 flops, the
-longest 233 (run ``closure``). The chains of partitions 0 and 1 and
+longest 233 (run ``release_1_0``). The chains of partitions 0 and 1 and
 the inputs of the top's own chains are on the west edge, and the chains of
 partitions 2 and 3 and the outputs of the top's own chains on the east edge.
 
@@ -217,7 +217,7 @@ partitions 2 and 3 and the outputs of the top's own chains on the east edge.
 
 Both levels pass the kit's antenna rules in sign-off. A stricter copy of the
 kit's deck, which counts a diode only where the net joins it at or below the
-metal being measured, finds no item in either GDS (run ``closure``).
+metal being measured, finds no item in either GDS (run ``release_1_0``).
 
 Inside the block, each partition input has an ``sg13g2_antennanp`` diode
 just outside the partition's edge, and each top gate that a partition output
@@ -287,5 +287,5 @@ paths) and a fanout limit of 8.
 =============
 
 No item of the sign-off command or of the project's own checks is open
-(run ``closure``). The kit's extra DRC rules and density rules were not run,
+(run ``release_1_0``). The kit's extra DRC rules and density rules were not run,
 because sign-off leaves them out at this size.

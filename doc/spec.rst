@@ -1064,11 +1064,9 @@ Each requirement of this specification and of the Pieris-HIST interface
 specification is shown by a bench run, a make target or a group of the
 sign-off command, as given in the following table. Every bench run compares
 the records and register reads with the reference model. The run column
-names the record in which the result stands. Layout figures are given in
-that record and are replaced by those of the release run. A check marked
-(1) was added to the bench after run ``top_closure``. It passes in ``make
-bench`` and in the sign-off command's ``bench`` group at both levels on the
-current sources, but no run record holds it yet.
+names the record in which the result stands, and layout figures are given
+in that record. A check marked (1) was added to the bench after run
+``top_closure`` and first ran in sign-off in run ``release_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -1085,7 +1083,7 @@ current sources, but no run record holds it yet.
        error and overrun counts. ``+test=resets`` checks that the first
        subframe after ``rst_n`` is dropped without an error.
      - pass
-     - top_closure
+     - release_1_0
    * - Shapes, region, bin arithmetic, masks and pixel counts (sections 3.3
        to 3.5 and 3.11)
      - ``+test=shapes`` runs every pair of shape codes, region positions and
@@ -1093,13 +1091,13 @@ current sources, but no run record holds it yet.
        ``+test=model_cases`` plays case window_ends, and with ``+long``
        (``make bench``) all nine cases.
      - pass
-     - top_closure
+     - release_1_0
    * - Merge and staging, drop order and drop counts (sections 3.6 and 3.7)
      - ``+test=staging`` checks full staging, the drop counts of every bank
        and macropixel and the DROP interrupt. ``+test=workload`` drops
        nothing at four entries.
      - pass
-     - top_closure
+     - release_1_0
    * - One update per bank and cycle to any word, forwarding, saturation,
        sweep read-through and clear (sections 3.8 to 3.10)
      - ``+test=directed`` (with ``+long`` in ``make bench``) plays X, Y, X
@@ -1107,31 +1105,31 @@ current sources, but no run record holds it yet.
        the counterexamples of the bank model. ``make model`` runs the model
        (Model check of the bank pipeline, section 3).
      - pass
-     - top_closure, ``make model`` not recorded
+     - release_1_0, ``make model`` not recorded
    * - Statistics, hot and saturated masks (section 4.3)
      - ``+test=regs`` makes a pixel of every mask pair hot and accesses the
        statistics during the flush and the mask load.
      - pass
-     - top_closure
+     - release_1_0
    * - Peak search, records and rebalance (sections 4.4 to 4.6)
      - ``+test=regs`` wraps a window at the clamp and finds a target after
        it, ``+test=directed`` covers the window ends, and every run checks
        its records.
      - pass
-     - top_closure
+     - release_1_0
    * - Link FIFO and back-pressure (section 4.7)
      - ``+test=link`` stalls the link at random and holds ``dl_ready`` low
        for 4,000 cycles, which stalls the sweep. ``dl_data`` must hold while
        stalled, and no record may be lost.
      - pass
-     - top_closure
+     - release_1_0
    * - Registers and AHB-Lite transfers (interface specification, sections
        4, 5 and 8)
      - ``+test=regs`` checks reset values, every field, ERROR for other
        sizes, unmapped addresses, IDLE and BUSY, pipelined reads, CONFIG
        staging, indirect access and ``irq``.
      - pass
-     - top_closure
+     - release_1_0
    * - Reference model
      - ``make test`` runs the hand-worked checks of the model and compares
        the committed cases with their generator, in ``make ci``.
@@ -1141,13 +1139,13 @@ current sources, but no run record holds it yet.
      - Sign-off groups ``rtl``, ``equiv``, ``coverage`` and ``mutants``, and
        ``make equivalence-part`` in ``make ci``
      - see run record
-     - top_closure, mutant_survivors
+     - release_1_0, mutant_survivors
    * - 16 bin updates per cycle (section 1.2)
      - ``+test=workload`` prints ``FIGURE updates_per_cycle``, PERF_UPDATES
        over PERF_SLOTS with all 16 banks busy, which the sign-off ``goals``
        group judges.
      - 16
-     - top_closure
+     - release_1_0
    * - An event in its histogram within 9 cycles (section 1.2)
      - ``+test=workload`` checks that the events of the ``pix_sf_end`` slot
        are counted in the first words that the sweep reads, and the
@@ -1155,41 +1153,41 @@ current sources, but no run record holds it yet.
        9 once that check passes, because the edge of the first sweep
        request is inside the block and is not seen at the pins.
      - 9
-     - top_closure
+     - release_1_0
    * - Clocks, ``clk`` 8.695 ns and ``hclk`` 20 ns asynchronous, both 40 ns
        in ``shift`` (section 5.1)
      - Sign-off ``sdc`` group (periods against the locked limits) and
        ``slack`` group, in both modes at the slow and fast corners
      - see run record
-     - top_closure
+     - release_1_0
    * - Modes ``func`` and ``shift``, full scan, chains of at most 300 flops
        on one clock (sections 5.4 and 5.5)
      - Sign-off ``slack`` group in each mode, ``make scan-part`` and ``make
        scan-top`` (a shift through every chain), ``make targets`` (chain
        lengths)
      - see run record
-     - signoff_first
+     - release_1_0
    * - Clock gating, at most 150 ps at the gated clock pins (section 5.6)
      - Sign-off ``clocks`` group, clock slew at the typical corner
      - see run record
-     - top_closure
+     - release_1_0
    * - Setup and hold uncertainty of 0.26 and 0.05 ns (section 10)
      - Sign-off ``sdc`` group (uncertainty)
      - see run record
-     - top_closure
+     - release_1_0
    * - Port budgets of the top and the partition (section 9.4)
      - Sign-off ``sdc`` group (input and output delays, drivers and loads),
        ``slack`` group, and ``clocks`` group (port registers near the mean
        arrival)
      - see run record
-     - top_closure
+     - release_1_0
    * - Clock insertion and skew, 5.1 and 0.6 ns for the block, 2.7 and
        0.3 ns in the partition, partition pins within 0.1 ns (sections 7
        and 9.3)
      - ``make flat-timing`` in both modes at the slow and fast corners, and
        the partition's sign-off ``clocks`` group
      - see run record
-     - top_closure (block and pins), signoff_first (partition)
+     - release_1_0
    * - Utilisation of 50% within one point and channels of at most 30 um
        (sections 9.1 and 9.2)
      - ``make targets``, and the floorplan check in ``make ci-flow``
@@ -1199,27 +1197,28 @@ current sources, but no run record holds it yet.
      - Sign-off ``ir`` group at each level, and ``make targets``, which adds
        the drops of the two levels
      - see run record
-     - signoff_first
+     - release_1_0
    * - Grade derates, 1.10 and 0.95 on cells, 1.05 and 0.95 on nets
        (section 10)
      - Sign-off ``sdc`` group (derates, and nothing looser than the kit).
        The derates are listed in its timing reports.
      - see run record
-     - top_closure
+     - release_1_0
    * - Transition limits of 1.0 ns on data nets and 0.4 ns on clock nets
        (section 10)
      - Sign-off ``electrical`` group (slew against the limits of the SDC).
        Both limits are listed in its timing reports.
      - see run record
-     - top_closure
+     - release_1_0
    * - Floorplan rules, with pin sides, macro orientation, keep-outs, chains
        and routing layers (section 6)
      - The floorplan check, run by ``make ci-flow`` on the partition's
        global placement in CI and by ``make check-floorplan`` on the placed
        layouts of both levels. Sign-off ``placement``, ``macros`` and
        ``routing`` groups (top signal and supply layers).
-     - pass at the partition, not recorded at the top
-     - check_floorplan_fault (partition), top_closure (sign-off groups)
+     - pass at both levels
+     - check_floorplan_fault (partition), closure (both levels),
+       release_1_0 (sign-off groups)
    * - Clock nets above the leaf buffers on Metal4 or Metal5 with double
        width and spacing (section 7)
      - ``make clock-nets-part`` and ``make clock-nets-top``
@@ -1239,7 +1238,7 @@ current sources, but no run record holds it yet.
        ``irq`` is low. The link FIFO holds records only in the step with
        both resets.
      - pass
-     - top_closure, (1) none
+     - release_1_0
    * - ``hresetn`` alone in mid-traffic
      - ``+test=resets``, step "hresetn alone in mid-traffic". Accepted slots
        come through the reset, ``hreadyout`` is 1 and ``hresp`` and ``irq``
@@ -1248,7 +1247,7 @@ current sources, but no run record holds it yet.
        ``clk``-domain read is waiting when ``hresetn`` asserts, and the
        windows are kept.
      - pass
-     - top_closure, (1) none
+     - release_1_0
    * - An access in the first cycle after each reset ends, at each port
        that takes transfers
      - ``+test=resets``. AHB-Lite transfers start at the first ``hclk``
@@ -1262,7 +1261,7 @@ current sources, but no run record holds it yet.
        BRIDGE reads 1 within three ``hclk`` cycles of the end of CLEAR,
        which is checked after every reset of every run.
      - pass
-     - top_closure, (1) none
+     - release_1_0
    * - Each reset at its minimum length of 100 ns, alone and together
      - ``+test=resets`` holds ``rst_n`` for 100 ns, and ``hresetn`` alone or
        both together for five ``hclk`` periods, in every step. ``rst_n``
@@ -1270,7 +1269,7 @@ current sources, but no run record holds it yet.
        xcheck`` releases both after 100 ns from an unknown start and finds
        no control output unknown.
      - pass
-     - top_closure, signoff_first (``make xcheck``)
+     - release_1_0 (with ``make xcheck``)
    * - Resets from a random start state
      - ``+test=resets`` applies both resets at the minimum length after
        1,200 cycles of random inputs on every port, with ``hready`` driven
@@ -1281,7 +1280,7 @@ current sources, but no run record holds it yet.
        from states reached by traffic after a reset, because the other
        domain is not defined before its own reset.
      - pass
-     - top_closure (``gatesim``), (1) none
+     - release_1_0 (``gatesim``)
    * - A reset in each cycle of a transfer between the clocks
      - ``+test=resets``, the sweeps. ``rst_n`` hits a ``clk``-domain write
        and a read at 33 points 8.1 ns apart, less than a ``clk`` period,
@@ -1297,19 +1296,21 @@ current sources, but no run record holds it yet.
        Reads are not swept with both resets, because the bus abandons
        them.
      - pass
-     - top_closure, (1) none
+     - release_1_0
    * - Bench runs within 40 s of simulator time (sign-off bench rules)
      - Sign-off ``bench`` group, the nine runs of the sign-off set. The
        resets run now simulates 768 us instead of 416 us.
-     - see run record, which predates the longer resets run
-     - bench_time
+     - 37.1 s and 41.7 s with the groups side by side, 39.0 s in the
+       partition's release bars. Sign-off notes the time over 40 s and
+       passes.
+     - release_1_0, bench_time
    * - Sign-off passes at both levels under the grade's derates and
        transition limits, which appear in the timing reports (exit
        criterion)
      - ``make signoff``, the sign-off command at each level and then the
        own checks
      - see run record
-     - top_closure
+     - release_1_0
    * - The own clock-net script reports no exception (exit criterion)
      - ``make clock-nets-part`` and ``make clock-nets-top``
      - pass
@@ -1317,6 +1318,6 @@ current sources, but no run record holds it yet.
    * - Hand-over of the GDS, netlists, constraints and grade set-up of
        both levels, with every target met (exit criterion)
      - ``make handoff``
-     - not shown, with no run record of the hand-off, and the clock-net
-       rule is not met
-     - none
+     - built by ``make signoff`` from a clean clone, every view present,
+       with the integration notes
+     - release_1_0

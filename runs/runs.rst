@@ -35,6 +35,8 @@ reset_tree (6)     hist_part  GDS                    -0.311     -0.545    +0.093
 flow_correlation   both       final report           -          -         -         -          -      -
 closure            hist_part  GDS, sign-off PASS     +0.577     0         +0.069    3,043      0      858,229
 closure            hist_top   GDS, sign-off PASS     +0.567     0         +0.084    67         0      383,080
+release_1_0        hist_part  clean clone, release   +0.577     0         +0.069    3,043      0      858,229
+release_1_0        hist_top   clean clone, release   +0.567     0         +0.084    67         0      383,080
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the

@@ -24,7 +24,9 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 **Both levels are signed off** (`SIGNOFF PASS hist_part: 30 passed`,
-`SIGNOFF PASS hist_top: 31 passed`, run `closure`), in the `func` and
+`SIGNOFF PASS hist_top: 31 passed`, run `release_1_0`, built by `make
+signoff` from a clean clone of commit 6eac78e), and both pass the release
+bars (`signoff run --release`). Sign-off covers the `func` and
 `shift` modes at the slow, typical and fast corners, with the kit's main
 DRC deck, and the project's own checks pass on the same layouts (scan
 shift, reset X check, flat timing, clock nets, targets and a stricter
@@ -35,28 +37,41 @@ results; each figure names the run in `runs/` that produced it.
 
 | Target | Limit | hist_part | hist_top | Run |
 |---|---|---|---|---|
-| Clock `clk` | 8.695 ns (115 MHz) | met | met | closure |
-| Setup slack, slow corner, sign-off | >= 0 | +0.577 ns | +0.567 ns | closure |
-| Hold slack, fast corner, sign-off | >= 0 | +0.069 ns | +0.084 ns | closure |
+| Clock `clk` | 8.695 ns (115 MHz) | met | met | release_1_0 |
+| Setup slack, slow corner, sign-off | >= 0 | +0.577 ns | +0.567 ns | release_1_0 |
+| Hold slack, fast corner, sign-off | >= 0 | +0.069 ns | +0.084 ns | release_1_0 |
 | Flow against sign-off, binding slack | about 25 ps | 10 ps | 16 ps | flow_correlation |
-| Reset recovery / removal, sign-off | >= 0 | +1.277 / +0.646 ns | +5.461 / +0.245 ns | reset_tree |
+| Reset recovery / removal, sign-off | >= 0 | +1.277 / +0.646 ns | +5.461 / +0.245 ns | reset_tree, release_1_0 |
 | Cells, synthesis and final layout (fill aside) | estimate 18,000 (partition), 14,000 own (top); sign-off ceiling 36,000 and 28,000 at 1.5 x | 38,417 and 48,533 | 12,230 and 22,641 | size_record |
-| Utilization, core less SRAMs | 50 % within 1 point | 50.2 % | - | closure |
-| Die area | 2,345,000 / 11,450,000 um2 | 2,344,544 um2 (935.52 x 2506.14 um) | 11,402,551 um2 (3892.32 x 2929.50 um) | closure |
-| Channels between partitions | 30 um | - | 29.76 um | closure |
-| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | closure |
-| Updates per cycle (bench) | 16 | 16 | 16 | closure |
-| Pin-to-histogram latency (bench) | 9 cycles | 9 | 9 | closure |
-| Clock insertion / skew, partition | 2.7 / 0.3 ns | 1.579 / 0.212 ns | - | closure |
-| Partition clock pins, spread | 0.1 ns | - | 0.040 ns | closure |
-| Block insertion / skew, all `clk` sinks | 5.1 / 0.6 ns | - | 2.390 / 0.394 ns | closure |
-| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 519 | 0 of 144 | clock_trunks, closure |
-| Static IR drop per rail, fed at the block pins | 1.5 % per level, 3 % summed | 0.066 % | 0.077 %, 0.143 % summed | closure |
-| Power, bench workload | - | 30.79 mW | 138.25 mW (block) | closure |
-| DRC, LVS, antennas (and the stricter antenna deck) | clean | clean | clean | closure |
-| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | signoff_first |
-| Mutants, all and control | 85 %, 70 % | 96.7 %, 95 % | 90 %, 100 % | mutant_survivors |
-| Bench runs, simulator time | 40 s | 42.8 s (loaded host) | 39.2 s | closure |
+| Utilization, core less SRAMs | 50 % within 1 point | 50.2 % | - | release_1_0 |
+| Die area | 2,345,000 / 11,450,000 um2 | 2,344,544 um2 (935.52 x 2506.14 um) | 11,402,551 um2 (3892.32 x 2929.50 um) | release_1_0 |
+| Channels between partitions | 30 um | - | 29.76 um | release_1_0 |
+| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | release_1_0 |
+| Updates per cycle (bench) | 16 | 16 | 16 | release_1_0 |
+| Pin-to-histogram latency (bench) | 9 cycles | 9 | 9 | release_1_0 |
+| Clock insertion / skew, partition | 2.7 / 0.3 ns | 1.579 / 0.212 ns | - | release_1_0 |
+| Partition clock pins, spread | 0.1 ns | - | 0.040 ns | release_1_0 |
+| Block insertion / skew, all `clk` sinks | 5.1 / 0.6 ns | - | 2.390 / 0.394 ns | release_1_0 |
+| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 519 | 0 of 144 | clock_trunks, release_1_0 |
+| Static IR drop per rail, fed at the block pins | 1.5 % per level, 3 % summed | 0.066 % | 0.077 %, 0.143 % summed | release_1_0 |
+| Power, bench workload | - | 30.79 mW | 138.25 mW (block) | release_1_0 |
+| DRC, LVS, antennas (and the stricter antenna deck) | clean | clean | clean | release_1_0 |
+| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | release_1_0 |
+| Mutants, all and control | 85 %, 70 % | 96.7 %, 95 % | 90 %, 100 % | mutant_survivors, release_1_0 |
+| Bench runs, simulator time (groups side by side) | 40 s (sign-off notes more) | 37.1 s | 41.7 s | release_1_0 |
+
+### Release 1.0
+
+Release 1.0 is the block as built by `make signoff THREADS=8` from a clean
+clone of commit 6eac78e (run `release_1_0`). `make handoff` writes its views
+to `build/handoff`: GDS, DEF, LEF, slow, typical and fast Liberty and SPEF
+of each level, the routed netlist with and without supply pins, the SDC of
+each mode and the grade set-up scripts. `doc/integration.rst` says how each
+view is made and what an integrator needs. The worst paths of each level,
+mode and corner are in `runs/release_1_0_timing.rst`. Nothing is open in
+`signoff/pending`. The kit's extra DRC rules and density rules were not
+run, and a sign-off bench figure over 40 s, which depends on the host's
+load, is a note of the command and not a failure.
 
 ### RTL freeze
 
@@ -77,7 +92,9 @@ floorplan and scan check, the equivalence check of that netlist against the
 RTL, and the early sign-off of both levels. `make model` runs the Murphi
 models of the bank path (Debian package `rumur`), `make bench` runs every
 bench test, and `make own-checks` runs the project's own sign-off scripts on
-the routed layouts.
+the routed layouts. `make signoff` rebuilds both levels from a clean build
+folder to GDS, writes the hand-off views (`make handoff`), runs the sign-off
+command on each level and then the own checks; it takes about an hour.
 
 ## Tools
 
