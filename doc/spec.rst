@@ -222,9 +222,9 @@ Drop counters       One per macropixel, 16-bit saturating.
 Count flush         Streams and clears the pixel counts in the gap.
 ==================  ========================================================
 
-``STAGE_ENTRIES`` is 8 (legal 4 to 16). It is the sizing parameter of the
-partition, fixed at the first synthesis, and the workload's drop counts at
-that depth are reported with the cell count.
+``STAGE_ENTRIES`` is 4 (legal 4 to 16). It is the sizing parameter of the
+partition, fixed at the first synthesis at its smallest value, and the
+workload's drop counts at that depth are reported with the cell count.
 
 3.2 Pipeline
 ------------

@@ -73,12 +73,15 @@ hist_top, trunk nets                        135              144
 hist_top, of them clock-gate outputs        16               16
 hist_top, leaf nets                         (not read)       445
 hist_top, exceptions                        28               0
+hist_top, clk arrival, own registers (ns)   2.168            2.308
+hist_top, skew at own registers (ns)        0.210            0.204
+hist_top, clock power (mW)                  3.81             3.77
+Block, all clk sinks, insertion / skew      2.307 / 0.284    2.390 / 0.394
 ==========================================  ===============  ===============
 
 The partition's figures before are from run signoff_first and the top's
 from run top_closure. Insertion delay, skew and clock power are sign-off's
-figures. The top's clock figures after, and the flat figures across the
-hierarchy, are in run closure. The partition's clock power rose by
+figures, and the block's figures come from the flat timing check. The partition's clock power rose by
 0.71 mW because the short trunks now carry vias up to Metal4 and wide
 wire.
 
