@@ -457,3 +457,35 @@ The findings and their fixes are given in the following table.
      - Minor
      - It reads the functional typical view by its hand-off name.
      - Supply checks (run release_1_0_1)
+   * - J1
+     - The top's balance against the partitions' mean leaf arrival rests on
+       a fixed root cell (``TOP_PART_ROOT_CELL``, sg13g2_buf_8) chosen for
+       the release 1.0.1 layout; a new outline moves the arrivals.
+     - Serious
+     - Open. A routed repair that times each candidate drive on the layout
+       it has and keeps the one nearest the middle of the top's sinks was
+       tried; on the release 1.0.1 layout it chose sg13g2_buf_8 again. It is
+       not yet on main. The flat check already fails a build that misses.
+     - Run power_recovery
+   * - J2
+     - The flow's own reports time only the ``func`` mode, so ``scan_en``
+       at the top is first seen at sign-off.
+     - Minor
+     - Open. Final reports in both modes were tried with the trial of run
+       power_recovery; not yet on main.
+     - Run power_recovery
+   * - J3
+     - The top's extra-deck ``tool:`` row rests on runs that shared the
+       host with other builds.
+     - Minor
+     - Run again with ``-j 2``: the extra deck ran whole and was killed at
+       36.4 GB after 80 minutes. Other trials ran beside it, so a run with
+       the host to itself is still owed.
+     - Run power_recovery
+   * - J4
+     - The input budgets were timed with a buf_4 driver only.
+     - Minor
+     - Integration notes, sections 5 and 9, state that the budgets and the
+       views hold for inputs driven as by sg13g2_buf_4, and that a weaker
+       driver was not tried.
+     - Integration notes

@@ -46,6 +46,7 @@ full_deck          both       DRC, full deck         -          -         -     
 top_balance        hist_top   GDS, flat timing       +0.563     0         +0.099    -          -      -
 release_1_0_1      hist_part  clean clone, release   +0.577     0         +0.069    3,043      0      858,229
 release_1_0_1      hist_top   clean clone, release   +0.407     0         +0.098    134        0      385,313
+power_recovery     hist_part  trials, not released   +0.277     0         +0.102    -          -      870,278
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the

@@ -89,6 +89,16 @@ views to `build/handoff`, and `doc/integration.rst` says how each is made
 and what an integrator needs. The run is recorded in
 `runs/release_1_0_1.rst`.
 
+### Release 1.1, in progress
+
+Release 1.1 is to recover area and power at the same function and
+targets. Run `power_recovery` records where the partition's cells and power
+go (`scripts/netlist_dump.tcl` and `scripts/cell_origins.py`), the area
+trials, none of which reaches the area target, and a trial of clock enables
+on the partition's data registers, which took its power from 30.787 mW to
+21.461 mW but still fails the electrical check on two pins and is not
+signed off. Until release 1.1 is built, main is release 1.0.1.
+
 ### Release 1.0
 
 Release 1.0 was built from commit 6eac78e (run `release_1_0`). Its flat
