@@ -50,12 +50,34 @@ link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 source constraints/grade.tcl
 
+# Clock gates from the enables of registers (SYNTH_CLOCK_GATING = 1). The
+# gate's test enable is tied off here; the scan swap after the floorplan
+# joins it to test_mode.
+set clock_gating [expr {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) eq "1"}]
+if {$clock_gating} {
+  set gating_args [list -cells sg13g2_slgcp_1]
+  if {[info exists ::env(SYNTH_CLOCK_GATE_MIN_BITS)]} {
+    lappend gating_args -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+  }
+  if {[info exists ::env(SYNTH_CLOCK_GATE_MAX_BITS)]} {
+    lappend gating_args -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
+  }
+  set_clock_gating {*}$gating_args
+}
+
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
-synthesize -stages $out_dir/stages
+set synth_args [list -stages $out_dir/stages]
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  lappend synth_args -effort $::env(SYNTH_EFFORT)
+}
+synthesize {*}$synth_args
 
 write_netlist $out_dir/$top.v
+if {$clock_gating} {
+  write_hints $out_dir/hints
+}
 
 report_results
 report_results                    > $out_dir/results.rpt

@@ -11,10 +11,11 @@ PNR_EXE      := $(shell command -v laypnr)
 # -----------------------------------------------------------------------------
 define synthesize
 	mkdir -p $(2)
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING_$(1)) \
+	  SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS) \
 	  gatesyn tools/synth.tcl $(1) $(2) $(3) "$(4)" "$(5)" "$(6)" \
 	  $$(jq -r '.files[]' $(7)) > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
-	grep -E "FLOW-040|FLOW-042|^cells|^area|^worst" $(2)/synth.log
+	grep -E "FLOW-040|FLOW-042|SEQ-011|^cells|^area|^worst" $(2)/synth.log
 endef
 
 # -----------------------------------------------------------------------------
@@ -59,6 +60,7 @@ define equivalence
 	  "reset_cycles: 2" \
 	  "constants: {scan_en: 0}" \
 	  "hints: ['in/stages']" \
+	  $(if $(filter 1,$(SYNTH_CLOCK_GATING_$(1))),"clock_gates: as_enables") \
 	  "budget_wall_s: 3600" \
 	  "threads: $(THREADS)" \
 	  "report_json: report.json" \
