@@ -31,14 +31,22 @@ TOP_EXTRACT_LEFS  := $(PART_EXTRACT_LEFS) $(PART)/views/hist_part.lef
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
 
-# Drive of the partition pins' tree root in the top's routed repair. The
-# partitions' mean leaf arrival must lie within 0.2 ns of every top register
-# and SRAM clock pin. With the tree builder's root size (sg13g2_buf_16) the
-# top's sinks arrived 2.460 to 2.657 ns and the partitions' mean 2.442 ns,
-# all of them later than the mean (flat timing with the grade, slow corner,
-# run top_balance). A sg13g2_buf_8 root delays the four pins together by
-# 0.115 ns at the slow corner, which centres the mean in the top's window.
-TOP_PART_ROOT_CELL := sg13g2_buf_8
+# Clock gates from the enables of registers in synthesis. The partition's
+# data registers load only behind their stage's valid bit, and each enable
+# becomes a gate of at most eight flops, the fanout limit, so that no tree is
+# needed behind it (run power_recovery).
+SYNTH_CLOCK_GATING_hist_part := 1
+SYNTH_CLOCK_GATING_hist_top  := 0
+SYNTH_CLOCK_GATE_MAX_BITS    := 8
+
+# Drives that the top's routed repair may give the partition pins' tree root.
+# The partitions' mean leaf arrival must lie within 0.2 ns of every top
+# register and SRAM clock pin. The repair measures the top's sinks and the
+# partition pins on the layout it has, adds the partition's own mean leaf
+# arrival (build/hist_part/reports/final/leaf_mean.rpt), and keeps the drive
+# that puts the mean nearest the middle of the top's sinks. A fixed choice
+# (sg13g2_buf_8 in release 1.0.1) held for one layout only.
+TOP_PART_ROOT_CELLS := sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 
 # Scripts that shape the layout up to placement; later stages list their own
 FLOW_SCRIPTS := $(filter-out %/eco_hold.tcl %/report_routed.tcl %/write_views.tcl %/write_views_top.tcl %/view_grade.tcl %/part_antennas.tcl \
@@ -72,7 +80,7 @@ PART_RTL := $(shell jq -r '.files[]' $(PART_JSON) 2>/dev/null)
 synth-part: $(PART)/synth/hist_part.v
 
 $(PART)/stamps/synth.sum: FORCE
-	$(call stamp,$@,$(PART_JSON) $(PART_RTL) tools/synth.tcl $(CONSTRAINTS))
+	$(call stamp,$@,$(PART_JSON) $(PART_RTL) tools/synth.tcl tools/tools.mk Makefile $(CONSTRAINTS))
 
 $(PART)/synth/hist_part.v: $(PART)/stamps/synth.sum
 	$(call synthesize,hist_part,$(PART)/synth,constraints/hist_part_func.sdc,$(SRAM_SLOW),$(SRAM_LEF),,$(PART_JSON))
@@ -226,7 +234,8 @@ $(PART)/final/hist_part.def: $(PART)/stamps/final.sum
 	cp $(PART_PNR_RESULTS)/6_final.gds $(PART)/final/hist_part.gds
 	cp $(PART_PNR_RESULTS)/6_final.def $@.tmp
 	mv $@.tmp $@
-	$(MAKE) --no-print-directory report-routed-part STAGE=final
+	$(MAKE) --no-print-directory report-routed-part STAGE=final REPORT_LEAF_MEAN=1
+	$(MAKE) --no-print-directory report-routed-part STAGE=final REPORT_MODE=shift
 
 # Timing and picture of a stage after placement (STAGE = cts, grt or final),
 # in the functional mode unless REPORT_MODE = shift
@@ -238,7 +247,7 @@ report-routed-part:
 	mkdir -p $(PART)/reports/$(STAGE)$(REPORT_SUFFIX)
 	STAGE_ODB=$(PART)/$(STAGE)/$(if $(filter final,$(STAGE)),hist_part,$(STAGE)).odb \
 	  REPORT_DIR=$(PART)/reports/$(STAGE)$(REPORT_SUFFIX) REPORT_STAGE=$(STAGE) \
-	  REPORT_SDC=constraints/hist_part_$(REPORT_MODE).sdc \
+	  REPORT_SDC=constraints/hist_part_$(REPORT_MODE).sdc REPORT_LEAF_MEAN=$(REPORT_LEAF_MEAN) \
 	  EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" \
 	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
 	  $(call pnr_script,flow/scripts/report_routed.tcl,$(PART)/reports/$(STAGE)$(REPORT_SUFFIX).log)
@@ -418,14 +427,14 @@ $(TOP)/route/route.odb: $(TOP)/stamps/route.sum
 # Hold repair on the extracted routed layout
 $(TOP)/stamps/eco.sum: $(TOP)/route/route.odb FORCE
 	@mkdir -p $(TOP)/stamps
-	@echo "TOP_PART_ROOT_CELL=$(TOP_PART_ROOT_CELL)" > $(TOP)/stamps/eco_settings.txt
-	$(call stamp,$@,$(TOP)/route/route.odb $(ECO_SCRIPTS) $(CONSTRAINTS) $(TOP)/stamps/eco_settings.txt)
+	@echo "TOP_PART_ROOT_CELLS=$(TOP_PART_ROOT_CELLS)" > $(TOP)/stamps/eco_settings.txt
+	$(call stamp,$@,$(TOP)/route/route.odb $(ECO_SCRIPTS) $(CONSTRAINTS) $(TOP)/stamps/eco_settings.txt $(PART)/reports/final/leaf_mean.rpt)
 
 $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.sum
 	rm -rf $(TOP)/eco
 	mkdir -p $(TOP)/eco
 	ECO_IN=$(TOP)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc \
-	  ECO_PART_ROOT_CELL=$(TOP_PART_ROOT_CELL) \
+	  ECO_PART_ROOT_CELLS="$(TOP_PART_ROOT_CELLS)" ECO_PART_LEAF_MEAN=$(PART)/reports/final/leaf_mean.rpt \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(TOP)/eco/eco.log)
 	grep "eco_hold.tcl" $(TOP)/eco/eco.log
@@ -448,6 +457,7 @@ $(TOP)/final/hist_top.def: $(TOP)/stamps/final.sum
 	cp $(TOP_PNR_RESULTS)/6_final.def $@.tmp
 	mv $@.tmp $@
 	$(MAKE) --no-print-directory report-routed-top STAGE=final
+	$(MAKE) --no-print-directory report-routed-top STAGE=final REPORT_MODE=shift
 
 .PHONY: report-routed-top
 report-routed-top:

@@ -39,25 +39,103 @@ global_route -start_incremental
 # The partitions' clock pins against the top's own sinks: the root of the
 # partition pins' tree (flow/scripts/part_clock_pins.tcl) may take another
 # drive, which moves the four pins together; its nets are routed again below.
+# Each candidate drive is timed on this layout; the partitions' mean leaf
+# arrival is the mean of the four pins' arrivals plus the partition's own
+# mean leaf arrival from its clock pin. The drive whose mean lies nearest the
+# middle of the top's own sinks (latest arrivals, slow corner) is kept.
 set ::eco_clock_resized {}
-if {[info exists ::env(ECO_PART_ROOT_CELL)] && $::env(ECO_PART_ROOT_CELL) ne ""} {
-  proc eco_pin_arrivals {pins} {
-    report_worst_slack -max > /dev/null
-    return [lmap pin $pins {
-      set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $pin] vertices] 0] rise max]
-      format %.3f [expr {[$path arrival] * 1e9}]
-    }]
+if {[info exists ::env(ECO_PART_ROOT_CELLS)] && $::env(ECO_PART_ROOT_CELLS) ne ""} {
+  proc eco_late_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path in {NULL ""}} { return "" }
+    return [expr {[$path arrival] * 1e9}]
   }
+  set leaf_file $::env(ECO_PART_LEAF_MEAN)
+  if {![file exists $leaf_file]} {
+    error "eco_hold.tcl: no partition leaf arrival $leaf_file"
+  }
+  set stream [open $leaf_file]
+  set fields [split [string trim [read $stream]]]
+  close $stream
+  if {[lindex $fields 0] ne "clk" || ![string is double -strict [lindex $fields 1]]} {
+    error "eco_hold.tcl: cannot read $leaf_file"
+  }
+  set leaf_mean [lindex $fields 1]
+
+  report_worst_slack -max > /dev/null
+  set top_lates {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[string match u_part* [get_full_name $pin]]} continue
+    set late [eco_late_arrival $pin]
+    if {$late ne ""} { lappend top_lates $late }
+  }
+
+  if {[llength $top_lates] < 10} {
+    error "eco_hold.tcl: only [llength $top_lates] top clock sinks have an arrival"
+  }
+  set top_min [tcl::mathfunc::min {*}$top_lates]
+  set top_max [tcl::mathfunc::max {*}$top_lates]
+
   set root [get_cells clkbuf_part_root]
   set pins {u_part0/clk u_part1/clk u_part2/clk u_part3/clk}
-  set before [eco_pin_arrivals $pins]
   set master [get_property $root ref_name]
-  replace_cell $root $::env(ECO_PART_ROOT_CELL)
+  set best ""
+  set best_offset 1e9
+  foreach cell $::env(ECO_PART_ROOT_CELLS) {
+    replace_cell $root $cell
+    report_worst_slack -max > /dev/null
+    set arrivals [lmap pin $pins {eco_late_arrival [get_pins $pin]}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $leaf_mean}]
+    set offset [expr {max(abs($top_max - $mean), abs($mean - $top_min))}]
+    puts [format "eco_hold.tcl: root %s, partition pins %s ns, partitions' mean leaf arrival %.3f ns, top sinks %.3f to %.3f ns, farthest %.3f ns" \
+            $cell [lmap a $arrivals {format %.3f $a}] $mean $top_min $top_max $offset]
+    if {$offset < $best_offset} {
+      set best $cell
+      set best_offset $offset
+    }
+  }
+  replace_cell $root $best
   lappend ::eco_clock_resized clkbuf_part_root
-  set after [eco_pin_arrivals $pins]
-  puts "eco_hold.tcl: clkbuf_part_root $master to $::env(ECO_PART_ROOT_CELL), partition clock pins (slow) $before to $after ns"
+  puts [format "eco_hold.tcl: clkbuf_part_root %s to %s, top sinks within %.3f ns of the partitions' mean leaf arrival (slow, before repair)" \
+          $master $best $best_offset]
 }
-repair_design
+# The test_mode tree is constant in both modes, so the timer gives it no slew
+# and repair leaves it; sign-off still holds its slew limit. Its single
+# drive buffers take the double drive, and its nets are routed again.
+proc eco_tree_buffers {port} {
+  set found {}
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return $found }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        lappend found $inst
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+set upsized 0
+foreach inst [eco_tree_buffers test_mode] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+  replace_cell [get_cells [$inst getName]] sg13g2_buf_2
+  lappend ::eco_clock_resized [$inst getName]
+  incr upsized
+}
+puts "eco_hold.tcl: $upsized buffers of the test_mode tree to sg13g2_buf_2"
+
+# Port nets under case analysis (test_mode, scan_en) keep their limits too,
+# with a tenth of the slew limit in hand for what sign-off extracts more
+repair_design -case_ports -slew_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement

@@ -69,3 +69,29 @@ report_clock_latency -scenes fast -digits 3 >> $report_dir/clock.rpt
 report_clock_skew -setup -scenes slow -digits 3 >> $report_dir/clock.rpt
 
 puts "report_routed.tcl: [join [split [string trim [exec cat $report_dir/wns.rpt]] \n] {, }]"
+
+# -----------------------------------------------------------------------------
+# Mean leaf arrival of clk (REPORT_LEAF_MEAN = 1, the partition's final
+# layout): the latest rising arrival at every register and SRAM clock pin,
+# from the clk pin, averaged. The top's routed repair balances its own sinks
+# against the partition pins' arrival plus this mean (flow/scripts/eco_hold.tcl).
+# -----------------------------------------------------------------------------
+if {[info exists ::env(REPORT_LEAF_MEAN)] && $::env(REPORT_LEAF_MEAN) eq "1"} {
+  report_worst_slack -max > /dev/null
+  set lates {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path in {NULL ""}} continue
+    lappend lates [expr {[$path arrival] * 1e9}]
+  }
+
+  if {[llength $lates] < 100} {
+    puts "report_routed.tcl: FAIL, only [llength $lates] clock sinks of clk have an arrival"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+  set stream [open $report_dir/leaf_mean.rpt w]
+  puts $stream [format "clk %.4f %d" $mean [llength $lates]]
+  close $stream
+  puts [format "report_routed.tcl: clk mean leaf arrival %.4f ns over %d sinks (slow)" $mean [llength $lates]]
+}

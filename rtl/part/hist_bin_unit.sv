@@ -82,9 +82,13 @@ module hist_bin_unit
       event_valid <= valid && in_range && bank_ok;
   end
 
+  // The address loads only with a valid slot; the merge reads it under
+  // event_valid alone.
   always_ff @(posedge clk) begin
-    event_addr <= addr;
-    event_half <= bin[0];
+    if (valid) begin
+      event_addr <= addr;
+      event_half <= bin[0];
+    end
   end
 
   assign slot_event = '{valid: event_valid, addr: event_addr, half: event_half};

@@ -36,10 +36,14 @@ module hist_lane_input
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
+  // The lanes load only with a valid row: every reader takes them under
+  // slot_valid (through accept), and the enable becomes a clock gate.
   always_ff @(posedge clk) begin
-    slot_row   <= pix_row;
-    lane_valid <= pix_valid;
-    lane_time  <= region_time;
+    if (pix_row_valid) begin
+      slot_row   <= pix_row;
+      lane_valid <= pix_valid;
+      lane_time  <= region_time;
+    end
   end
 
 endmodule

@@ -84,12 +84,16 @@ module hist_merge
       update_valid <= first;
   end
 
+  // A slot's update loads only with its event (update_valid implies it);
+  // the staging reads it under update_valid alone.
   always_ff @(posedge clk) begin
     for (int k = 0; k < BANK_SLOTS; k++) begin
-      update_addr[k]   <= slot_events[k].addr;
-      update_inc_lo[k] <= count_ones(members_lo[k]);
-      update_inc_hi[k] <= count_ones(members_hi[k]);
-      update_mp[k]     <= slot_mp[k];
+      if (slot_events[k].valid) begin
+        update_addr[k]   <= slot_events[k].addr;
+        update_inc_lo[k] <= count_ones(members_lo[k]);
+        update_inc_hi[k] <= count_ones(members_hi[k]);
+        update_mp[k]     <= slot_mp[k];
+      end
     end
   end
 

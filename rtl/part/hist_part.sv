@@ -318,6 +318,7 @@ module hist_part
       .shape_w       (shape_w[bank]),
       .shape_h       (shape_h[bank]),
       .accept        (accept),
+      .stage_valid   (slot_valid),
       .row_in_band   (slot_row[1:0]),
       .aligned_valid (aligned_valid),
       .aligned_time  (lane_time),

@@ -12,6 +12,7 @@ module hist_slot_select
   input  logic [1:0]            shape_w,
   input  logic [1:0]            shape_h,
   input  logic                  accept,
+  input  logic                  stage_valid,
   input  logic [1:0]            row_in_band,
   input  logic [LANES-1:0]      aligned_valid,
   input  time_t                 aligned_time [LANES],
@@ -127,10 +128,14 @@ module hist_slot_select
       mp_low = {row_in_band, 1'(BANK/2)};
   end
 
+  // Loaded only behind a valid row (stage_valid, which accept implies):
+  // the bin units read them under slot_valid alone.
   always_ff @(posedge clk) begin
-    mp_low_q      <= mp_low;
-    window_low_q  <= band_windows[mp_low];
-    window_high_q <= band_windows[BANK + 4];
+    if (stage_valid) begin
+      mp_low_q      <= mp_low;
+      window_low_q  <= band_windows[mp_low];
+      window_high_q <= band_windows[BANK + 4];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -166,8 +171,10 @@ module hist_slot_select
   end
 
   always_ff @(posedge clk) begin
-    slot_time <= lane_time;
-    upper_q   <= upper;
+    if (stage_valid) begin
+      slot_time <= lane_time;
+      upper_q   <= upper;
+    end
   end
 
   for (genvar slot = 0; slot < BANK_SLOTS; slot++) begin : g_window
