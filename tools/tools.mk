@@ -36,7 +36,11 @@ endef
 # -----------------------------------------------------------------------------
 # eqcheck wants its inputs one folder below its working folder, and the scan
 # outputs off both sides; scan_en is held at 0. The reference holds x where
-# the RTL leaves a value open, so those bits may take any value.
+# the RTL leaves a value open, so those bits may take any value. Where
+# gatesyn inferred clock gates (SYNTH_CLOCK_GATING_TOP = 1), its hints go in
+# beside the stages, the gates stand for enables, and test_mode is held at 0
+# as well: the scan swap joins their test enables to test_mode, which opens
+# every gate, and the scan shift simulation covers that mode.
 EQ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(7)
 
 define equivalence
@@ -45,6 +49,7 @@ define equivalence
 	  -o in/ref.v --findings in/ref.found $$(jq -r '.files[] | "$(CURDIR)/" + .' $(CURDIR)/$(6)) > ref.log 2>&1
 	python3 flow/scripts/drop_port.py $(3) scan_out $(2)/in/net.v
 	cp -r $(4) $(2)/in/stages
+	$(if $(filter 1,$(SYNTH_CLOCK_GATING_$(1))),cp -r $(dir $(4))hints $(2)/in/hints)
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -58,8 +63,8 @@ define equivalence
 	  "clock: ['$(5)']" \
 	  "reset: {$(8): 0}" \
 	  "reset_cycles: 2" \
-	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
+	  $(if $(filter 1,$(SYNTH_CLOCK_GATING_$(1))),"constants: {scan_en: 0$(comma) test_mode: 0}","constants: {scan_en: 0}") \
+	  $(if $(filter 1,$(SYNTH_CLOCK_GATING_$(1))),"hints: ['in/stages'$(comma) 'in/hints']","hints: ['in/stages']") \
 	  $(if $(filter 1,$(SYNTH_CLOCK_GATING_$(1))),"clock_gates: as_enables") \
 	  "budget_wall_s: 3600" \
 	  "threads: $(THREADS)" \
