@@ -30,6 +30,10 @@ TOP_EXTRACT_LEFS  := $(PART_EXTRACT_LEFS) $(PART)/views/hist_part.lef
 # partition worse than the partition alone.
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
+# The routed repair holds every pin a tenth under the slew limit (1 ns, the
+# cells' own and the specification's) on the extracted layout
+ECO_SLEW_LIMIT   := 1.0
+ECO_SLEW_MARGIN  := 10
 
 # Clock gates from the enables of registers in synthesis. The partition's
 # data registers load only behind their stage's valid bit, and each enable
@@ -213,7 +217,7 @@ $(PART)/eco/eco.odb: $(PART)/stamps/eco.sum
 	rm -rf $(PART)/eco
 	mkdir -p $(PART)/eco
 	ECO_IN=$(PART)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(PART)/eco ECO_SDC=constraints/hist_part_func.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(PART)/eco/eco.log)
 	grep "eco_hold.tcl" $(PART)/eco/eco.log
 	mv $@.tmp $@
@@ -435,7 +439,7 @@ $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.sum
 	mkdir -p $(TOP)/eco
 	ECO_IN=$(TOP)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc \
 	  ECO_PART_ROOT_CELLS="$(TOP_PART_ROOT_CELLS)" ECO_PART_LEAF_MEAN=$(PART)/reports/final/leaf_mean.rpt \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(TOP)/eco/eco.log)
 	grep "eco_hold.tcl" $(TOP)/eco/eco.log
 	mv $@.tmp $@

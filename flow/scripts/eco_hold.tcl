@@ -133,6 +133,79 @@ foreach inst [eco_tree_buffers test_mode] {
 }
 puts "eco_hold.tcl: $upsized buffers of the test_mode tree to sg13g2_buf_2"
 
+# Pins near their slew limit on the extracted layout. Repair below works on
+# estimated wires, which miss detours round the SRAMs: a routed 1,276 um net
+# of the test_mode tree read 1.006 ns at its driver and 1.098 ns at its load
+# against 1 ns. A buffer that drives such a pin takes the next drive up, and
+# the timer judges it again, for up to four rounds. Any other driver is
+# listed, and left to the repair below, as is a cell kept from change.
+set eco_slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set eco_drives {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc eco_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc eco_slow_drivers {limit} {
+  set drivers [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      set worst [expr {max($worst, [eco_pin_slew $pin])}]
+    }
+    if {$worst > $limit && $driver ne ""} { dict set drivers [$driver getName] $worst }
+  }
+  return $drivers
+}
+# Under case analysis the timer gives the constant nets no slew at all, so
+# the ports' case values are lifted while the slews are read, and set again.
+proc eco_free_cases {} {
+  set cases {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend cases [get_full_name $port] $value
+      unset_case_analysis $port
+    }
+  }
+  return $cases
+}
+proc eco_restore_cases {cases} {
+  foreach {port value} $cases {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+set eco_cases [eco_free_cases]
+puts "eco_hold.tcl: slews read with the case values of [dict keys $eco_cases] lifted"
+set eco_slew_resized 0
+for {set round 1} {$round <= 4} {incr round} {
+  report_worst_slack -max > /dev/null
+  set slow [eco_slow_drivers $eco_slew_limit]
+  if {[dict size $slow] == 0} break
+  set changed 0
+  dict for {name slew} $slow {
+    set master [[[$block findInst $name] getMaster] getName]
+    set at [lsearch -exact $eco_drives $master]
+    if {$at < 0 || $at == [llength $eco_drives] - 1 || [[$block findInst $name] isDoNotTouch]} {
+      puts [format "eco_hold.tcl: %s (%s) drives a pin at %.3f ns and is not resized here" $name $master $slew]
+      continue
+    }
+    set bigger [lindex $eco_drives [expr {$at + 1}]]
+    replace_cell [get_cells $name] $bigger
+    if {$name ni $::eco_clock_resized} { lappend ::eco_clock_resized $name }
+    puts [format "eco_hold.tcl: round %d, %s %s to %s (worst pin slew %.3f ns)" $round $name $master $bigger $slew]
+    incr changed
+    incr eco_slew_resized
+  }
+  if {$changed == 0} break
+}
+puts [format "eco_hold.tcl: %d buffers resized for slew on the extracted layout, %d drivers still over %.3f ns" \
+        $eco_slew_resized [dict size [eco_slow_drivers $eco_slew_limit]] $eco_slew_limit]
+eco_restore_cases $eco_cases
+
 # Port nets under case analysis (test_mode, scan_en) keep their limits too,
 # with a tenth of the slew limit in hand for what sign-off extracts more
 repair_design -case_ports -slew_margin 10
@@ -171,4 +244,8 @@ check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
 
 extract_corners $::env(ECO_DIR)/after
 puts "eco_hold.tcl: after, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+set eco_cases [eco_free_cases]
+report_worst_slack -max > /dev/null
+puts [format "eco_hold.tcl: after, %d drivers with a pin over %.3f ns of slew" [dict size [eco_slow_drivers $eco_slew_limit]] $eco_slew_limit]
+eco_restore_cases $eco_cases
 write_db $::env(ECO_OUT)
