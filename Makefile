@@ -43,14 +43,23 @@ SYNTH_CLOCK_GATING_hist_part := 1
 SYNTH_CLOCK_GATING_hist_top  := 0
 SYNTH_CLOCK_GATE_MAX_BITS    := 8
 
-# Drives that the top's routed repair may give the partition pins' tree root.
-# The partitions' mean leaf arrival must lie within 0.2 ns of every top
-# register and SRAM clock pin. The repair measures the top's sinks and the
-# partition pins on the layout it has, adds the partition's own mean leaf
-# arrival (build/hist_part/reports/final/leaf_mean.rpt), and keeps the drive
-# that puts the mean nearest the middle of the top's sinks. A fixed choice
-# (sg13g2_buf_8 in release 1.0.1) held for one layout only.
+# Drives that the top's routed repair may give the partition pins' tree root
+# and its two pair buffers. The partitions' mean leaf arrival must lie within
+# 0.2 ns of every top register and SRAM clock pin. The tree's stages are set
+# at the clock tree stage (PART_PIN_STAGES_MAX in flow/top/config.mk); the
+# repair then measures the top's sinks and the partition pins on the layout
+# it has, adds the partition's own mean leaf arrival
+# (build/hist_part/reports/final/leaf_mean.rpt), and keeps the drives that
+# put the mean nearest the middle of the top's sinks within the clock slew
+# limit. A fixed choice (sg13g2_buf_8 in release 1.0.1) held for one layout
+# only.
 TOP_PART_ROOT_CELLS := sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+TOP_PART_PAIR_CELLS := sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
+# The SDC's clock path transition limit, which the drives above must hold
+ECO_CLOCK_SLEW_LIMIT := 0.4
+# The stages ahead of the root, as the clock tree stage builds them
+TOP_PART_STAGE_CELL  := $(shell sed -n 's/^export PART_PIN_STAGE_CELL *= *//p' flow/top/config.mk)
+TOP_PART_STAGES_MAX  := $(shell sed -n 's/^export PART_PIN_STAGES_MAX *= *//p' flow/top/config.mk)
 
 # Scripts that shape the layout up to placement; later stages list their own
 FLOW_SCRIPTS := $(filter-out %/eco_hold.tcl %/report_routed.tcl %/write_views.tcl %/write_views_top.tcl %/view_grade.tcl %/part_antennas.tcl \
@@ -93,6 +102,8 @@ $(PART)/synth/hist_part.v: $(PART)/stamps/synth.sum
 # Partition: floorplan and global placement
 # -----------------------------------------------------------------------------
 PART_RESULTS := $(PART)/orfs/results/ihp-sg13g2/hist_part/base
+# The specification's die area goal of the partition, which the outline meets
+PART_DIE_GOAL := $(shell python3 -c "import tomllib; print(next(g['max'] for g in tomllib.load(open('signoff/hist_part.limits.toml', 'rb'))['goal'] if g['figure'] == 'die_area_um2'))")
 PART_LOGS    := $(PART)/orfs/logs/ihp-sg13g2/hist_part/base
 
 place-part: $(PART)/place/placed.def
@@ -105,7 +116,8 @@ $(PART)/place/global.def: $(PART)/stamps/global.sum
 	python3 flow/scripts/floorplan.py --level part --top hist_part --netlist $(PART)/synth/hist_part.v \
 	  --liberty $(CELL_SLOW) --sram-lef $(SRAM_LEF) --out $(PART)/floorplan \
 	  --utilisation $$(sed -n 's/^export PLAN_UTILISATION *= *//p' flow/part/config.mk) \
-	  --growth $$(sed -n 's/^export PLAN_GROWTH *= *//p' flow/part/config.mk)
+	  --growth $$(sed -n 's/^export PLAN_GROWTH *= *//p' flow/part/config.mk) \
+	  --max-die-area $(PART_DIE_GOAL)
 	rm -rf $(PART)/orfs $(PART)/place/global.*
 	mkdir -p $(PART_RESULTS) $(PART)/place
 	cp $(PART)/synth/hist_part.v $(PART_RESULTS)/1_2_yosys.v
@@ -391,7 +403,7 @@ route-top: $(TOP)/route/route.odb
 final-top: $(TOP)/final/hist_top.def
 
 $(TOP)/stamps/cts.sum: $(TOP)/place/placed.def FORCE
-	$(call stamp,$@,$(TOP)/place/placed.odb $(TOP)/place/placed.sdc $(TOP_LAYOUT))
+	$(call stamp,$@,$(TOP)/place/placed.odb $(TOP)/place/placed.sdc $(TOP_LAYOUT) $(PART)/reports/final/leaf_mean.rpt)
 
 $(TOP)/cts/cts.odb: $(TOP)/stamps/cts.sum
 	rm -rf $(TOP_PNR) $(TOP)/cts
@@ -431,14 +443,14 @@ $(TOP)/route/route.odb: $(TOP)/stamps/route.sum
 # Hold repair on the extracted routed layout
 $(TOP)/stamps/eco.sum: $(TOP)/route/route.odb FORCE
 	@mkdir -p $(TOP)/stamps
-	@echo "TOP_PART_ROOT_CELLS=$(TOP_PART_ROOT_CELLS)" > $(TOP)/stamps/eco_settings.txt
+	@echo "TOP_PART_ROOT_CELLS=$(TOP_PART_ROOT_CELLS) TOP_PART_PAIR_CELLS=$(TOP_PART_PAIR_CELLS) TOP_PART_STAGE_CELL=$(TOP_PART_STAGE_CELL) TOP_PART_STAGES_MAX=$(TOP_PART_STAGES_MAX) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT)" > $(TOP)/stamps/eco_settings.txt
 	$(call stamp,$@,$(TOP)/route/route.odb $(ECO_SCRIPTS) $(CONSTRAINTS) $(TOP)/stamps/eco_settings.txt $(PART)/reports/final/leaf_mean.rpt)
 
 $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.sum
 	rm -rf $(TOP)/eco
 	mkdir -p $(TOP)/eco
 	ECO_IN=$(TOP)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc \
-	  ECO_PART_ROOT_CELLS="$(TOP_PART_ROOT_CELLS)" ECO_PART_LEAF_MEAN=$(PART)/reports/final/leaf_mean.rpt \
+	  ECO_PART_ROOT_CELLS="$(TOP_PART_ROOT_CELLS)" ECO_PART_PAIR_CELLS="$(TOP_PART_PAIR_CELLS)" ECO_PART_STAGE_CELL=$(TOP_PART_STAGE_CELL) ECO_PART_STAGES_MAX=$(TOP_PART_STAGES_MAX) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_PART_LEAF_MEAN=$(PART)/reports/final/leaf_mean.rpt \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(TOP)/eco/eco.log)
 	grep "eco_hold.tcl" $(TOP)/eco/eco.log

@@ -76,28 +76,140 @@ if {[info exists ::env(ECO_PART_ROOT_CELLS)] && $::env(ECO_PART_ROOT_CELLS) ne "
   set top_min [tcl::mathfunc::min {*}$top_lates]
   set top_max [tcl::mathfunc::max {*}$top_lates]
 
-  set root [get_cells clkbuf_part_root]
+  # Stages ahead of the root first: the clock tree stage counted them on
+  # placement estimates, and the routed top sinks may have moved since. A
+  # stage goes in (or out) next to the root while that brings the mean
+  # nearer the middle of the top's sinks; only the stages' own short nets
+  # change.
+  proc eco_part_mean {pins leaf_mean} {
+    report_worst_slack -max > /dev/null
+    set arrivals [lmap pin $pins {eco_late_arrival [get_pins $pin]}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $leaf_mean}]
+  }
+  proc eco_last_stage {} {
+    set net [[[[ord::get_db_block] findInst clkbuf_part_root] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clkbuf_part_stage* [[$iterm getInst] getName]]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
+  }
+  proc eco_stage_count {} {
+    set count 0
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_part_stage* [$inst getName]]} { incr count }
+    }
+    return $count
+  }
+  proc eco_add_stage {} {
+    set block [ord::get_db_block]
+    set root  [$block findInst clkbuf_part_root]
+    set cell  [[ord::get_db] findMaster $::env(ECO_PART_STAGE_CELL)]
+    set index 0
+    while {[$block findInst clkbuf_part_stage$index] ne "NULL"} { incr index }
+    set input [[$root findITerm A] getNet]
+    lassign [$root getLocation] x y
+    set inst [odb::dbInst_create $block $cell clkbuf_part_stage$index]
+    $inst setLocation [expr {$x - ([eco_stage_count] + 1) * [$cell getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block clkbuf_part_stage${index}_net]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $output
+  }
+  proc eco_remove_stage {} {
+    set stage [eco_last_stage]
+    if {$stage eq ""} { return 0 }
+    set root  [[ord::get_db_block] findInst clkbuf_part_root]
+    set input [[$stage findITerm A] getNet]
+    set output [[$stage findITerm X] getNet]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $input
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    return 1
+  }
   set pins {u_part0/clk u_part1/clk u_part2/clk u_part3/clk}
-  set master [get_property $root ref_name]
+  set middle [expr {($top_min + $top_max) / 2.0}]
+  set stages_before [eco_stage_count]
+  set mean [eco_part_mean $pins $leaf_mean]
+  if {$mean < $middle} {
+    while {[eco_stage_count] < $::env(ECO_PART_STAGES_MAX)} {
+      eco_add_stage
+      set next [eco_part_mean $pins $leaf_mean]
+      if {abs($next - $middle) >= abs($mean - $middle)} {
+        eco_remove_stage
+        break
+      }
+      set mean $next
+    }
+  } else {
+    while {[eco_last_stage] ne ""} {
+      eco_remove_stage
+      set next [eco_part_mean $pins $leaf_mean]
+      if {abs($next - $middle) >= abs($mean - $middle)} {
+        eco_add_stage
+        break
+      }
+      set mean $next
+    }
+  }
+  set mean [eco_part_mean $pins $leaf_mean]
+  puts [format "eco_hold.tcl: %d stages ahead of clkbuf_part_root (%d from the clock tree stage), partitions' mean leaf arrival %.3f ns, top sinks %.3f to %.3f ns" \
+          [eco_stage_count] $stages_before $mean $top_min $top_max]
+
+  # Root and pair drives together; a pair of drives whose clock nets break
+  # the clock slew limit less the margin is not taken.
+  set clock_slew_limit [expr {$::env(ECO_CLOCK_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  proc eco_tree_slew {names} {
+    set worst 0.0
+    foreach name $names {
+      set net [[[[ord::get_db_block] findInst $name] findITerm X] getNet]
+      foreach iterm [$net getITerms] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    return $worst
+  }
+  set tree {clkbuf_part_root clkbuf_part_west clkbuf_part_east}
+  set masters [lmap name $tree {get_property [get_cells $name] ref_name}]
   set best ""
   set best_offset 1e9
   foreach cell $::env(ECO_PART_ROOT_CELLS) {
-    replace_cell $root $cell
-    report_worst_slack -max > /dev/null
-    set arrivals [lmap pin $pins {eco_late_arrival [get_pins $pin]}]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $leaf_mean}]
-    set offset [expr {max(abs($top_max - $mean), abs($mean - $top_min))}]
-    puts [format "eco_hold.tcl: root %s, partition pins %s ns, partitions' mean leaf arrival %.3f ns, top sinks %.3f to %.3f ns, farthest %.3f ns" \
-            $cell [lmap a $arrivals {format %.3f $a}] $mean $top_min $top_max $offset]
-    if {$offset < $best_offset} {
-      set best $cell
-      set best_offset $offset
+    foreach pair $::env(ECO_PART_PAIR_CELLS) {
+      replace_cell [get_cells clkbuf_part_root] $cell
+      replace_cell [get_cells {clkbuf_part_west clkbuf_part_east}] $pair
+      report_worst_slack -max > /dev/null
+      set arrivals [lmap pin $pins {eco_late_arrival [get_pins $pin]}]
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $leaf_mean}]
+      set offset [expr {max(abs($top_max - $mean), abs($mean - $top_min))}]
+      set slew [eco_tree_slew $tree]
+      set fits [expr {$slew <= $clock_slew_limit}]
+      puts [format "eco_hold.tcl: root %s, pairs %s, partition pins %s ns, partitions' mean leaf arrival %.3f ns, top sinks %.3f to %.3f ns, farthest %.3f ns, clock slew %.3f ns%s" \
+              $cell $pair [lmap a $arrivals {format %.3f $a}] $mean $top_min $top_max $offset $slew [expr {$fits ? "" : " (over the limit)"}]]
+      if {$fits && $offset < $best_offset - 0.002} {
+        set best [list $cell $pair]
+        set best_offset $offset
+      }
     }
   }
-  replace_cell $root $best
-  lappend ::eco_clock_resized clkbuf_part_root
-  puts [format "eco_hold.tcl: clkbuf_part_root %s to %s, top sinks within %.3f ns of the partitions' mean leaf arrival (slow, before repair)" \
-          $master $best $best_offset]
+  if {$best eq ""} {
+    set best [list [lindex $masters 0] [lindex $masters 1]]
+    puts "eco_hold.tcl: no drive of the partition pins' tree holds the clock slew limit; the tree keeps its cells"
+  }
+  replace_cell [get_cells clkbuf_part_root] [lindex $best 0]
+  replace_cell [get_cells {clkbuf_part_west clkbuf_part_east}] [lindex $best 1]
+  lappend ::eco_clock_resized {*}$tree
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_part_stage* [$inst getName]]} { lappend ::eco_clock_resized [$inst getName] }
+  }
+  puts [format "eco_hold.tcl: clkbuf_part_root %s to %s, pairs %s to %s, top sinks within %.3f ns of the partitions' mean leaf arrival (slow, before repair)" \
+          [lindex $masters 0] [lindex $best 0] [lindex $masters 1] [lindex $best 1] $best_offset]
 }
 # The test_mode tree is constant in both modes, so the timer gives it no slew
 # and repair leaves it; sign-off still holds its slew limit. Its single

@@ -145,17 +145,34 @@ def plan_part(args, counts, areas):
     # Rounded down: the SRAM stack's own snapping adds up to a row
     front_h = snap(front_h, ROW_H)
 
-    # Stack from the south: B0 R0, B1 MX, C12, B2 R0, B3 MX, north channel.
-    sram_x = snap(WEST_CHANNEL, SITE_W, up=True)
-    b0_y = snap(front_h + SRAM_HALO, ROW_H, up=True)
-    b1_y = snap(b0_y + sram_h + PAIR_GAP, MFG, up=True)
-    b2_y = snap(b1_y + sram_h + BANK_CHANNEL, ROW_H, up=True)
-    b3_y = snap(b2_y + sram_h + PAIR_GAP, MFG, up=True)
-    core_h = snap(b3_y + sram_h + SRAM_HALO + NORTH_CHANNEL, ROW_H, up=True)
-    stack = [(sram_x, b0_y, "R0"), (sram_x, b1_y, "MX"), (sram_x, b2_y, "R0"), (sram_x, b3_y, "MX")]
+    def outline(front_h):
+        # Stack from the south: B0 R0, B1 MX, C12, B2 R0, B3 MX, north channel.
+        sram_x = snap(WEST_CHANNEL, SITE_W, up=True)
+        b0_y = snap(front_h + SRAM_HALO, ROW_H, up=True)
+        b1_y = snap(b0_y + sram_h + PAIR_GAP, MFG, up=True)
+        b2_y = snap(b1_y + sram_h + BANK_CHANNEL, ROW_H, up=True)
+        b3_y = snap(b2_y + sram_h + PAIR_GAP, MFG, up=True)
+        core_h = snap(b3_y + sram_h + SRAM_HALO + NORTH_CHANNEL, ROW_H, up=True)
+        stack = [(sram_x, b0_y, "R0"), (sram_x, b1_y, "MX"), (sram_x, b2_y, "R0"), (sram_x, b3_y, "MX")]
+        die_w = snap(core_w + 2 * PART_MARGIN_X, SITE_W, up=True)
+        die_h = snap(core_h + 2 * PART_MARGIN_Y, ROW_H, up=True)
+        return sram_x, b0_y, b1_y, b2_y, b3_y, core_h, stack, die_w, die_h
 
-    die_w = snap(core_w + 2 * PART_MARGIN_X, SITE_W, up=True)
-    die_h = snap(core_h + 2 * PART_MARGIN_Y, ROW_H, up=True)
+    sram_x, b0_y, b1_y, b2_y, b3_y, core_h, stack, die_w, die_h = outline(front_h)
+    # The die area goal binds before the utilisation target: the front region
+    # gives up whole rows until the die meets it, and the utilisation rises.
+    rows_given_up = 0
+    while args.max_die_area and die_w * die_h > args.max_die_area:
+        if front_h - ROW_H < FRONT_MIN:
+            sys.exit("floorplan.py: no outline with a front region of %.0f um meets a die of %.0f um2"
+                     % (FRONT_MIN, args.max_die_area))
+        front_h = snap(front_h - ROW_H, ROW_H)
+        rows_given_up += 1
+        sram_x, b0_y, b1_y, b2_y, b3_y, core_h, stack, die_w, die_h = outline(front_h)
+    if rows_given_up:
+        print("floorplan.py: %d rows of the front region given up for the die area goal of %.0f um2"
+              % (rows_given_up, args.max_die_area))
+
     core = (PART_MARGIN_X, PART_MARGIN_Y, PART_MARGIN_X + core_w, PART_MARGIN_Y + core_h)
 
     # Keep-outs, halos and the side channel, in die coordinates.
@@ -181,6 +198,8 @@ def plan_part(args, counts, areas):
         "die_um": [die_w, die_h],
         "core_um": list(core),
         "front_region_um": front_h,
+        "front_rows_given_up": rows_given_up,
+        "max_die_area_um2": args.max_die_area,
         "sram_um": [sram_w, sram_h],
     }
 
@@ -284,6 +303,8 @@ def main():
     parser.add_argument("--part-lef")
     parser.add_argument("--utilisation", type=float, default=0.50)
     parser.add_argument("--growth", type=float, default=1.0)
+    parser.add_argument("--max-die-area", type=float, default=0.0,
+                        help="partition: largest die in um2 (0: no bound)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

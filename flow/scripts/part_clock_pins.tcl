@@ -102,5 +102,93 @@ foreach name $old_nets {
   remove_unloaded $block $name
 }
 
+# Balance against the top's own sinks. The tree builder balances the top's
+# registers to the partition pins plus the partitions' own clock latency,
+# which the clock gates of the partition lengthen, and the H tree above
+# reaches the pins sooner than the builder's path did. Buffer stages go in
+# ahead of the root, as many as bring the partitions' mean leaf arrival (the
+# four pins' mean plus the partition's own mean leaf arrival, from its final
+# report) nearest the middle of the top sinks' latest arrivals, timed on
+# this placement; the routed repair then picks the root and pair drives
+# on the extracted layout.
+proc part_pin_late {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path in {NULL ""}} { return "" }
+  return [expr {[$path arrival] * 1e9}]
+}
+proc part_pin_stages {block source count} {
+  set root  [$block findInst clkbuf_part_root]
+  set input [[$root findITerm A] getNet]
+  # Take out the stages of the last try
+  set index 0
+  while {[set inst [$block findInst clkbuf_part_stage$index]] ne "NULL"} {
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr index
+  }
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $source
+  set cell  [[ord::get_db] findMaster $::env(PART_PIN_STAGE_CELL)]
+  lassign [$root getLocation] x y
+  set input $source
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [odb::dbInst_create $block $cell clkbuf_part_stage$index]
+    $inst setLocation [expr {$x - ($index + 1) * [$cell getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block clkbuf_part_stage${index}_net]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    set input $output
+  }
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $input
+}
+if {[info exists ::env(PART_LEAF_MEAN)] && $::env(PART_LEAF_MEAN) ne ""} {
+  set stream [open $::env(PART_LEAF_MEAN)]
+  set fields [split [string trim [read $stream]]]
+  close $stream
+  if {[lindex $fields 0] ne "clk" || ![string is double -strict [lindex $fields 1]]} {
+    error "part_clock_pins.tcl: cannot read $::env(PART_LEAF_MEAN)"
+  }
+  set leaf_mean [lindex $fields 1]
+  set_propagated_clock [all_clocks]
+  source constraints/grade.tcl
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set top_lates {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[string match u_part* [get_full_name $pin]]} continue
+    set late [part_pin_late $pin]
+    if {$late ne ""} { lappend top_lates $late }
+  }
+  if {[llength $top_lates] < 10} {
+    error "part_clock_pins.tcl: only [llength $top_lates] top clock sinks have an arrival"
+  }
+  set top_min [tcl::mathfunc::min {*}$top_lates]
+  set top_max [tcl::mathfunc::max {*}$top_lates]
+  set best_count 0
+  set best_offset 1e9
+  for {set count 0} {$count <= $::env(PART_PIN_STAGES_MAX)} {incr count} {
+    part_pin_stages $block $source $count
+    estimate_parasitics -placement
+    report_worst_slack -max > /dev/null
+    set arrivals [lmap name {u_part0/clk u_part1/clk u_part2/clk u_part3/clk} {part_pin_late [get_pins $name]}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $leaf_mean}]
+    set offset [expr {max(abs($top_max - $mean), abs($mean - $top_min))}]
+    puts [format "part_clock_pins.tcl: %d stages, partition pins %s ns, partitions' mean leaf arrival %.3f ns, top sinks %.3f to %.3f ns, farthest %.3f ns" \
+            $count [lmap a $arrivals {format %.3f $a}] $mean $top_min $top_max $offset]
+    if {$offset < $best_offset - 0.005} {
+      set best_count $count
+      set best_offset $offset
+    }
+  }
+  part_pin_stages $block $source $best_count
+  estimate_parasitics -placement
+  puts [format "part_clock_pins.tcl: %d stages of %s ahead of clkbuf_part_root, top sinks within %.3f ns of the partitions' mean leaf arrival (placement estimate)" \
+          $best_count $::env(PART_PIN_STAGE_CELL) $best_offset]
+}
+
 global_connect
 puts "part_clock_pins.tcl: partition clock pins on clkbuf_part_root, fed from [$source getName]"

@@ -75,6 +75,12 @@ export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts_top.tcl
+# The partition pins' tree takes buffer stages ahead of its root until the
+# partitions' mean leaf arrival meets the top's own sinks
+# (flow/scripts/part_clock_pins.tcl)
+export PART_LEAF_MEAN         = $(PART)/reports/final/leaf_mean.rpt
+export PART_PIN_STAGE_CELL    = sg13g2_buf_2
+export PART_PIN_STAGES_MAX    = 8
 export RESET_LOAD             = u_part0 rst_n
 
 export SKIP_REPORT_METRICS    = 1
