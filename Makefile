@@ -534,9 +534,24 @@ bench:
 
 # Reference model against its hand-worked cases, and the committed cases
 # against their generator
-test:
+test: unit-bin
 	python3 -m pytest -q tests/test_model.py
 	python3 model/gen_cases.py --check
+
+# The bin unit's range, bin and word for every time against windows above
+# and below the limit, at each width and height code; then the same bench on
+# a copy whose range test lets a late window fold early times in (the
+# mutant that the top's bench leaves), which it must fail.
+.PHONY: unit-bin
+unit-bin:
+	tests/unit/run_bin_unit.sh 1
+	mkdir -p build/unit
+	sed "s/2'd2:    in_range = !diff\[12\] \&\& !diff\[11\];/2'd2:    in_range = !diff[11];/" \
+	  rtl/part/hist_bin_unit.sv > build/unit/hist_bin_unit_fold.sv
+	! cmp -s rtl/part/hist_bin_unit.sv build/unit/hist_bin_unit_fold.sv
+	! tests/unit/run_bin_unit.sh 1 build/unit/hist_bin_unit_fold.sv > build/unit/bin_unit_fold.log 2>&1
+	grep -q "^FAIL" build/unit/bin_unit_fold.log
+	@echo "unit-bin: the bench passes on the design and fails on the folded copy"
 
 # Sign-off groups that need only the sources, one output folder each
 .PHONY: ci ci-design-part ci-design-top
