@@ -47,6 +47,9 @@ top_balance        hist_top   GDS, flat timing       +0.563     0         +0.099
 release_1_0_1      hist_part  clean clone, release   +0.577     0         +0.069    3,043      0      858,229
 release_1_0_1      hist_top   clean clone, release   +0.407     0         +0.098    134        0      385,313
 power_recovery     hist_part  trials, not released   +0.277     0         +0.102    -          -      870,278
+clock_enables      hist_part  GDS, sign-off (8)      +0.270     0         +0.102    -          0      870,494
+release_1_1        hist_part  clean clone, release   +0.190     0         +0.100    2,966      0      870,768
+release_1_1        hist_top   clean clone, release   +0.117     0         +0.098    131        0      395,623
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the
@@ -60,3 +63,5 @@ reset tree; also the first run of record clock_trunks. Flow figures.
 (5) The reset tree built after global placement and left to repair.
 (6) The same tree with its two lower levels kept from repair.
 (7) Counts per rule in the record.
+(8) The first layout of the clock enables, with the outline four rows taller;
+sign-off's figures of the partition.

@@ -1,0 +1,452 @@
+.. ----------------------------------------------------------------------------
+.. release_1_1.rst : run release_1_1, make signoff from a clean clone
+.. ----------------------------------------------------------------------------
+
+=====================================================
+Run release_1_1: make signoff from a clean clone
+=====================================================
+
+Release 1.1 recovers power at the same function, clocks and targets: the
+partition's data registers load only behind their stage's valid bit (run
+clock_enables). It was built from a fresh clone of commit 1c145f1, with an
+empty build folder (a link to a new folder under ``/var/cache``) and an
+empty home, on the 15-core, 47 GB host. The command was::
+
+    make signoff THREADS=8 SIGNOFF_FLAGS=--record
+
+The run wrote its figures to ``runs/signoff.csv`` with ``--record`` (commit
+81104f8 carries them). The release bars ran on each level from a clone of
+81104f8 placed beside the locked limits, with that build folder and their
+own output folders::
+
+    signoff run signoff/hist_part.toml --release --out build/signoff/hist_part_release
+    signoff run signoff/hist_top.toml --release --out build/signoff/hist_top_release
+
+Commits after 1c145f1 change only documents, records, the pending list and
+the figures in ``runs/signoff.csv``. Release 1.0.1 stays buildable from its
+own commit (README, section Release 1.0.1).
+
+**Outcome in short.** The sign-off command passes both levels in full.
+The project's own checks find two misses, both listed below and in
+``signoff/pending``: flat timing puts the top's sinks up to 0.203 ns (slow)
+and 0.243 ns (fast) from the partitions' mean leaf arrival, against 0.2 ns,
+and the partition has three short stretches of clock trunk without the
+wide rule. The area target is not met.
+
+Stages
+======
+
+The time of each stage, read from the time stamps of its results, is given
+in the following table. The run started at 17:06:26 UTC. The partition and
+top sign-off checks of run clock_enables shared the host for its first
+twenty minutes, and a CI run of the same commit and the release bars shared
+it later.
+
+======================================  ==========  ==========
+Stage                                   Ended       Took
+======================================  ==========  ==========
+hist_part synthesis                     17:06:31    0:05
+hist_part floorplan to placement        17:07:00    0:29
+hist_part clock tree                    17:07:16    0:16
+hist_part global and detailed route     17:08:12    0:56
+hist_part routed repair                 17:09:09    0:57
+hist_part fill, report, GDS             17:09:25    0:16
+hist_part graded views, both modes      17:11:06    1:41
+hist_top synthesis                      17:12:35    1:29
+hist_top placement                      17:12:50    0:15
+hist_top clock tree                     17:13:02    0:12
+hist_top global and detailed route      17:13:22    0:20
+hist_top routed repair                  17:13:44    0:22
+hist_top fill, report, GDS              17:13:59    0:15
+Hand-off folder, views, SDC             17:21:59    8:00
+Sign-off, hist_part                     17:39:23    17:24
+Sign-off, hist_top                      17:59:21    19:58
+Own checks                              18:59:28    60:07
+======================================  ==========  ==========
+
+Times are in minutes and seconds.
+
+Sign-off
+========
+
+Both levels signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS hist_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hist_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The clone of the build lay where the locked limits are not found, so the
+sign-off command's lock check printed N/A there; ``signoff lock`` in the
+project passes (26 locked files, no pending row off the locked list), and
+the release bars below ran beside the locked limits and compared them.
+
+The release bars, run beside the locked limits and each other (18:07:09 to
+18:25:51 for the partition, to 18:28:24 for the top, while the own checks
+ran), passed both levels, the lock and the record included:
+
+.. code-block:: text
+
+   SIGNOFF PASS hist_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hist_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The own checks (``make own-checks``) ended as follows (excerpt):
+
+.. code-block:: text
+
+   xcheck: PASS, 3 seeds
+   scan hist_part: 32 chains, 7433 scan flops, 0 on no chain
+   scan hist_part: PASS
+   scan hist_top: 144 chains, 33173 scan flops, 0 on no chain
+   scan hist_top: PASS
+   clock_nets: 941 clock nets above the leaf level, 3 exceptions
+     clknet_2_0_0_clk: 5.39 um on Metal5 without the wide rule at (757.86 1781.64)
+     clknet_2_0_0_clk: 5.39 um on Metal5 without the wide rule at (763.25 1781.22)
+     clknet_8_4__f_clk: 10.08 um on Metal4 without the wide rule at (104.23 1332.66)
+   clock_nets: FAIL, 3 exceptions
+   clock_nets: 163 clock nets above the leaf level, 0 exceptions
+   clock_nets: PASS
+   flat_timing func slow: clk   33164 sinks, insertion 2.559 to 3.422 ns, skew 0.482 ns (latest arrivals), early to late 0.862 ns
+   flat_timing func slow: clk   partitions' mean leaf arrival 3.214 ns, top sinks within 0.203 ns
+                          (g_stats[3].u_stats.u_sram.u_macro/A_CLK), their latest arrivals 3.012 to 3.246 ns
+   flat_timing func slow: clk   4 top sinks beyond 0.200 ns of the mean
+   flat_timing func slow: partition clock pins u_part0 1.205, u_part1 1.215, u_part2 1.219, u_part3 1.232, spread 0.027 ns
+   flat_timing func slow: FAIL, 1 misses
+   flat_timing func fast: clk   33164 sinks, insertion 1.023 to 1.545 ns, skew 0.367 ns (latest arrivals), early to late 0.522 ns
+   flat_timing func fast: clk   partitions' mean leaf arrival 1.421 ns, top sinks within 0.243 ns
+                          (u_perf.slot_high[1]$_DFF_PP0_/CLK), their latest arrivals 1.178 to 1.346 ns
+   flat_timing func fast: clk   1054 top sinks beyond 0.200 ns of the mean
+   flat_timing func fast: worst hold slack 0.098 ns
+   flat_timing shift slow: worst setup slack 0.122 ns
+   flat_timing: FAIL, 4 of 4 sessions
+   handoff_sta: PASS
+   view_check: PASS, no view optimistic by more than 10.0 ps
+   pin_reach: PASS
+   VDD      39     39      4.967     0.414       0.061  clkbuf_0__00758_ at (1659.8, 2767.4)
+   VSS      40     40      5.083     0.424       0.066  u_link_fifo.g_entry\[15\].u_gate.u_cell at (1646.9, 2771.1)
+   ir_edges: PASS
+   ir: VDD 0.095 + 0.103 = 0.198%, at most 3%
+   ir: VSS 0.066 + 0.075 = 0.141%, at most 3%
+   utilisation: 50.9% (870769 um2 of cells over 2313485 um2 of core less 602601 um2 of SRAM), 49.0% to 51.0%
+   channels: u_part0 to u_part1 29.76 um, at most 30 um
+   targets: PASS
+   check_antenna: PASS hist_part: 0 items
+   check_antenna: PASS hist_top: 0 items
+
+The command ended with ``make`` exit 2 at 18:59:28, 1 h 53 min after it
+started: ``make -k own-checks`` ran every check, and the two that failed
+(clock nets of the partition, flat timing) stopped it. The hand-off timing
+agreed with sign-off within 0.3 ps at the partition and 5.2 ps at the top.
+The view check found no port of either level's views better than flat
+timing (largest difference +0.0 ps) and equal clock latencies; grouped by
+port, the views are pessimistic by up to 1.9 ps (partition) and 14.8 ps
+(top). The edge-fed IR analysis counted 101.05 mW, the partitions'
+4 x 21.44 mW among it. The pin and strap tables of the integration notes,
+written again from this run's LEF views (``make doc-figures
+FIGURES_RUN=release_1_1``), changed only in the run they name.
+
+The worst slacks of sign-off, in ns, are given in the following table.
+
+==============================  =================  ===========================================================
+Check                           Slack (ns)         Path
+==============================  =================  ===========================================================
+hist_part setup, slow           +0.190             ``g_bank[2].u_staging.entry_valid[1]`` to ``entry_cnt_lo[1][7]``
+hist_part hold, fast            +0.100             mask count, ``g_count_row[2]`` to ``g_count_row[3]`` lane 28, ``SCD``
+hist_part recovery / removal    +1.874 / +0.446
+hist_top setup ``func``, slow   +0.514             ``g_stats[1]`` SRAM ``A_DOUT[31]`` to ``read_data[31]``
+hist_top setup ``shift``, slow  +0.117             ``scan_en`` to ``u_ahb_bridge.hs_wdata[5]``, ``SCE`` pin
+hist_top hold, fast             +0.098             ``g_stats[3].u_stats.write_addr[5]`` to the SRAM
+hist_top output hold, fast      +0.139             ``dl_data[49]``
+hist_top recovery / removal     +5.137 / +0.399
+==============================  =================  ===========================================================
+
+Sign-off's IR drop is 0.095 % on ``VDD`` and 0.066 % on ``VSS`` at the
+partition, and 0.103 % and 0.075 % at the top. Coverage is 100 % of lines
+and branches at both levels. The mutant draws catch 100 % and 90 %
+(control) at the partition and 86.7 % and 100 % at the top, against 85 %
+and 70 %; the top's survivors are discussed below.
+
+Release 1.0.1 against release 1.1
+=================================
+
+Cells by class, partition
+-------------------------
+
+Classes come from the routed DEF through ``scripts/netlist_dump.tcl`` and
+``scripts/cell_origins.py``; release 1.0.1's are those of its layout
+rebuilt in run power_recovery, whose slacks and power equal run
+release_1_0_1's. The four SRAMs (602,601 um2) are left out.
+
+================================  =================  =================
+Class                             1.0.1 cells, um2   1.1 cells, um2
+================================  =================  =================
+register                          7,433   472,370    7,433   472,453
+synthesized logic                 27,505  266,891    27,183  264,028
+repair: setup buffers             4,224   31,854     4,508   35,009
+repair: slew and capacitance      2,340   18,847     2,361   19,412
+repair: fanout                    1,410   10,364     1,329   9,798
+clock gate                        257     7,927      587     18,106
+clock tree                        1,473   15,255     1,614   17,460
+tie cell                          1,625   11,794     1,609   11,677
+setup: rebuilt logic              725     7,241      655     6,196
+reset tree                        570     5,804      570     5,804
+hold                              441     4,910      550     5,857
+port buffer                       583     4,734      589     4,663
+antenna diode                     44      240        56      305
+all, fill aside                   48,630  858,229    49,044  870,768
+================================  =================  =================
+
+The 330 clock gates that synthesis draws from the new enables add 10,179
+um2, and the larger tree 2,205 um2 more; the total rises by 12,539 um2
+(+1.5 %). The picture ``doc/images/hist_part_repair_buffers_1_1.png``
+(2 um a pixel, the lanes at the bottom) shows the repair buffers of this
+layout, as the one of run power_recovery does for release 1.0.1; the
+routed pictures ``doc/images/hist_part_routed.png`` and
+``doc/images/hist_top_routed.png`` are of this run (``make images``).
+
+Cells by class, top (own cells)
+-------------------------------
+
+================================  =================  =================
+Class                             1.0.1 cells, um2   1.1 cells, um2
+================================  =================  =================
+register                          3,441   218,933    3,441   218,982
+synthesized logic                 7,823   70,907     7,841   70,905
+repair: slew and capacitance      2,166   19,900     2,074   21,704
+repair: setup buffers             1,672   12,325     1,526   12,726
+repair: fanout                    295     2,177      345     2,947
+hold                              994     12,068     1,767   17,661
+port buffer                       2,096   16,150     2,086   17,288
+antenna diode                     2,715   14,778     2,725   14,833
+tie cell                          1,263   9,166      1,280   9,290
+clock tree                        577     6,958      590     7,265
+reset tree, clock gates, rebuilt  160     1,951      167     2,024
+all, fill aside                   23,202  385,313    23,842  395,623
+================================  =================  =================
+
+The top takes 773 more hold cells (5,593 um2); their cause was not traced
+in this run.
+
+Power at the bench workload, typical corner
+-------------------------------------------
+
+By class, from sign-off's power check (partition split by
+``scripts/cell_origins.py``); leakage is part of each class and given
+apart.
+
+==============================  ==========  ==========
+Class                           1.0.1 (mW)  1.1 (mW)
+==============================  ==========  ==========
+Partition: registers            21.498      12.873
+Partition: clock tree           8.490       7.774
+Partition: combinational        0.214       0.202
+Partition: repair and ports     0.192       0.196
+Partition: SRAM                 0.393       0.393
+Partition: of it leakage        0.012       0.012
+Partition: total                30.787      21.438
+Block: total                    138.36      101.05
+==============================  ==========  ==========
+
+The units that the change reaches fell from 13.30 mW to 3.78 mW (merge
+4.099 to 0.876, slot selection 3.725 to 1.136, bin units 2.992 to 1.415,
+lane input 2.486 to 0.348); the staging (5.482 mW) and the banks
+(6.705 mW) are now the largest.
+
+Outline and die
+---------------
+
+==============================  ===========================  ===========================
+Figure                          1.0.1                        1.1
+==============================  ===========================  ===========================
+Partition outline               935.52 x 2506.14 um          935.52 x 2506.14 um
+Partition die area              2,344,544 um2                2,344,544 um2
+Utilization, core less SRAMs    50.2 %                       50.9 %
+Top outline                     3892.32 x 2929.50 um         3892.32 x 2929.50 um
+Top die area                    11,402,551 um2               11,402,551 um2
+Channels between partitions     29.76 um                     29.76 um
+==============================  ===========================  ===========================
+
+The outline was drawn again from the new netlist, at 50 % of the core less
+the SRAMs with the planned growth. The clock gates' area made it four rows
+taller (2,358,700 um2, over the specification's goal of 2,345,000 um2 for
+the partition); the floorplan now gives up front rows until the die meets
+that goal, which returns the outline of release 1.0.1. The cell area did
+not fall, so no smaller outline holds it at 50 %; utilization rises to
+50.9 %, within the point that the target allows. Both dies stay under the
+locked goals.
+
+Targets
+=======
+
+Every target of release 1.0.1, at both levels, against its figure in
+release 1.0.1 and in this run (sign-off unless the row names an own check),
+is given in the following table. Misses are marked.
+
+=====================================================  ===================  ===============================  ===============================
+Target                                                 Limit                1.0.1                            1.1
+=====================================================  ===================  ===============================  ===============================
+Setup, slow, partition / top ``func`` / top ``shift``  >= 0                 +0.577 / +0.564 / +0.407 ns      +0.190 / +0.514 / +0.117 ns
+Hold, fast, partition / top                            >= 0                 +0.069 / +0.098 ns               +0.100 / +0.098 ns
+Recovery / removal, partition                          >= 0                 +1.277 / +0.646 ns               +1.874 / +0.446 ns
+Recovery / removal, top                                >= 0                 +5.319 / +0.531 ns               +5.137 / +0.399 ns
+Partition insertion / skew (sign-off figures)          2.7 / 0.3 ns         1.579 / 0.212 ns                 1.831 / 0.291 ns
+Block insertion / skew, flat, slow                     5.1 / 0.6 ns         2.733 / 0.412 ns                 3.422 / 0.482 ns
+Block insertion / skew, flat, fast                     5.1 / 0.6 ns         1.235 / 0.266 ns                 1.545 / 0.367 ns
+Top sinks from partitions' mean leaf, slow / fast      0.2 ns               0.143 / 0.111 ns                 **0.203 / 0.243 ns (miss)**
+Partition clock pins, spread, slow / fast              0.1 ns               0.035 / 0.028 ns                 0.027 / 0.015 ns
+Clock nets above the leaves, wide, partition / top     no exception         0 of 519 / 0 of 139              **3 of 941 (miss)** / 0 of 163
+Utilization, core less SRAMs                           50 % +- 1 point      50.2 %                           50.9 %
+Die, partition / top                                   2,345,000 /          2,344,544 / 11,402,551 um2       2,344,544 / 11,402,551 um2
+                                                       11,450,000 um2
+Channels between partitions                            30 um                29.76 um                         29.76 um
+Scan chains, longest, partition / top                  300 flops            233 / 240                        233 / 240
+Updates per cycle / latency (bench)                    16 / 9 cycles        16 / 9                           16 / 9
+IR drop, sign-off, partition / top / summed (VDD)      1.5 / 1.5 / 3 %      0.066 / 0.074 / 0.140 %          0.095 / 0.103 / 0.198 %
+IR drop, top fed at the strap ends (own), VDD / VSS    1.5 %                0.460 / 0.455 %                  0.414 / 0.424 %
+Hand-off folder against sign-off, partition / top      10 ps                2.2 / 6.2 ps                     0.3 / 5.2 ps
+Views against flat timing, optimistic                  10 ps                0.011 ps                         none over 0.0 ps
+Flow against sign-off, binding slack                   about 25 ps          10 / 16 ps                       see the table below
+Coverage, lines and branches                           90 %                 100 %                            100 %
+Mutants, partition (all, control)                      85 %, 70 %           96.7 %, 95 %                     100 %, 90 %
+Mutants, top (all, control)                            85 %, 70 %           90 %, 100 %                      86.7 %, 100 %
+DRC main deck, LVS, antennas                           clean                clean                            clean
+Stricter antenna deck (own)                            clean                clean                            clean
+Partition cell area, fill and SRAMs aside              790,000 um2          858,229 um2                      **870,768 um2 (miss)**
+Power, partition / block, bench workload, typical      27.7 / 124.5 mW      30.79 / 138.36 mW                21.44 / 101.05 mW
+=====================================================  ===================  ===============================  ===============================
+
+The flow's final reports against sign-off, both modes (review J2), are
+given in the following table (ns; the worse of the two in the last column).
+
+=========  =====  ======  ============  ============  =============  =============  ======
+Level      Mode   Corner  Setup, flow   Setup, s/o    Hold, flow     Hold, s/o      Diff.
+=========  =====  ======  ============  ============  =============  =============  ======
+hist_part  func   slow    +0.189        +0.190        +0.316         +0.321         0.005
+hist_part  func   fast    +3.027        +3.109        +0.100         +0.100         0.082
+hist_part  shift  slow    +31.494       +31.495       +0.316         +0.321         0.005
+hist_part  shift  fast    +34.332       +34.414       +0.100         +0.100         0.082
+hist_top   func   slow    +0.513        +0.514        +0.206         +0.206         0.001
+hist_top   func   fast    +3.180        +3.285        +0.088         +0.098         0.105
+hist_top   shift  slow    +0.153        +0.117        +0.206         +0.206         0.036
+hist_top   shift  fast    +2.706        +2.670        +0.088         +0.098         0.036
+=========  =====  ======  ============  ============  =============  =============  ======
+
+The binding figures agree within 10 ps, but for the top's ``shift`` setup
+(``scan_en`` into the ``hclk`` registers), which the flow reads 36 ps
+better than sign-off; flat timing under the grade reads +0.122 ns there,
+near sign-off. That row is above the 25 ps that the flow's margins assume
+(run flow_correlation), and is listed with the misses.
+
+Open items
+==========
+
+The area target
+---------------
+
+The partition's cells take 870,768 um2 (fill and SRAMs aside), against
+790,000 um2. Five attempts of run power_recovery missed it (best
+857,980 um2), and release 1.1's clock gates add 12,539 um2. Registers
+(472,453 um2) and the synthesized logic (264,028 um2) alone take
+736,481 um2, which leaves 53,519 um2 for the tree, the gates, repair, ties,
+hold and ports, which take 134,287 um2 now. The target needs fewer or
+smaller registers, which the function and STAGE_ENTRIES fix, or a repair
+that needs a third of today's buffers. It stays open (``signoff/pending``).
+
+Top sinks against the partitions' mean leaf arrival (review J1)
+---------------------------------------------------------------
+
+The flow's routed repair measured, at the slow corner and on its own
+extraction, a mean leaf arrival of 3.139 ns against top sinks at 3.011 to
+3.246 ns (0.128 ns), with three stages ahead of the root and pair drives
+of sg13g2_buf_8. Flat timing under the grade reads 3.214 ns against 3.012
+to 3.246 ns at the slow corner (0.203 ns, four SRAM clock pins of
+``g_stats[3]`` beyond 0.2 ns) and 1.421 ns against 1.178 to 1.346 ns at
+the fast corner (0.243 ns, 1,054 top sinks beyond). Two causes:
+
+* The repair balances the slow corner only. The clock gates lengthened the
+  partition's own tree, and the fast corner's share of that length differs
+  from the slow corner's, so a balance at one corner does not hold at the
+  other.
+* The repair's estimate of the partition pins and of the partition's own
+  leaf arrival read 0.036 and 0.039 ns earlier than flat timing.
+
+Taking one stage out (about 0.105 ns at the slow corner and 0.05 ns at the
+fast) would bring both corners within the limit, by 7 ps at the fast
+corner. The fix that this calls for is a repair that times both corners
+and keeps the choice whose worse corner is nearest. It was not built and
+released in this run.
+
+Clock nets
+----------
+
+The clock net check finds three stretches of the partition's trunk nets
+without the wide rule: 5.39 um on Metal5 twice on ``clknet_2_0_0_clk`` near
+(757.9, 1781.6) um and 10.08 um on Metal4 on ``clknet_8_4__f_clk`` near
+(104.2, 1332.7) um, among 941 clock nets above the leaves (519 in release
+1.0.1, before the gates). The top's 163 pass. The cause was not found in
+this run.
+
+A new surviving mutant at the top
+---------------------------------
+
+The top's draw now leaves mutant 9: in the bin unit of ``u_part0`` bank 1,
+slot 2, the range test for bin width code 2 with ``!diff[12]`` stuck at 1,
+which lets a window more than 2,048 above an event fold the event into a
+bin. Software can write such a window (the window_ends case writes 3900 at
+other width codes), so the mutant is reachable; the locked bench does not
+drive that width code with a window above its limit. The bench and its
+cases are locked as released, so the better test went in as a unit bench
+(``tests/unit/bin_unit_tb.sv``, run by ``make test``): it checks the bin
+unit at every width and height code, every time against windows above and
+below the limit, and fails on the mutated copy. Sign-off's draw still
+counts the mutant as a survivor (26 of 30 caught, 86.7 %). The other
+survivors (4, 28 and 29) are those of run mutant_survivors.
+
+Sign-off's RTL check passes at the partition with a note that 104 of its
+24,052 compare points (``update_inc_hi`` of the merge) rest on 20,000
+random cycles rather than a proof. The project's equivalence check proves
+the placed netlist equal to the RTL in full (run clock_enables).
+
+J3: the top's extra DRC rules
+=============================
+
+The top's extra deck ran early in the session, on the release 1.0.1 top
+GDS of run power_recovery (the same file as in that run)::
+
+    signoff run signoff/hist_top_full_deck.toml --only drc -j 2
+
+A sampler read the resident memory of each KLayout process every 15
+seconds. The parts, their peaks and times were these:
+
+===============================  ==========  =============================  ======================================
+Part                             Peak        Time (UTC)                     End
+===============================  ==========  =============================  ======================================
+Density rules                    1.6 GB      15:05 to 15:51 (45 min)        12 rules unmet, as in run full_deck
+Extra rules (flat, one core)     34.7 GB     15:05 to 16:27 (83 min)        killed by the kernel at 32.4 GB
+Wells and buried layer           2.5 GB      15:51 to 16:05 (14 min)        0 markers
+Main deck, first tiles           17.4 GB     16:05 to 16:39 (34 min)        killed by the kernel at 17.4 GB
+Main deck, second tiles          8.9 GB      16:39 to 17:25 (46 min)        stopped when the run was ended
+===============================  ==========  =============================  ======================================
+
+The host was not free for the whole run. From 15:08 the partition and top
+layouts of run clock_enables ran beside it (under 1 GB each), from 15:36
+their sign-off checks (a few GB, with up to 10 GB of the partition's own
+DRC), and a partition sign-off had started two minutes before the extra
+rules were killed; at that moment the command's own extra rules and tiled
+main deck held 45.9 GB of the 47 GB. The run was ended at 17:25, once its
+extra part was lost, to leave the host to the release build.
+
+What it shows: at ``-j 2`` the command runs the extra rules beside the
+main deck's tiles, and the two together need more than this host has,
+whatever runs beside them. The extra rules alone reached 34.7 GB. A run at
+``-j 1``, with the parts one after another and nothing beside it, is the
+one left to try; it would take several hours. The ``tool:`` row stands and
+names this run. The partition's extra rules are clean, and the top's main
+deck is clean in sign-off.
+
+Density
+=======
+
+The density part of the run above found the twelve rules of run full_deck
+(windows short: 49, 31, 31 and 63 on Metal2 to Metal5). The block is still
+delivered without metal fill, and the chip's fill must meet them.
