@@ -462,26 +462,42 @@ The findings and their fixes are given in the following table.
        a fixed root cell (``TOP_PART_ROOT_CELL``, sg13g2_buf_8) chosen for
        the release 1.0.1 layout; a new outline moves the arrivals.
      - Serious
-     - Open. A routed repair that times each candidate drive on the layout
-       it has and keeps the one nearest the middle of the top's sinks was
-       tried; on the release 1.0.1 layout it chose sg13g2_buf_8 again. It is
-       not yet on main. The flat check already fails a build that misses.
-     - Run power_recovery
+     - Open. The flow now sets the balance from the arrivals of the layout
+       it built: at the clock tree stage the partition pins' tree takes as
+       many buffer stages ahead of its root as bring the partitions' mean
+       leaf arrival nearest the middle of the top's sinks, and the routed
+       repair measures again, adds or removes stages, and picks the root and
+       pair drives within the clock slew limit; the fixed cell would have
+       missed by 0.44 ns once the clock gates made the partition's leaf
+       arrival 0.26 ns later. The flat check fails a build that misses, and
+       release 1.1 misses: 0.203 ns (slow) and 0.243 ns (fast) against
+       0.2 ns. The repair balances the slow corner only, on estimates 36 to
+       39 ps earlier than flat timing; it needs to time both corners.
+     - Runs clock_enables, release_1_1
    * - J2
      - The flow's own reports time only the ``func`` mode, so ``scan_en``
        at the top is first seen at sign-off.
      - Minor
-     - Open. Final reports in both modes were tried with the trial of run
-       power_recovery; not yet on main.
-     - Run power_recovery
+     - Closed. The flow's final reports time both modes, and the table of
+       flow against sign-off in run release_1_1 has the ``shift`` rows. The
+       first ``shift`` report of a new top layout read -0.177 ns
+       (``scan_en`` into the top's ``hclk`` registers) ahead of sign-off;
+       the release layout reads +0.153 ns in the flow and +0.117 ns in
+       sign-off, 36 ps apart, which is listed as open.
+     - Runs clock_enables, release_1_1
    * - J3
      - The top's extra-deck ``tool:`` row rests on runs that shared the
        host with other builds.
      - Minor
-     - Run again with ``-j 2``: the extra deck ran whole and was killed at
-       36.4 GB after 80 minutes. Other trials ran beside it, so a run with
-       the host to itself is still owed.
-     - Run power_recovery
+     - Open. Run again early in a session with ``-j 2`` (run release_1_1,
+       section J3): the extra rules were killed for memory after 83 minutes
+       at 32.4 GB, while the command's own tiled main deck held 11.8 GB
+       beside them and a partition sign-off had just started; other runs of
+       up to a few GB had shared the host before. The extra rules alone
+       peaked at 34.7 GB. A run at ``-j 1``, with the parts one after
+       another and the host to itself, is still owed; the ``tool:`` row
+       stands and names this run.
+     - Run release_1_1
    * - J4
      - The input budgets were timed with a buf_4 driver only.
      - Minor
