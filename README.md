@@ -94,7 +94,9 @@ layout with the case values lifted, the partition's outline meets the die
 area goal first, the partition pins' tree takes buffer stages and drives
 from the measured arrivals (review J1), and the flow's final reports time
 both modes (review J2). The outline is that of release 1.0.1, at 50.9 %.
-The run, its comparison with release 1.0.1 and its misses are recorded in
+The build ended with `make` exit 2, since two own checks failed (flat
+timing's balance and the partition's clock nets; see Status). The run, its
+comparison with release 1.0.1 and its misses are recorded in
 `runs/release_1_1.rst`.
 
 ### Release 1.0.1
