@@ -45,14 +45,17 @@ SYNTH_CLOCK_GATE_MAX_BITS    := 8
 
 # Drives that the top's routed repair may give the partition pins' tree root
 # and its two pair buffers. The partitions' mean leaf arrival must lie within
-# 0.2 ns of every top register and SRAM clock pin. The tree's stages are set
-# at the clock tree stage (PART_PIN_STAGES_MAX in flow/top/config.mk); the
-# repair then measures the top's sinks and the partition pins on the layout
-# it has, adds the partition's own mean leaf arrival
-# (build/hist_part/reports/final/leaf_mean.rpt), and keeps the drives that
-# put the mean nearest the middle of the top's sinks within the clock slew
-# limit. A fixed choice (sg13g2_buf_8 in release 1.0.1) held for one layout
-# only.
+# 0.2 ns of every top register and SRAM clock pin, at the slow and the fast
+# corner. The tree's stages are set at the clock tree stage
+# (PART_PIN_STAGES_MAX in flow/top/config.mk); the repair then times the top's
+# sinks and the partition pins on the layout it has, at both corners, adds the
+# partition's own mean leaf arrival at each pin's transition (the views'
+# tables, build/hist_part/views/leaf_mean_CORNER.rpt), and keeps the drives,
+# stage count and stage cells whose farthest top sink at the worse corner is
+# nearest, within the clock slew limit. It chooses again on the routed wires
+# (flow/scripts/eco_hold.tcl). A fixed choice (sg13g2_buf_8 in release 1.0.1)
+# held for one layout only, and a balance at the slow corner alone missed the
+# fast corner (release 1.1).
 TOP_PART_ROOT_CELLS := sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 TOP_PART_PAIR_CELLS := sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 # The SDC's clock path transition limit, which the drives above must hold
@@ -60,6 +63,9 @@ ECO_CLOCK_SLEW_LIMIT := 0.4
 # The stages ahead of the root, as the clock tree stage builds them
 TOP_PART_STAGE_CELL  := $(shell sed -n 's/^export PART_PIN_STAGE_CELL *= *//p' flow/top/config.mk)
 TOP_PART_STAGES_MAX  := $(shell sed -n 's/^export PART_PIN_STAGES_MAX *= *//p' flow/top/config.mk)
+# Cells that the repair may give the two stages next to the root, for steps
+# finer than a stage
+TOP_PART_STAGE_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 
 # Scripts that shape the layout up to placement; later stages list their own
 FLOW_SCRIPTS := $(filter-out %/eco_hold.tcl %/report_routed.tcl %/write_views.tcl %/write_views_top.tcl %/view_grade.tcl %/part_antennas.tcl \
@@ -443,14 +449,15 @@ $(TOP)/route/route.odb: $(TOP)/stamps/route.sum
 # Hold repair on the extracted routed layout
 $(TOP)/stamps/eco.sum: $(TOP)/route/route.odb FORCE
 	@mkdir -p $(TOP)/stamps
-	@echo "TOP_PART_ROOT_CELLS=$(TOP_PART_ROOT_CELLS) TOP_PART_PAIR_CELLS=$(TOP_PART_PAIR_CELLS) TOP_PART_STAGE_CELL=$(TOP_PART_STAGE_CELL) TOP_PART_STAGES_MAX=$(TOP_PART_STAGES_MAX) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT)" > $(TOP)/stamps/eco_settings.txt
-	$(call stamp,$@,$(TOP)/route/route.odb $(ECO_SCRIPTS) $(CONSTRAINTS) $(TOP)/stamps/eco_settings.txt $(PART)/reports/final/leaf_mean.rpt)
+	@echo "TOP_PART_ROOT_CELLS=$(TOP_PART_ROOT_CELLS) TOP_PART_PAIR_CELLS=$(TOP_PART_PAIR_CELLS) TOP_PART_STAGE_CELL=$(TOP_PART_STAGE_CELL) TOP_PART_STAGE_CELLS=$(TOP_PART_STAGE_CELLS) TOP_PART_STAGES_MAX=$(TOP_PART_STAGES_MAX) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT)" > $(TOP)/stamps/eco_settings.txt
+	$(call stamp,$@,$(TOP)/route/route.odb $(ECO_SCRIPTS) $(CONSTRAINTS) $(TOP)/stamps/eco_settings.txt $(PART)/views/leaf_mean_slow.rpt $(PART)/views/leaf_mean_fast.rpt)
 
 $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.sum
 	rm -rf $(TOP)/eco
 	mkdir -p $(TOP)/eco
 	ECO_IN=$(TOP)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc \
-	  ECO_PART_ROOT_CELLS="$(TOP_PART_ROOT_CELLS)" ECO_PART_PAIR_CELLS="$(TOP_PART_PAIR_CELLS)" ECO_PART_STAGE_CELL=$(TOP_PART_STAGE_CELL) ECO_PART_STAGES_MAX=$(TOP_PART_STAGES_MAX) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_PART_LEAF_MEAN=$(PART)/reports/final/leaf_mean.rpt \
+	  ECO_PART_ROOT_CELLS="$(TOP_PART_ROOT_CELLS)" ECO_PART_PAIR_CELLS="$(TOP_PART_PAIR_CELLS)" ECO_PART_STAGE_CELL=$(TOP_PART_STAGE_CELL) ECO_PART_STAGES_MAX=$(TOP_PART_STAGES_MAX) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_PART_STAGE_CELLS="$(TOP_PART_STAGE_CELLS)" \
+	  ECO_PART_LEAF_SLOW=$(PART)/views/leaf_mean_slow.rpt ECO_PART_LEAF_FAST=$(PART)/views/leaf_mean_fast.rpt \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(TOP)/eco/eco.log)
 	grep "eco_hold.tcl" $(TOP)/eco/eco.log

@@ -3,7 +3,10 @@
 # -----------------------------------------------------------------------------
 # The flow repairs on estimated wires. This stage repairs what the extracted
 # layout still misses, each corner with sign-off's wire values, and routes
-# the changed nets again with the clock trunk rules.
+# the changed nets again with the clock trunk rules. At the top it also sets
+# the partition pins' tree against the top's own sinks at both corners: once
+# on the wires of the first routing, and again on the wires that its own
+# routing gave (the balance sections below).
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -36,56 +39,120 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# The partitions' clock pins against the top's own sinks: the root of the
-# partition pins' tree (flow/scripts/part_clock_pins.tcl) may take another
-# drive, which moves the four pins together; its nets are routed again below.
-# Each candidate drive is timed on this layout; the partitions' mean leaf
-# arrival is the mean of the four pins' arrivals plus the partition's own
-# mean leaf arrival from its clock pin. The drive whose mean lies nearest the
-# middle of the top's own sinks (latest arrivals, slow corner) is kept.
+# -----------------------------------------------------------------------------
+# The partitions' clock pins against the top's own sinks
+# -----------------------------------------------------------------------------
+# The partition pins' tree (flow/scripts/part_clock_pins.tcl) has a chain of
+# stages ahead of its root, and its root and pairs may take other drives.
+# Each choice is timed at both corners on this layout, as flat timing times
+# it: the partitions' mean leaf arrival is the mean, over the four pins, of
+# the pin's latest arrival plus the partition's mean leaf arrival from its
+# pin at that pin's transition (the views' tables, flow/scripts/
+# write_views.tcl); the top's own sinks are taken at their latest arrivals.
+# A choice's distance is that of the farthest top sink from the mean at the
+# worse corner, and the nearest choice within the clock slew limit is kept.
 set ::eco_clock_resized {}
-if {[info exists ::env(ECO_PART_ROOT_CELLS)] && $::env(ECO_PART_ROOT_CELLS) ne ""} {
-  proc eco_late_arrival {pin} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path in {NULL ""}} { return "" }
-    return [expr {[$path arrival] * 1e9}]
+set ::eco_extra_nets {}
+set ::eco_balance [expr {[info exists ::env(ECO_PART_ROOT_CELLS)] && $::env(ECO_PART_ROOT_CELLS) ne ""}]
+if {$::eco_balance} {
+  # A view's table: transition and mean leaf arrival, in ns
+  proc eco_read_leaf {file} {
+    if {![file exists $file]} { error "eco_hold.tcl: no partition leaf arrivals $file" }
+    set table {}
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+      if {[string match "#*" $line] || [string trim $line] eq ""} continue
+      lassign $line clock slew mean count
+      if {$clock ne "clk" || ![string is double -strict $slew] || ![string is double -strict $mean]} {
+        close $stream
+        error "eco_hold.tcl: cannot read '$line' in $file"
+      }
+      lappend table [list $slew $mean]
+    }
+    close $stream
+    if {[llength $table] < 2} { error "eco_hold.tcl: fewer than two rows in $file" }
+    return [lsort -real -index 0 $table]
   }
-  set leaf_file $::env(ECO_PART_LEAF_MEAN)
-  if {![file exists $leaf_file]} {
-    error "eco_hold.tcl: no partition leaf arrival $leaf_file"
+  # Linear between the rows, and along the last two rows beyond them
+  proc eco_leaf_at {table slew} {
+    set last [expr {[llength $table] - 2}]
+    for {set i 0} {$i < $last} {incr i} {
+      if {$slew <= [lindex $table [expr {$i + 1}] 0]} break
+    }
+    lassign [lindex $table $i] s0 m0
+    lassign [lindex $table [expr {$i + 1}]] s1 m1
+    return [expr {$m0 + ($m1 - $m0) * ($slew - $s0) / ($s1 - $s0)}]
   }
-  set stream [open $leaf_file]
-  set fields [split [string trim [read $stream]]]
-  close $stream
-  if {[lindex $fields 0] ne "clk" || ![string is double -strict [lindex $fields 1]]} {
-    error "eco_hold.tcl: cannot read $leaf_file"
-  }
-  set leaf_mean [lindex $fields 1]
+  set ::eco_leaf [dict create slow [eco_read_leaf $::env(ECO_PART_LEAF_SLOW)] fast [eco_read_leaf $::env(ECO_PART_LEAF_FAST)]]
 
-  report_worst_slack -max > /dev/null
-  set top_lates {}
-  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    if {[string match u_part* [get_full_name $pin]]} continue
-    set late [eco_late_arrival $pin]
-    if {$late ne ""} { lappend top_lates $late }
+  # The timer keeps the latest arrival over the corners (the slow one) and
+  # the earliest (the fast one). The fast corner's latest arrival is read as
+  # its earliest with the grade's late derates set as early ones.
+  proc eco_grade_late_as_early {} {
+    rename ::set_timing_derate ::eco_set_timing_derate
+    proc ::set_timing_derate {args} {
+      if {"-late" ni $args} return
+      uplevel 1 [list eco_set_timing_derate {*}[lmap arg $args {expr {$arg eq "-late" ? "-early" : $arg}}]]
+    }
+    set failed [catch {source constraints/grade.tcl} message]
+    rename ::set_timing_derate {}
+    rename ::eco_set_timing_derate ::set_timing_derate
+    if {$failed} { error $message }
   }
-
-  if {[llength $top_lates] < 10} {
-    error "eco_hold.tcl: only [llength $top_lates] top clock sinks have an arrival"
-  }
-  set top_min [tcl::mathfunc::min {*}$top_lates]
-  set top_max [tcl::mathfunc::max {*}$top_lates]
-
-  # Stages ahead of the root first: the clock tree stage counted them on
-  # placement estimates, and the routed top sinks may have moved since. A
-  # stage goes in (or out) next to the root while that brings the mean
-  # nearer the middle of the top's sinks; only the stages' own short nets
-  # change.
-  proc eco_part_mean {pins leaf_mean} {
+  proc eco_late_arrivals {pins} {
     report_worst_slack -max > /dev/null
-    set arrivals [lmap pin $pins {eco_late_arrival [get_pins $pin]}]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $leaf_mean}]
+    set slow [lmap pin $pins {expr {[lindex [[lindex [$pin vertices] end] arrival_delays rise max] 0] * 1e9}}]
+    eco_grade_late_as_early
+    report_worst_slack -max > /dev/null
+    set fast [lmap pin $pins {expr {[lindex [[lindex [$pin vertices] end] arrival_delays rise min] 0] * 1e9}}]
+    source constraints/grade.tcl
+    report_worst_slack -max > /dev/null
+    foreach value [concat $slow $fast] {
+      if {abs($value) > 1e3} { error "eco_hold.tcl: a clock sink has no arrival" }
+    }
+    return [dict create slow $slow fast $fast]
   }
+
+  set ::eco_part_pins [get_pins {u_part0/clk u_part1/clk u_part2/clk u_part3/clk}]
+  set ::eco_top_sinks {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {![string match u_part* [get_full_name $pin]]} { lappend ::eco_top_sinks $pin }
+  }
+  if {[llength $::eco_top_sinks] < 10} {
+    error "eco_hold.tcl: only [llength $::eco_top_sinks] top clock sinks"
+  }
+
+  # Both corners: the partitions' mean leaf arrival, the top sinks' range and
+  # the farthest top sink, and the worse corner's distance
+  proc eco_balance {} {
+    set pins [eco_late_arrivals $::eco_part_pins]
+    set tops [eco_late_arrivals $::eco_top_sinks]
+    set result [dict create]
+    set worst 0.0
+    foreach corner {slow fast} slew_property {slew_max_rise slew_min_rise} {
+      set sum 0.0
+      foreach pin $::eco_part_pins arrival [dict get $pins $corner] {
+        set sum [expr {$sum + $arrival + [eco_leaf_at [dict get $::eco_leaf $corner] [get_property $pin $slew_property]]}]
+      }
+      set mean [expr {$sum / [llength $::eco_part_pins]}]
+      set low [tcl::mathfunc::min {*}[dict get $tops $corner]]
+      set high [tcl::mathfunc::max {*}[dict get $tops $corner]]
+      set offset [expr {max($high - $mean, $mean - $low)}]
+      set worst [expr {max($worst, $offset)}]
+      dict set result $corner [list $mean $low $high $offset [lmap a [dict get $pins $corner] {format %.3f $a}]]
+    }
+    dict set result worst $worst
+    return $result
+  }
+  proc eco_balance_text {balance} {
+    set text {}
+    foreach corner {slow fast} {
+      lassign [dict get $balance $corner] mean low high offset
+      lappend text [format "%s: mean %.3f ns, top sinks %.3f to %.3f ns, farthest %.3f ns" $corner $mean $low $high $offset]
+    }
+    return [join $text {; }]
+  }
+
   proc eco_last_stage {} {
     set net [[[[ord::get_db_block] findInst clkbuf_part_root] findITerm A] getNet]
     foreach iterm [$net getITerms] {
@@ -97,8 +164,7 @@ if {[info exists ::env(ECO_PART_ROOT_CELLS)] && $::env(ECO_PART_ROOT_CELLS) ne "
   }
   proc eco_stage_count {} {
     set count 0
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
       if {[string match clkbuf_part_stage* [$inst getName]]} { incr count }
     }
     return $count
@@ -120,50 +186,131 @@ if {[info exists ::env(ECO_PART_ROOT_CELLS)] && $::env(ECO_PART_ROOT_CELLS) ne "
     [$inst findITerm X] connect $output
     [$root findITerm A] disconnect
     [$root findITerm A] connect $output
+    lappend ::eco_extra_nets [$input getName] [$output getName]
+    return 1
+  }
+  # A stage fed by the clock port stays: taking it out, or giving it another
+  # cell, would route the top's clock trunk again.
+  proc eco_port_fed {inst} {
+    return [expr {[llength [[[$inst findITerm A] getNet] getBTerms]] > 0}]
   }
   proc eco_remove_stage {} {
     set stage [eco_last_stage]
-    if {$stage eq ""} { return 0 }
+    if {$stage eq "" || [eco_port_fed $stage]} { return 0 }
     set root  [[ord::get_db_block] findInst clkbuf_part_root]
     set input [[$stage findITerm A] getNet]
     set output [[$stage findITerm X] getNet]
     [$root findITerm A] disconnect
     [$root findITerm A] connect $input
+    lappend ::eco_extra_nets [$input getName]
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $output
     return 1
   }
-  set pins {u_part0/clk u_part1/clk u_part2/clk u_part3/clk}
-  set middle [expr {($top_min + $top_max) / 2.0}]
-  set stages_before [eco_stage_count]
-  set mean [eco_part_mean $pins $leaf_mean]
-  if {$mean < $middle} {
-    while {[eco_stage_count] < $::env(ECO_PART_STAGES_MAX)} {
-      eco_add_stage
-      set next [eco_part_mean $pins $leaf_mean]
-      if {abs($next - $middle) >= abs($mean - $middle)} {
-        eco_remove_stage
-        break
+  # Stages go in (or out) next to the root while each brings the worse
+  # corner nearer by more than 2 ps; only the stages' own short nets change.
+  proc eco_balance_stages {} {
+    set before [eco_stage_count]
+    set balance [eco_balance]
+    foreach {step undo} {eco_add_stage eco_remove_stage eco_remove_stage eco_add_stage} {
+      while {1} {
+        if {$step eq "eco_add_stage" && [eco_stage_count] >= $::env(ECO_PART_STAGES_MAX)} break
+        if {![$step]} break
+        set next [eco_balance]
+        if {[dict get $next worst] >= [dict get $balance worst] - 0.002} {
+          $undo
+          break
+        }
+        set balance $next
       }
-      set mean $next
+      if {[eco_stage_count] != $before} break
     }
-  } else {
-    while {[eco_last_stage] ne ""} {
-      eco_remove_stage
-      set next [eco_part_mean $pins $leaf_mean]
-      if {abs($next - $middle) >= abs($mean - $middle)} {
-        eco_add_stage
-        break
+    return [list $before [eco_stage_count] $balance]
+  }
+
+  proc eco_set_stages {count} {
+    while {[eco_stage_count] < $count} { eco_add_stage }
+    while {[eco_stage_count] > $count} {
+      if {![eco_remove_stage]} break
+    }
+    return [expr {[eco_stage_count] == $count}]
+  }
+
+  # The stages from the root back, nearest first
+  proc eco_stage_chain {} {
+    set chain {}
+    set inst [[ord::get_db_block] findInst clkbuf_part_root]
+    while {1} {
+      set driver ""
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match clkbuf_part_stage* [[$iterm getInst] getName]]} {
+          set driver [$iterm getInst]
+        }
       }
-      set mean $next
+      if {$driver eq ""} break
+      lappend chain $driver
+      set inst $driver
+    }
+    return $chain
+  }
+  # Cells of the stages next to the root, nearest first; the others take the
+  # stage cell, and a stage fed by the clock port keeps its own
+  proc eco_set_stage_cells {cells} {
+    set index 0
+    foreach inst [eco_stage_chain] {
+      set cell [expr {$index < [llength $cells] ? [lindex $cells $index] : $::env(ECO_PART_STAGE_CELL)}]
+      incr index
+      if {[eco_port_fed $inst] || [[$inst getMaster] getName] eq $cell} continue
+      replace_cell [get_cells [$inst getName]] $cell
+      foreach pin {A X} {
+        lappend ::eco_extra_nets [[[$inst findITerm $pin] getNet] getName]
+      }
     }
   }
-  set mean [eco_part_mean $pins $leaf_mean]
-  puts [format "eco_hold.tcl: %d stages ahead of clkbuf_part_root (%d from the clock tree stage), partitions' mean leaf arrival %.3f ns, top sinks %.3f to %.3f ns" \
-          [eco_stage_count] $stages_before $mean $top_min $top_max]
+  proc eco_stage_cells {} {
+    return [lmap inst [lrange [eco_stage_chain] 0 1] {[$inst getMaster] getName}]
+  }
 
-  # Root and pair drives together; a pair of drives whose clock nets break
-  # the clock slew limit less the margin is not taken.
+  # One stage more, as many or one fewer, with each of the stage cells
+  # (ECO_PART_STAGE_CELLS) on the two stages next to the root, which moves
+  # the mean in steps of some ps; the nearest choice at the worse corner is
+  # kept, if it is nearer by more than 2 ps. Returns the choice, the one
+  # before and both distances.
+  proc eco_stage_search {label} {
+    set balance [eco_balance]
+    set before [list [eco_stage_count] [eco_stage_cells]]
+    set best $before
+    set best_offset [dict get $balance worst]
+    set choices [list $before]
+    set count_before [lindex $before 0]
+    foreach count [list [expr {$count_before - 1}] $count_before [expr {$count_before + 1}]] {
+      if {$count < 0 || $count > $::env(ECO_PART_STAGES_MAX)} continue
+      eco_set_stage_cells {}
+      if {![eco_set_stages $count]} continue
+      foreach first $::env(ECO_PART_STAGE_CELLS) {
+        foreach second [expr {$count >= 2 ? $::env(ECO_PART_STAGE_CELLS) : "-"}] {
+          eco_set_stage_cells [lrange [list $first $second] 0 [expr {min($count, 2) - 1}]]
+          set choice [list $count [eco_stage_cells]]
+          if {$choice in $choices} continue
+          lappend choices $choice
+          set next [eco_balance]
+          puts [format "eco_hold.tcl: %s, %d stages, next to the root %s: %s" $label $count [lindex $choice 1] [eco_balance_text $next]]
+          if {[dict get $next worst] < $best_offset - 0.002} {
+            set best $choice
+            set best_offset [dict get $next worst]
+          }
+        }
+      }
+    }
+    eco_set_stage_cells {}
+    eco_set_stages [lindex $best 0]
+    eco_set_stage_cells [lindex $best 1]
+    return [list $best $before $best_offset [dict get $balance worst]]
+  }
+
+  # Root and pair drives together, each with the stages that suit it best; a
+  # pair of drives whose clock nets break the clock slew limit less the
+  # margin is not taken.
   set clock_slew_limit [expr {$::env(ECO_CLOCK_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
   proc eco_tree_slew {names} {
     set worst 0.0
@@ -176,40 +323,63 @@ if {[info exists ::env(ECO_PART_ROOT_CELLS)] && $::env(ECO_PART_ROOT_CELLS) ne "
     }
     return $worst
   }
-  set tree {clkbuf_part_root clkbuf_part_west clkbuf_part_east}
-  set masters [lmap name $tree {get_property [get_cells $name] ref_name}]
-  set best ""
-  set best_offset 1e9
-  foreach cell $::env(ECO_PART_ROOT_CELLS) {
-    foreach pair $::env(ECO_PART_PAIR_CELLS) {
+  # Drives first (each with its stages), then the stages' cells. The tree's
+  # present cells are the choice to beat, by more than 2 ps. Returns whether
+  # anything changed, and the distance at the worse corner.
+  set ::eco_tree {clkbuf_part_root clkbuf_part_west clkbuf_part_east}
+  proc eco_choose {label} {
+    set tree $::eco_tree
+    set masters [lmap name $tree {get_property [get_cells $name] ref_name}]
+    set stages_before [eco_stage_count]
+    set cells_before [eco_stage_cells]
+    set candidates [list [lrange $masters 0 1]]
+    foreach cell $::env(ECO_PART_ROOT_CELLS) {
+      foreach pair $::env(ECO_PART_PAIR_CELLS) {
+        if {[list $cell $pair] ni $candidates} { lappend candidates [list $cell $pair] }
+      }
+    }
+    set best ""
+    set best_offset 1e9
+    foreach candidate $candidates {
+      lassign $candidate cell pair
       replace_cell [get_cells clkbuf_part_root] $cell
       replace_cell [get_cells {clkbuf_part_west clkbuf_part_east}] $pair
-      report_worst_slack -max > /dev/null
-      set arrivals [lmap pin $pins {eco_late_arrival [get_pins $pin]}]
-      set mean [expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + $leaf_mean}]
-      set offset [expr {max(abs($top_max - $mean), abs($mean - $top_min))}]
+      lassign [eco_balance_stages] - stages balance
+      set offset [dict get $balance worst]
       set slew [eco_tree_slew $tree]
-      set fits [expr {$slew <= $clock_slew_limit}]
-      puts [format "eco_hold.tcl: root %s, pairs %s, partition pins %s ns, partitions' mean leaf arrival %.3f ns, top sinks %.3f to %.3f ns, farthest %.3f ns, clock slew %.3f ns%s" \
-              $cell $pair [lmap a $arrivals {format %.3f $a}] $mean $top_min $top_max $offset $slew [expr {$fits ? "" : " (over the limit)"}]]
+      set fits [expr {$slew <= $::eco_clock_slew_limit}]
+      puts [format "eco_hold.tcl: %s, root %s, pairs %s, %d stages, partition pins %s ns (slow), %s, clock slew %.3f ns%s" \
+              $label $cell $pair $stages [lindex [dict get $balance slow] 4] [eco_balance_text $balance] $slew [expr {$fits ? "" : " (over the limit)"}]]
       if {$fits && $offset < $best_offset - 0.002} {
-        set best [list $cell $pair]
+        set best [list $cell $pair $stages]
         set best_offset $offset
       }
     }
+    if {$best eq ""} {
+      set best [list [lindex $masters 0] [lindex $masters 1] $stages_before]
+      puts "eco_hold.tcl: $label, no drive of the partition pins' tree holds the clock slew limit; the tree keeps its cells and stages"
+    }
+    replace_cell [get_cells clkbuf_part_root] [lindex $best 0]
+    replace_cell [get_cells {clkbuf_part_west clkbuf_part_east}] [lindex $best 1]
+    eco_set_stage_cells {}
+    eco_set_stages $stages_before
+    eco_set_stage_cells $cells_before
+    eco_set_stages [lindex $best 2]
+    set changed 0
+    foreach name $tree master $masters new [list [lindex $best 0] [lindex $best 1] [lindex $best 1]] {
+      if {$master ne $new} {
+        lappend ::eco_clock_resized $name
+        set changed 1
+      }
+    }
+    lassign [eco_stage_search $label] choice - offset
+    if {$choice ne [list $stages_before $cells_before]} { set changed 1 }
+    puts [format "eco_hold.tcl: %s, clkbuf_part_root %s to %s, pairs %s to %s, %d stages ahead of the root in place of %d, next to the root %s, top sinks within %.3f ns of the partitions' mean leaf arrival at the worse corner (before routing)" \
+            $label [lindex $masters 0] [lindex $best 0] [lindex $masters 1] [lindex $best 1] [lindex $choice 0] $stages_before [lindex $choice 1] $offset]
+    return [list $changed $offset]
   }
-  if {$best eq ""} {
-    set best [list [lindex $masters 0] [lindex $masters 1]]
-    puts "eco_hold.tcl: no drive of the partition pins' tree holds the clock slew limit; the tree keeps its cells"
-  }
-  replace_cell [get_cells clkbuf_part_root] [lindex $best 0]
-  replace_cell [get_cells {clkbuf_part_west clkbuf_part_east}] [lindex $best 1]
-  lappend ::eco_clock_resized {*}$tree
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf_part_stage* [$inst getName]]} { lappend ::eco_clock_resized [$inst getName] }
-  }
-  puts [format "eco_hold.tcl: clkbuf_part_root %s to %s, pairs %s to %s, top sinks within %.3f ns of the partitions' mean leaf arrival (slow, before repair)" \
-          [lindex $masters 0] [lindex $best 0] [lindex $masters 1] [lindex $best 1] $best_offset]
+  set ::eco_clock_slew_limit $clock_slew_limit
+  eco_choose placed
 }
 # The test_mode tree is constant in both modes, so the timer gives it no slew
 # and repair leaves it; sign-off still holds its slew limit. Its single
@@ -321,41 +491,90 @@ eco_restore_cases $eco_cases
 # Port nets under case analysis (test_mode, scan_en) keep their limits too,
 # with a tenth of the slew limit in hand for what sign-off extracts more
 repair_design -case_ports -slew_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-detailed_placement
 
-# Nets of new or moved cells lose their wires and are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]
-      && $name ni $::eco_clock_resized} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+# Repair, placement of new and moved cells, and routing of their nets again
+proc eco_repair_and_route {placed folder} {
+  set block [ord::get_db_block]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+
+  # Nets of new or moved cells lose their wires and are routed again
+  # and so do the nets that the balance connected again (by name, since
+  # some of them were taken out again)
+  set touched [dict create]
+  foreach name [lsort -unique $::eco_extra_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [$inst getLocation]
+        && $name ni $::eco_clock_resized} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
   }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco_hold.tcl: [dict size $touched] nets to route again"
+  source flow/scripts/route_layers.tcl
+  global_route -end_incremental
+
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 0
+  check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
+
+  extract_corners $folder
 }
-puts "eco_hold.tcl: [dict size $touched] nets to route again"
-source flow/scripts/route_layers.tcl
-global_route -end_incremental
-
-# -----------------------------------------------------------------------------
-# Routing
-# -----------------------------------------------------------------------------
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(ECO_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 0
-check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
-
-extract_corners $::env(ECO_DIR)/after
+eco_repair_and_route $placed $::env(ECO_DIR)/after
 puts "eco_hold.tcl: after, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+
+# -----------------------------------------------------------------------------
+# The balance on the routed wires
+# -----------------------------------------------------------------------------
+# The drives above were timed on the wires of the first routing, and their
+# nets were routed again, which moved the arrivals by some tens of ps. The
+# stages ahead of the root are chosen again on the new wires, at both
+# corners: one stage more, as many or one fewer, with each of the stage
+# cells (ECO_PART_STAGE_CELLS) on the two stages next to the root, which
+# moves the mean in steps of some ps. The root's and pairs' nets keep their
+# wires. A change moves the partitions' clocks against the top's, so repair
+# runs again before the changed nets are routed.
+if {$::eco_balance} {
+  foreach pass {routed trimmed} {
+    set balance [eco_balance]
+    puts "eco_hold.tcl: $pass, [eco_balance_text $balance]"
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+      dict set placed [$inst getName] [$inst getLocation]
+    }
+    global_route -start_incremental
+    set ::eco_clock_resized {}
+    set ::eco_extra_nets {}
+    if {$pass eq "routed"} {
+      lassign [eco_choose $pass] changed offset
+    } else {
+      lassign [eco_stage_search $pass] best before offset
+      set changed [expr {$best ne $before}]
+    }
+    if {!$changed} {
+      global_route -end_incremental
+      puts "eco_hold.tcl: $pass, the partition pins' tree stays"
+      break
+    }
+    eco_repair_and_route $placed $::env(ECO_DIR)/$pass
+    puts "eco_hold.tcl: $pass, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+  }
+  puts "eco_hold.tcl: balanced, [eco_balance_text [eco_balance]]"
+}
+
 set eco_cases [eco_free_cases]
 report_worst_slack -max > /dev/null
 puts [format "eco_hold.tcl: after, %d drivers with a pin over %.3f ns of slew" [dict size [eco_slow_drivers $eco_slew_limit]] $eco_slew_limit]

@@ -73,8 +73,10 @@ puts "report_routed.tcl: [join [split [string trim [exec cat $report_dir/wns.rpt
 # -----------------------------------------------------------------------------
 # Mean leaf arrival of clk (REPORT_LEAF_MEAN = 1, the partition's final
 # layout): the latest rising arrival at every register and SRAM clock pin,
-# from the clk pin, averaged. The top's routed repair balances its own sinks
-# against the partition pins' arrival plus this mean (flow/scripts/eco_hold.tcl).
+# from the clk pin, averaged, at the slow corner. The top's clock tree stage
+# sets the stages ahead of the partition pins' tree from the pins' estimated
+# arrival plus this mean (flow/scripts/part_clock_pins.tcl); the routed repair
+# then uses the views' tables of both corners (flow/scripts/write_views.tcl).
 # -----------------------------------------------------------------------------
 if {[info exists ::env(REPORT_LEAF_MEAN)] && $::env(REPORT_LEAF_MEAN) eq "1"} {
   report_worst_slack -max > /dev/null
