@@ -1,0 +1,69 @@
+.. ----------------------------------------------------------------------------
+.. extra_deck.rst : run extra_deck, the kit's extra DRC rules on the top
+.. ----------------------------------------------------------------------------
+
+===================================================
+Run extra_deck: the kit's extra rules on the top
+===================================================
+
+The kit's extra DRC rules had not run to an end on the top's GDS: the
+earlier runs were killed by the kernel for lack of memory (run full_deck;
+run release_1_1, section on the extra deck). This run gave the rules the
+host to itself, early in a session, with the parts one after another.
+
+Set-up
+======
+
+* GDS: the top of release 1.1 (run release_1_1, built from commit 1c145f1),
+  in that build's folder, unchanged since.
+* Configuration: ``signoff/hist_top_extra_deck.toml``, which is
+  ``signoff/hist_top_full_deck.toml`` without the density rules (those ran
+  in run release_1_1 and are listed in ``signoff/pending``).
+* Command, from a clone of the project that links to that build folder::
+
+      signoff run signoff/hist_top_extra_deck.toml --only drc -j 1 --out OUT
+
+* Host: 15 cores, 47 GB, nothing else running when it started. A sampler
+  read the resident memory of each KLayout process every 15 seconds. From
+  20:36 on, small timing sessions of the layout (under 0.7 GB
+  each, a minute or less) ran beside it; the host never held more than
+  6.7 GB in all.
+* The sign-off command is version 1.6d. It ran the extra rules flat, on one
+  thread.
+
+Parts
+=====
+
+==================================  ==========  =====================  ==========================
+Part                                Peak        Time (UTC)             End
+==================================  ==========  =====================  ==========================
+Extra rules (flat, one thread)      3.6 GB      20:12 to 20:55 (43 m)  0 errors
+Wells and buried layer              0.9 GB      20:55 to 20:58 (3 m)   0 markers
+Main deck, back-end tiles           1.3 GB      20:58 to 21:01 (3 m)   0 markers
+Main deck, front-end tiles          1.3 GB      21:01 to 21:03 (2 m)   0 markers
+==================================  ==========  =====================  ==========================
+
+The whole run took 56 minutes (20:07:40 to 21:03:40), with a peak of
+3.8 GB for the command and its children. Its verdict:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3358 s
+           note: black boxes, not checked inside: hist_part (passed in build/signoff/hist_part/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL hist_top_extra_deck (not signed off): 1 passed; ...
+
+The deck item reads "ran 862 KLayout rules"; the extra rules' log ends with
+"Number of DRC errors for maximum rule set: 0".
+
+What it shows
+=============
+
+The kit's extra rules pass on the top's GDS. Their memory is a tenth of
+what the killed runs reported (34.7 GB at their peak in run release_1_1),
+which ran on the GDS of release 1.0.1 with an earlier version of the
+sign-off command; which of the two made the difference was not tried. The
+partition's extra rules were clean before (run full_deck). The ``tool:``
+row of the extra deck leaves ``signoff/pending``; the density rules stay
+listed for the chip's fill.
