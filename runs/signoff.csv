@@ -15,7 +15,7 @@ hist_part,timed_endpoints,46823
 hist_part,wire_length_um,3.7589e+06
 hist_top,bench_latency_cycles,9
 hist_top,bench_updates_per_cycle,16
-hist_top,cell_area_um2,395623
+hist_top,cell_area_um2,392897
 hist_top,core_area_um2,1.13451e+07
 hist_top,die_area_um2,1.14026e+07
 hist_top,excepted_endpoints,2392
@@ -23,8 +23,8 @@ hist_top,exceptions,8
 hist_top,hold_slack_ns,0.098037
 hist_top,max_delays_ns,8
 hist_top,period_ns,8.695
-hist_top,power_mw,101.053
-hist_top,setup_slack_ns,0.11683
+hist_top,power_mw,101.032
+hist_top,setup_slack_ns,0.115133
 hist_top,synth_cells,12199
 hist_top,timed_endpoints,24196
-hist_top,wire_length_um,2.17112e+06
+hist_top,wire_length_um,2.1635e+06
