@@ -462,18 +462,25 @@ The findings and their fixes are given in the following table.
        a fixed root cell (``TOP_PART_ROOT_CELL``, sg13g2_buf_8) chosen for
        the release 1.0.1 layout; a new outline moves the arrivals.
      - Serious
-     - Open. The flow now sets the balance from the arrivals of the layout
-       it built: at the clock tree stage the partition pins' tree takes as
-       many buffer stages ahead of its root as bring the partitions' mean
-       leaf arrival nearest the middle of the top's sinks, and the routed
-       repair measures again, adds or removes stages, and picks the root and
-       pair drives within the clock slew limit; the fixed cell would have
-       missed by 0.44 ns once the clock gates made the partition's leaf
-       arrival 0.26 ns later. The flat check fails a build that misses, and
-       release 1.1 misses: 0.203 ns (slow) and 0.243 ns (fast) against
-       0.2 ns. The repair balances the slow corner only, on estimates 36 to
-       39 ps earlier than flat timing; it needs to time both corners.
-     - Runs clock_enables, release_1_1
+     - Closed. The flow sets the balance from the arrivals of the layout
+       it built, at both corners. At the clock tree stage the partition
+       pins' tree takes as many buffer stages ahead of its root as bring the
+       partitions' mean leaf arrival nearest the middle of the top's sinks
+       (placement estimate, slow corner). The routed repair then times the
+       partition pins and the top's sinks at the slow and the fast corner,
+       adds the partition's own mean leaf arrival at each pin's transition
+       (a table that the partition's views write for each corner), and
+       chooses the root and pair drives, the stage count and the cells of
+       the two stages next to the root by the worse corner, within the
+       clock slew limit; it chooses again on the wires of its own routing,
+       since routing the tree's nets again moved the arrivals by up to
+       44 ps. Release 1.1 as first built (run release_1_1) balanced the
+       slow corner only and missed: 0.203 ns (slow) and 0.243 ns (fast)
+       against 0.2 ns. The release as rebuilt (run release_1_1b) reads
+       0.166 ns (slow) and 0.162 ns (fast) in flat timing, where the repair
+       had estimated 0.165 and 0.162 ns. The flat check fails a build that
+       misses.
+     - Runs clock_enables, release_1_1, release_1_1b
    * - J2
      - The flow's own reports time only the ``func`` mode, so ``scan_en``
        at the top is first seen at sign-off.
@@ -482,22 +489,24 @@ The findings and their fixes are given in the following table.
        flow against sign-off in run release_1_1 has the ``shift`` rows. The
        first ``shift`` report of a new top layout read -0.177 ns
        (``scan_en`` into the top's ``hclk`` registers) ahead of sign-off;
-       the release layout reads +0.153 ns in the flow and +0.117 ns in
-       sign-off, 36 ps apart, which is listed as open.
-     - Runs clock_enables, release_1_1
+       the release layout reads +0.151 ns in the flow and +0.115 ns in
+       sign-off (run release_1_1b; +0.153 and +0.117 ns in run
+       release_1_1), 36 ps apart, which is listed as open.
+     - Runs clock_enables, release_1_1, release_1_1b
    * - J3
      - The top's extra-deck ``tool:`` row rests on runs that shared the
        host with other builds.
      - Minor
-     - Open. Run again early in a session with ``-j 2`` (run release_1_1,
-       section J3): the extra rules were killed for memory after 83 minutes
-       at 32.4 GB, while the command's own tiled main deck held 11.8 GB
-       beside them and a partition sign-off had just started; other runs of
-       up to a few GB had shared the host before. The extra rules alone
-       peaked at 34.7 GB. A run at ``-j 1``, with the parts one after
-       another and the host to itself, is still owed; the ``tool:`` row
-       stands and names this run.
-     - Run release_1_1
+     - Closed. Run with ``-j 1`` at the start of a session, with the host
+       to itself (run extra_deck): on the release 1.1 top GDS the extra
+       rules ran flat on one thread in 43 minutes and peaked at 3.6 GB, and
+       ended with 0 errors; the wells and the main deck's tiles followed, at
+       1.3 GB or less, and the drc check passed. The earlier runs that were
+       killed (up to 34.7 GB) ran on the release 1.0.1 GDS with an earlier
+       version of the sign-off command. The ``tool:`` row is gone. The full
+       deck ran again on the GDS of run release_1_1b (run release_1_1b,
+       section on the full deck).
+     - Runs release_1_1, extra_deck, release_1_1b
    * - J4
      - The input budgets were timed with a buf_4 driver only.
      - Minor

@@ -1,67 +1,81 @@
 .. ----------------------------------------------------------------------------
-.. release_1_1.rst : run release_1_1, make signoff from a clean clone
+.. release_1_1.rst : release 1.1, runs release_1_1 and release_1_1b
 .. ----------------------------------------------------------------------------
 
-=====================================================
-Run release_1_1: make signoff from a clean clone
-=====================================================
+=================================================================
+Release 1.1: runs release_1_1 and release_1_1b from clean clones
+=================================================================
 
 Release 1.1 recovers power at the same function, clocks and targets: the
 partition's data registers load only behind their stage's valid bit (run
-clock_enables). It was built from a fresh clone of commit 1c145f1, with an
+clock_enables). It was built twice, each time from a fresh clone, with an
 empty build folder (a link to a new folder under ``/var/cache``) and an
-empty home, on the 15-core, 47 GB host. The command was::
+empty home, on the 15-core, 47 GB host, by::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--record
 
-The run wrote its figures to ``runs/signoff.csv`` with ``--record`` (commit
-81104f8 carries them). The release bars ran on each level from a clone of
-81104f8 placed beside the locked limits, with that build folder and their
-own output folders::
+* Run release_1_1 built commit 1c145f1. Flat timing found the top's sinks
+  0.203 ns (slow) and 0.243 ns (fast) from the partitions' mean leaf
+  arrival, against 0.2 ns (review J1): the routed repair had balanced the
+  partition pins' tree at the slow corner only. Its figures are kept in
+  the section on the first build at the end of this record.
+* Run release_1_1b built commit 96419bd, whose routed repair times that
+  balance at both corners. It is the release. Its figures went to
+  ``runs/signoff.csv`` with ``--record`` (commit 264d683).
+
+The partition of run release_1_1b is the layout of run release_1_1: its
+routed DEF is the same file, byte for byte, and so are its views. The top
+differs in the partition pins' tree and in the repairs that follow it.
+Every figure in this record is of run release_1_1b unless it names run
+release_1_1.
+
+The release bars ran on each level from a clone of 264d683 in the
+project's folder, beside the locked limits, with that build folder and
+their own output folders::
 
     signoff run signoff/hist_part.toml --release --out build/signoff/hist_part_release
     signoff run signoff/hist_top.toml --release --out build/signoff/hist_top_release
 
-Commits after 1c145f1 change only documents, records, the pending list and
-the figures in ``runs/signoff.csv``. Release 1.0.1 stays buildable from its
-own commit (README, section Release 1.0.1).
+Commits after 96419bd change only documents, records, the pending list,
+the extra-deck configuration and the figures in ``runs/signoff.csv``.
+Release 1.0.1 stays buildable from its own commit (README, section
+Release 1.0.1).
 
-**Outcome in short.** The sign-off command passes both levels in full.
-The project's own checks find two misses, both listed below and in
-``signoff/pending``: flat timing puts the top's sinks up to 0.203 ns (slow)
-and 0.243 ns (fast) from the partitions' mean leaf arrival, against 0.2 ns,
-and the partition has three short stretches of clock trunk without the
-wide rule. The area target is not met.
+**Outcome in short.** The sign-off command passes both levels in full,
+the lock included. The project's own checks find one miss, listed below
+and in ``signoff/pending``: the partition has three short stretches of
+clock trunk without the wide rule. Flat timing now puts the top's sinks
+within 0.166 ns (slow) and 0.162 ns (fast) of the partitions' mean leaf
+arrival. The area target is not met.
 
 Stages
 ======
 
-The time of each stage, read from the time stamps of its results, is given
-in the following table. The run started at 17:06:26 UTC. The partition and
-top sign-off checks of run clock_enables shared the host for its first
-twenty minutes, and a CI run of the same commit and the release bars shared
-it later.
+The time of each stage of run release_1_1b, read from the time stamps of
+its results, is given in the following table. The run started at 21:21:19
+UTC. From 21:57 the full deck of the top (section on the full deck) and
+from 22:22 to 22:45 the release bars shared the host.
 
 ======================================  ==========  ==========
 Stage                                   Ended       Took
 ======================================  ==========  ==========
-hist_part synthesis                     17:06:31    0:05
-hist_part floorplan to placement        17:07:00    0:29
-hist_part clock tree                    17:07:16    0:16
-hist_part global and detailed route     17:08:12    0:56
-hist_part routed repair                 17:09:09    0:57
-hist_part fill, report, GDS             17:09:25    0:16
-hist_part graded views, both modes      17:11:06    1:41
-hist_top synthesis                      17:12:35    1:29
-hist_top placement                      17:12:50    0:15
-hist_top clock tree                     17:13:02    0:12
-hist_top global and detailed route      17:13:22    0:20
-hist_top routed repair                  17:13:44    0:22
-hist_top fill, report, GDS              17:13:59    0:15
-Hand-off folder, views, SDC             17:21:59    8:00
-Sign-off, hist_part                     17:39:23    17:24
-Sign-off, hist_top                      17:59:21    19:58
-Own checks                              18:59:28    60:07
+hist_part synthesis                     21:21:25    0:06
+hist_part floorplan to placement        21:21:59    0:34
+hist_part clock tree                    21:22:18    0:19
+hist_part global and detailed route     21:23:28    1:10
+hist_part routed repair                 21:24:23    0:55
+hist_part fill, report, GDS             21:24:39    0:16
+hist_part graded views, both modes      21:26:14    1:35
+hist_top synthesis                      21:27:55    1:41
+hist_top placement                      21:28:11    0:16
+hist_top clock tree                     21:28:23    0:12
+hist_top global and detailed route      21:28:44    0:21
+hist_top routed repair                  21:29:40    0:56
+hist_top fill, report, GDS              21:29:57    0:17
+Hand-off folder, views, SDC             21:39:24    9:27
+Sign-off, hist_part                     21:51:15    11:51
+Sign-off, hist_top                      22:06:16    15:01
+Own checks                              23:11:45    65:29
 ======================================  ==========  ==========
 
 Times are in minutes and seconds.
@@ -69,21 +83,17 @@ Times are in minutes and seconds.
 Sign-off
 ========
 
-Both levels signed off:
+Both levels signed off, the lock included (the clone lay in the project's
+folder, beside the locked limits):
 
 .. code-block:: text
 
-   SIGNOFF PASS hist_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-   SIGNOFF PASS hist_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+   SIGNOFF PASS hist_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hist_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The clone of the build lay where the locked limits are not found, so the
-sign-off command's lock check printed N/A there; ``signoff lock`` in the
-project passes (26 locked files, no pending row off the locked list), and
-the release bars below ran beside the locked limits and compared them.
-
-The release bars, run beside the locked limits and each other (18:07:09 to
-18:25:51 for the partition, to 18:28:24 for the top, while the own checks
-ran), passed both levels, the lock and the record included:
+The release bars, run beside each other (22:22:44 to 22:43:19 for the partition, to 22:45:12 for the top, while the own checks
+and the full deck ran), passed both levels, the lock and the record
+included:
 
 .. code-block:: text
 
@@ -104,28 +114,29 @@ The own checks (``make own-checks``) ended as follows (excerpt):
      clknet_2_0_0_clk: 5.39 um on Metal5 without the wide rule at (763.25 1781.22)
      clknet_8_4__f_clk: 10.08 um on Metal4 without the wide rule at (104.23 1332.66)
    clock_nets: FAIL, 3 exceptions
-   clock_nets: 163 clock nets above the leaf level, 0 exceptions
+   clock_nets: 161 clock nets above the leaf level, 0 exceptions
    clock_nets: PASS
-   flat_timing func slow: clk   33164 sinks, insertion 2.559 to 3.422 ns, skew 0.482 ns (latest arrivals), early to late 0.862 ns
-   flat_timing func slow: clk   partitions' mean leaf arrival 3.214 ns, top sinks within 0.203 ns
-                          (g_stats[3].u_stats.u_sram.u_macro/A_CLK), their latest arrivals 3.012 to 3.246 ns
-   flat_timing func slow: clk   4 top sinks beyond 0.200 ns of the mean
-   flat_timing func slow: partition clock pins u_part0 1.205, u_part1 1.215, u_part2 1.219, u_part3 1.232, spread 0.027 ns
-   flat_timing func slow: FAIL, 1 misses
-   flat_timing func fast: clk   33164 sinks, insertion 1.023 to 1.545 ns, skew 0.367 ns (latest arrivals), early to late 0.522 ns
-   flat_timing func fast: clk   partitions' mean leaf arrival 1.421 ns, top sinks within 0.243 ns
+   flat_timing func slow: clk   33164 sinks, insertion 2.444 to 3.286 ns, skew 0.480 ns (latest arrivals), early to late 0.842 ns
+   flat_timing func slow: clk   partitions' mean leaf arrival 3.080 ns, top sinks within 0.166 ns
+                          (g_stats[0].u_stats.write_mask[16]$_DFFE_PP0P_/CLK), their latest arrivals 3.012 to 3.246 ns
+   flat_timing func slow: partition clock pins u_part0 1.071, u_part1 1.081, u_part2 1.083, u_part3 1.096, spread 0.026 ns
+   flat_timing func slow: worst setup slack 0.190 ns
+   flat_timing func slow: PASS
+   flat_timing func fast: clk   33164 sinks, insertion 1.023 to 1.464 ns, skew 0.286 ns (latest arrivals), early to late 0.441 ns
+   flat_timing func fast: clk   partitions' mean leaf arrival 1.341 ns, top sinks within 0.162 ns
                           (u_perf.slot_high[1]$_DFF_PP0_/CLK), their latest arrivals 1.178 to 1.346 ns
-   flat_timing func fast: clk   1054 top sinks beyond 0.200 ns of the mean
+   flat_timing func fast: partition clock pins u_part0 0.445, u_part1 0.454, u_part2 0.447, u_part3 0.459, spread 0.014 ns
    flat_timing func fast: worst hold slack 0.098 ns
-   flat_timing shift slow: worst setup slack 0.122 ns
-   flat_timing: FAIL, 4 of 4 sessions
+   flat_timing func fast: PASS
+   flat_timing shift slow: worst setup slack 0.120 ns
+   flat_timing: PASS
    handoff_sta: PASS
    view_check: PASS, no view optimistic by more than 10.0 ps
    pin_reach: PASS
    VDD      39     39      4.967     0.414       0.061  clkbuf_0__00758_ at (1659.8, 2767.4)
-   VSS      40     40      5.083     0.424       0.066  u_link_fifo.g_entry\[15\].u_gate.u_cell at (1646.9, 2771.1)
+   VSS      40     40      5.082     0.423       0.066  u_link_fifo.g_entry\[15\].u_gate.u_cell at (1646.9, 2771.1)
    ir_edges: PASS
-   ir: VDD 0.095 + 0.103 = 0.198%, at most 3%
+   ir: VDD 0.095 + 0.101 = 0.195%, at most 3%
    ir: VSS 0.066 + 0.075 = 0.141%, at most 3%
    utilisation: 50.9% (870769 um2 of cells over 2313485 um2 of core less 602601 um2 of SRAM), 49.0% to 51.0%
    channels: u_part0 to u_part1 29.76 um, at most 30 um
@@ -133,17 +144,16 @@ The own checks (``make own-checks``) ended as follows (excerpt):
    check_antenna: PASS hist_part: 0 items
    check_antenna: PASS hist_top: 0 items
 
-The command ended with ``make`` exit 2 at 18:59:28, 1 h 53 min after it
-started: ``make -k own-checks`` ran every check, and the two that failed
-(clock nets of the partition, flat timing) stopped it. The hand-off timing
-agreed with sign-off within 0.3 ps at the partition and 5.2 ps at the top.
-The view check found no port of either level's views better than flat
-timing (largest difference +0.0 ps) and equal clock latencies; grouped by
-port, the views are pessimistic by up to 1.9 ps (partition) and 14.8 ps
-(top). The edge-fed IR analysis counted 101.05 mW, the partitions'
-4 x 21.44 mW among it. The pin and strap tables of the integration notes,
-written again from this run's LEF views (``make doc-figures
-FIGURES_RUN=release_1_1``), changed only in the run they name.
+The command ended with ``make`` exit 2 at 23:11:45, 1 h 50 min after it
+started: ``make -k own-checks`` ran every check, and the one that failed
+(clock nets of the partition) stopped it. The hand-off timing agreed with
+sign-off within 0.3 ps at the partition and 5.3 ps at the top. The view
+check found no port of either level's views better than flat timing
+(largest difference +0.0 ps) and equal clock latencies. The edge-fed IR
+analysis counted 101.03 mW, the partitions' 4 x 21.44 mW among it. The pin
+and strap tables of the integration notes, written again from this run's
+LEF views (``make doc-figures FIGURES_RUN=release_1_1b``), changed only in
+the run they name.
 
 The worst slacks of sign-off, in ns, are given in the following table.
 
@@ -153,15 +163,15 @@ Check                           Slack (ns)         Path
 hist_part setup, slow           +0.190             ``g_bank[2].u_staging.entry_valid[1]`` to ``entry_cnt_lo[1][7]``
 hist_part hold, fast            +0.100             mask count, ``g_count_row[2]`` to ``g_count_row[3]`` lane 28, ``SCD``
 hist_part recovery / removal    +1.874 / +0.446
-hist_top setup ``func``, slow   +0.514             ``g_stats[1]`` SRAM ``A_DOUT[31]`` to ``read_data[31]``
-hist_top setup ``shift``, slow  +0.117             ``scan_en`` to ``u_ahb_bridge.hs_wdata[5]``, ``SCE`` pin
+hist_top setup ``func``, slow   +0.515             ``g_stats[1]`` SRAM ``A_DOUT[31]`` to ``read_data[31]``
+hist_top setup ``shift``, slow  +0.115             ``scan_en`` to ``u_ahb_bridge.hs_wdata[5]``, ``SCE`` pin
 hist_top hold, fast             +0.098             ``g_stats[3].u_stats.write_addr[5]`` to the SRAM
 hist_top output hold, fast      +0.139             ``dl_data[49]``
 hist_top recovery / removal     +5.137 / +0.399
 ==============================  =================  ===========================================================
 
 Sign-off's IR drop is 0.095 % on ``VDD`` and 0.066 % on ``VSS`` at the
-partition, and 0.103 % and 0.075 % at the top. Coverage is 100 % of lines
+partition, and 0.101 % and 0.075 % at the top. Coverage is 100 % of lines
 and branches at both levels. The mutant draws catch 100 % and 90 %
 (control) at the partition and 86.7 % and 100 % at the top, against 85 %
 and 70 %; the top's survivors are discussed below.
@@ -201,8 +211,9 @@ um2, and the larger tree 2,205 um2 more; the total rises by 12,539 um2
 (+1.5 %). The picture ``doc/images/hist_part_repair_buffers_1_1.png``
 (2 um a pixel, the lanes at the bottom) shows the repair buffers of this
 layout, as the one of run power_recovery does for release 1.0.1; the
-routed pictures ``doc/images/hist_part_routed.png`` and
-``doc/images/hist_top_routed.png`` are of this run (``make images``).
+routed pictures ``doc/images/hist_part_routed.png`` (run release_1_1, the
+same layout) and ``doc/images/hist_top_routed.png`` (run release_1_1b) are
+of this release (``make images``).
 
 Cells by class, top (own cells)
 -------------------------------
@@ -211,21 +222,24 @@ Cells by class, top (own cells)
 Class                             1.0.1 cells, um2   1.1 cells, um2
 ================================  =================  =================
 register                          3,441   218,933    3,441   218,982
-synthesized logic                 7,823   70,907     7,841   70,905
+synthesized logic                 7,823   70,907     7,841   70,904
 repair: slew and capacitance      2,166   19,900     2,074   21,704
 repair: setup buffers             1,672   12,325     1,526   12,726
 repair: fanout                    295     2,177      345     2,947
-hold                              994     12,068     1,767   17,661
-port buffer                       2,096   16,150     2,086   17,288
+hold                              994     12,068     1,364   14,982
+port buffer                       2,096   16,150     2,086   17,282
 antenna diode                     2,715   14,778     2,725   14,833
 tie cell                          1,263   9,166      1,280   9,290
-clock tree                        577     6,958      590     7,265
+clock tree                        577     6,958      588     7,225
 reset tree, clock gates, rebuilt  160     1,951      167     2,024
-all, fill aside                   23,202  385,313    23,842  395,623
+all, fill aside                   23,202  385,313    23,437  392,897
 ================================  =================  =================
 
-The top takes 773 more hold cells (5,593 um2); their cause was not traced
-in this run.
+The top takes 370 more hold cells than in release 1.0.1 (2,914 um2). In
+run release_1_1, whose partition pins' tree arrived 0.13 ns later than the
+top's sinks' middle at the fast corner, it took 1,767 (17,661 um2); with
+the tree balanced at both corners, 403 of them are gone. The cause of the
+rest was not traced.
 
 Power at the bench workload, typical corner
 -------------------------------------------
@@ -244,7 +258,7 @@ Partition: repair and ports     0.192       0.196
 Partition: SRAM                 0.393       0.393
 Partition: of it leakage        0.012       0.012
 Partition: total                30.787      21.438
-Block: total                    138.36      101.05
+Block: total                    138.36      101.03
 ==============================  ==========  ==========
 
 The units that the change reaches fell from 13.30 mW to 3.78 mW (merge
@@ -285,25 +299,25 @@ is given in the following table. Misses are marked.
 =====================================================  ===================  ===============================  ===============================
 Target                                                 Limit                1.0.1                            1.1
 =====================================================  ===================  ===============================  ===============================
-Setup, slow, partition / top ``func`` / top ``shift``  >= 0                 +0.577 / +0.564 / +0.407 ns      +0.190 / +0.514 / +0.117 ns
+Setup, slow, partition / top ``func`` / top ``shift``  >= 0                 +0.577 / +0.564 / +0.407 ns      +0.190 / +0.515 / +0.115 ns
 Hold, fast, partition / top                            >= 0                 +0.069 / +0.098 ns               +0.100 / +0.098 ns
 Recovery / removal, partition                          >= 0                 +1.277 / +0.646 ns               +1.874 / +0.446 ns
 Recovery / removal, top                                >= 0                 +5.319 / +0.531 ns               +5.137 / +0.399 ns
 Partition insertion / skew (sign-off figures)          2.7 / 0.3 ns         1.579 / 0.212 ns                 1.831 / 0.291 ns
-Block insertion / skew, flat, slow                     5.1 / 0.6 ns         2.733 / 0.412 ns                 3.422 / 0.482 ns
-Block insertion / skew, flat, fast                     5.1 / 0.6 ns         1.235 / 0.266 ns                 1.545 / 0.367 ns
-Top sinks from partitions' mean leaf, slow / fast      0.2 ns               0.143 / 0.111 ns                 **0.203 / 0.243 ns (miss)**
-Partition clock pins, spread, slow / fast              0.1 ns               0.035 / 0.028 ns                 0.027 / 0.015 ns
-Clock nets above the leaves, wide, partition / top     no exception         0 of 519 / 0 of 139              **3 of 941 (miss)** / 0 of 163
+Block insertion / skew, flat, slow                     5.1 / 0.6 ns         2.733 / 0.412 ns                 3.286 / 0.480 ns
+Block insertion / skew, flat, fast                     5.1 / 0.6 ns         1.235 / 0.266 ns                 1.464 / 0.286 ns
+Top sinks from partitions' mean leaf, slow / fast      0.2 ns               0.143 / 0.111 ns                 0.166 / 0.162 ns
+Partition clock pins, spread, slow / fast              0.1 ns               0.035 / 0.028 ns                 0.026 / 0.014 ns
+Clock nets above the leaves, wide, partition / top     no exception         0 of 519 / 0 of 139              **3 of 941 (miss)** / 0 of 161
 Utilization, core less SRAMs                           50 % +- 1 point      50.2 %                           50.9 %
 Die, partition / top                                   2,345,000 /          2,344,544 / 11,402,551 um2       2,344,544 / 11,402,551 um2
                                                        11,450,000 um2
 Channels between partitions                            30 um                29.76 um                         29.76 um
 Scan chains, longest, partition / top                  300 flops            233 / 240                        233 / 240
 Updates per cycle / latency (bench)                    16 / 9 cycles        16 / 9                           16 / 9
-IR drop, sign-off, partition / top / summed (VDD)      1.5 / 1.5 / 3 %      0.066 / 0.074 / 0.140 %          0.095 / 0.103 / 0.198 %
-IR drop, top fed at the strap ends (own), VDD / VSS    1.5 %                0.460 / 0.455 %                  0.414 / 0.424 %
-Hand-off folder against sign-off, partition / top      10 ps                2.2 / 6.2 ps                     0.3 / 5.2 ps
+IR drop, sign-off, partition / top / summed (VDD)      1.5 / 1.5 / 3 %      0.066 / 0.074 / 0.140 %          0.095 / 0.101 / 0.195 %
+IR drop, top fed at the strap ends (own), VDD / VSS    1.5 %                0.460 / 0.455 %                  0.414 / 0.423 %
+Hand-off folder against sign-off, partition / top      10 ps                2.2 / 6.2 ps                     0.3 / 5.3 ps
 Views against flat timing, optimistic                  10 ps                0.011 ps                         none over 0.0 ps
 Flow against sign-off, binding slack                   about 25 ps          10 / 16 ps                       see the table below
 Coverage, lines and branches                           90 %                 100 %                            100 %
@@ -312,7 +326,7 @@ Mutants, top (all, control)                            85 %, 70 %           90 %
 DRC main deck, LVS, antennas                           clean                clean                            clean
 Stricter antenna deck (own)                            clean                clean                            clean
 Partition cell area, fill and SRAMs aside              790,000 um2          858,229 um2                      **870,768 um2 (miss)**
-Power, partition / block, bench workload, typical      27.7 / 124.5 mW      30.79 / 138.36 mW                21.44 / 101.05 mW
+Power, partition / block, bench workload, typical      27.7 / 124.5 mW      30.79 / 138.36 mW                21.44 / 101.03 mW
 =====================================================  ===================  ===============================  ===============================
 
 The flow's final reports against sign-off, both modes (review J2), are
@@ -325,16 +339,16 @@ hist_part  func   slow    +0.189        +0.190        +0.316         +0.321     
 hist_part  func   fast    +3.027        +3.109        +0.100         +0.100         0.082
 hist_part  shift  slow    +31.494       +31.495       +0.316         +0.321         0.005
 hist_part  shift  fast    +34.332       +34.414       +0.100         +0.100         0.082
-hist_top   func   slow    +0.513        +0.514        +0.206         +0.206         0.001
-hist_top   func   fast    +3.180        +3.285        +0.088         +0.098         0.105
-hist_top   shift  slow    +0.153        +0.117        +0.206         +0.206         0.036
-hist_top   shift  fast    +2.706        +2.670        +0.088         +0.098         0.036
+hist_top   func   slow    +0.515        +0.515        +0.206         +0.206         0.000
+hist_top   func   fast    +3.184        +3.289        +0.098         +0.098         0.105
+hist_top   shift  slow    +0.151        +0.115        +0.206         +0.206         0.036
+hist_top   shift  fast    +2.705        +2.670        +0.098         +0.098         0.035
 =========  =====  ======  ============  ============  =============  =============  ======
 
 The binding figures agree within 10 ps, but for the top's ``shift`` setup
 (``scan_en`` into the ``hclk`` registers), which the flow reads 36 ps
-better than sign-off; flat timing under the grade reads +0.122 ns there,
-near sign-off. That row is above the 25 ps that the flow's margins assume
+better than sign-off; flat timing under the grade reads +0.120 ns there,
+near sign-off (run release_1_1: +0.153, +0.117 and +0.122 ns). That row is above the 25 ps that the flow's margins assume
 (run flow_correlation), and is listed with the misses.
 
 Open items
@@ -355,26 +369,63 @@ that needs a third of today's buffers. It stays open (``signoff/pending``).
 Top sinks against the partitions' mean leaf arrival (review J1)
 ---------------------------------------------------------------
 
-The flow's routed repair measured, at the slow corner and on its own
-extraction, a mean leaf arrival of 3.139 ns against top sinks at 3.011 to
-3.246 ns (0.128 ns), with three stages ahead of the root and pair drives
-of sg13g2_buf_8. Flat timing under the grade reads 3.214 ns against 3.012
-to 3.246 ns at the slow corner (0.203 ns, four SRAM clock pins of
-``g_stats[3]`` beyond 0.2 ns) and 1.421 ns against 1.178 to 1.346 ns at
-the fast corner (0.243 ns, 1,054 top sinks beyond). Two causes:
+In run release_1_1 the flow's routed repair measured, at the slow corner
+and on its own extraction, a mean leaf arrival of 3.139 ns against top
+sinks at 3.011 to 3.246 ns (0.128 ns), with three stages ahead of the root
+and pair drives of sg13g2_buf_8. Flat timing under the grade read 3.214 ns
+against 3.012 to 3.246 ns at the slow corner (0.203 ns, four SRAM clock
+pins of ``g_stats[3]`` beyond 0.2 ns) and 1.421 ns against 1.178 to
+1.346 ns at the fast corner (0.243 ns, 1,054 top sinks beyond). The causes,
+found in the reports of that layout:
 
-* The repair balances the slow corner only. The clock gates lengthened the
+* The repair balanced the slow corner only. The clock gates lengthened the
   partition's own tree, and the fast corner's share of that length differs
-  from the slow corner's, so a balance at one corner does not hold at the
+  from the slow corner's, so a balance at one corner did not hold at the
   other.
-* The repair's estimate of the partition pins and of the partition's own
-  leaf arrival read 0.036 and 0.039 ns earlier than flat timing.
+* The partition's own mean leaf arrival (1.9575 ns, from the partition's
+  report with a buf_4 driving its ``clk`` pin) was 39 ps early: the top's
+  tree gives the pins a transition of 0.18 to 0.23 ns, and at 0.2 ns the
+  partition's mean leaf arrival is 1.996 ns, as in flat timing.
+* The repair timed its drives on the wires of the first routing, and then
+  routed the tree's nets again: the root net's resistance rose from 1.82 to
+  2.23 kOhm (mostly Metal5 both times, with 48 um more Metal4 and seven
+  more vias after), and the pins arrived 38 ps later than the repair had
+  estimated.
 
-Taking one stage out (about 0.105 ns at the slow corner and 0.05 ns at the
-fast) would bring both corners within the limit, by 7 ps at the fast
-corner. The fix that this calls for is a repair that times both corners
-and keeps the choice whose worse corner is nearest. It was not built and
-released in this run.
+Commit 96419bd mends all three. The partition's views write, for each
+corner in a session of its own, the mean leaf arrival against the ``clk``
+pin's transition (``build/hist_part/views/leaf_mean_CORNER.rpt``). The
+routed repair reads the fast corner's latest arrivals as its earliest with
+the grade's late derates set as early ones (in one session the timer keeps
+only the latest arrival over the corners and the earliest), adds each
+pin's leaf arrival at its own transition, and chooses by the worse corner:
+first the root and pair drives, each with the stage count that suits it,
+then one stage more, as many or one fewer with each of
+sg13g2_buf_1, _2 and _4 on the two stages next to the root. It chooses
+again on the wires of its own routing, where only the stages' short nets
+change; a stage fed by the ``clk`` port stays, so that the top's trunk is
+not routed again. In run release_1_1b:
+
+===========================================  ===============  ===============
+Step                                         Slow (ns)        Fast (ns)
+===========================================  ===============  ===============
+First routing, root buf_16, pairs buf_8,     0.176            0.177
+2 stages (estimate)
+Routed again, then chosen: root buf_8,       0.174            0.172
+pairs buf_8, 1 stage (estimate)
+Routed again (the repair's own timing)       0.165            0.162
+Flat timing under the grade                  0.166            0.162
+===========================================  ===============  ===============
+
+The figure is the farthest top sink from the partitions' mean leaf
+arrival. The repair's last figure agrees with flat timing within 1 ps. The
+partitions' mean is 3.080 ns against top sinks at 3.012 to 3.246 ns (slow)
+and 1.341 ns against 1.178 to 1.346 ns (fast). The window left at the fast
+corner is narrow: the partition pins' path (wire on Metal5 and large
+drives) gains less delay from the slow corner to the fast than the top's
+tree of small buffers (2.3 against 2.5 times), so no choice of stages
+puts the mean in the middle of the top's sinks at both corners; the best
+choices lie near 0.16 to 0.18 ns.
 
 Clock nets
 ----------
@@ -383,8 +434,18 @@ The clock net check finds three stretches of the partition's trunk nets
 without the wide rule: 5.39 um on Metal5 twice on ``clknet_2_0_0_clk`` near
 (757.9, 1781.6) um and 10.08 um on Metal4 on ``clknet_8_4__f_clk`` near
 (104.2, 1332.7) um, among 941 clock nets above the leaves (519 in release
-1.0.1, before the gates). The top's 163 pass. The cause was not found in
-this run.
+1.0.1, before the gates). The top's 161 pass. The partition is the layout
+of run release_1_1. The DEF shows the cause: the router wrote those
+stretches as ``TAPER`` segments, at the default width, where the trunk
+runs along an SRAM's edge, 0.2 um above the top edge of bank 1
+(y = 1781.44 um) and at the lower left corner of bank 0 (105.12,
+1334.34 um), where the wide rule's spacing to the SRAM does not fit. The
+first net joins ``clkbuf_2_0_0_clk`` at (353.8, 1822.0) um to
+``clkbuf_3_0_0_clk`` at (548.6, 1315.4) um, across banks 0 and 1, and its
+wire goes round them to the east. A fix
+would keep the trunk off the SRAMs' edges (a routing halo for the clock
+nets); it was not built in this release. It stays open
+(``signoff/pending``).
 
 A new surviving mutant at the top
 ---------------------------------
@@ -410,7 +471,7 @@ the placed netlist equal to the RTL in full (run clock_enables).
 J3: the top's extra DRC rules
 =============================
 
-The top's extra deck ran early in the session, on the release 1.0.1 top
+In the session of run release_1_1, the top's extra deck ran early, on the release 1.0.1 top
 GDS of run power_recovery (the same file as in that run)::
 
     signoff run signoff/hist_top_full_deck.toml --only drc -j 2
@@ -440,13 +501,95 @@ What it shows: at ``-j 2`` the command runs the extra rules beside the
 main deck's tiles, and the two together need more than this host has,
 whatever runs beside them. The extra rules alone reached 34.7 GB. A run at
 ``-j 1``, with the parts one after another and nothing beside it, is the
-one left to try; it would take several hours. The ``tool:`` row stands and
-names this run. The partition's extra rules are clean, and the top's main
+one left to try. The partition's extra rules are clean, and the top's main
 deck is clean in sign-off.
+
+That run at ``-j 1`` came at the start of the next session, with the host
+to itself, on the top GDS of run release_1_1 (run extra_deck): the extra
+rules ran flat on one thread in 43 minutes, peaked at 3.6 GB and ended
+with 0 errors, and the drc check passed. The ``tool:`` row is gone. The
+same ``-j 2`` command as above then ran on the top GDS of run
+release_1_1b, with the build's own checks and the release bars beside it
+(section on the full deck below).
 
 Density
 =======
 
 The density part of the run above found the twelve rules of run full_deck
-(windows short: 49, 31, 31 and 63 on Metal2 to Metal5). The block is still
-delivered without metal fill, and the chip's fill must meet them.
+(windows short: 49, 31, 31 and 63 on Metal2 to Metal5), and so did the
+full deck on the top GDS of run release_1_1b (section on the full deck).
+The block is still delivered without metal fill, and the chip's fill must
+meet them.
+
+The full deck on the release GDS
+================================
+
+The full deck of the top (``signoff/hist_top_full_deck.toml``: main deck,
+extra rules and density rules) ran on the top GDS of run release_1_1b with
+the command of run release_1_1::
+
+    signoff run signoff/hist_top_full_deck.toml --only drc -j 2
+
+from 21:57:02 to 23:02:12 UTC (65 minutes), beside the build's sign-off of
+the top, its own checks and the release bars. The sampler of run
+extra_deck read its parts:
+
+===============================  ==========  =====================  ======================================
+Part                             Peak        Time (UTC)             End
+===============================  ==========  =====================  ======================================
+Extra rules (flat, one thread)   3.6 GB      22:02 to 22:55 (53 m)  0 errors
+Density rules                    1.6 GB      22:02 to 22:58 (56 m)  the twelve rules of run full_deck
+Wells and buried layer           1.0 GB      22:56 to 22:59 (3 m)   0 markers
+Main deck, front-end tiles       1.3 GB      22:58 to 23:00 (2 m)   0 markers
+Main deck, back-end tiles        1.1 GB      23:00 to 23:01 (1 m)   0 markers
+===============================  ==========  =====================  ======================================
+
+The same command that ran out of memory on the release 1.0.1 GDS in
+run release_1_1 (extra rules at 34.7 GB, first tiles of the main deck
+killed at 17.4 GB) needed 3.8 GB in all here. The verdict is
+``OPEN drc 3 of 15 items passed``: the twelve unmet items are the density
+rules of ``signoff/pending`` (windows short: 49, 31, 31 and 63 on Metal2
+to Metal5, the same as in run release_1_1), and the extra rules and the
+main deck pass. The run started before the extra deck's ``tool:`` row left
+``signoff/pending``, and its report files the density items under that
+row; they belong to the row of the density rules.
+
+The first build (run release_1_1)
+=================================
+
+Run release_1_1 built commit 1c145f1 from 17:06:26 to 18:59:28 UTC (1 h
+53 min; layouts to 17:13:59, hand-off 17:21:59, sign-off of the partition
+17:39:23 and of the top 17:59:21, own checks to 18:59:28), with the
+partition and top sign-off checks of run clock_enables, a CI run and the
+release bars sharing the host at times. Its clone lay where the locked
+limits are not found, so the lock check printed N/A:
+
+.. code-block:: text
+
+   SIGNOFF PASS hist_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hist_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Its release bars, run from a clone of 81104f8 beside the locked limits,
+passed (30 and 31 passed). Its partition is the layout of run
+release_1_1b. Where its top differs from release_1_1b's, its figures were:
+
+======================================================  ======================================
+Figure                                                  Run release_1_1
+======================================================  ======================================
+Setup, slow, top ``func`` / ``shift`` (sign-off)        +0.514 / +0.117 ns
+Flow's top ``shift`` setup (flat timing)                +0.153 ns (+0.122 ns)
+Block insertion / skew, flat, slow                      3.422 / 0.482 ns
+Block insertion / skew, flat, fast                      1.545 / 0.367 ns
+Top sinks from partitions' mean leaf, slow / fast       **0.203 / 0.243 ns (miss)**
+Partition clock pins, spread, slow / fast               0.027 / 0.015 ns
+Clock nets above the leaves, top                        0 of 163
+IR drop, sign-off, top (VDD) / fed at strap ends (VSS)  0.103 % / 0.424 %
+Hand-off folder against sign-off, top                   5.2 ps
+Top cells / cell area, fill aside                       23,842 / 395,623 um2 (1,767 hold cells)
+Block power, bench workload, typical                    101.05 mW
+Partition pins' tree                                    root buf_16, pairs buf_8, 3 stages
+Own checks                                              flat timing and partition clock nets fail
+======================================================  ======================================
+
+The partition pins' tree of run release_1_1b has a root and pairs of
+sg13g2_buf_8 and one stage ahead of the root.

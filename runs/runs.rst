@@ -51,6 +51,8 @@ clock_enables      hist_part  GDS, sign-off (8)      +0.270     0         +0.102
 release_1_1        hist_part  clean clone, release   +0.190     0         +0.100    2,966      0      870,768
 release_1_1        hist_top   clean clone, release   +0.117     0         +0.098    131        0      395,623
 extra_deck         hist_top   DRC, extra rules       -          -         -         -          0      -
+release_1_1b       hist_part  clean clone, release   +0.190     0         +0.100    2,966      0      870,768
+release_1_1b       hist_top   clean clone, release   +0.115     0         +0.098    131        0      392,897
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the

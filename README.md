@@ -24,80 +24,85 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 **Release 1.1: both levels pass the sign-off command** (`SIGNOFF PASS
-hist_part: 28 passed`, `SIGNOFF PASS hist_top: 29 passed`, run
-`release_1_1`, built by `make signoff` from a clean clone of commit
-1c145f1), and both pass the release bars (`signoff run --release`).
+hist_part: 29 passed`, `SIGNOFF PASS hist_top: 30 passed`, run
+`release_1_1b`, built by `make signoff` from a clean clone of commit
+96419bd), and both pass the release bars (`signoff run --release`).
 Sign-off covers the `func` and `shift` modes at the slow, typical and fast
 corners with the automotive grade. Release 1.1 gives the partition's data
 registers clock enables (run `clock_enables`): the partition takes 21.44 mW
-at the bench workload (30.79 mW in release 1.0.1) and the block 101.05 mW
+at the bench workload (30.79 mW in release 1.0.1) and the block 101.03 mW
 (138.36 mW), at the same function, clocks and outline.
 
-Release 1.1 is not clean in the project's own checks. Scan shift, the
-reset X check, the hand-off folder against sign-off, the views against flat
-timing, supply reach and edge-fed IR drop, targets and the stricter antenna
-deck pass, but two miss:
-
-- Flat timing puts the top's sinks 0.203 ns (slow) and 0.243 ns (fast) from
-  the partitions' mean leaf arrival, against 0.2 ns (design review J1).
-- The clock net check finds three short stretches of the partition's
-  trunk without the wide rule.
+The project's own checks pass but one: scan shift, the reset X check, flat
+timing under the grade (with the top's sinks within 0.166 ns (slow) and
+0.162 ns (fast) of the partitions' mean leaf arrival, against 0.2 ns), the
+hand-off folder against sign-off, the views against flat timing, supply
+reach and edge-fed IR drop, targets and the stricter antenna deck pass. The
+clock net check finds three short stretches of the partition's trunk
+without the wide rule, where the trunk runs along an SRAM's edge.
 
 The partition's cell area (870,768 um2) misses the target of 790,000 um2.
-All three, the flow's 36 ps optimism on the top's `shift` setup, the top's
-extra DRC rules (which cannot run on this machine) and the twelve density
-rules left to the chip's fill are listed in `signoff/pending`. The table
-below compares the targets with the measured results; each figure names the
-run in `runs/` that produced it.
+Both misses, the flow's 36 ps optimism on the top's `shift` setup and the
+twelve density rules left to the chip's fill are listed in
+`signoff/pending`. The kit's extra DRC rules pass on the top (run
+`extra_deck`). The table below compares the targets with the measured
+results; each figure names the run in `runs/` that produced it.
 
 | Target | Limit | hist_part | hist_top | Run |
 |---|---|---|---|---|
-| Clock `clk` | 8.695 ns (115 MHz) | met | met | release_1_1 |
-| Setup slack, slow corner, sign-off | >= 0 | +0.190 ns | +0.514 ns (func), +0.117 ns (shift) | release_1_1 |
-| Hold slack, fast corner, sign-off | >= 0 | +0.100 ns | +0.098 ns | release_1_1 |
-| Hand-off folder timed alone against sign-off | 10 ps | within 0.3 ps | within 5.2 ps | release_1_1 |
-| Graded views against flat timing, optimistic | 10 ps | none, latencies equal | none, latencies equal | release_1_1 |
-| Flow against sign-off, binding slack | about 25 ps | 1 ps | 10 ps; **36 ps on `shift` setup (missed)** | release_1_1 |
-| Reset recovery / removal, sign-off | >= 0 | +1.874 / +0.446 ns | +5.137 / +0.399 ns | release_1_1 |
-| Cells, synthesis and final layout (fill aside) | estimate 18,000 (partition), 14,000 own (top); sign-off ceiling 36,000 and 28,000 at 1.5 x | 38,362 and 49,044 | 12,199 and 23,842 | release_1_1 |
-| Cell area, fill and SRAMs aside | 790,000 um2 (partition) | **870,768 um2 (missed)** | 395,623 um2 | release_1_1 |
-| Utilization, core less SRAMs | 50 % within 1 point | 50.9 % | - | release_1_1 |
-| Die area | 2,345,000 / 11,450,000 um2 | 2,344,544 um2 (935.52 x 2506.14 um) | 11,402,551 um2 (3892.32 x 2929.50 um) | release_1_1 |
-| Channels between partitions | 30 um | - | 29.76 um | release_1_1 |
-| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | release_1_1 |
-| Updates per cycle (bench) | 16 | 16 | 16 | release_1_1 |
-| Pin-to-histogram latency (bench) | 9 cycles | 9 | 9 | release_1_1 |
-| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.831 / 0.291 ns | - | release_1_1 |
-| Partition clock pins, spread | 0.1 ns | - | 0.027 ns (slow), 0.015 ns (fast) | release_1_1 |
-| Block insertion / skew (latest arrivals), all `clk` sinks, graded | 5.1 / 0.6 ns | - | 3.422 / 0.482 ns (slow), 1.545 / 0.367 ns (fast) | release_1_1 |
-| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | **0.203 ns (slow), 0.243 ns (fast) (missed)** | release_1_1 |
-| Clock nets above the leaves on Metal4/5, wide | no exception | **3 of 941 (missed)** | 0 of 163 | release_1_1 |
-| Static IR drop per rail, sign-off (ideal supply on the pins) | 1.5 % per level, 3 % summed | 0.095 % | 0.103 %; 0.198 % summed (VDD) | release_1_1 |
-| Static IR drop, top fed at the strap ends only (own analysis) | 1.5 % | - | 0.414 % (VDD), 0.424 % (VSS) | release_1_1 |
-| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.44 mW | 101.05 mW (block) | release_1_1 |
-| DRC (main deck), LVS, antennas (and the stricter antenna deck) | clean | clean | clean | release_1_1 |
-| DRC, the kit's extra rules | clean | clean (release 1.0) | no verdict: killed for memory at 32.4 GB | full_deck, release_1_1 |
-| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | release_1_1 |
-| Mutants, all and control | 85 %, 70 % | 100 %, 90 % | 86.7 %, 100 % | release_1_1 |
+| Clock `clk` | 8.695 ns (115 MHz) | met | met | release_1_1b |
+| Setup slack, slow corner, sign-off | >= 0 | +0.190 ns | +0.515 ns (func), +0.115 ns (shift) | release_1_1b |
+| Hold slack, fast corner, sign-off | >= 0 | +0.100 ns | +0.098 ns | release_1_1b |
+| Hand-off folder timed alone against sign-off | 10 ps | within 0.3 ps | within 5.3 ps | release_1_1b |
+| Graded views against flat timing, optimistic | 10 ps | none, latencies equal | none, latencies equal | release_1_1b |
+| Flow against sign-off, binding slack | about 25 ps | 1 ps | 0 ps; **36 ps on `shift` setup (missed)** | release_1_1b |
+| Reset recovery / removal, sign-off | >= 0 | +1.874 / +0.446 ns | +5.137 / +0.399 ns | release_1_1b |
+| Cells, synthesis and final layout (fill aside) | estimate 18,000 (partition), 14,000 own (top); sign-off ceiling 36,000 and 28,000 at 1.5 x | 38,362 and 49,044 | 12,199 and 23,437 | release_1_1b |
+| Cell area, fill and SRAMs aside | 790,000 um2 (partition) | **870,768 um2 (missed)** | 392,897 um2 | release_1_1b |
+| Utilization, core less SRAMs | 50 % within 1 point | 50.9 % | - | release_1_1b |
+| Die area | 2,345,000 / 11,450,000 um2 | 2,344,544 um2 (935.52 x 2506.14 um) | 11,402,551 um2 (3892.32 x 2929.50 um) | release_1_1b |
+| Channels between partitions | 30 um | - | 29.76 um | release_1_1b |
+| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | release_1_1b |
+| Updates per cycle (bench) | 16 | 16 | 16 | release_1_1b |
+| Pin-to-histogram latency (bench) | 9 cycles | 9 | 9 | release_1_1b |
+| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.831 / 0.291 ns | - | release_1_1b |
+| Partition clock pins, spread | 0.1 ns | - | 0.026 ns (slow), 0.014 ns (fast) | release_1_1b |
+| Block insertion / skew (latest arrivals), all `clk` sinks, graded | 5.1 / 0.6 ns | - | 3.286 / 0.480 ns (slow), 1.464 / 0.286 ns (fast) | release_1_1b |
+| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.166 ns (slow), 0.162 ns (fast) | release_1_1b |
+| Clock nets above the leaves on Metal4/5, wide | no exception | **3 of 941 (missed)** | 0 of 161 | release_1_1b |
+| Static IR drop per rail, sign-off (ideal supply on the pins) | 1.5 % per level, 3 % summed | 0.095 % | 0.101 %; 0.195 % summed (VDD) | release_1_1b |
+| Static IR drop, top fed at the strap ends only (own analysis) | 1.5 % | - | 0.414 % (VDD), 0.423 % (VSS) | release_1_1b |
+| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.44 mW | 101.03 mW (block) | release_1_1b |
+| DRC (main deck), LVS, antennas (and the stricter antenna deck) | clean | clean | clean | release_1_1b |
+| DRC, the kit's extra rules | clean | clean (release 1.0) | clean | extra_deck, release_1_1b |
+| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | release_1_1b |
+| Mutants, all and control | 85 %, 70 % | 100 %, 90 % | 86.7 %, 100 % | release_1_1b |
 
 ### Release 1.1
 
 Release 1.1 is the block as built by `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean clone of commit 1c145f1 (run
-`release_1_1`), which wrote its figures to `runs/signoff.csv`. It recovers
+SIGNOFF_FLAGS=--record` from a clean clone of commit 96419bd (run
+`release_1_1b`), which wrote its figures to `runs/signoff.csv`. It recovers
 power at the same function and targets: the data registers of lane input,
 slot selection, bin units and merge load only behind their stage's valid
 bit, and synthesis turns the enables into 330 clock gates (run
 `clock_enables`, with the breakdown of run `power_recovery` that called for
 it). The flow also changed: the routed repair reads slews on the extracted
 layout with the case values lifted, the partition's outline meets the die
-area goal first, the partition pins' tree takes buffer stages and drives
-from the measured arrivals (review J1), and the flow's final reports time
-both modes (review J2). The outline is that of release 1.0.1, at 50.9 %.
-The build ended with `make` exit 2, since two own checks failed (flat
-timing's balance and the partition's clock nets; see Status). The run, its
-comparison with release 1.0.1 and its misses are recorded in
-`runs/release_1_1.rst`.
+area goal first, the partition pins' tree takes its buffer stages, stage
+cells and drives from the arrivals of the layout at both corners (review
+J1), and the flow's final reports time both modes (review J2). The outline
+is that of release 1.0.1, at 50.9 %.
+
+The release was first built from commit 1c145f1 (run `release_1_1`). Its
+repair balanced the partition pins' tree at the slow corner only, and flat
+timing put the top's sinks 0.203 ns (slow) and 0.243 ns (fast) from the
+partitions' mean leaf arrival. Commit 96419bd times both corners; the
+partition of the rebuild is the same layout (its routed DEF is identical),
+and the top differs in that tree and the repairs after it (403 fewer hold
+cells). The build ended with `make` exit 2, since the partition's clock
+net check failed (see Status). Both runs, the comparison with release 1.0.1
+and the misses are recorded in `runs/release_1_1.rst`.
 
 ### Release 1.0.1
 
@@ -132,7 +137,8 @@ mends.
 ### RTL freeze
 
 The RTL is frozen at commit ac43e4e, the last commit that changed `rtl/`;
-the layouts of release 1.1 were built from it. It moved from commit
+the layouts of release 1.1 were built from it (runs `release_1_1` and
+`release_1_1b`). It moved from commit
 d038d54 (release 1.0.1) for the clock enables of run `clock_enables`, whose
 reason is the power breakdown of run `power_recovery` (registers 21.5 of
 30.8 mW with a valid row in 2.3 % of cycles). A later RTL change needs a
