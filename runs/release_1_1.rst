@@ -348,8 +348,14 @@ hist_top   shift  fast    +2.705        +2.670        +0.098         +0.098     
 The binding figures agree within 10 ps, but for the top's ``shift`` setup
 (``scan_en`` into the ``hclk`` registers), which the flow reads 36 ps
 better than sign-off; flat timing under the grade reads +0.120 ns there,
-near sign-off (run release_1_1: +0.153, +0.117 and +0.122 ns). That row is above the 25 ps that the flow's margins assume
-(run flow_correlation), and is listed with the misses.
+near sign-off (run release_1_1: +0.153, +0.117 and +0.122 ns). The two
+reports of that path differ in two places: sign-off counts 21 ps of delay
+for the sg13g2_buf_4 that drives ``scan_en`` (the SDC's driving cell),
+where the flow's report gives the port 0 ps, and the budget counts from a
+clock arrival of 3.117 ns in sign-off (at
+``u_link_fifo.g_entry[7].entry_data[31]``) against 3.101 ns in the flow. That row is above the 25 ps that
+the flow's margins assume (run flow_correlation), and is listed with the
+misses; the flow was not changed for it in this release.
 
 Open items
 ==========
