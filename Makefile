@@ -34,12 +34,6 @@ ECO_HOLD_MARGIN  := 0.05
 # cells' own and the specification's) on the extracted layout
 ECO_SLEW_LIMIT   := 1.0
 ECO_SLEW_MARGIN  := 10
-# Clock trunks that the router tapered to the default width for more than
-# this many microns on Metal4 or Metal5 are routed again after the repair,
-# ahead of all other nets (flow/scripts/eco_trunks.tcl). Tapers into cell
-# pins take up to 2.3 um; the specification allows 4 um.
-TRUNK_TAPER_MAX_UM := 3.0
-TRUNK_TAPER_PASSES := 3
 
 # Clock gates from the enables of registers in synthesis. The partition's
 # data registers load only behind their stage's valid bit, and each enable
@@ -82,7 +76,7 @@ FLOW_SCRIPTS := $(filter-out %/eco_hold.tcl %/report_routed.tcl %/write_views.tc
 CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
 ECO_SCRIPTS  := flow/scripts/eco_hold.tcl flow/scripts/corner_rc.tcl flow/scripts/rc_values.tcl \
                 flow/scripts/extract_corners.tcl flow/scripts/extract_nominal.tcl flow/scripts/route_layers.tcl \
-                flow/scripts/fastroute.tcl tools/net_layers.tcl flow/scripts/eco_trunks.tcl flow/scripts/def_tapers.py
+                flow/scripts/fastroute.tcl tools/net_layers.tcl
 
 .PHONY: all synth-part place-part global-part detail-part views-part equivalence-part \
         synth-top place-top global-top detail-top early-part early-top ci-flow \
@@ -244,12 +238,7 @@ $(PART)/eco/eco.odb: $(PART)/stamps/eco.sum
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(PART)/eco/eco.log)
 	grep "eco_hold.tcl" $(PART)/eco/eco.log
-	ECO_IN=$@.tmp ECO_OUT=$@.trunks ECO_DIR=$(PART)/eco ECO_SDC=constraints/hist_part_func.sdc \
-	  TRUNK_TAPER_MAX_UM=$(TRUNK_TAPER_MAX_UM) TRUNK_TAPER_PASSES=$(TRUNK_TAPER_PASSES) SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
-	  $(call pnr_script,flow/scripts/eco_trunks.tcl,$(PART)/eco/eco_trunks.log)
-	grep "eco_trunks.tcl" $(PART)/eco/eco_trunks.log
-	rm $@.tmp
-	mv $@.trunks $@
+	mv $@.tmp $@
 
 # Fill, final report and the merged GDS
 $(PART)/stamps/final.sum: $(PART)/eco/eco.odb FORCE
@@ -472,13 +461,7 @@ $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.sum
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(TOP)/eco/eco.log)
 	grep "eco_hold.tcl" $(TOP)/eco/eco.log
-	ECO_IN=$@.tmp ECO_OUT=$@.trunks ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc \
-	  TRUNK_TAPER_MAX_UM=$(TRUNK_TAPER_MAX_UM) TRUNK_TAPER_PASSES=$(TRUNK_TAPER_PASSES) \
-	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
-	  $(call pnr_script,flow/scripts/eco_trunks.tcl,$(TOP)/eco/eco_trunks.log)
-	grep "eco_trunks.tcl" $(TOP)/eco/eco_trunks.log
-	rm $@.tmp
-	mv $@.trunks $@
+	mv $@.tmp $@
 
 # Fill, final report and the GDS with the partitions merged
 $(TOP)/stamps/final.sum: $(TOP)/eco/eco.odb $(PART)/final/hist_part.def FORCE
