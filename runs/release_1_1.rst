@@ -37,7 +37,9 @@ their own output folders::
     signoff run signoff/hist_top.toml --release --out build/signoff/hist_top_release
 
 Commits after 96419bd change only documents, records, the pending list,
-the extra-deck configuration and the figures in ``runs/signoff.csv``.
+the extra-deck configuration and the figures in ``runs/signoff.csv``; a
+flow stage added in commit 032f6f1 was taken out again in commit 47777a1
+(run trunk_eco), so the flow's files are those of 96419bd.
 Release 1.0.1 stays buildable from its own commit (README, section
 Release 1.0.1).
 
@@ -351,7 +353,10 @@ better than sign-off; flat timing under the grade reads +0.120 ns there,
 near sign-off (run release_1_1: +0.153, +0.117 and +0.122 ns). The two
 reports of that path differ in two places: sign-off counts 21 ps of delay
 for the sg13g2_buf_4 that drives ``scan_en`` (the SDC's driving cell),
-where the flow's report gives the port 0 ps, and the budget counts from a
+where the flow's report gives the port 0 ps (the flow's timer gives that
+driver 0 ps on the falling edge, which this path takes, and 24 ps on the
+rising edge; the release's top timed again on 25 December, slow corner),
+and the budget counts from a
 clock arrival of 3.117 ns in sign-off (at
 ``u_link_fifo.g_entry[7].entry_data[31]``) against 3.101 ns in the flow. That row is above the 25 ps that
 the flow's margins assume (run flow_correlation), and is listed with the
@@ -448,10 +453,23 @@ runs along an SRAM's edge, 0.2 um above the top edge of bank 1
 1334.34 um), where the wide rule's spacing to the SRAM does not fit. The
 first net joins ``clkbuf_2_0_0_clk`` at (353.8, 1822.0) um to
 ``clkbuf_3_0_0_clk`` at (548.6, 1315.4) um, across banks 0 and 1, and its
-wire goes round them to the east. A fix
-would keep the trunk off the SRAMs' edges (a routing halo for the clock
-nets); it was not built in this release. It stays open
-(``signoff/pending``).
+wire goes round them to the east. It is the stage of the trunk through
+which the whole clock passes, from the clock pin at the north-west corner
+to the logic below bank 0, and the stretches lie at the SRAMs' pin rows,
+where the router narrows a wide wire near pins.
+
+Four attempts followed (runs trunk_eco and trunk_taper, record
+``runs/trunk_taper.rst``). Routing the trunk nets first changed nothing.
+Routing the tapered trunks again after the routed repair cleared them, but
+made a staircase of 72 vias that added 127 ps and a 0.415 ns transition to
+every leaf, and the top's balance then missed at the fast corner
+(0.256 ns). Global routing room along the pin rows cleared them too, but
+moved enough other trunk routes to raise the partition's sign-off skew
+from 0.291 to 0.413 ns, against 0.3 ns. Moving the trunks' routing guides
+off the pin rows left two stretches. The miss stays open
+(``signoff/pending``); a fix needs a tree with room in its skew and a path
+clear of the pin rows, which means a new floorplan for the partition's
+clock pin and both trees.
 
 A new surviving mutant at the top
 ---------------------------------

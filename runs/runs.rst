@@ -53,6 +53,9 @@ release_1_1        hist_top   clean clone, release   +0.117     0         +0.098
 extra_deck         hist_top   DRC, extra rules       -          -         -         -          0      -
 release_1_1b       hist_part  clean clone, release   +0.190     0         +0.100    2,966      0      870,768
 release_1_1b       hist_top   clean clone, release   +0.115     0         +0.098    131        0      392,897
+trunk_eco (9)      hist_part  GDS                    +0.184     0         +0.088    2,966      0      (not read)
+trunk_eco (9)      hist_top   routed repair          +0.588     0         +0.099    -          -      -
+trunk_taper (10)   hist_part  GDS, clock check       +0.419     0         +0.099    6,457      0      (not read)
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the
@@ -68,3 +71,9 @@ reset tree; also the first run of record clock_trunks. Flow figures.
 (7) Counts per rule in the record.
 (8) The first layout of the clock enables, with the outline four rows taller;
 sign-off's figures of the partition.
+(9) Tapered trunks routed again after the routed repair, from a clean clone
+of commit 1714b3f, stopped after the top's routed repair; flow figures
+(record trunk_taper).
+(10) Global routing room along the SRAM pin rows (90 % within 8 um), built
+from the floorplan to the top's routed repair in a copy of the release's
+build folder; flow figures, and sign-off's clock check alone (skew 0.413 ns).
