@@ -228,6 +228,18 @@ if {$::eco_balance} {
     return [list $before [eco_stage_count] $balance]
   }
 
+  # A stage net without wires: a search took a stage out and built a new one
+  # in its place, which is not yet placed in its row or routed
+  proc eco_stage_unrouted {} {
+    foreach inst [eco_stage_chain] {
+      foreach pin {A X} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [$net getWire] eq "NULL"} { return 1 }
+      }
+    }
+    return 0
+  }
+
   proc eco_set_stages {count} {
     while {[eco_stage_count] < $count} { eco_add_stage }
     while {[eco_stage_count] > $count} {
@@ -546,9 +558,11 @@ puts "eco_hold.tcl: after, setup [sta::format_time [sta::worst_slack_cmd max] 3]
 # cells (ECO_PART_STAGE_CELLS) on the two stages next to the root, which
 # moves the mean in steps of some ps. The root's and pairs' nets keep their
 # wires. A change moves the partitions' clocks against the top's, so repair
-# runs again before the changed nets are routed.
+# runs again before the changed nets are routed. Routing the stages again
+# moved the mean by up to 24 ps (run trunk_taper), so the stages are chosen
+# once more on those wires ("settled"), unless a pass changed nothing.
 if {$::eco_balance} {
-  foreach pass {routed trimmed} {
+  foreach pass {routed trimmed settled} {
     set balance [eco_balance]
     puts "eco_hold.tcl: $pass, [eco_balance_text $balance]"
     set placed [dict create]
@@ -563,6 +577,12 @@ if {$::eco_balance} {
     } else {
       lassign [eco_stage_search $pass] best before offset
       set changed [expr {$best ne $before}]
+    }
+    # The same choice as before, but with a stage that the search built
+    # again (run trunk_taper): it is placed and routed like a change
+    if {!$changed && [eco_stage_unrouted]} {
+      set changed 1
+      puts "eco_hold.tcl: $pass, the same choice with a stage built again, placed and routed again"
     }
     if {!$changed} {
       global_route -end_incremental
