@@ -39,7 +39,9 @@ their own output folders::
 Commits after 96419bd change only documents, records, the pending list,
 the extra-deck configuration and the figures in ``runs/signoff.csv``; a
 flow stage added in commit 032f6f1 was taken out again in commit 47777a1
-(run trunk_eco), so the flow's files are those of 96419bd.
+(run trunk_eco), and commit 35fd398 mends the top's routed repair, which
+on the release's top route writes the same database as before, byte for
+byte.
 Release 1.0.1 stays buildable from its own commit (README, section
 Release 1.0.1).
 
@@ -458,7 +460,7 @@ which the whole clock passes, from the clock pin at the north-west corner
 to the logic below bank 0, and the stretches lie at the SRAMs' pin rows,
 where the router narrows a wide wire near pins.
 
-Four attempts followed (runs trunk_eco and trunk_taper, record
+Five attempts followed (runs trunk_eco and trunk_taper, record
 ``runs/trunk_taper.rst``). Routing the trunk nets first changed nothing.
 Routing the tapered trunks again after the routed repair cleared them, but
 made a staircase of 72 vias that added 127 ps and a 0.415 ns transition to
@@ -466,10 +468,15 @@ every leaf, and the top's balance then missed at the fast corner
 (0.256 ns). Global routing room along the pin rows cleared them too, but
 moved enough other trunk routes to raise the partition's sign-off skew
 from 0.291 to 0.413 ns, against 0.3 ns. Moving the trunks' routing guides
-off the pin rows left two stretches. The miss stays open
-(``signoff/pending``); a fix needs a tree with room in its skew and a path
-clear of the pin rows, which means a new floorplan for the partition's
-clock pin and both trees.
+off the pin rows left two stretches. Placing the whole-clock stage beside
+the SRAM column met the partition's targets (0 exceptions after the trunk
+ECO, skew 0.282 ns), but the top built on it failed its ``shift`` setup by
+0.86 ns in the flow's report. The miss stays open (``signoff/pending``);
+a fix needs a tree with room in its skew and a path clear of the pin rows,
+and a top flow that repairs the ``shift`` mode. The attempts also found a
+fault in the top's routed repair (a stage built again but left unplaced
+and unrouted), mended in commit 35fd398 without changing the release's
+layout.
 
 A new surviving mutant at the top
 ---------------------------------

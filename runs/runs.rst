@@ -56,6 +56,8 @@ release_1_1b       hist_top   clean clone, release   +0.115     0         +0.098
 trunk_eco (9)      hist_part  GDS                    +0.184     0         +0.088    2,966      0      (not read)
 trunk_eco (9)      hist_top   routed repair          +0.588     0         +0.099    -          -      -
 trunk_taper (10)   hist_part  GDS, clock check       +0.419     0         +0.099    6,457      0      (not read)
+trunk_taper (11)   hist_part  GDS, clock check       +0.289     0         +0.094    3,592      0      (not read)
+trunk_taper (11)   hist_top   GDS                    +0.310     0         +0.096    97         0      (not read)
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the
@@ -77,3 +79,6 @@ of commit 1714b3f, stopped after the top's routed repair; flow figures
 (10) Global routing room along the SRAM pin rows (90 % within 8 um), built
 from the floorplan to the top's routed repair in a copy of the release's
 build folder; flow figures, and sign-off's clock check alone (skew 0.413 ns).
+(11) The whole-clock stage beside the SRAM column, with the trunk ECO; flow
+figures in ``func`` mode (the top's ``shift`` setup read -0.860 ns), and
+sign-off's clock check of the partition alone (skew 0.282 ns).

@@ -9,13 +9,15 @@ Runs trunk_eco and trunk_taper: the partition's tapered clock trunks
 Release 1.1 misses one target of release 1.0.1 at the partition: three
 stretches of clock trunk lack the wide rule (5.39 um twice on Metal5, on
 ``clknet_2_0_0_clk``, and 10.08 um on Metal4, on ``clknet_8_4__f_clk``;
-runs release_1_1 and release_1_1b). These runs looked for a fix. Four
+runs release_1_1 and release_1_1b). These runs looked for a fix. Five
 attempts cleared the stretches, or failed to, but none did so without
-missing another target. The miss stays open (``signoff/pending``).
+missing another target. The miss stays open (``signoff/pending``). One of
+them found a fault in the top's routed repair, which is mended (section
+E).
 
 All trials started from the databases of run release_1_1b (the release,
 commit 96419bd), in copies of its build folder, on the 15-core, 47 GB host,
-on 25 December 2026 from 00:00 to 01:50 UTC. Routing trials ran at 8
+on 25 December 2026 from 00:00 to 02:20 UTC. Routing trials ran at 8
 threads, as the flow does: the router's results depend on the thread count
 (at 4 threads the unchanged route ended with 4,456 overflow against 2,966),
 and at 8 threads the unchanged route from the clock tree database gave the
@@ -155,22 +157,73 @@ moved vertical guides only where they pass a macro's end, moved 143 boxes
 and ended with 2 exceptions: the router still ran ``clknet_2_0_0_clk`` at
 the pin row of bank 1, outside its guides (12.45 and 4.57 um).
 
+E. The whole-clock stage beside the SRAM column
+-----------------------------------------------
+
+After the tree was built, ``clkbuf_2_0_0_clk`` moved at its own height from
+x = 353.76 to 800.16 um, 10 um east of the column (detailed placement put it
+at 791.04 um), so that its wire would run down the column's side and the
+wire that feeds it would cross the channel away from the pin rows. The
+partition and top were built from the floorplan on, with the trunk ECO of
+attempt B after the routed repair:
+
+* The stretches at the pin rows were gone. Three others appeared on
+  ``clknet_7_13__f_clk`` beside a leaf buffer's pin near (312 to 332,
+  244 to 254) um, 12.04, 10.50 and 7.05 um long (the same stretches as in
+  the 70 %, 15 um trial of attempt C). The trunk ECO routed that short net
+  again in one pass, and the clock-net check passed, with 0 exceptions.
+* The register clock pins spread over 0.275 ns (flow's timing, slow corner),
+  the same before and after that ECO; sign-off's clock check read a skew of
+  0.2816 ns and a latency of 1.922 ns. The mean leaf arrival rose by 91 ps
+  (1.884 against 1.793 ns), since ``clkbuf_1_0_0_clk`` (sg13g2_inv_4) now
+  drives the longer wire. With that cell at sg13g2_inv_16 the mean came
+  back to 1.790 ns, but the spread rose to 0.323 ns and three other
+  stretches appeared (``clknet_8_4__f_clk`` at bank 0's corner, 9.66 and
+  4.57 um; ``clk`` at its pin, 4.15 um); that variant was dropped.
+* The top, built again on those views, put its own sinks at 3.007 to
+  3.377 ns (release 1.1: 3.012 to 3.246 ns), which leaves the partitions'
+  mean a window of 30 ps at the slow corner. Its routed repair reached
+  0.198 ns (slow) and 0.153 ns (fast) with the mended repair below.
+* The top's ``shift`` setup failed in the flow's report: -0.860 ns
+  (TNS -56.7 ns) from ``scan_en`` into the ``hclk`` registers. The budget
+  counts from a clock arrival of 3.370 ns (release 1.1: 3.101 ns), and the
+  buffer chain of ``scan_en`` took 1.64 ns (0.90 ns). The layout flow does
+  not repair the ``shift`` mode, so sign-off would fail it. The attempt was
+  stopped there, and the flow does not move the cell.
+
+In that top the routed repair's stage search ended on the stages it began
+with, but had taken a stage out and built a new one in its place: the new
+``clkbuf_part_stage1`` stood outside its row, its net had no wires, and the
+fill step stopped on it ("Placed in rows check failed"). Commit 35fd398
+mends the repair: such a pass is placed and routed like a change, and a
+third pass (``settled``) chooses the stages once more on the new wires. On
+the same input the mended repair placed and routed the stage (the placement
+check passed) and ended at 0.198 ns; on the release's top route it writes
+the same database as before, byte for byte, so release 1.1 is unchanged.
+
 What limits it
 ==============
 
 * The trunk that carries the whole clock must pass the SRAM stack, from
   the clock pin at the north-west corner to the logic below bank 0; the
   router takes it along the pin rows, where it narrows the wide wire.
-* The partition's sign-off skew is 0.291 ns against 0.3 ns. Every change
-  that cleared the stretches moved enough other trunk routes to raise it to
-  about 0.41 ns, and routing the one net again afterwards added up to
-  127 ps and a transition over the clock limit to every leaf, which the
-  top's balance at the fast corner could not follow.
+* The partition's sign-off skew is 0.291 ns against 0.3 ns. Routing room
+  along the pin rows (attempt C) moved enough other trunk routes to raise
+  it to about 0.41 ns, and routing the one net again afterwards (attempt B)
+  added up to 127 ps and a transition over the clock limit to every leaf,
+  which the top's balance at the fast corner could not follow.
+* Keeping that trunk beside the column (attempt E) met the partition's
+  targets, but moved the top's own tree and the ``scan_en`` budget that
+  counts from it: the top's ``shift`` setup, which the layout flow does not
+  repair, failed by 0.86 ns.
 * A fix needs a tree with room in its skew and a trunk path clear of the
-  pin rows: for instance the partition's clock pin and root placed so that
-  the tree does not wind round the stack, which moves the top's partition
-  pin tree and its balance too. That is a change of the partition's
-  floorplan and of both trees, beyond release 1.1.
+  pin rows, and a top flow that repairs the ``shift`` mode: for instance
+  the partition's clock pin and root placed so that the tree does not wind
+  round the stack, which moves the top's partition pin tree and its
+  balance too. That is a change of the partition's floorplan and of both
+  trees, beyond release 1.1.
 
-The flow is unchanged: after commit 47777a1 the flow's files are those of
-commit 96419bd, which built the release.
+The flow that builds the layout is unchanged: after commit 47777a1 the
+flow's files are those of commit 96419bd, which built the release, but for
+the mended repair of commit 35fd398, which writes the release's top again
+unchanged.

@@ -40,9 +40,11 @@ hand-off folder against sign-off, the views against flat timing, supply
 reach and edge-fed IR drop, targets and the stricter antenna deck pass. The
 clock net check finds three short stretches of the partition's trunk
 without the wide rule, where the trunk that carries the whole clock passes
-the SRAMs' pin rows. Four attempts to clear them (runs `trunk_eco` and
-`trunk_taper`) each missed another target, the partition's skew or the
-top's balance, and the flow is back at commit 96419bd's.
+the SRAMs' pin rows. Five attempts to clear them (runs `trunk_eco` and
+`trunk_taper`) each missed another target: the partition's skew, the
+top's balance or the top's `shift` setup. The flow that built the release
+is kept; one fault that the attempts found in the top's routed repair is
+mended without changing the release's layout.
 
 The partition's cell area (870,768 um2) misses the target of 790,000 um2.
 Both misses, the flow's 36 ps optimism on the top's `shift` setup and the
@@ -72,7 +74,7 @@ results; each figure names the run in `runs/` that produced it.
 | Partition clock pins, spread | 0.1 ns | - | 0.026 ns (slow), 0.014 ns (fast) | release_1_1b |
 | Block insertion / skew (latest arrivals), all `clk` sinks, graded | 5.1 / 0.6 ns | - | 3.286 / 0.480 ns (slow), 1.464 / 0.286 ns (fast) | release_1_1b |
 | Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.166 ns (slow), 0.162 ns (fast) | release_1_1b |
-| Clock nets above the leaves on Metal4/5, wide | no exception | **3 of 941 (missed; four attempts in trunk_taper)** | 0 of 161 | release_1_1b, trunk_taper |
+| Clock nets above the leaves on Metal4/5, wide | no exception | **3 of 941 (missed; five attempts in trunk_taper)** | 0 of 161 | release_1_1b, trunk_taper |
 | Static IR drop per rail, sign-off (ideal supply on the pins) | 1.5 % per level, 3 % summed | 0.095 % | 0.101 %; 0.195 % summed (VDD) | release_1_1b |
 | Static IR drop, top fed at the strap ends only (own analysis) | 1.5 % | - | 0.414 % (VDD), 0.423 % (VSS) | release_1_1b |
 | Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.44 mW | 101.03 mW (block) | release_1_1b |
