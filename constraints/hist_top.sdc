@@ -105,6 +105,11 @@ set_input_delay  {*}$hclk_launch -min 0.0 $hclk_test_in
 set_output_delay {*}$hclk_launch -max $scan_out_max $hclk_test_out
 set_output_delay {*}$hclk_launch -min 0.0 $hclk_test_out
 
+# scan_en reaches the flops of both domains, and the tester sets it up to
+# the edges of each, so it also takes its budget against hclk.
+set_input_delay  {*}$hclk_launch -max 3.5 -add_delay [get_ports scan_en]
+set_input_delay  {*}$hclk_launch -min 0.0 -add_delay [get_ports scan_en]
+
 # -----------------------------------------------------------------------------
 # Asynchronous reset
 # -----------------------------------------------------------------------------
@@ -119,7 +124,11 @@ set_false_path -hold -from [get_ports rst_n]
 # -----------------------------------------------------------------------------
 # clk and hclk are asynchronous. The handshake holds its payload stable until
 # the synchronised request or acknowledge arrives, so each crossing is bounded
-# to less than one clk period and has no hold check.
+# to less than one clk period and has no hold check. scan_en is timed against
+# the clock of the flop it reaches, so its paths taken against the other
+# clock are no crossings and are false.
+set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]

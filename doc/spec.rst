@@ -699,6 +699,15 @@ The block has two modes, ``func`` and ``shift``. In ``func``
 run at 25 MHz, the clock gates are forced open and ``rst_n`` reaches the
 ``clk`` flops directly, bypassing its synchroniser.
 
+In ``shift`` the tester drives ``clk`` and ``hclk`` from two channels at
+the same 40 ns period, with no phase relation between them, so the two
+clocks stay asynchronous in both modes. Every scan chain lies within one
+domain, so no shift path crosses between them. ``scan_en`` reaches the flops
+of both domains and is set up to the edges of each. It is timed against
+the clock of each flop that it reaches, at the 40 ns shift period, with the
+3.5 ns input budget of section 9.4. The 8 ns bound on the crossings applies
+to the functional paths between the domains only.
+
 5.5 Scan
 --------
 
@@ -976,7 +985,9 @@ To the top     4.3       0         ``pix_issue``, ``cfg_win_rdata``, ``pk_*``
 =============  ========  ========  ============================================
 
 In ``shift`` the test inputs take 3.5 ns and ``scan_out`` 4.3 ns of the
-40 ns period.
+40 ns period. ``scan_in`` and ``scan_out`` count from the clock of their
+chain. ``scan_en`` takes its 3.5 ns against ``clk`` at the ``clk`` flops and
+against ``hclk`` at the ``hclk`` flops (section 5.4).
 
 9.5 SRAM read path
 ------------------
