@@ -240,7 +240,8 @@ $(PART)/eco/eco.odb: $(PART)/stamps/eco.sum
 	grep "eco_hold.tcl" $(PART)/eco/eco.log
 	mv $@.tmp $@
 
-# Fill, final report and the merged GDS
+# Fill, final report and the merged GDS. The DEF, which later steps take, is
+# written only when both modes' final reports pass.
 $(PART)/stamps/final.sum: $(PART)/eco/eco.odb FORCE
 	$(call stamp,$@,$(PART)/eco/eco.odb flow/part/config.mk)
 
@@ -254,10 +255,10 @@ $(PART)/final/hist_part.def: $(PART)/stamps/final.sum
 	cp $(PART_PNR_RESULTS)/6_final.odb $(PART)/final/hist_part.odb
 	cp $(PART_PNR_RESULTS)/6_final.v $(PART)/final/hist_part.v
 	cp $(PART_PNR_RESULTS)/6_final.gds $(PART)/final/hist_part.gds
-	cp $(PART_PNR_RESULTS)/6_final.def $@.tmp
-	mv $@.tmp $@
 	$(MAKE) --no-print-directory report-routed-part STAGE=final REPORT_LEAF_MEAN=1
 	$(MAKE) --no-print-directory report-routed-part STAGE=final REPORT_MODE=shift
+	cp $(PART_PNR_RESULTS)/6_final.def $@.tmp
+	mv $@.tmp $@
 
 # Timing and picture of a stage after placement (STAGE = cts, grt or final),
 # in the functional mode unless REPORT_MODE = shift
@@ -463,7 +464,8 @@ $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.sum
 	grep "eco_hold.tcl" $(TOP)/eco/eco.log
 	mv $@.tmp $@
 
-# Fill, final report and the GDS with the partitions merged
+# Fill, final report and the GDS with the partitions merged. The DEF, which
+# later steps take, is written only when both modes' final reports pass.
 $(TOP)/stamps/final.sum: $(TOP)/eco/eco.odb $(PART)/final/hist_part.def FORCE
 	$(call stamp,$@,$(TOP)/eco/eco.odb flow/top/config.mk $(PART)/final/hist_part.gds)
 
@@ -477,10 +479,10 @@ $(TOP)/final/hist_top.def: $(TOP)/stamps/final.sum
 	cp $(TOP_PNR_RESULTS)/6_final.odb $(TOP)/final/hist_top.odb
 	cp $(TOP_PNR_RESULTS)/6_final.v $(TOP)/final/hist_top.v
 	cp $(TOP_PNR_RESULTS)/6_final.gds $(TOP)/final/hist_top.gds
-	cp $(TOP_PNR_RESULTS)/6_final.def $@.tmp
-	mv $@.tmp $@
 	$(MAKE) --no-print-directory report-routed-top STAGE=final
 	$(MAKE) --no-print-directory report-routed-top STAGE=final REPORT_MODE=shift
+	cp $(TOP_PNR_RESULTS)/6_final.def $@.tmp
+	mv $@.tmp $@
 
 .PHONY: report-routed-top
 report-routed-top:

@@ -61,6 +61,15 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $report_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits.rpt
 
+# scan_en into the flops of each clock, at that clock's shift period
+if {[string match *shift* $::env(REPORT_SDC)] && [llength [get_ports -quiet scan_en]]} {
+  set stream [open $report_dir/scan_en.rpt w]
+  close $stream
+  foreach clock [all_clocks] {
+    report_checks -from [get_ports scan_en] -to $clock -path_delay max -digits 3 >> $report_dir/scan_en.rpt
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Clock tree, slow corner
 # -----------------------------------------------------------------------------
@@ -96,4 +105,25 @@ if {[info exists ::env(REPORT_LEAF_MEAN)] && $::env(REPORT_LEAF_MEAN) eq "1"} {
   puts $stream [format "clk %.4f %d" $mean [llength $lates]]
   close $stream
   puts [format "report_routed.tcl: clk mean leaf arrival %.4f ns over %d sinks (slow)" $mean [llength $lates]]
+}
+
+# -----------------------------------------------------------------------------
+# Final layout: no negative slack in the mode reported
+# -----------------------------------------------------------------------------
+# The layout flow repairs the functional mode alone, so the shift report is
+# the first place where a shift path can show a miss; it stops the build.
+if {$::env(REPORT_STAGE) eq "final"} {
+  set misses {}
+  foreach {side name} {max setup min hold} {
+    set slack [sta::worst_slack_cmd $side]
+    if {$slack < 0} {
+      lappend misses "$name [sta::format_time $slack 3] ns"
+    }
+  }
+  set mode [file tail [file rootname $::env(REPORT_SDC)]]
+  if {[llength $misses]} {
+    puts "report_routed.tcl: FAIL, $mode: [join $misses {, }]"
+    exit 1
+  }
+  puts "report_routed.tcl: $mode setup and hold met"
 }
