@@ -183,6 +183,7 @@ proc rule_is_wide {rule layer} {
 }
 
 set exceptions {}
+set longest    [list 0.0 "" "" 0 0]
 puts [format "%-40s %-14s %10s %10s %10s" net rule Metal4_um Metal5_um other_um]
 foreach name [lsort [dict keys $upper]] {
   set net  [dict get $upper $name]
@@ -237,6 +238,9 @@ foreach name [lsort [dict keys $upper]] {
         set um [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
         if {$layer in $trunk_layers} {
           dict set length $layer [expr {[dict get $length $layer] + $um}]
+          if {!$wide && $um > [lindex $longest 0]} {
+            set longest [list $um $name $layer [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+          }
           if {!$wide && $um > $stub_um} {
             lappend problems [format "%.2f um on %s without the wide rule at (%.2f %.2f)" \
                                 $um $layer [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
@@ -266,6 +270,12 @@ foreach name [lsort [dict keys $upper]] {
 # =============================================================================
 # Verdict
 # =============================================================================
+if {[lindex $longest 1] eq ""} {
+  puts "clock_nets: no stretch of Metal4 or Metal5 without the wide rule"
+} else {
+  puts [format "clock_nets: longest stretch without the wide rule %.2f um (allowed %.1f at a pin), %s on %s at (%.2f %.2f)" \
+          [lindex $longest 0] $stub_um {*}[lrange $longest 1 end]]
+}
 puts "clock_nets: [dict size $upper] clock nets above the leaf level, [llength $exceptions] exceptions"
 foreach exception $exceptions {
   puts "  $exception"
