@@ -66,8 +66,10 @@ proc self_test {} {
     clk     "Metal4 ( 0 50000 ) ( 10500 * ) Via3_YX NEW Metal3 ( 10500 50000 ) ( * 11500 )" \
     n1_rule "" \
     n1      "Metal2 ( 15000 11500 ) ( 50500 * ) NEW Metal5 ( 30000 11500 ) ( * 31600 )"]
+  set staircase [dict replace $clean n1 "[dict get $clean n1]\
+             NEW Metal5 TAPER ( 50500 11500 ) ( 53000 * ) Via4_YX ( * 14000 ) Via4_YX ( 55500 * )"]
   set wrong 0
-  foreach {name routes must} [list clean $clean pass faulty $faulty fail] {
+  foreach {name routes must} [list clean $clean pass faulty $faulty fail staircase $staircase fail] {
     set def [file join $folder $name.def]
     set stream [open $def w]
     puts -nonewline $stream [test_def $routes]
@@ -79,7 +81,7 @@ proc self_test {} {
     if {($must eq "pass") == $failed} { incr wrong }
   }
   if {$wrong} {
-    fail "self-test, $wrong of 2 layouts judged wrongly"
+    fail "self-test, $wrong of 3 layouts judged wrongly"
   }
   puts "clock_nets self-test: PASS"
   exit 0
@@ -184,6 +186,21 @@ proc rule_is_wide {rule layer} {
 
 set exceptions {}
 set longest    [list 0.0 "" "" 0 0]
+
+# A run of several narrow pieces over the allowance; a single piece is
+# listed by itself
+proc close_run {name} {
+  upvar run run problems problems stub_um stub_um
+  lassign $run um pieces x y
+  if {$pieces > 1 && $um > $stub_um} {
+    lappend problems [format "%.2f um without the wide rule in %d pieces joined by vias from (%.2f %.2f)" \
+                        $um $pieces $x $y]
+  }
+  if {$pieces > 1 && $um > [lindex $::longest 0]} {
+    set ::longest [list $um $name "$pieces pieces" $x $y]
+  }
+  set run [list 0.0 0 0 0]
+}
 puts [format "%-40s %-14s %10s %10s %10s" net rule Metal4_um Metal5_um other_um]
 foreach name [lsort [dict keys $upper]] {
   set net  [dict get $upper $name]
@@ -208,12 +225,20 @@ foreach name [lsort [dict keys $upper]] {
     lappend problems "not routed"
   } else {
     # Segments are runs between points of one path; a RULE op marks a wide path
+    # Narrow pieces joined by vias form one run, so that a staircase of
+    # short pieces counts as the stretch it is
     set decoder  [odb::dbWireDecoder]
     $decoder begin $wire
     set previous ""
     set wide 0
+    set run      [list 0.0 0 0 0]
     while {1} {
       set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE || $op == $odb::dbWireDecoder_PATH
+          || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT
+          || $op == $odb::dbWireDecoder_VWIRE} {
+        close_run $name
+      }
       if {$op == $odb::dbWireDecoder_END_DECODE} break
       if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
           || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
@@ -225,8 +250,9 @@ foreach name [lsort [dict keys $upper]] {
         set wide 1
         continue
       }
+      # A via stands at the last point, and the path goes on from there on
+      # the via's other layer
       if {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
-        set previous ""
         continue
       }
       if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
@@ -236,6 +262,16 @@ foreach name [lsort [dict keys $upper]] {
         lassign $previous x0 y0
         lassign $point x1 y1
         set um [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+        if {$layer in $trunk_layers && $wide} {
+          close_run $name
+        } else {
+          lassign $run run_um pieces run_x run_y
+          if {$pieces == 0} {
+            set run [list $um 1 [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+          } else {
+            set run [list [expr {$run_um + $um}] [expr {$pieces + 1}] $run_x $run_y]
+          }
+        }
         if {$layer in $trunk_layers} {
           dict set length $layer [expr {[dict get $length $layer] + $um}]
           if {!$wide && $um > [lindex $longest 0]} {
