@@ -34,6 +34,12 @@ ECO_HOLD_MARGIN  := 0.05
 # cells' own and the specification's) on the extracted layout
 ECO_SLEW_LIMIT   := 1.0
 ECO_SLEW_MARGIN  := 10
+# Clock trunks that the router tapered to the default width for more than
+# this many microns on Metal4 or Metal5 are routed again after the repair,
+# ahead of all other nets (flow/scripts/eco_trunks.tcl). Tapers into cell
+# pins take up to 2.3 um; the specification allows 4 um.
+TRUNK_TAPER_MAX_UM := 3.0
+TRUNK_TAPER_PASSES := 3
 
 # Clock gates from the enables of registers in synthesis. The partition's
 # data registers load only behind their stage's valid bit, and each enable
@@ -70,13 +76,13 @@ TOP_PART_STAGE_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 # Scripts that shape the layout up to placement; later stages list their own
 FLOW_SCRIPTS := $(filter-out %/eco_hold.tcl %/report_routed.tcl %/write_views.tcl %/write_views_top.tcl %/view_grade.tcl %/part_antennas.tcl \
                   %/save_image.tcl %/report_place.tcl %/write_def.tcl %/post_cts.tcl %/pre_grt_top.tcl %/clock_pin_keepout.tcl \
-                  %/post_cts_top.tcl %/part_clock_pins.tcl %/post_global_place_top.tcl %/stats_read_regs.tcl \
-                  %/hclk_pin_buffer.tcl %/clock_root.tcl %/reset_tree.tcl %/route_layers.tcl %/extract_corners.tcl %/extract_nominal.tcl, \
+                  %/post_cts_top.tcl %/pre_cts_top.tcl %/part_clock_pins.tcl %/post_global_place_top.tcl %/stats_read_regs.tcl \
+                  %/hclk_pin_buffer.tcl %/clock_root.tcl %/clock_trunk.tcl %/reset_tree.tcl %/route_layers.tcl %/extract_corners.tcl %/extract_nominal.tcl, \
                   $(wildcard flow/scripts/*.tcl flow/scripts/*.py))
 CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
 ECO_SCRIPTS  := flow/scripts/eco_hold.tcl flow/scripts/corner_rc.tcl flow/scripts/rc_values.tcl \
                 flow/scripts/extract_corners.tcl flow/scripts/extract_nominal.tcl flow/scripts/route_layers.tcl \
-                flow/scripts/fastroute.tcl tools/net_layers.tcl
+                flow/scripts/fastroute.tcl tools/net_layers.tcl flow/scripts/eco_trunks.tcl flow/scripts/def_tapers.py
 
 .PHONY: all synth-part place-part global-part detail-part views-part equivalence-part \
         synth-top place-top global-top detail-top early-part early-top ci-flow \
@@ -177,7 +183,8 @@ PART_PNR         := $(PART)/pnr
 PART_PNR_RESULTS := $(PART_PNR)/results/ihp-sg13g2/hist_part/base
 PART_PNR_REPORTS := $(PART_PNR)/reports/ihp-sg13g2/hist_part/base
 PART_PNR_LOGS    := $(PART_PNR)/logs/ihp-sg13g2/hist_part/base
-PART_LAYOUT      := flow/part/config.mk flow/scripts/post_cts.tcl flow/scripts/clock_root.tcl flow/scripts/reset_tree.tcl flow/scripts/fastroute.tcl \
+PART_LAYOUT      := flow/part/config.mk flow/scripts/post_cts.tcl flow/scripts/clock_root.tcl flow/scripts/clock_trunk.tcl \
+                    flow/scripts/reset_tree.tcl flow/scripts/fastroute.tcl \
                     flow/scripts/route_layers.tcl tools/tools.mk tools/net_layers.tcl \
                     flow/scripts/platform.tcl flow/scripts/parasitics.tcl $(CONSTRAINTS)
 
@@ -238,7 +245,12 @@ $(PART)/eco/eco.odb: $(PART)/stamps/eco.sum
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(PART)/eco/eco.log)
 	grep "eco_hold.tcl" $(PART)/eco/eco.log
-	mv $@.tmp $@
+	ECO_IN=$@.tmp ECO_OUT=$@.trunks ECO_DIR=$(PART)/eco ECO_SDC=constraints/hist_part_func.sdc \
+	  TRUNK_TAPER_MAX_UM=$(TRUNK_TAPER_MAX_UM) TRUNK_TAPER_PASSES=$(TRUNK_TAPER_PASSES) SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
+	  $(call pnr_script,flow/scripts/eco_trunks.tcl,$(PART)/eco/eco_trunks.log)
+	grep "eco_trunks.tcl" $(PART)/eco/eco_trunks.log
+	rm $@.tmp
+	mv $@.trunks $@
 
 # Fill, final report and the merged GDS. The DEF, which later steps take, is
 # written only when both modes' final reports pass.
@@ -396,7 +408,7 @@ TOP_PNR         := $(TOP)/pnr
 TOP_PNR_RESULTS := $(TOP_PNR)/results/ihp-sg13g2/hist_top/base
 TOP_PNR_REPORTS := $(TOP_PNR)/reports/ihp-sg13g2/hist_top/base
 TOP_PNR_LOGS    := $(TOP_PNR)/logs/ihp-sg13g2/hist_top/base
-TOP_LAYOUT      := flow/top/config.mk flow/scripts/post_cts.tcl flow/scripts/post_cts_top.tcl \
+TOP_LAYOUT      := flow/top/config.mk flow/scripts/post_cts.tcl flow/scripts/post_cts_top.tcl flow/scripts/pre_cts_top.tcl \
                    flow/scripts/part_clock_pins.tcl flow/scripts/hclk_pin_buffer.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/part_antennas.tcl flow/scripts/pre_grt_top.tcl flow/scripts/clock_pin_keepout.tcl flow/scripts/platform.tcl \
                    flow/scripts/parasitics.tcl flow/scripts/route_layers.tcl flow/scripts/clock_root.tcl flow/scripts/reset_tree.tcl tools/tools.mk tools/net_layers.tcl \
@@ -462,7 +474,13 @@ $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.sum
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(TOP)/eco/eco.log)
 	grep "eco_hold.tcl" $(TOP)/eco/eco.log
-	mv $@.tmp $@
+	ECO_IN=$@.tmp ECO_OUT=$@.trunks ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc \
+	  TRUNK_TAPER_MAX_UM=$(TRUNK_TAPER_MAX_UM) TRUNK_TAPER_PASSES=$(TRUNK_TAPER_PASSES) \
+	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
+	  $(call pnr_script,flow/scripts/eco_trunks.tcl,$(TOP)/eco/eco_trunks.log)
+	grep "eco_trunks.tcl" $(TOP)/eco/eco_trunks.log
+	rm $@.tmp
+	mv $@.trunks $@
 
 # Fill, final report and the GDS with the partitions merged. The DEF, which
 # later steps take, is written only when both modes' final reports pass.

@@ -820,7 +820,8 @@ outputs at the east end.
 The ``clk`` trunk runs from the north-edge pin down the centre column to a
 spine in the logic band, and from the spine to each partition's clock pin
 on its north edge. Inside the partition the trunk runs south through the
-west side channel to the bank channels and on to the front region. A first
+west side channel to the bank channels and on to the front region (section
+7.1). A first
 layout with the pin on the west edge, at mid-height, left the top's tree
 reaching the pins round the partitions through the 30 um channels, and the
 top missed hold by 0.49 ns after the clock tree (run ``route_first``). The top's own flops and SRAMs are balanced to the
@@ -851,6 +852,40 @@ latest arrivals at one corner. The spread from the earliest early arrival
 to the latest late one also contains the derates' on-chip variation, which
 the slacks already cover, so it is reported beside the skew and not judged.
 The split is derived in section 9.3.
+
+7.1 Partition clock
+-------------------
+
+The partition's root buffer stands straight below the clock pin and is
+fixed there. The tree builder then builds one tree over all sinks, and the
+stages that carry the whole clock, from the root to the first stage that
+drives more than one stage, are placed again along a corridor. The
+corridor runs down the centre line of the west side channel, at least
+45 um from the SRAMs' west edges, and turns east 40 um below the front
+region's top edge, 53 um below bank 0's pin row, to the branch stage, which
+keeps its place across the front region. The repeaters are spaced evenly
+along the corridor. Each stage is found from the clock port, by query.
+
+The branch stage feeds the front region's subtrees. The subtrees that clock
+the bank and north channels would climb back past the SRAMs from the
+branch, through a side channel, and their registers were the latest of the
+partition. They are fed instead from a tap in the west side channel beside
+the repeater nearest their height, so that their trunk runs along the
+middle of the bank channel, about 70 um from the pin rows of banks 1 and 2.
+The tap's cell and up to two delay stages ahead of it are chosen by timing
+every choice on the placement and keeping the one with the smallest spread
+of the latest register arrivals at the slow corner.
+
+Every cell with a pin on a trunk net, the root aside, is padded by three
+sites on each side while the moved stages are legalized, so that the wide
+wire can reach its pins without narrowing. A stretch without the wide rule
+is allowed at a pin only, up to 4 um, counting pieces joined by vias as one
+stretch. The router narrows the wide wire inside a box round each pin that
+the net enters, so a trunk that passes a load's pin on its way to another
+can narrow for up to 15 um. After the routed repair, every trunk net
+with a narrowed stretch over 3 um is routed again, ahead of all other nets,
+and the build stops if one is left after three passes.
+
 
 8 Power
 =======

@@ -82,6 +82,16 @@ export SETUP_SLACK_MARGIN     = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 export CLOCK_ROOT_PORTS       = clk
+# The stages that carry the whole clock run down the west side channel and
+# turn east 40 um below the front region, the channels' subtrees hang on a
+# tap beside the bank channel, and trunk cells keep three sites free on each
+# side (flow/scripts/clock_trunk.tcl, specification section 7.1). Placement
+# estimates read the channels' subtrees 0.13 ns earlier than the routed
+# layout (run release_1_1_1), which the tap's choice adds back.
+export CLOCK_TRUNK_PORT       = clk
+export CLOCK_TRUNK_CLEARANCE  = 40
+export CLOCK_TRUNK_PADDING    = 3
+export CLOCK_TAP_BIAS         = 0.13
 export RESET_PORT             = rst_n
 
 export SKIP_REPORT_METRICS    = 1

@@ -12,9 +12,42 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_ROOT_PORTS)]} {
   source flow/scripts/clock_root.tcl
 }
+if {[info exists ::env(CLOCK_TRUNK_PORT)]} {
+  source flow/scripts/clock_trunk.tcl
+
+  # The port budgets count from the mean arrival on the tree as it now is
+  read_sdc $::env(HIST_SDC)
+  source constraints/grade.tcl
+  set_propagated_clock [all_clocks]
+}
 source flow/scripts/reset_tree.tcl
 source constraints/clock_ndr.tcl
+
+# Room for the wide rule at the pins of trunk nets
+if {[info exists ::env(CLOCK_TRUNK_PADDING)]} {
+  set padded [dict create]
+  foreach name $trunk_names {
+    foreach iterm [[$block findNet $name] getITerms] {
+      dict set padded [[$iterm getInst] getName] 1
+    }
+  }
+  # The root stays below the pin, as clock_root.tcl put it
+  foreach iterm [[[$block findBTerm $::env(CLOCK_TRUNK_PORT)] getNet] getITerms] {
+    dict unset padded [[$iterm getInst] getName]
+  }
+  set_placement_padding -instances [get_cells [dict keys $padded]] \
+    -left $::env(CLOCK_TRUNK_PADDING) -right $::env(CLOCK_TRUNK_PADDING)
+  puts "post_cts.tcl: [dict size $padded] trunk cells padded by $::env(CLOCK_TRUNK_PADDING) sites"
+}
 estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement
+
+# The whole-clock stages and taps stay where they now stand
+if {[info exists ::env(CLOCK_TRUNK_PORT)]} {
+  foreach inst $trunk_fixed {
+    $inst setPlacementStatus FIRM
+  }
+  puts "post_cts.tcl: [llength $trunk_fixed] whole-clock stages and taps fixed in place"
+}

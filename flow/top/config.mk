@@ -74,6 +74,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree is built for 0.25 ns edges on clock paths against the SDC's
+# 0.4 ns, which took the routed spread of the top's sinks in attempt E of
+# run trunk_taper from 0.328 to 0.201 ns (run release_1_1_1)
+export PRE_CTS_TCL            = flow/scripts/pre_cts_top.tcl
+export CTS_CLOCK_SLEW         = 0.25
 export POST_CTS_TCL           = flow/scripts/post_cts_top.tcl
 # The partition pins' tree takes buffer stages ahead of its root until the
 # partitions' mean leaf arrival meets the top's own sinks
