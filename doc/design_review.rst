@@ -514,3 +514,173 @@ The findings and their fixes are given in the following table.
        views hold for inputs driven as by sg13g2_buf_4, and that a weaker
        driver was not tried.
      - Integration notes
+
+7 Findings on release 1.1
+=========================
+
+Release 1.1 (run release_1_1b) was read against the specification's exit
+criteria and the records of its runs. The findings and their fixes are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - ``scan_en`` had an input budget against ``clk`` alone, so at the
+       ``hclk`` flops its paths were ``clk`` to ``hclk`` crossings under
+       the functional 8 ns bound in every mode. The top's worst ``shift``
+       setup (+0.115 ns, ``scan_en`` to ``u_ahb_bridge.hs_wdata[5]``) was
+       timed against that bound, and so was the -0.860 ns of attempt E of
+       run trunk_taper.
+     - Serious
+     - ``scan_en`` takes its 3.5 ns budget against each domain's clock,
+       and its paths against the other domain's clock are false; the 8 ns
+       bound covers the functional crossings only. Specification sections
+       5.4 and 9.4 state how the clocks relate in ``shift``.
+     - The ``shift`` report's ``scan_en.rpt`` (the path into an ``hclk``
+       flop with its required time at the 40 ns edge), sign-off (run
+       release_1_1_1)
+   * - K2
+     - Three stretches of partition clock trunk without the wide rule, an
+       exit criterion that release 1.0.1 met.
+     - Serious
+     - The trunk's path is designed in the clock scripts (specification
+       section 7.1): root fixed below the pin, whole-clock stages on a
+       corridor down the west side channel, the channels' subtrees on a
+       tap beside the bank channel, pads on trunk cells and a routed
+       stage that takes the tapers left at pins. The plan was reviewed
+       first (section 8). The top's tree is built for 0.25 ns clock edges,
+       which brings its own sinks' spread back.
+     - Clock-net check at both levels, sign-off clock figures, flat timing
+       (runs clock_plan, release_1_1_1)
+   * - K3
+     - A build with a negative ``shift`` slack in the flow's final report
+       went on to the end.
+     - Minor
+     - The final report stops the build on a negative setup or hold slack
+       in either mode. It was seen to fail on attempt E's top:
+       ``FAIL, hist_top_shift: setup -0.860 ns``.
+     - Commit c125e3b, run release_1_1_1
+   * - K4
+     - The top carries 370 more hold cells than release 1.0.1, untraced.
+     - Minor
+     - Traced, not changed (run hold_cells): 242 are on the front inputs
+       into the partitions, whose lane registers moved behind clock gates,
+       and 196 of those were put in by the routed repair's first pass,
+       which chose a partition pin tree that its second pass took back;
+       81 are at the SRAM inputs, behind the later top tree, and 31 on
+       scan shift paths.
+     - Run hold_cells
+   * - K5
+     - The routed repair's mend of commit 35fd398 had not run in a full
+       build.
+     - Minor
+     - The release build is that run; its record says whether the settled
+       pass changed the database.
+     - Run release_1_1_1
+
+8 Findings of the clock plan review
+===================================
+
+The revised clock plan of section 7.1, with the trial figures of run
+clock_plan up to t4, was read against the requirements by an engineer who
+had no part in it, before the release build. The findings and what became
+of each are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - L1
+     - Skew stood at 0.381 ns with the corridor, and the tap's choice on
+       placement estimates moved the estimated spread by 6 ps only.
+     - Serious
+     - The tap brought sign-off skew to 0.260 ns in t3. The estimate reads
+       the channels' subtrees short, so the tap counts their registers
+       0.13 ns later (measured on t12).
+     - Run clock_plan, release figure in run release_1_1_1
+   * - L2
+     - The clock-net check judged each piece alone, so a staircase of short
+       narrow pieces passed; two 1 um nets between repair inverters were
+       exceptions.
+     - Serious
+     - The check joins narrow pieces across vias into one stretch and
+       measures the piece after a via, which it skipped; a staircase layout
+       in its self-test fails. The inverter pairs did not come back in
+       later trials; the repair's clock changes were not turned off.
+     - Clock-net self-test, run clock_plan
+   * - L3
+     - Trunks other than the corridor still ran within a few um of pin rows,
+       and a 3 um band pushes the pins' escapes to where they run.
+     - Serious
+     - Keep-out bands and corner boxes were tried and dropped: they raised
+       the overflow from 3,911 to between 4,651 and 8,663. The tap's trunk
+       runs mid-channel. Tapers left at pins are routed again after the
+       repair.
+     - Run clock_plan
+   * - L4
+     - The top's ``shift`` setup and balance window were not dealt with.
+     - Serious
+     - ``scan_en`` is timed at the shift clock (K1); the top is built and
+       signed off on the new views; the top's tree is built for sharper
+       edges.
+     - Run release_1_1_1
+   * - L5
+     - Utilization had 0.1 point of room, and padding 2,000 cells blocks
+       rows.
+     - Serious
+     - Padding does not add cell area; utilization is checked in the
+       release build.
+     - Targets check, run release_1_1_1
+   * - L6
+     - The trial settings were not in the flow's configuration.
+     - Serious
+     - They are in ``flow/part/config.mk`` and the stage stamps; the
+       release is built from a clean clone.
+     - Run release_1_1_1
+   * - L7
+     - The port budgets' reference was chosen before the stages moved.
+     - Minor
+     - The SDC is read again after the move.
+     - ``flow/scripts/post_cts.tcl``
+   * - L8
+     - The tap is scored at the slow corner only, without a transition
+       check; the corridor stages keep their sizes.
+     - Minor
+     - Open, listed in run clock_plan. Sign-off's clock slew check covers
+       the transition.
+     - Run clock_plan
+   * - L9
+     - The keep-out script banded every block master.
+     - Minor
+     - The keep-outs were dropped (L3).
+     - Run clock_plan
+   * - L10
+     - Padding is lost in the routed repair, and the root was not locked.
+     - Minor
+     - The root and the corridor stages are fixed in place after the tree
+       stage; the trunk ECO runs after the repair.
+     - Run clock_plan
+   * - L11
+     - The corridor's geometry is assumed, not asserted.
+     - Minor
+     - Open: the corridor is the west side channel's centre line, 55 um
+       from the SRAMs, by the floorplan.
+     - Run clock_plan
+   * - L12
+     - Clock transition, sign-off hold, fast-corner skew, flat timing, IR,
+       power and the top were not reported for the trials.
+     - Minor
+     - The release build reports them.
+     - Run release_1_1_1

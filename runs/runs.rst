@@ -58,6 +58,10 @@ trunk_eco (9)      hist_top   routed repair          +0.588     0         +0.099
 trunk_taper (10)   hist_part  GDS, clock check       +0.419     0         +0.099    6,457      0      (not read)
 trunk_taper (11)   hist_part  GDS, clock check       +0.289     0         +0.094    3,592      0      (not read)
 trunk_taper (11)   hist_top   GDS                    +0.310     0         +0.096    97         0      (not read)
+clock_plan t3 (12) hist_part  GDS, clock check       +0.481     0         +0.073    -          -      (not read)
+clock_plan t12     hist_part  GDS, clock check       +0.354     0         +0.101    3,813      -      (not read)
+clock_plan t13     hist_part  GDS, clock check       +0.417     0         +0.088    3,482      -      (not read)
+clock_plan t16     hist_part  GDS, clock check       +0.442     0         +0.101    3,377      0      (not read)
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the
@@ -82,3 +86,7 @@ build folder; flow figures, and sign-off's clock check alone (skew 0.413 ns).
 (11) The whole-clock stage beside the SRAM column, with the trunk ECO; flow
 figures in ``func`` mode (the top's ``shift`` setup read -0.860 ns), and
 sign-off's clock check of the partition alone (skew 0.282 ns).
+(12) The designed clock trunk (record clock_plan), from the release's
+placement at 8 threads; flow figures, and sign-off's clock check of the
+partition alone (skew 0.260, 0.313 and 0.415 ns for t3, t12 and t13). t16
+is the flow as committed.
