@@ -105,11 +105,6 @@ set_input_delay  {*}$hclk_launch -min 0.0 $hclk_test_in
 set_output_delay {*}$hclk_launch -max $scan_out_max $hclk_test_out
 set_output_delay {*}$hclk_launch -min 0.0 $hclk_test_out
 
-# scan_en reaches the flops of both domains, and the tester sets it up to
-# the edges of each, so it also takes its budget against hclk.
-set_input_delay  {*}$hclk_launch -max 3.5 -add_delay [get_ports scan_en]
-set_input_delay  {*}$hclk_launch -min 0.0 -add_delay [get_ports scan_en]
-
 # -----------------------------------------------------------------------------
 # Asynchronous reset
 # -----------------------------------------------------------------------------
@@ -124,12 +119,17 @@ set_false_path -hold -from [get_ports rst_n]
 # -----------------------------------------------------------------------------
 # clk and hclk are asynchronous. The handshake holds its payload stable until
 # the synchronised request or acknowledge arrives, so each crossing is bounded
-# to less than one clk period and has no hold check. scan_en is timed against
-# the clock of the flop it reaches, so its paths taken against the other
-# clock are no crossings and are false.
-set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# to less than one clk period and has no hold check.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# scan_en is no handshake: the tester sets it up to the edges of both
+# clocks, and its budget counts from clk. Into the hclk flops it is bounded
+# by one hclk period instead, with its 3.5 ns input delay, which is the
+# 40 ns shift clock in shift mode. It reaches them once the scan flops are
+# in, after the floorplan.
+if {[llength [get_cells -quiet -filter {ref_name =~ sg13g2_sdf*} *]]} {
+  set_max_delay $hclk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+}

@@ -539,10 +539,15 @@ given in the following table.
        timed against that bound, and so was the -0.860 ns of attempt E of
        run trunk_taper.
      - Serious
-     - ``scan_en`` takes its 3.5 ns budget against each domain's clock,
-       and its paths against the other domain's clock are false; the 8 ns
-       bound covers the functional crossings only. Specification sections
-       5.4 and 9.4 state how the clocks relate in ``shift``.
+     - ``scan_en`` keeps its 3.5 ns budget against ``clk``, and its paths
+       into the ``hclk`` flops are bounded by one ``hclk`` period (40 ns in
+       ``shift``) in place of the crossings' 8 ns, which now covers the
+       handshake alone. A second input delay against ``hclk`` with false
+       paths across was tried first: sign-off's early check failed it
+       (the false paths overrode the crossing bound into the partitions'
+       ``scan_en`` pins), and a ``-through`` net crashed the timer.
+       Specification sections 5.4 and 9.4 state how the clocks relate in
+       ``shift``.
      - The ``shift`` report's ``scan_en.rpt`` (the path into an ``hclk``
        flop with its required time at the 40 ns edge), sign-off (run
        release_1_1_1)

@@ -703,10 +703,10 @@ In ``shift`` the tester drives ``clk`` and ``hclk`` from two channels at
 the same 40 ns period, with no phase relation between them, so the two
 clocks stay asynchronous in both modes. Every scan chain lies within one
 domain, so no shift path crosses between them. ``scan_en`` reaches the flops
-of both domains and is set up to the edges of each. It is timed against
-the clock of each flop that it reaches, at the 40 ns shift period, with the
-3.5 ns input budget of section 9.4. The 8 ns bound on the crossings applies
-to the functional paths between the domains only.
+of both domains and is set up to the edges of each, with the 3.5 ns input
+budget of section 9.4 counted from ``clk``. Into the ``hclk`` flops it is
+bounded by one ``hclk`` period, the 40 ns shift period, in place of the
+8 ns bound of the functional crossings, which covers the handshake alone.
 
 5.5 Scan
 --------
@@ -970,6 +970,11 @@ sg13g2_buf_8, which delays the four pins together by about 0.115 ns at the
 slow corner and puts the mean near the middle of the top sinks' window
 (run top_balance).
 
+The tree builder builds the top's tree for 0.25 ns clock edges, against the
+SDC's 0.4 ns, because it balances on placement estimates and a long hop
+into a small buffer came out of routing 0.2 ns later than the rest of the
+tree (run clock_plan). Repair and sign-off keep the SDC's limit.
+
 The ``clk`` pin's net leaves the pin straight inward. The router keeps
 the default width on a segment that starts at a pin, so a run along the die
 edge to a root buffer beside the pin breaks the trunk rule. Metal4 and
@@ -1021,8 +1026,8 @@ To the top     4.3       0         ``pix_issue``, ``cfg_win_rdata``, ``pk_*``
 
 In ``shift`` the test inputs take 3.5 ns and ``scan_out`` 4.3 ns of the
 40 ns period. ``scan_in`` and ``scan_out`` count from the clock of their
-chain. ``scan_en`` takes its 3.5 ns against ``clk`` at the ``clk`` flops and
-against ``hclk`` at the ``hclk`` flops (section 5.4).
+chain. ``scan_en`` takes its 3.5 ns against ``clk``, and reaches the ``hclk``
+flops within one ``hclk`` period (section 5.4).
 
 9.5 SRAM read path
 ------------------
