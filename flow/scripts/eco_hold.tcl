@@ -189,14 +189,19 @@ if {$::eco_balance} {
     lappend ::eco_extra_nets [$input getName] [$output getName]
     return 1
   }
-  # A stage fed by the clock port stays: taking it out, or giving it another
-  # cell, would route the top's clock trunk again.
+  # A stage fed by the clock port stays, unless this repair put it in:
+  # taking out or giving another cell to a stage of the tree stage would route
+  # the top's clock trunk again. One that the repair added ahead of the root
+  # can go again once its routed wires show the pins late (run
+  # release_1_1_1), which moves the port net's load back to the root beside
+  # it, as adding it had moved it.
   proc eco_port_fed {inst} {
     return [expr {[llength [[[$inst findITerm A] getNet] getBTerms]] > 0}]
   }
   proc eco_remove_stage {} {
     set stage [eco_last_stage]
-    if {$stage eq "" || [eco_port_fed $stage]} { return 0 }
+    if {$stage eq ""} { return 0 }
+    if {[eco_port_fed $stage] && [eco_stage_count] <= $::eco_stage_floor} { return 0 }
     set root  [[ord::get_db_block] findInst clkbuf_part_root]
     set input [[$stage findITerm A] getNet]
     set output [[$stage findITerm X] getNet]
@@ -391,6 +396,7 @@ if {$::eco_balance} {
     return [list $changed $offset]
   }
   set ::eco_clock_slew_limit $clock_slew_limit
+  set ::eco_stage_floor [eco_stage_count]
   eco_choose placed
 }
 # The test_mode tree is constant in both modes, so the timer gives it no slew
