@@ -8,7 +8,7 @@ Pieris-HIST integration notes
 Pieris-HIST is delivered as the hard block ``hist_top``, 3892.32 x
 2929.50 um, which holds four copies of the hardened partition ``hist_part``
 (935.52 x 2506.14 um, ``u_part0`` to ``u_part3`` from west to east), as
-the LEF views of run ``release_1_1b`` give them. The sensor front end
+the LEF views of run ``release_1_1_1`` give them. The sensor front end
 connects on the south edge, the depth processor, the AHB-Lite fabric, the
 clocks and the resets on the north edge, and the scan chains on the west
 and east edges beside the logic band. Signals are routed on Metal1 to
@@ -48,36 +48,36 @@ system balance their clocks to that arrival. The stand-alone SDC of each
 mode names the register clock pin nearest that mean at both corners as the
 reference of the budgets (section 9). The reference pins and their
 arrivals, midway between early and late and before the grade's derates,
-are given in the following table (run ``release_1_1b``).
+are given in the following table (run ``release_1_1_1``).
 
-=========  ================================================  =================  =================
-Clock      Reference pin                                     slow (mean)        fast (mean)
-=========  ================================================  =================  =================
-``clk``    ``u_link_fifo.dl_data[24]$_DFFE_PP0P_/CLK``       2.842 (2.845) ns   1.153 (1.149) ns
-``hclk``   ``u_ahb_bridge.hs_wdata[31]$_DFFE_PP_/CLK``       0.392 (0.392) ns   0.206 (0.206) ns
-=========  ================================================  =================  =================
+========  ========================================================  ================  ================
+Clock     Reference pin                                             slow (mean)       fast (mean)
+========  ========================================================  ================  ================
+``clk``   ``g_stats[3].u_stats.mask_read_index[0][5]$_DFF_P_/CLK``  2.434 (2.434) ns  0.997 (0.997) ns
+``hclk``  ``u_ahb_bridge.hs_wdata[24]$_DFFE_PP_/CLK``               0.474 (0.473) ns  0.226 (0.226) ns
+========  ========================================================  ================  ================
 
 The limits inside the block are 5.1 ns of insertion from the ``clk`` pin to
 any flop or SRAM, and 0.6 ns of skew, the spread of the latest arrivals at
 the ``clk`` sinks at one corner. Over all 33,164 sinks, partitions included,
 and with the grade's derates, the arrivals are given in the following table
-(flat timing of run ``release_1_1b``). The early-to-late spread also holds
+(flat timing of run ``release_1_1_1``). The early-to-late spread also holds
 the derates' on-chip variation, which the slacks cover.
 
 ======  =================  ==============  ===================  ===================
 Corner  Insertion (ns)     Skew (ns)       Early to late (ns)   Partition pins (ns)
 ======  =================  ==============  ===================  ===================
-slow    2.444 to 3.286     0.480           0.842                1.071 to 1.096
-fast    1.023 to 1.464     0.286           0.441                0.445 to 0.459
+slow    2.038 to 2.844     0.502           0.806                0.802 to 0.832
+fast    0.846 to 1.255     0.286           0.409                0.358 to 0.379
 ======  =================  ==============  ===================  ===================
 
-The partitions' mean leaf arrival is 3.080 ns (slow) and 1.341 ns (fast),
-and the top's own sinks lie within 0.166 ns and 0.162 ns of it, against
-0.2 ns (run ``release_1_1b``). The top's sinks farthest from it are
-registers of ``g_stats[0]`` at the slow corner (the latest) and of
-``u_perf`` at the fast corner (the earliest). The partition pins' tree
-gets its drives, its stages and their cells from the layout's arrivals at
-both corners; the first build of release 1.1, balanced at the slow corner
+The partitions' mean leaf arrival is 2.690 ns (slow) and 1.178 ns (fast),
+and the top's own sinks lie within 0.132 ns and 0.147 ns of it, against
+0.2 ns (run ``release_1_1_1``). The top's sinks farthest from it are the
+clock pins of ``g_stats[3]``'s SRAM at the slow corner and registers of
+``u_peak_search`` at the fast corner. The partition pins' tree gets its
+drives, its stages and their cells from the layout's arrivals at both
+corners; the first build of release 1.1, balanced at the slow corner
 only, missed this limit (0.203 and 0.243 ns, run ``release_1_1``).
 
 Inside the block every clock net above the leaf nets, from the clock pins
@@ -86,11 +86,12 @@ double width and double spacing (0.40 um wide, 0.42 um apart) on Metal4
 and Metal5 only. A leaf net,
 which drives the clock pin of a register, a clock gate or an SRAM, keeps
 the default rule and any layer. A trunk net may leave Metal4 and Metal5
-for at most 4 um at each pin that it reaches. In release 1.1 three short
-stretches of the partition's trunk (5.39 um twice on Metal5 and 10.08 um on
-Metal4, of 941 trunk nets) have the default width instead (run
-``release_1_1b``): the router tapered them where the trunk runs along an
-SRAM's edge, 0.2 um above bank 1 and at the lower left corner of bank 0. The rule concerns the
+for at most 4 um at each pin that it reaches. Every trunk net of both
+levels keeps the rule (942 in the partition and 169 at the top, run
+``release_1_1_1``); the longest narrowed stretch is 2.31 um, at a pin. In
+release 1.1 three stretches of the partition's trunk had the default width
+where the trunk ran along an SRAM's pin row; the partition's trunk now runs
+down the west side channel, clear of the pin rows. The rule concerns the
 block's own layout only: the chip routes its wire to the ``clk`` and
 ``hclk`` pins with its own clock rule.
 
@@ -151,7 +152,11 @@ Each budget counts from the arrival of its clock at the reference pin of
 section 3, at whatever corner the chip is timed. ``test_mode`` is a static
 pin, set before the clocks start in either mode, so it has no budget. In
 ``shift`` mode ``scan_en`` is timed at the 40 ns shift clock, so it may
-change between shift and capture cycles.
+change between shift and capture cycles. Its budget counts from ``clk``,
+and it reaches the ``hclk`` flops (the AHB bridge's two chains) within one
+``hclk`` period, 40 ns in ``shift``, from the same budget. The tester
+drives the two clocks with no phase relation, and no scan chain crosses
+between them.
 
 The front end may use ``pix_busy`` in the cycle in which it arrives. The
 depth processor must take up to 96 records in each gap. While it holds
@@ -188,8 +193,8 @@ straps (12 on ``VDD`` and 13 on ``VSS``, vertical, 2.2 um wide) are joined
 from the top's TopMetal2.
 
 At the bench workload (``+test=workload``, typical corner, ``clk`` at
-8.695 ns) the block takes 101.03 mW, of which each partition takes 21.44 mW
-(run ``release_1_1b``; 138.36 and 30.79 mW in release 1.0.1). The static IR drop is budgeted at 3% per rail from
+8.695 ns) the block takes 101.01 mW, of which each partition takes 21.45 mW
+(run ``release_1_1_1``; 138.36 and 30.79 mW in release 1.0.1). The static IR drop is budgeted at 3% per rail from
 the block's pins to any cell, 1.5% in the top and 1.5% in a partition.
 Sign-off feeds each level with an ideal supply over the whole of its pins on
 their highest layer, and at the top it counts only the top's own cells. The
@@ -200,10 +205,10 @@ flows through the top's straps. The drops are given in the following table.
 ================================================  ========  ========  ================
 Analysis                                          ``VDD``   ``VSS``   Run
 ================================================  ========  ========  ================
-Top, sign-off, ideal straps, top's own cells      0.101 %   0.075 %   ``release_1_1b``
-Top, own, fed at the west and east strap ends     0.414 %   0.423 %   ``release_1_1b``
+Top, sign-off, ideal straps, top's own cells      0.074 %   0.079 %   ``release_1_1_1``
+Top, own, fed at the west and east strap ends     0.402 %   0.417 %   ``release_1_1_1``
 Top, own, fed at the west strap ends only         1.787 %   1.723 %   ``supply_edges``
-Partition, sign-off, ideal straps                 0.095 %   0.066 %   ``release_1_1b``
+Partition, sign-off, ideal straps                 0.064 %   0.060 %   ``release_1_1_1``
 ================================================  ========  ========  ================
 
 Fed at both edges, the top's worst drop lies at the centre of ``u_part1``.
@@ -246,7 +251,7 @@ Bits of ``scan_in`` and  Chains  Clock     Runs through
 
 The 144 chains hold 33,173 flops, and the longest holds 240, so a shift of
 240 cycles loads every chain. A partition's 32 chains hold 7,433 flops, the
-longest 233 (run ``release_1_1b``). The chains of partitions 0 and 1 and
+longest 233 (run ``release_1_1_1``). The chains of partitions 0 and 1 and
 the inputs of the top's own chains are on the west edge, and the chains of
 partitions 2 and 3 and the outputs of the top's own chains on the east edge.
 
@@ -389,7 +394,7 @@ corner in the comment above it. The clocks are set propagated at its end.
 OpenSTA, reading only the hand-off netlist, SPEF, views and SDC with the
 kit's and the SRAM's Liberty, gives the worst setup, output setup, hold
 and output hold of sign-off at every level, mode and corner within 10 ps
-(``make handoff-sta``, runs ``handoff_sdc`` and ``release_1_1b``).
+(``make handoff-sta``, runs ``handoff_sdc`` and ``release_1_1_1``).
 
 A bound set with ``-ignore_clock_latency`` counts from the registers inside
 the block, which no arc counted from a clock pin can carry. The top's views
@@ -401,12 +406,11 @@ recovery check at ``clk``.
 =============
 
 Both levels pass the sign-off command with its release decks (run
-``release_1_1b``), and the kit's extra rules pass on the top (run
-``extra_deck``, and again on the release's GDS in run ``release_1_1b``).
-The project's own checks miss one limit there: three
-short stretches of the partition's clock trunk without the wide rule
-(section 3); the partition's cell area misses its recovery target. The
-block is delivered without metal fill. The kit's
+``release_1_1_1``), and the kit's extra rules passed on the top of release
+1.1 (run ``extra_deck``, and again on that release's GDS in run
+``release_1_1b``); they were not run on the GDS of release 1.1.1. The
+project's own checks pass; the partition's cell area misses its recovery
+target. The block is delivered without metal fill. The kit's
 density rules, run on the GDS as delivered, leave twelve rules unmet at
 each level, every one a minimum, and every maximum is met (run
 ``full_deck`` has the density table per layer, measured on the GDS of

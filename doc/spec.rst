@@ -874,7 +874,10 @@ the repeater nearest their height, so that their trunk runs along the
 middle of the bank channel, about 70 um from the pin rows of banks 1 and 2.
 The tap's cell and up to two delay stages ahead of it are chosen by timing
 every choice on the placement and keeping the one with the smallest spread
-of the latest register arrivals at the slow corner.
+of the latest register arrivals at the slow corner. The placement estimate
+reads the channels' subtrees 0.13 ns earlier than the routed layout, since
+their wires pass the SRAMs in the side channels, so their registers are
+counted that much later in the choice.
 
 Every cell with a pin on a trunk net, the root aside, is padded by three
 sites on each side while the moved stages are legalized, so that the wide

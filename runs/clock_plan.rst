@@ -137,6 +137,68 @@ Metal5 on both sides of clkbuf_leaf_84_clk's pin in t14, and the same
 spot appeared in run trunk_taper. They move from run to run with the
 routes, and the trunk ECO stage takes them.
 
+The top's own sinks
+===================
+
+On attempt E's partition (run trunk_taper), whose mean leaf arrival was
+91 ps later, the top's own sinks spread over 3.007 to 3.377 ns (slow
+corner) against 3.012 to 3.246 ns in release 1.1. The widening is all at
+the late end: 192 of the 216 sinks after 3.25 ns are north-west registers
+(``g_stats[0]``, ``g_stats[1]`` and parts of ``u_peak_search``, ``u_regs``
+and ``u_perf``) under ``clkbuf_11_0_0_clk``, a sg13g2_buf_4 at the end of a
+1,378 um hop from the hub ``clkbuf_10_0__f_clk``. The later partition
+insertion made the tree builder draw the top's tree anew (10 single-fanout
+stages ahead of that buffer instead of 7), and on placement estimates that
+branch lay within the others (2.817 to 2.951 ns). Routed, the hop took
+0.268 ns against 0.113 ns estimated, with a 0.61 ns edge at the buffer's
+input against the 0.4 ns clock limit, and the branch ended about 0.2 ns
+later than the rest. No later step mends the top's own tree: the routed
+repair's slew pass leaves clock nets alone, and its clock slew check
+covers the partition pins' tree only.
+
+Building the top's tree for 0.25 ns clock edges (``CTS_CLOCK_SLEW`` in
+``flow/top/config.mk``, set before the tree stage; the SDC's 0.4 ns comes
+back for repair and sign-off) keeps such hops short. Trials from attempt
+E's placement and views, at 4 threads, are given in the following table.
+
+===================================  ==============  ================
+Figure                               Flow as it was  0.25 ns edges
+===================================  ==============  ================
+Top sinks' spread, slow / fast       0.328 / 0.200   0.201 / 0.113
+Window left for the balance, slow    0.074           0.199
+Routed repair's farthest sink        0.168 / 0.164   0.125 / 0.156
+Worst edge on the top's tree         0.546           0.238
+Mean clock latency                   3.106           3.044
+Clock tree cells                     571             626
+Setup / hold after the repair        +0.446 / +0.096 +0.547 / +0.093
+===================================  ==============  ================
+
+Figures are in ns. On release 1.1's inputs the same change gave a spread
+of 0.215 against 0.204 ns and a farthest sink of 0.113 / 0.099 against
+0.147 / 0.167 ns. Edges of 0.20 and 0.30 ns also worked (0.224 and
+0.169 ns), and 0.30 ns added 0.19 ns of latency. Resizing cells after
+routing reached 0.301 ns at best, counting the partitions' mean leaf
+arrival as their insertion 0.320 ns, and a 700 um limit on the distance
+between tree cells fixed the spread but added 0.44 ns of latency. With the
+flow as committed, the top built on trial t16's partition put its sinks at
+2.930 to 3.154 ns and the routed repair balanced them within 0.137 ns
+(slow) and 0.165 ns (fast) of the partitions' mean. The release 1.1 top
+had one clock pin over the limit in the flow's report (0.42 ns at
+``clkbuf_8_0_0_clk/A``), which sign-off's slew check passed.
+
+Result
+======
+
+Run release_1_1_1 built the flow as committed from a clean clone. Its
+partition is the layout of trial t16. Sign-off reads the partition's skew
+at 0.261 ns and its insertion at 1.726 ns (0.291 and 1.831 ns in release
+1.1), the clock-net check passes at both levels (0 of 942 and 0 of 169,
+longest narrowed stretch 2.31 um at a pin), and the top's sinks lie within
+0.132 ns (slow) and 0.147 ns (fast) of the partitions' mean leaf arrival
+in flat timing. The trunk ECO routed clknet_7_13__f_clk and
+clknet_7_7__f_clk again in one pass at the partition and found nothing at
+the top.
+
 What was not checked
 ====================
 

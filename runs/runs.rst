@@ -62,6 +62,8 @@ clock_plan t3 (12) hist_part  GDS, clock check       +0.481     0         +0.073
 clock_plan t12     hist_part  GDS, clock check       +0.354     0         +0.101    3,813      -      (not read)
 clock_plan t13     hist_part  GDS, clock check       +0.417     0         +0.088    3,482      -      (not read)
 clock_plan t16     hist_part  GDS, clock check       +0.442     0         +0.101    3,377      0      (not read)
+release_1_1_1      hist_part  clean clone, release   +0.442     0         +0.101    3,377      0      870,837
+release_1_1_1      hist_top   clean clone, release   +0.550     0         +0.093    80         0      387,353
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the
