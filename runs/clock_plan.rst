@@ -78,7 +78,7 @@ Trials
 The trials are given in the following table. Skew is sign-off's figure
 (``signoff run signoff/hist_part.toml --only clocks``) where it was run, and
 otherwise the spread of the latest register arrivals in the flow's timing
-(marked *), which read 0.02 ns above sign-off's in every trial that had
+(marked (s)), which read 0.02 ns above sign-off's in every trial that had
 both. Setup and hold are the flow's final figures.
 
 =====  ==========================================  ==========  ==========  ========  ==========  ===============
@@ -94,7 +94,7 @@ t8     corner keep-outs 30 um                      -           -           8,663
 t9     no keep-outs, crossing stages moved (3)     0           2.31 um     3,628     0.354       +0.548 / +0.078
 t12    t9 without the crossing move                1           6.64 um     3,813     0.313       +0.354 / +0.101
 t13    pads on all trunk cells                     0           2.31 um     3,482     0.415       +0.417 / +0.088
-t14    tap bias 0.13 ns                            3           7.88 um     3,377     0.277 *     +0.442 / +0.101
+t14    tap bias 0.13 ns                            3           7.88 um     3,377     0.277 (s)    +0.442 / +0.101
 t15    crossing stages moved by timing (3)         0           2.31 um     3,467     loop (4)    +0.229 / +0.101
 =====  ==========================================  ==========  ==========  ========  ==========  ===============
 
@@ -161,17 +161,17 @@ Building the top's tree for 0.25 ns clock edges (``CTS_CLOCK_SLEW`` in
 back for repair and sign-off) keeps such hops short. Trials from attempt
 E's placement and views, at 4 threads, are given in the following table.
 
-===================================  ==============  ================
-Figure                               Flow as it was  0.25 ns edges
-===================================  ==============  ================
-Top sinks' spread, slow / fast       0.328 / 0.200   0.201 / 0.113
-Window left for the balance, slow    0.074           0.199
-Routed repair's farthest sink        0.168 / 0.164   0.125 / 0.156
-Worst edge on the top's tree         0.546           0.238
-Mean clock latency                   3.106           3.044
-Clock tree cells                     571             626
-Setup / hold after the repair        +0.446 / +0.096 +0.547 / +0.093
-===================================  ==============  ================
+=================================  ===============  ===============
+Figure                             Flow as it was   0.25 ns edges
+=================================  ===============  ===============
+Top sinks' spread, slow / fast     0.328 / 0.200    0.201 / 0.113
+Window left for the balance, slow  0.074            0.199
+Routed repair's farthest sink      0.168 / 0.164    0.125 / 0.156
+Worst edge on the top's tree       0.546            0.238
+Mean clock latency                 3.106            3.044
+Clock tree cells                   571              626
+Setup / hold after the repair      +0.446 / +0.096  +0.547 / +0.093
+=================================  ===============  ===============
 
 Figures are in ns. On release 1.1's inputs the same change gave a spread
 of 0.215 against 0.204 ns and a farthest sink of 0.113 / 0.099 against

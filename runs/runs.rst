@@ -58,10 +58,10 @@ trunk_eco (9)      hist_top   routed repair          +0.588     0         +0.099
 trunk_taper (10)   hist_part  GDS, clock check       +0.419     0         +0.099    6,457      0      (not read)
 trunk_taper (11)   hist_part  GDS, clock check       +0.289     0         +0.094    3,592      0      (not read)
 trunk_taper (11)   hist_top   GDS                    +0.310     0         +0.096    97         0      (not read)
-clock_plan t3 (12) hist_part  GDS, clock check       +0.481     0         +0.073    -          -      (not read)
-clock_plan t12     hist_part  GDS, clock check       +0.354     0         +0.101    3,813      -      (not read)
-clock_plan t13     hist_part  GDS, clock check       +0.417     0         +0.088    3,482      -      (not read)
-clock_plan t16     hist_part  GDS, clock check       +0.442     0         +0.101    3,377      0      (not read)
+clock_plan (12)    hist_part  t3, GDS, clock check   +0.481     0         +0.073    -          -      (not read)
+clock_plan         hist_part  t12, GDS, clock check  +0.354     0         +0.101    3,813      -      (not read)
+clock_plan         hist_part  t13, GDS, clock check  +0.417     0         +0.088    3,482      -      (not read)
+clock_plan         hist_part  t16, GDS, clock check  +0.442     0         +0.101    3,377      0      (not read)
 release_1_1_1      hist_part  clean clone, release   +0.442     0         +0.101    3,377      0      870,837
 release_1_1_1      hist_top   clean clone, release   +0.550     0         +0.093    80         0      387,353
 =================  =========  =====================  =========  ========  ========  =========  =====  ============

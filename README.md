@@ -23,65 +23,93 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-**Release 1.1: both levels pass the sign-off command** (`SIGNOFF PASS
+**Release 1.1.1: both levels pass the sign-off command** (`SIGNOFF PASS
 hist_part: 29 passed`, `SIGNOFF PASS hist_top: 30 passed`, run
-`release_1_1b`, built by `make signoff` from a clean clone of commit
-96419bd), and both pass the release bars (`signoff run --release`).
+`release_1_1_1`, built by `make signoff` from a clean clone of commit
+1e0fdca), and both pass the release bars (`signoff run --release`).
 Sign-off covers the `func` and `shift` modes at the slow, typical and fast
-corners with the automotive grade. Release 1.1 gives the partition's data
-registers clock enables (run `clock_enables`): the partition takes 21.44 mW
-at the bench workload (30.79 mW in release 1.0.1) and the block 101.03 mW
-(138.36 mW), at the same function, clocks and outline.
+corners with the automotive grade. Release 1.1.1 meets every exit
+criterion again: every clock net above the leaf level keeps the wide rule
+at both levels (0 of 942 and 0 of 169 exceptions), since the partition's
+clock trunk now runs down a designed corridor in the west side channel and
+feeds the channels' subtrees from a tap (specification, section 7.1; run
+`clock_plan`). `scan_en` is bounded into the `hclk` flops by the 40 ns
+shift clock rather than by the functional crossing bound, and the flow
+stops on a negative slack in either mode (design review, section 7).
 
-The project's own checks pass but one: scan shift, the reset X check, flat
-timing under the grade (with the top's sinks within 0.166 ns (slow) and
-0.162 ns (fast) of the partitions' mean leaf arrival, against 0.2 ns), the
+The project's own checks pass: scan shift, the reset X check, flat timing
+under the grade (with the top's sinks within 0.132 ns (slow) and 0.147 ns
+(fast) of the partitions' mean leaf arrival, against 0.2 ns), the
 hand-off folder against sign-off, the views against flat timing, supply
-reach and edge-fed IR drop, targets and the stricter antenna deck pass. The
-clock net check finds three short stretches of the partition's trunk
-without the wide rule, where the trunk that carries the whole clock passes
-the SRAMs' pin rows. Five attempts to clear them (runs `trunk_eco` and
-`trunk_taper`) each missed another target: the partition's skew, the
-top's balance or the top's `shift` setup. The flow that built the release
-is kept; one fault that the attempts found in the top's routed repair is
-mended without changing the release's layout.
-
-The partition's cell area (870,768 um2) misses the target of 790,000 um2.
-Both misses, the flow's 36 ps optimism on the top's `shift` setup and the
-twelve density rules left to the chip's fill are listed in
-`signoff/pending`. The kit's extra DRC rules pass on the top (run
-`extra_deck`). The table below compares the targets with the measured
+reach and edge-fed IR drop, the clock nets, targets and the stricter
+antenna deck. The partition's cell area (870,837 um2) still misses the
+target of 790,000 um2, after five attempts in earlier releases; this
+release made no new attempt. It and the twelve density rules left to the
+chip's fill are listed in `signoff/pending`. The kit's extra DRC rules
+passed on the top of release 1.1 (run `extra_deck`) and were not run again
+on this layout. The table below compares the targets with the measured
 results; each figure names the run in `runs/` that produced it.
 
 | Target | Limit | hist_part | hist_top | Run |
 |---|---|---|---|---|
-| Clock `clk` | 8.695 ns (115 MHz) | met | met | release_1_1b |
-| Setup slack, slow corner, sign-off | >= 0 | +0.190 ns | +0.515 ns (func), +0.115 ns (shift) | release_1_1b |
-| Hold slack, fast corner, sign-off | >= 0 | +0.100 ns | +0.098 ns | release_1_1b |
-| Hand-off folder timed alone against sign-off | 10 ps | within 0.3 ps | within 5.3 ps | release_1_1b |
-| Graded views against flat timing, optimistic | 10 ps | none, latencies equal | none, latencies equal | release_1_1b |
-| Flow against sign-off, binding slack | about 25 ps | 1 ps | 0 ps; **36 ps on `shift` setup (missed)** | release_1_1b |
-| Reset recovery / removal, sign-off | >= 0 | +1.874 / +0.446 ns | +5.137 / +0.399 ns | release_1_1b |
-| Cells, synthesis and final layout (fill aside) | estimate 18,000 (partition), 14,000 own (top); sign-off ceiling 36,000 and 28,000 at 1.5 x | 38,362 and 49,044 | 12,199 and 23,437 | release_1_1b |
-| Cell area, fill and SRAMs aside | 790,000 um2 (partition) | **870,768 um2 (missed)** | 392,897 um2 | release_1_1b |
-| Utilization, core less SRAMs | 50 % within 1 point | 50.9 % | - | release_1_1b |
-| Die area | 2,345,000 / 11,450,000 um2 | 2,344,544 um2 (935.52 x 2506.14 um) | 11,402,551 um2 (3892.32 x 2929.50 um) | release_1_1b |
-| Channels between partitions | 30 um | - | 29.76 um | release_1_1b |
-| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | release_1_1b |
-| Updates per cycle (bench) | 16 | 16 | 16 | release_1_1b |
-| Pin-to-histogram latency (bench) | 9 cycles | 9 | 9 | release_1_1b |
-| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.831 / 0.291 ns | - | release_1_1b |
-| Partition clock pins, spread | 0.1 ns | - | 0.026 ns (slow), 0.014 ns (fast) | release_1_1b |
-| Block insertion / skew (latest arrivals), all `clk` sinks, graded | 5.1 / 0.6 ns | - | 3.286 / 0.480 ns (slow), 1.464 / 0.286 ns (fast) | release_1_1b |
-| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.166 ns (slow), 0.162 ns (fast) | release_1_1b |
-| Clock nets above the leaves on Metal4/5, wide | no exception | **3 of 941 (missed; five attempts in trunk_taper)** | 0 of 161 | release_1_1b, trunk_taper |
-| Static IR drop per rail, sign-off (ideal supply on the pins) | 1.5 % per level, 3 % summed | 0.095 % | 0.101 %; 0.195 % summed (VDD) | release_1_1b |
-| Static IR drop, top fed at the strap ends only (own analysis) | 1.5 % | - | 0.414 % (VDD), 0.423 % (VSS) | release_1_1b |
-| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.44 mW | 101.03 mW (block) | release_1_1b |
-| DRC (main deck), LVS, antennas (and the stricter antenna deck) | clean | clean | clean | release_1_1b |
-| DRC, the kit's extra rules | clean | clean (release 1.0) | clean | extra_deck, release_1_1b |
-| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | release_1_1b |
-| Mutants, all and control | 85 %, 70 % | 100 %, 90 % | 86.7 %, 100 % | release_1_1b |
+| Clock `clk` | 8.695 ns (115 MHz) | met | met | release_1_1_1 |
+| Setup slack, slow corner, sign-off | >= 0 | +0.442 ns | +0.550 ns (func), +3.984 ns (shift) | release_1_1_1 |
+| Hold slack, fast corner, sign-off | >= 0 | +0.101 ns | +0.093 ns | release_1_1_1 |
+| Hand-off folder timed alone against sign-off | 10 ps | within 1.8 ps | within 1.9 ps | release_1_1_1 |
+| Graded views against flat timing, optimistic | 10 ps | none over 10 ps, latencies equal | none over 10 ps, latencies equal | release_1_1_1 |
+| Flow against sign-off, binding slack | about 25 ps | 0 ps | 1 ps (func and shift) | release_1_1_1 |
+| Reset recovery / removal, sign-off | >= 0 | +1.753 / +0.493 ns | +5.163 / +0.366 ns | release_1_1_1 |
+| Cells, synthesis and final layout (fill aside) | estimate 18,000 (partition), 14,000 own (top); sign-off ceiling 36,000 and 28,000 at 1.5 x | 38,362 and 48,995 | 12,232 and 23,264 | release_1_1_1 |
+| Cell area, fill and SRAMs aside | 790,000 um2 (partition) | **870,837 um2 (missed)** | 387,353 um2 | release_1_1_1 |
+| Utilization, core less SRAMs | 50 % within 1 point | 50.9 % | - | release_1_1_1 |
+| Die area | 2,345,000 / 11,450,000 um2 | 2,344,544 um2 (935.52 x 2506.14 um) | 11,402,551 um2 (3892.32 x 2929.50 um) | release_1_1_1 |
+| Channels between partitions | 30 um | - | 29.76 um | release_1_1_1 |
+| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | release_1_1_1 |
+| Updates per cycle (bench) | 16 | 16 | 16 | release_1_1_1 |
+| Pin-to-histogram latency (bench) | 9 cycles | 9 | 9 | release_1_1_1 |
+| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.726 / 0.261 ns | - | release_1_1_1 |
+| Partition clock pins, spread | 0.1 ns | - | 0.029 ns (slow), 0.020 ns (fast) | release_1_1_1 |
+| Block insertion / skew (latest arrivals), all `clk` sinks, graded | 5.1 / 0.6 ns | - | 2.844 / 0.502 ns (slow), 1.255 / 0.286 ns (fast) | release_1_1_1 |
+| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.132 ns (slow), 0.147 ns (fast) | release_1_1_1 |
+| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 942 (longest narrow stretch 2.31 um at a pin) | 0 of 169 (2.31 um) | release_1_1_1, clock_plan |
+| Static IR drop per rail, sign-off (ideal supply on the pins) | 1.5 % per level, 3 % summed | 0.064 % | 0.074 %; 0.139 % summed (VDD) | release_1_1_1 |
+| Static IR drop, top fed at the strap ends only (own analysis) | 1.5 % | - | 0.402 % (VDD), 0.417 % (VSS) | release_1_1_1 |
+| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.45 mW | 101.01 mW (block) | release_1_1_1 |
+| DRC (main deck), LVS, antennas (and the stricter antenna deck) | clean | clean | clean | release_1_1_1 |
+| DRC, the kit's extra rules | clean | clean (release 1.0) | clean (release 1.1; not run on this layout) | extra_deck |
+| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | release_1_1_1 |
+| Mutants, all and control | 85 %, 70 % | 100 %, 90 % | 86.7 %, 100 % | release_1_1_1 |
+
+### Release 1.1.1
+
+Release 1.1.1 is the block as built by `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone of commit 1e0fdca (run
+`release_1_1_1`), which wrote its figures to `runs/signoff.csv`. It mends
+the findings of the release 1.1 review (design review, sections 7 and 8)
+at the same RTL, function and outline:
+
+- The partition's clock trunk is designed in the clock scripts: the root
+  is fixed below the pin, the stages that carry the whole clock run down
+  the west side channel and turn east below the front region, the
+  channels' subtrees hang on a tap beside the bank channel, trunk cells are
+  padded, and trunk nets that the router narrowed at a pin are routed
+  again after the routed repair. Every clock net above the leaves keeps the
+  wide rule, and the partition's skew falls from 0.291 to 0.261 ns (run
+  `clock_plan`, which also records the attempts that were dropped).
+- The top's tree is built for 0.25 ns clock edges, which keeps its own
+  sinks' spread in bounds, and the routed repair may take out a stage that
+  it put in ahead of the partition pins' tree.
+- `scan_en` is bounded into the `hclk` flops by the 40 ns shift clock; the
+  top's binding `shift` setup is now the `rst_n` bound (+3.984 ns), on
+  which the flow and sign-off agree within 1 ps.
+- The final report stops a build with a negative slack in either mode, and
+  the clock-net check reports the longest narrowed stretch and counts
+  pieces joined by vias as one.
+- The top's 370 extra hold cells of release 1.1 are traced (run
+  `hold_cells`); this release takes 191 fewer.
+
+The build, the comparison with release 1.1 and the open items are recorded
+in `runs/release_1_1_1.rst`.
 
 ### Release 1.1
 
@@ -106,8 +134,13 @@ partitions' mean leaf arrival. Commit 96419bd times both corners; the
 partition of the rebuild is the same layout (its routed DEF is identical),
 and the top differs in that tree and the repairs after it (403 fewer hold
 cells). The build ended with `make` exit 2, since the partition's clock
-net check failed (see Status). Both runs, the comparison with release 1.0.1
-and the misses are recorded in `runs/release_1_1.rst`.
+net check failed (three stretches of the partition's clock trunk without
+the wide rule, which release 1.1.1 mends). Both runs, the comparison with
+release 1.0.1 and the misses are recorded in `runs/release_1_1.rst`.
+
+Release 1.1 stays buildable: check out commit 96419bd in a clone of its
+own, with an empty `build/`, and run `make signoff THREADS=8`; its figures
+are those of `runs/signoff.csv` at commit 264d683.
 
 ### Release 1.0.1
 
