@@ -594,8 +594,8 @@ given in the following table.
 ===================================
 
 The revised clock plan of section 7.1, with the trial figures of run
-clock_plan up to t4, was read against the requirements by an engineer who
-had no part in it, before the release build. The findings and what became
+clock_plan up to t4, was reviewed against the requirements before the
+release build, apart from the work that produced it. The findings and what became
 of each are given in the following table.
 
 .. list-table::
