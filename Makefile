@@ -73,11 +73,41 @@ TOP_PART_STAGES_MAX  := $(shell sed -n 's/^export PART_PIN_STAGES_MAX *= *//p' f
 # finer than a stage
 TOP_PART_STAGE_CELLS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 
+# Spare cells, placed after the placement repair and before the tree
+# (specification section 12). A group holds the cells below, each input
+# tied low, in three rows round its centre. The centres are the fewest that
+# bring every register and gate of the level's own function within
+# SPARE_PLAN_UM_LEVEL of one, which leaves room within the reach of 200 um
+# for the group's own spread and for legalisation, which moved a group at
+# the partition's west edge by 28 um; control units get groups of their own. Ties of one kind within a square of SPARE_TIE_SHARE_UM share
+# one cell for up to SPARE_TIE_LOADS pins, which pays for the spares.
+SPARE_GROUP        := nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 inv sg13g2_inv_1 2 mux2 sg13g2_mux2_1 1 \
+                      dff sg13g2_dfrbpq_1 1 buf sg13g2_buf_4 1
+SPARE_TIE          := sg13g2_tielo
+SPARE_TIE_LOADS    := 8
+SPARE_TIE_SHARE_UM := 80
+SPARE_PLAN_UM_hist_part := 172
+SPARE_PLAN_UM_hist_top  := 178
+SPARE_UNITS_hist_part := u_slot_filter=1 u_flush=1 u_sweep_port=1
+SPARE_UNITS_hist_top  := u_regs=2
+SPARE_SCRIPTS      := flow/scripts/spares.tcl flow/scripts/spare_plan.py
+
+# Spares of one level: $(call spares,LEVEL,IN,OUT,DIR)
+define spares
+	rm -rf $(4) && mkdir -p $(4)
+	SPARE_IN=$(2) SPARE_OUT=$(3) SPARE_DIR=$(4) SPARE_GROUP="$(SPARE_GROUP)" SPARE_TIE=$(SPARE_TIE) \
+	  SPARE_TIE_LOADS=$(SPARE_TIE_LOADS) SPARE_TIE_SHARE_UM=$(SPARE_TIE_SHARE_UM) SPARE_PLAN_UM=$(SPARE_PLAN_UM_$(1)) \
+	  SPARE_UNITS="$(SPARE_UNITS_$(1))" SPARE_CLOCK_PORT=clk \
+	  $(call pnr_script,flow/scripts/spares.tcl,$(4)/spares.log)
+	grep -E "^spare" $(4)/spares.log
+endef
+SPARE_SETTINGS = $(SPARE_GROUP) $(SPARE_TIE) $(SPARE_TIE_LOADS) $(SPARE_TIE_SHARE_UM)
+
 # Scripts that shape the layout up to placement; later stages list their own
 FLOW_SCRIPTS := $(filter-out %/eco_hold.tcl %/report_routed.tcl %/write_views.tcl %/write_views_top.tcl %/view_grade.tcl %/part_antennas.tcl \
                   %/save_image.tcl %/report_place.tcl %/write_def.tcl %/post_cts.tcl %/pre_grt_top.tcl %/clock_pin_keepout.tcl \
                   %/post_cts_top.tcl %/pre_cts_top.tcl %/part_clock_pins.tcl %/post_global_place_top.tcl %/stats_read_regs.tcl \
-                  %/hclk_pin_buffer.tcl %/clock_root.tcl %/clock_trunk.tcl %/reset_tree.tcl %/route_layers.tcl %/extract_corners.tcl %/extract_nominal.tcl, \
+                  %/hclk_pin_buffer.tcl %/clock_root.tcl %/spares.tcl %/spare_plan.py %/clock_trunk.tcl %/reset_tree.tcl %/route_layers.tcl %/extract_corners.tcl %/extract_nominal.tcl, \
                   $(wildcard flow/scripts/*.tcl flow/scripts/*.py))
 CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
 ECO_SCRIPTS  := flow/scripts/eco_hold.tcl flow/scripts/corner_rc.tcl flow/scripts/rc_values.tcl \
@@ -195,13 +225,22 @@ grt-part:   $(PART)/grt/grt.odb
 route-part: $(PART)/route/route.odb
 final-part: $(PART)/final/hist_part.def
 
-$(PART)/stamps/cts.sum: $(PART)/place/placed.def FORCE
-	$(call stamp,$@,$(PART)/place/placed.odb $(PART)/place/placed.sdc $(PART_LAYOUT))
+$(PART)/stamps/spares.sum: $(PART)/place/placed.def FORCE
+	@mkdir -p $(PART)/stamps
+	@echo "$(SPARE_SETTINGS) $(SPARE_PLAN_UM_hist_part) $(SPARE_UNITS_hist_part)" > $(PART)/stamps/spare_settings.txt
+	$(call stamp,$@,$(PART)/place/placed.odb $(SPARE_SCRIPTS) $(PART)/stamps/spare_settings.txt)
+
+$(PART)/spares/spares.odb: $(PART)/stamps/spares.sum
+	$(call spares,hist_part,$(PART)/place/placed.odb,$@.tmp,$(PART)/spares)
+	mv $@.tmp $@
+
+$(PART)/stamps/cts.sum: $(PART)/spares/spares.odb FORCE
+	$(call stamp,$@,$(PART)/spares/spares.odb $(PART)/place/placed.sdc $(PART_LAYOUT))
 
 $(PART)/cts/cts.odb: $(PART)/stamps/cts.sum
 	rm -rf $(PART_PNR) $(PART)/cts
 	mkdir -p $(PART_PNR_RESULTS) $(PART)/cts
-	cp $(PART)/place/placed.odb $(PART_PNR_RESULTS)/3_place.odb
+	cp $(PART)/spares/spares.odb $(PART_PNR_RESULTS)/3_place.odb
 	cp $(PART)/place/placed.sdc $(PART_PNR_RESULTS)/3_place.sdc
 	time $(call layout,flow/part/config.mk,$(PART_PNR),do-4_1_cts do-4_cts)
 	cp $(PART_PNR_RESULTS)/4_cts.odb $@
@@ -421,13 +460,22 @@ grt-top:   $(TOP)/grt/grt.odb
 route-top: $(TOP)/route/route.odb
 final-top: $(TOP)/final/hist_top.def
 
-$(TOP)/stamps/cts.sum: $(TOP)/place/placed.def FORCE
-	$(call stamp,$@,$(TOP)/place/placed.odb $(TOP)/place/placed.sdc $(TOP_LAYOUT) $(PART)/reports/final/leaf_mean.rpt)
+$(TOP)/stamps/spares.sum: $(TOP)/place/placed.def FORCE
+	@mkdir -p $(TOP)/stamps
+	@echo "$(SPARE_SETTINGS) $(SPARE_PLAN_UM_hist_top) $(SPARE_UNITS_hist_top)" > $(TOP)/stamps/spare_settings.txt
+	$(call stamp,$@,$(TOP)/place/placed.odb $(SPARE_SCRIPTS) $(TOP)/stamps/spare_settings.txt)
+
+$(TOP)/spares/spares.odb: $(TOP)/stamps/spares.sum
+	$(call spares,hist_top,$(TOP)/place/placed.odb,$@.tmp,$(TOP)/spares)
+	mv $@.tmp $@
+
+$(TOP)/stamps/cts.sum: $(TOP)/spares/spares.odb FORCE
+	$(call stamp,$@,$(TOP)/spares/spares.odb $(TOP)/place/placed.sdc $(TOP_LAYOUT) $(PART)/reports/final/leaf_mean.rpt)
 
 $(TOP)/cts/cts.odb: $(TOP)/stamps/cts.sum
 	rm -rf $(TOP_PNR) $(TOP)/cts
 	mkdir -p $(TOP_PNR_RESULTS) $(TOP)/cts
-	cp $(TOP)/place/placed.odb $(TOP_PNR_RESULTS)/3_place.odb
+	cp $(TOP)/spares/spares.odb $(TOP_PNR_RESULTS)/3_place.odb
 	cp $(TOP)/place/placed.sdc $(TOP_PNR_RESULTS)/3_place.sdc
 	time $(call layout,flow/top/config.mk,$(TOP_PNR),do-4_1_cts do-4_cts)
 	cp $(TOP_PNR_RESULTS)/4_cts.odb $@
@@ -515,6 +563,82 @@ report-routed-top:
 	grep -E "report_routed" $(TOP)/reports/$(STAGE)$(REPORT_SUFFIX).log || true
 
 # -----------------------------------------------------------------------------
+# ECO 1 on the top: hot-pixel interrupt, metal only
+# -----------------------------------------------------------------------------
+# The RTL, bench, cases and model of the ECO'd block are the committed ones
+# with the patches in eco/ applied to a copy. Its netlist for the equivalence
+# is the synthesis of the patched RTL. Its layout is the base top's routed
+# database with spare cells joined by flow/scripts/eco_hot.tcl, then the
+# base's last steps: final report, GDS and hand-off views.
+ECO             := build/hist_top_eco_hot
+ECO_JSON        := designs/hist_top_eco_hot.json
+ECO_SRC         := build/eco/src
+ECO_PATCHES     := eco/rtl.patch eco/tb.patch eco/model.patch eco/cases.patch
+ECO_PNR         := $(ECO)/pnr
+ECO_PNR_RESULTS := $(ECO_PNR)/results/ihp-sg13g2/hist_top/base
+ECO_SOURCES     := $(shell find rtl tb tests model -type f 2>/dev/null)
+
+.PHONY: eco-src synth-eco route-eco final-eco handoff-eco eco-bench eco-bench-base
+eco-src: $(ECO_SRC)/applied
+synth-eco: $(ECO)/synth/hist_top.v
+route-eco: $(ECO)/route/eco.odb
+final-eco: $(ECO)/final/hist_top.def
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -a rtl tb tests model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+$(ECO)/stamps/synth.sum: $(ECO_SRC)/applied $(PART)/views/hist_part.lef FORCE
+	$(call stamp,$@,$(ECO_JSON) $(shell jq -r '.files[]' $(ECO_JSON) 2>/dev/null | sed 's|^$(ECO_SRC)/||') \
+	  $(ECO_PATCHES) tools/synth.tcl $(CONSTRAINTS) $(PART)/views/hist_part_slow.lib)
+
+$(ECO)/synth/hist_top.v: $(ECO)/stamps/synth.sum
+	$(call synthesize,hist_top,$(ECO)/synth,constraints/hist_top_func.sdc,$(SRAM_SLOW) $(PART)/views/hist_part_slow.lib,$(SRAM_LEF) $(PART)/views/hist_part.lef,hist_part,$(ECO_JSON))
+
+$(ECO)/stamps/route.sum: $(TOP)/final/hist_top.def FORCE
+	$(call stamp,$@,$(TOP)/final/hist_top.odb flow/scripts/eco_hot.tcl flow/scripts/eco_taps.py $(CONSTRAINTS))
+
+$(ECO)/route/eco.odb: $(ECO)/stamps/route.sum
+	rm -rf $(ECO)/route && mkdir -p $(ECO)/route
+	ECO_IN=$(TOP)/final/hist_top.odb ECO_OUT=$@.tmp ECO_DIR=$(ECO)/route ECO_SDC=constraints/hist_top_func.sdc \
+	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" \
+	  FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
+	  $(call pnr_script,flow/scripts/eco_hot.tcl,$(ECO)/route/eco.log)
+	grep -E "^eco_(hot|taps)" $(ECO)/route/eco.log
+	mv $@.tmp $@
+
+# The base's own last steps on the changed database, so that fill, report
+# and GDS are those of the base; the DEF is written once both modes pass
+$(ECO)/final/hist_top.def: $(ECO)/route/eco.odb
+	rm -rf $(ECO_PNR) $(ECO)/final
+	mkdir -p $(ECO)/final $(ECO_PNR_RESULTS)
+	cp $(ECO)/route/eco.odb $(ECO_PNR_RESULTS)/6_1_fill.odb
+	cp $(TOP_PNR_RESULTS)/6_1_fill.sdc $(TOP_PNR_RESULTS)/5_route.sdc $(ECO_PNR_RESULTS)/
+	time $(call layout,flow/top/config.mk,$(ECO_PNR),do-6_final.sdc do-6_report do-gds)
+	cp $(ECO_PNR_RESULTS)/6_final.odb $(ECO)/final/hist_top.odb
+	cp $(ECO_PNR_RESULTS)/6_final.v $(ECO)/final/hist_top.v
+	cp $(ECO_PNR_RESULTS)/6_final.gds $(ECO)/final/hist_top.gds
+	$(MAKE) --no-print-directory report-routed-top STAGE=final TOP=$(ECO)
+	$(MAKE) --no-print-directory report-routed-top STAGE=final REPORT_MODE=shift TOP=$(ECO)
+	cp $(ECO_PNR_RESULTS)/6_final.def $@.tmp
+	mv $@.tmp $@
+
+handoff-eco: $(ECO)/final/hist_top.def
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco_hot HANDOFF_TOP_FINAL=$(ECO)/final
+
+# The ECO's bench on the patched RTL, and its new test on the base RTL,
+# where it must fail
+eco-bench:
+	scripts/eco_bench.sh
+
+eco-bench-base:
+	! scripts/eco_bench.sh --base > build/eco/base_run.log 2>&1
+	grep "BENCH FAIL test=hot_irq" build/eco/base_fail.log
+	@echo "eco-bench-base: the hot_irq test fails on the base RTL"
+
+# -----------------------------------------------------------------------------
 # Early sign-off of constraints, each level in its own folder
 # -----------------------------------------------------------------------------
 early-part: $(PART)/place/placed.def
@@ -589,11 +713,12 @@ ci-design-top:
 	signoff run signoff/hist_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top
 
 # Continuous integration: lock, design, bench, coverage and mutants at both
-# levels side by side, the model tests, the partition through global
+# levels side by side with the ECO's bench on the patched RTL, the model
+# tests, the partition through global
 # placement with its floorplan check, the equivalence of that netlist with
 # the RTL, and the early sign-off of both levels
 ci: test
-	$(MAKE) --no-print-directory -j2 ci-design-part ci-design-top
+	$(MAKE) --no-print-directory -j3 ci-design-part ci-design-top eco-bench
 	$(MAKE) --no-print-directory ci-flow equivalence-part early-part
 	$(MAKE) --no-print-directory early-top PART_VIEWS_FROM=placed
 	@echo "ci: every step passed"
@@ -601,8 +726,13 @@ ci: test
 # -----------------------------------------------------------------------------
 # Own checks: reset X check, scan shift, clock nets, flat timing, targets
 # -----------------------------------------------------------------------------
+# The base top by default; own-checks-eco points them at the ECO'd top
+OWN_WORK       ?= build
+TOP_SIGNOFF    ?= build/signoff/hist_top
+TOP_CHAINS     ?= $(TOP)/place/scan_chains.rpt
+TARGETS_ONLY   ?=
 PART_FINAL_V   ?= build/signoff/hist_part/layout/final.v
-TOP_FINAL_V    ?= build/signoff/hist_top/layout/final.v
+TOP_FINAL_V    ?= $(TOP_SIGNOFF)/layout/final.v
 PART_FINAL_DEF ?= $(PART)/final/hist_part.def
 TOP_FINAL_DEF  ?= $(TOP)/final/hist_top.def
 PART_LEF       := $(PART)/views/hist_part.lef
@@ -622,7 +752,7 @@ scan-part:
 
 scan-top:
 	python3 scripts/scan_shift_sim.py --top hist_top --netlist $(TOP_FINAL_V) --netlist $(PART_FINAL_V) \
-	  --work build/scan_sim/hist_top
+	  --work $(OWN_WORK)/scan_sim/hist_top
 
 clock-nets-part:
 	CLOCK_DEF=$(PART_FINAL_DEF) CLOCK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
@@ -633,7 +763,8 @@ clock-nets-top:
 	  openroad -exit -no_init -threads 4 scripts/clock_nets.tcl
 
 flat-timing:
-	FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_PART_NETLIST=$(PART_FINAL_V) FLAT_THREADS=4 \
+	FLAT_TOP_NETLIST=$(TOP_FINAL_V) FLAT_PART_NETLIST=$(PART_FINAL_V) FLAT_THREADS=4 FLAT_TOP_DIR=$(TOP_SIGNOFF) \
+	  FLAT_PATH_DIR=$(OWN_WORK)/flat_timing/paths FLAT_SDC="$(HANDOFF)/constraints/hist_top_%s.sdc" \
 	  $(FLAT_STA) -exit -no_init -threads 4 scripts/flat_timing.tcl
 
 # Outline, pin and strap tables of the integration notes, from the hand-off
@@ -658,15 +789,55 @@ antenna-part:
 	$(ANTENNA_PY) scripts/check_antenna.py --gds $(PART)/final/hist_part.gds --top hist_part --work build/antenna/hist_part
 
 antenna-top:
-	$(ANTENNA_PY) scripts/check_antenna.py --gds $(TOP)/final/hist_top.gds --top hist_top --work build/antenna/hist_top
+	$(ANTENNA_PY) scripts/check_antenna.py --gds $(TOP)/final/hist_top.gds --top hist_top --work $(OWN_WORK)/antenna/hist_top
 
 targets:
-	python3 scripts/check_targets.py --part-def $(PART_FINAL_DEF) --top-def $(TOP_FINAL_DEF) \
-	  --part-lef $(PART_LEF) --chains $(PART)/place/scan_chains.rpt --chains $(TOP)/place/scan_chains.rpt \
-	  --report build/signoff/hist_part/report.json --report build/signoff/hist_top/report.json
+	python3 scripts/check_targets.py --part-def $(PART_FINAL_DEF) --top-def $(TOP_FINAL_DEF) $(TARGETS_ONLY) \
+	  --part-lef $(PART_LEF) --chains $(PART)/place/scan_chains.rpt --chains $(TOP_CHAINS) \
+	  --report build/signoff/hist_part/report.json --report $(TOP_SIGNOFF)/report.json \
+	  --spare-group "$(SPARE_KINDS)"
+
+# Complete spare group for the reach check, KIND=COUNT
+SPARE_KINDS = $(shell echo $(SPARE_GROUP) | awk '{for (i = 1; i < NF; i += 3) printf "%s=%s ", $$i, $$(i + 2)}')
+
+# Faults on the final layouts, each of which its check must fail: the
+# partition without the spares of its north-west quarter (reach), and with
+# one clock leaf buffer cut from its tree (the final report's clock arrival)
+.PHONY: spares-fault clock-sink-fault layout-faults
+spares-fault:
+	mkdir -p build/faults
+	python3 scripts/check_targets.py --without-spares $(PART_FINAL_DEF) build/faults/hist_part_no_spares.def 0 1250 470 2510
+	! python3 scripts/check_targets.py --only spares --part-def build/faults/hist_part_no_spares.def \
+	  --top-def $(TOP_FINAL_DEF) --part-lef $(PART_LEF) --spare-group "$(SPARE_KINDS)" > build/faults/spares.log
+	grep "FAIL spares: hist_part" build/faults/spares.log
+	@echo "spares-fault: the reach check fails without the spares of one region"
+
+clock-sink-fault:
+	mkdir -p build/faults
+	FAULT_IN=$(PART)/final/hist_part.odb FAULT_OUT=build/faults/hist_part_cut.odb \
+	  $(call pnr_script,scripts/clock_sink_fault.tcl,build/faults/clock_cut.log)
+	grep "clock_sink_fault.tcl" build/faults/clock_cut.log
+	! STAGE_ODB=build/faults/hist_part_cut.odb REPORT_DIR=build/faults/clock_report REPORT_STAGE=final \
+	  REPORT_SDC=constraints/hist_part_func.sdc EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" \
+	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/scripts/report_routed.tcl > build/faults/clock_report.log 2>&1
+	grep "no clock arrival" build/faults/clock_report.log
+	@echo "clock-sink-fault: the final report fails on sinks without a clock arrival"
+
+layout-faults: spares-fault clock-sink-fault
 
 own-checks: xcheck scan-part scan-top clock-nets-part clock-nets-top flat-timing handoff-sta view-check supply-checks targets \
-            antenna-part antenna-top
+            antenna-part antenna-top layout-faults
+
+# The own checks on the ECO'd top, with its sign-off netlist, hand-off views
+# and GDS. Its chains are the base's, since the ECO's registers are on none,
+# and the spare reach is a target of the base.
+.PHONY: own-checks-eco
+own-checks-eco:
+	$(MAKE) --no-print-directory -k scan-top clock-nets-top flat-timing supply-checks antenna-top targets \
+	  TOP=$(ECO) TOP_SIGNOFF=build/signoff/hist_top_eco_hot OWN_WORK=build/eco_checks HANDOFF=build/handoff_eco_hot \
+	  SUPPLY_DIR=build/eco_checks/supply TOP_CHAINS=$(TOP)/place/scan_chains.rpt \
+	  TARGETS_ONLY=--only=utilisation,channels,chains,ir
 
 # Each check judged on made-up good and bad inputs; needs no layout
 own-checks-self-test:
@@ -714,13 +885,17 @@ view-check:
 # OPEN and the own checks pass.
 # SIGNOFF_FLAGS = --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: handoff
+signoff: handoff handoff-eco synth-eco
 	-signoff run signoff/hist_part.toml --out build/signoff/hist_part $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_hist_part.log
 	-signoff run signoff/hist_top.toml --out build/signoff/hist_top $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff_hist_top.log
+	-signoff run signoff/hist_top_eco_hot.toml --out build/signoff/hist_top_eco_hot $(SIGNOFF_FLAGS) 2>&1 \
+	  | tee build/signoff_hist_top_eco_hot.log
 	$(MAKE) --no-print-directory -k own-checks
-	grep -H "^SIGNOFF" build/signoff_hist_part.log build/signoff_hist_top.log
+	$(MAKE) --no-print-directory -k own-checks-eco
+	grep -H "^SIGNOFF" build/signoff_hist_part.log build/signoff_hist_top.log build/signoff_hist_top_eco_hot.log
 	grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff_hist_part.log
 	grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff_hist_top.log
+	grep -q "^SIGNOFF \(PASS\|OPEN\)" build/signoff_hist_top_eco_hot.log
 
 # Routed pictures for the README and the run records, written by
 # flow/scripts/save_image.tcl from the final layouts

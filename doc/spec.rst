@@ -1393,3 +1393,129 @@ in that record. A check marked (1) was added to the bench after run
      - built by ``make signoff`` from a clean clone, every view present,
        with the integration notes
      - release_1_0
+
+12 Spare cells
+==============
+
+Both levels carry groups of spare cells in their base layers, so that a
+late functional change can be made in the metal layers alone (section 13).
+The spares are placed after the placement repair and before the clock tree,
+and they change no function.
+
+12.1 Group
+----------
+
+The cells of a group follow from the fixes that the units of this block
+would need. Control fixes add a term to an enable, a select or a state
+machine's next state, a status fix adds a register with reset, and a change
+between the statistics units and the register block needs a net of up to
+2 mm. The cells are given in the following table.
+
+=====================  =====  ==============================================
+Cell                   Count  Use
+=====================  =====  ==============================================
+``sg13g2_nand2_1``     2      Terms of an enable or a decode
+``sg13g2_nor2_1``      2      Terms of a clear or a set
+``sg13g2_inv_1``       2      Polarity
+``sg13g2_mux2_1``      1      A select, a load enable or an AND-OR term
+``sg13g2_dfrbpq_1``    1      A status or pipeline register with reset
+``sg13g2_buf_4``       1      The driver of a long ECO net
+``sg13g2_tielo``       2      Ties of the group's 16 inputs
+=====================  =====  ==============================================
+
+A group takes 136.1 um2. Every input is tied low, the flop's reset and data
+included, so a spare never switches. The group has two ties and not one,
+because the library's fanout limit is 8. The tie nets are held under
+dont_touch, so that the placement repair neither splits nor buffers them.
+The cells stand in three rows round the group's centre, the widest first.
+
+12.2 Spare flop
+---------------
+
+The spare flop's clock pin is on ``clk`` in the base. It is a sink of the
+clock tree like any register, balanced with the others, so an ECO that uses
+it adds no sink and changes neither the tree nor its skew. The flop is held
+in reset by its tie. It has no scan pins and is on no chain, so a register
+built from it is not scanned, and the chain lengths of the base stay as they
+are. A change that needs a register on ``hclk`` must use a base flop of that
+domain or go to the base layers.
+
+12.3 Number and placement
+-------------------------
+
+A group is placed at each centre of a Manhattan k-centre cover of the
+level's function cells: the registers and logic gates of its own function,
+without port buffers, repeaters, hold, reset and clock cells, ties,
+antennas and fill. The centres are the fewest that bring every function cell
+within 178 um of one (a bisection over the count, 30 seeded restarts each),
+so they follow the logic and leave the SRAMs and empty areas bare. The
+178 um leave 22 um of the reach for the group's spread and for
+legalisation. Control units get groups of their own at the centroids of
+their cells, because most late fixes land there. The figures of each level
+are given in the following table.
+
+=========  ===========================  =========================================
+Level      Control units with a group   Reach and area targets
+=========  ===========================  =========================================
+hist_part  slot filter, count flush,    Every function cell within 200 um of a
+           sweep port                   complete group, measured from cell centres
+                                        to the farthest cell of the group
+hist_top   register block (two groups)  Spare area at most 1% of the level's cell
+                                        area, fill, SRAMs and partitions aside
+=========  ===========================  =========================================
+
+The partition stays at 50% utilisation within one point with the spares
+counted. Their area is paid for by shared ties: the floorplan gives every
+tied pin a tie cell of its own, and before the spares are placed, ties of
+one kind in each 80 um square share one cell for up to eight pins. In the
+partition this removes about 930 of 1,609 ties (6,760 um2).
+
+12.4 Names
+----------
+
+A spare is named ``spare_gNN_KIND_I``, with the group number NN, the kind
+(``nand2``, ``nor2``, ``inv``, ``mux2``, ``dff``, ``buf`` or ``tie``) and
+its index in the group. An ECO script finds the groups by this pattern and
+takes the nearest free group to the logic it changes.
+
+13 Engineering change orders
+============================
+
+An ECO changes the routed top database of a release and no other. The RTL,
+bench and scripts of the base stay as they are, so that the base database
+can be rebuilt, and every change of RTL, model, bench or cases is a patch
+that the build applies to a copy. The ECO'd block is signed off on its own,
+against the patched RTL and bench, with the base's limits and with no cell
+added, removed or moved.
+
+13.1 ECO 1, hot-pixel interrupt
+-------------------------------
+
+IRQ_STATUS bit 4 (``hot``) is set, at the latest by the end of the gap,
+when the flush of an accepted subframe writes a count at or above
+HOT_LIMIT for any pixel of any partition, which is the flush write that
+sets a hot bit (section 4.3). Writing 1 clears it, and the set wins over a
+clear in the same cycle, as for bits 0 to 3. IRQ_ENABLE bit 4 enables it
+into ``irq``, and IRQ_ENABLE reads back bits 4:0. Both reset to 0.
+
+Each statistics unit registers a hot write beside its SRAM, from the port B
+registers that already hold the write: ``write_enable`` high, the unit's
+``access_done`` low (an indirect write raises it in the same cycle as its
+own write) and a mask bit written with data 1 (a flush writes 1 to both
+mask bits, and the reset clear writes 0). The flag is built from one spare
+group next to the unit's port B registers and is buffered by the group's
+buf_4. The four flags run to the register block in the centre column and
+are ORed there into the set of bit 4, so the bit is set three ``clk``
+cycles after the flush write is registered. The gap cannot end that soon,
+because the mask load of the same gap takes 64 reads and the sweep takes
+512 words per macropixel. The register block's part uses three spare
+groups: bit 4 of IRQ_STATUS and IRQ_ENABLE, a term of ``irq_level``'s next
+state, and bit 4 of the read data ahead of ``hs_rdata``. The base reads 0
+in bit 4 at both addresses, so the read term is ORed in while an access
+completes. The decodes it needs (the completion, the IRQ_STATUS and
+IRQ_ENABLE read selects and writes) are found by their function in the
+base netlist, since their names depend on synthesis.
+
+The longest new path runs from a flag register at S0 to IRQ_STATUS bit 4,
+about 1.2 mm, in one ``clk`` period of 8.695 ns. No register of the ECO is
+on a scan chain, and the ECO adds no clock sink.

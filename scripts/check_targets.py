@@ -10,12 +10,20 @@ import sys
 import tempfile
 from pathlib import Path
 
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "scripts"))
+from spare_plan import SPARE_NAME, is_function  # noqa: E402
+
 UTILISATION = 50.0
 UTILISATION_TOLERANCE = 1.0
 CHANNEL_MAX_UM = 30.0
 CHAIN_MAX = 300
 IR_DROP_MAX_PCT = 3.0
 PARTITIONS = 4
+SPARE_REACH_UM = 200.0
+SPARE_AREA_MAX_PCT = 1.0
+SPARE_GROUP = "nand2=2 nor2=2 inv=2 mux2=1 dff=1 buf=1"
 
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                              "platforms/ihp-sg13g2")))
@@ -226,6 +234,77 @@ def ir_drops(path):
     return drops
 
 
+def spare_reach(def_path, lefs, group):
+    """Farthest function cell from a complete spare group, and the spare area."""
+    macros = read_lef_macros(lefs)
+    _, components = read_def(def_path)
+    wanted = {}
+    for entry in group.split():
+        kind, _, count = entry.partition("=")
+        wanted[kind] = int(count)
+    groups, cells, unknown = {}, [], set()
+    area = spare_area = 0.0
+    for name, master, place in components:
+        if master not in macros:
+            unknown.add(master)
+            continue
+        width, height, kind = macros[master]
+        if not kind.startswith("CORE") or "SPACER" in kind:
+            continue
+        if place is None:
+            raise CheckError(f"{def_path}: the cell {name} is not placed")
+        left, bottom, right, top = footprint(macros[master], place)
+        centre = ((left + right) / 2, (bottom + top) / 2)
+        area += width * height
+        spare = SPARE_NAME.match(name)
+        if spare:
+            spare_area += width * height
+            members = groups.setdefault(int(spare.group(1)), {})
+            members.setdefault(spare.group(2), []).append(centre)
+        elif is_function(name, master):
+            cells.append(centre)
+    if unknown:
+        raise CheckError(f"no LEF size for {', '.join(sorted(unknown)[:5])}")
+    if not cells:
+        raise CheckError(f"{def_path}: no function cell")
+    complete = [members for members in groups.values()
+                if all(len(members.get(kind, [])) >= count for kind, count in wanted.items())]
+    if not complete:
+        raise CheckError(f"{def_path}: no complete spare group ({len(groups)} groups)")
+    points = np.array(cells)
+    reach = np.full(len(points), np.inf)
+    for members in complete:
+        centres = np.array([centre for kind in wanted for centre in members[kind]])
+        farthest = np.abs(points[:, None, :] - centres[None]).sum(2).max(1)
+        reach = np.minimum(reach, farthest)
+    worst = int(reach.argmax())
+    return (reach[worst], tuple(points[worst]), int((reach > SPARE_REACH_UM).sum()), len(points),
+            len(groups), len(complete), spare_area, area)
+
+
+def write_without_spares(source, target, box):
+    """Copy of a DEF without the spare cells inside a box (um), for the fault test."""
+    text = need(source, "DEF").read_text()
+    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
+    kept, removed = [], 0
+    for entry in section.group(2).split(";"):
+        if not entry.strip():
+            continue
+        head = re.match(r"\s*- (\S+) ", entry)
+        place = re.search(r"\( (-?\d+) (-?\d+) \)", entry)
+        if head and SPARE_NAME.match(head.group(1)) and place:
+            x, y = int(place.group(1)) / scale, int(place.group(2)) / scale
+            if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+                removed += 1
+                continue
+        kept.append(entry)
+    body = "".join(entry + ";" for entry in kept) + "\n"
+    text = text[:section.start()] + f"COMPONENTS {len(kept)} ;" + body + "END COMPONENTS" + text[section.end():]
+    Path(target).write_text(text)
+    return removed
+
+
 # =============================================================================
 # Run
 # =============================================================================
@@ -279,7 +358,24 @@ def run(arguments, only):
             if total > IR_DROP_MAX_PCT:
                 failures.append(f"ir: {net} {total:.3f}% summed over the levels (at most {IR_DROP_MAX_PCT:.0f}%)")
 
+    def judge_spares():
+        for level, path in (("hist_part", arguments.part_def), ("hist_top", arguments.top_def)):
+            lefs = arguments.lef + ([arguments.part_lef] if level == "hist_top" else [])
+            worst, where, far, count, groups, complete, spare_area, area = spare_reach(path, lefs,
+                                                                                      arguments.spare_group)
+            share = 100.0 * spare_area / area
+            lines.append(f"spares: {level} {groups} groups ({complete} complete), {spare_area:.0f} um2 = "
+                         f"{share:.2f}% of {area:.0f} um2 of cells, at most {SPARE_AREA_MAX_PCT:.0f}%")
+            lines.append(f"spares: {level} farthest of {count} function cells {worst:.1f} um from a complete "
+                         f"group, at ({where[0]:.1f}, {where[1]:.1f}), at most {SPARE_REACH_UM:.0f} um")
+            if far:
+                failures.append(f"spares: {level} {far} function cells beyond {SPARE_REACH_UM:.0f} um of a "
+                                f"complete group, farthest {worst:.1f} um at ({where[0]:.1f}, {where[1]:.1f})")
+            if share > SPARE_AREA_MAX_PCT:
+                failures.append(f"spares: {level} spare area {share:.2f}% (at most {SPARE_AREA_MAX_PCT:.0f}%)")
+
     judge("utilisation", judge_utilisation)
+    judge("spares", judge_spares)
     judge("channels", judge_channels)
     judge("chains", judge_chains)
     judge("ir", judge_ir)
@@ -305,6 +401,10 @@ MACRO cell
   CLASS CORE ;
   SIZE 4.8 BY 3.78 ;
 END cell
+MACRO spare
+  CLASS CORE ;
+  SIZE 0.96 BY 3.78 ;
+END spare
 MACRO fill
   CLASS CORE SPACER ;
   SIZE 4.8 BY 3.78 ;
@@ -320,7 +420,7 @@ END part
 """
 
 
-def test_def(cells, partitions_x):
+def test_def(cells, partitions_x, spares=((70, 30, ("nand2", "dff")),)):
     lines = ["VERSION 5.8 ;", "DESIGN test ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( 0 0 ) ( 600000 400000 ) ;"]
     lines += [f"ROW row_{index} CoreSite 0 {index * 3780} N DO 200 BY 1 STEP 480 0 ;" for index in range(20)]
@@ -328,6 +428,9 @@ def test_def(cells, partitions_x):
     components += [f"- c{index} cell + PLACED ( {48000 + 4800 * (index % 10)} {3780 * (index // 10)} ) N ;"
                    for index in range(cells)]
     components += [f"- u_part{index} part + FIXED ( {x} 100000 ) N ;" for index, x in enumerate(partitions_x)]
+    for group, (x, y, kinds) in enumerate(spares):
+        components += [f"- spare_g{group:02d}_{kind}_0 spare + PLACED ( {int(x * 1000) + 960 * offset} {int(y * 1000)} ) N ;"
+                       for offset, kind in enumerate(kinds)]
     lines.append(f"COMPONENTS {len(components)} ;")
     lines += components
     lines += ["END COMPONENTS", "END DESIGN"]
@@ -343,6 +446,10 @@ def test_report(drops):
 def self_test():
     # The core is 96 x 75.6 um less a 48 x 37.8 um SRAM (5443 um2), and a cell is 18.1 um2, so
     # 150 cells fill 49.9%
+    near = ((70, 30, ("nand2", "dff")),)
+    far = ((500, 380, ("nand2", "dff")),)
+    partial = ((70, 30, ("nand2",)),)
+    crowded = tuple((70 + 2 * index, 30, ("nand2", "dff")) for index in range(8))
     cases = [
         ("good", 150, [0, 120000, 245000, 370000], "0 clk 300\n1 clk 12\n", {"VDD": 1.4, "VSS": 1.2},
          {"VDD": 1.5, "VSS": 1.0}, None),
@@ -355,14 +462,20 @@ def self_test():
         ("summed_drop", 150, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.5, "VSS": 1.0},
          {"VDD": 1.6, "VSS": 1.0}, "ir: VDD"),
         ("missing_report", 150, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, None, "missing"),
+        ("far_spares", 150, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, {"VDD": 1.5}, "spares:", far),
+        ("incomplete_group", 150, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, {"VDD": 1.5},
+         "no complete spare group", partial),
+        ("spare_area", 150, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, {"VDD": 1.5},
+         "spare area", crowded),
     ]
+    cases = [case if len(case) == 8 else case + (near,) for case in cases]
     wrong = 0
     with tempfile.TemporaryDirectory() as folder:
         folder = Path(folder)
         (folder / "test.lef").write_text(TEST_LEF)
-        for name, cells, partitions_x, chains, part_drops, top_drops, expected in cases:
-            (folder / "part.def").write_text(test_def(cells, []))
-            (folder / "top.def").write_text(test_def(0, partitions_x))
+        for name, cells, partitions_x, chains, part_drops, top_drops, expected, spares in cases:
+            (folder / "part.def").write_text(test_def(cells, [], spares))
+            (folder / "top.def").write_text(test_def(100, partitions_x))
             (folder / "chains.rpt").write_text(chains)
             (folder / "part.json").write_text(test_report(part_drops))
             (folder / "top.json").unlink(missing_ok=True)
@@ -371,7 +484,7 @@ def self_test():
             arguments = argparse.Namespace(
                 part_def=str(folder / "part.def"), top_def=str(folder / "top.def"),
                 lef=[str(folder / "test.lef")], part_lef=str(folder / "test.lef"), part_master="part",
-                partitions=PARTITIONS, chains=[str(folder / "chains.rpt")],
+                partitions=PARTITIONS, chains=[str(folder / "chains.rpt")], spare_group="nand2=1 dff=1",
                 reports=[str(folder / "part.json"), str(folder / "top.json")])
             lines, failures = run(arguments, None)
             print(f"--- self-test {name} (must {'pass' if expected is None else 'fail'})")
@@ -398,16 +511,24 @@ def main():
     parser.add_argument("--partitions", type=int, default=PARTITIONS)
     parser.add_argument("--chains", action="append", default=None)
     parser.add_argument("--report", dest="reports", action="append", default=None)
-    parser.add_argument("--only", default="", help="comma list of utilisation, channels, chains, ir")
+    parser.add_argument("--spare-group", default=SPARE_GROUP, help="KIND=COUNT of a complete spare group")
+    parser.add_argument("--without-spares", nargs=6, metavar=("IN", "OUT", "X0", "Y0", "X1", "Y1"),
+                        help="write a copy of a DEF without the spares inside a box, and stop")
+    parser.add_argument("--only", default="", help="comma list of utilisation, spares, channels, chains, ir")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
     if arguments.self_test:
         return self_test()
+    if arguments.without_spares:
+        source, target, *box = arguments.without_spares
+        removed = write_without_spares(source, target, [float(value) for value in box])
+        print(f"targets: {removed} spare cells left out of {target}")
+        return 0 if removed else 1
     arguments.lef = (arguments.lef or DEFAULTS["lefs"]) + [arguments.tech_lef]
     arguments.chains = arguments.chains or DEFAULTS["chains"]
     arguments.reports = arguments.reports or DEFAULTS["reports"]
     only = set(filter(None, arguments.only.split(",")))
-    unknown = only - {"utilisation", "channels", "chains", "ir"}
+    unknown = only - {"utilisation", "spares", "channels", "chains", "ir"}
     if unknown:
         print(f"targets: FAIL, unknown target {', '.join(sorted(unknown))}")
         return 1

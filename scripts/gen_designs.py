@@ -2,7 +2,9 @@
 # -----------------------------------------------------------------------------
 # gen_designs.py : writes designs/hist_part.json and designs/hist_top.json
 # -----------------------------------------------------------------------------
-"""Regenerate the sign-off design descriptions from the RTL tree.
+"""Regenerate the sign-off design descriptions from the RTL tree, and that of
+the ECO'd top, whose RTL, bench, cases and model are the patched copies that
+make writes under build/eco/src.
 
 The JSON files are generated; run this script after adding or removing an
 RTL file and commit its output with it.
@@ -80,7 +82,19 @@ top_design = design(
     {"config": "flow/top/config.mk",
      "sdc": ["constraints/hist_top_func.sdc"]}, MACROS + ["hist_part"])
 
-for name, content in (("hist_part", part_design), ("hist_top", top_design)):
+# ----------------------------------------------------------------------------
+# ECO 1 on the top: the patched copies, and the new test
+# ----------------------------------------------------------------------------
+ECO_SOURCE = "build/eco/src/"
+eco_design = json.loads(json.dumps(top_design))
+eco_design["files"] = [ECO_SOURCE + path for path in top_design["files"]]
+eco_design["bench"]["files"] = [ECO_SOURCE + path for path in bench]
+eco_design["bench"]["inc"] = [ECO_SOURCE + "tb"]
+eco_design["bench"]["data"] = [ECO_SOURCE + "tests/cases"]
+eco_design["bench"]["plusargs"] = RUNS + ["+test=hot_irq"]
+eco_design["model"] = ECO_SOURCE + "model/hist_model.py"
+
+for name, content in (("hist_part", part_design), ("hist_top", top_design), ("hist_top_eco_hot", eco_design)):
     path = os.path.join(ROOT, "designs", name + ".json")
     with open(path, "w") as handle:
         json.dump(content, handle, indent=2)

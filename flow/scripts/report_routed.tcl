@@ -113,6 +113,29 @@ if {[info exists ::env(REPORT_LEAF_MEAN)] && $::env(REPORT_LEAF_MEAN) eq "1"} {
 # The layout flow repairs the functional mode alone, so the shift report is
 # the first place where a shift path can show a miss; it stops the build.
 if {$::env(REPORT_STAGE) eq "final"} {
+
+  # Every register and macro clock pin has a clock arrival. A loop or a cut
+  # in a tree leaves sinks without one, and neither the slacks nor the skew
+  # report shows them.
+  report_worst_slack -max > /dev/null
+  set sinks [all_registers -clock_pins]
+  foreach inst [get_cells -quiet -filter "is_macro"] {
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin is_clock]} { lappend sinks $pin }
+    }
+  }
+  set unclocked {}
+  foreach pin $sinks {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path in {NULL ""}} { lappend unclocked [get_full_name $pin] }
+  }
+  if {[llength $unclocked]} {
+    puts "report_routed.tcl: FAIL, [llength $unclocked] of [llength $sinks] clock sinks have no clock arrival,\
+      first [lrange $unclocked 0 4]"
+    exit 1
+  }
+  puts "report_routed.tcl: [llength $sinks] clock sinks, each with a clock arrival"
+
   set misses {}
   foreach {side name} {max setup min hold} {
     set slack [sta::worst_slack_cmd $side]

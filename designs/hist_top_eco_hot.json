@@ -1,0 +1,105 @@
+{
+  "top": "hist_top",
+  "files": [
+    "build/eco/src/rtl/common/hist_pkg.sv",
+    "build/eco/src/rtl/common/hist_clock_gate.sv",
+    "build/eco/src/rtl/common/hist_reset_sync.sv",
+    "build/eco/src/rtl/common/hist_sram_2p.sv",
+    "build/eco/src/rtl/common/hist_sync2.sv",
+    "build/eco/src/rtl/part/hist_bank.sv",
+    "build/eco/src/rtl/part/hist_bin_unit.sv",
+    "build/eco/src/rtl/part/hist_drop_counters.sv",
+    "build/eco/src/rtl/part/hist_flush.sv",
+    "build/eco/src/rtl/part/hist_issue_ctrl.sv",
+    "build/eco/src/rtl/part/hist_lane_input.sv",
+    "build/eco/src/rtl/part/hist_mask_count.sv",
+    "build/eco/src/rtl/part/hist_merge.sv",
+    "build/eco/src/rtl/part/hist_part.sv",
+    "build/eco/src/rtl/part/hist_roi_align.sv",
+    "build/eco/src/rtl/part/hist_slot_filter.sv",
+    "build/eco/src/rtl/part/hist_slot_select.sv",
+    "build/eco/src/rtl/part/hist_staging.sv",
+    "build/eco/src/rtl/part/hist_sweep_port.sv",
+    "build/eco/src/rtl/part/hist_window_table.sv",
+    "build/eco/src/rtl/top/hist_ahb_bridge.sv",
+    "build/eco/src/rtl/top/hist_frame_ctrl.sv",
+    "build/eco/src/rtl/top/hist_link_fifo.sv",
+    "build/eco/src/rtl/top/hist_peak_search.sv",
+    "build/eco/src/rtl/top/hist_perf.sv",
+    "build/eco/src/rtl/top/hist_rebalance.sv",
+    "build/eco/src/rtl/top/hist_regs.sv",
+    "build/eco/src/rtl/top/hist_stats.sv",
+    "build/eco/src/rtl/top/hist_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hist_tb",
+    "files": [
+      "build/eco/src/tb/hist_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=shapes",
+      "+test=directed",
+      "+test=staging",
+      "+test=protocol",
+      "+test=link",
+      "+test=regs",
+      "+test=resets",
+      "+test=model_cases",
+      "+test=hot_irq"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco/src/model/hist_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "hist_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/hist_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": 16
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
