@@ -555,7 +555,7 @@ report-routed-top:
 	mkdir -p $(TOP)/reports/$(STAGE)$(REPORT_SUFFIX)
 	STAGE_ODB=$(TOP)/$(STAGE)/$(if $(filter final,$(STAGE)),hist_top,$(STAGE)).odb \
 	  REPORT_DIR=$(TOP)/reports/$(STAGE)$(REPORT_SUFFIX) REPORT_STAGE=$(STAGE) \
-	  REPORT_SDC=constraints/hist_top_$(REPORT_MODE).sdc \
+	  REPORT_SDC=constraints/hist_top_$(REPORT_MODE).sdc REPORT_NET_PREFIX=$(REPORT_NET_PREFIX) \
 	  EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" \
 	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" \
 	  FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
@@ -620,8 +620,8 @@ $(ECO)/final/hist_top.def: $(ECO)/route/eco.odb
 	cp $(ECO_PNR_RESULTS)/6_final.odb $(ECO)/final/hist_top.odb
 	cp $(ECO_PNR_RESULTS)/6_final.v $(ECO)/final/hist_top.v
 	cp $(ECO_PNR_RESULTS)/6_final.gds $(ECO)/final/hist_top.gds
-	$(MAKE) --no-print-directory report-routed-top STAGE=final TOP=$(ECO)
-	$(MAKE) --no-print-directory report-routed-top STAGE=final REPORT_MODE=shift TOP=$(ECO)
+	$(MAKE) --no-print-directory report-routed-top STAGE=final TOP=$(ECO) REPORT_NET_PREFIX=eco_hot_
+	$(MAKE) --no-print-directory report-routed-top STAGE=final REPORT_MODE=shift TOP=$(ECO) REPORT_NET_PREFIX=eco_hot_
 	cp $(ECO_PNR_RESULTS)/6_final.def $@.tmp
 	mv $@.tmp $@
 

@@ -453,11 +453,35 @@ The IRQ_STATUS bits are set as follows. SF_DONE is set at the end of the
 gap of an accepted subframe. PROTOCOL and OVERRUN are set with each protocol
 error and each overrun slot. DROP is set, at the latest by the end of its
 gap, when staging dropped an event in an accepted subframe. Writing 1 to a
-bit clears it. ``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE bit by bit,
-registered on ``clk`` and passed through the ``hclk`` synchroniser, so it
-follows within one ``clk`` cycle and three ``hclk`` cycles. Overrun slots
+bit clears it. ``irq`` is the OR over the bits of IRQ_STATUS AND
+IRQ_ENABLE, registered on ``clk`` and passed through the ``hclk``
+synchroniser, so it follows within one ``clk`` cycle and three ``hclk``
+cycles. Overrun slots
 sampled during CLEAR are counted, so OVERRUNS is not 0 after a reset in
 which the front end kept presenting slots.
+
+The block built with ECO 1 (release 1.2, ``hist_top_eco_hot``) differs from
+the base in two fields only, given in the following table. Every other
+register, field and reset value is that of the base.
+
+================  =====  ===============  =================================
+Register          Bits   Field            ECO 1
+================  =====  ===============  =================================
+IRQ_STATUS        4      hot              the flush of an accepted
+                                          subframe wrote a count at or
+                                          above HOT_LIMIT, in any
+                                          partition; W1C, reset 0
+IRQ_ENABLE        4:0    enable           bit 4 enables ``hot``; reads
+                                          back bits 4:0
+================  =====  ===============  =================================
+
+``hot`` is set at the latest by the end of the gap, and again in every
+accepted subframe in which a pixel counts at or above HOT_LIMIT, whether
+its hot bit was set before or not. A dropped subframe and a software write
+of STAT_DATA set nothing. In the base both bits read 0 and ignore writes,
+so a driver that writes all ones to IRQ_ENABLE and clears only bits 3:0
+sees ``irq`` held high by ``hot`` on the ECO'd block: it must clear bit 4
+or leave it disabled.
 
 6 Partition interfaces
 ======================

@@ -507,7 +507,8 @@ words of ``subframe_band`` under the bit mask. The count bits are always
 written. The mask bit is written only to set it, when the count is at or
 above HOT_LIMIT, and it is never cleared by the flush. The hot bit is
 therefore sticky: only software (STAT_DATA) and the reset clear clear it. A
-dropped subframe writes nothing.
+dropped subframe writes nothing. In the block built with ECO 1 each such
+flush write of a mask bit also sets IRQ_STATUS bit 4 (section 13.1).
 
 In every gap the top reads the 64 words of ``expected_band`` and sends
 partition p mask = hot or (count >= SAT_LIMIT) for each pixel. The count is
@@ -711,7 +712,9 @@ bounded by one ``hclk`` period, the 40 ns shift period, in place of the
 5.5 Scan
 --------
 
-Every flop is a mux-D scan flop, inserted after synthesis. The RTL declares
+Every flop of the function is a mux-D scan flop, inserted after synthesis.
+The spare flops of section 12 are not, and neither are the registers that
+an ECO builds from them (section 13). The RTL declares
 ``scan_in``, ``scan_out`` (tied low), ``scan_en`` and ``test_mode``. The
 chains are given in the following table. No chain holds more than 300
 flops, and no chain mixes ``clk`` and ``hclk`` flops.
@@ -1400,7 +1403,8 @@ in that record. A check marked (1) was added to the bench after run
 Both levels carry groups of spare cells in their base layers, so that a
 late functional change can be made in the metal layers alone (section 13).
 The spares are placed after the placement repair and before the clock tree,
-and they change no function.
+and they change no function. The reach and area targets hold at both
+levels and are measured on the final layout.
 
 12.1 Group
 ----------
@@ -1424,10 +1428,13 @@ Cell                   Count  Use
 =====================  =====  ==============================================
 
 A group takes 136.1 um2. Every input is tied low, the flop's reset and data
-included, so a spare never switches. The group has two ties and not one,
-because the library's fanout limit is 8. The tie nets are held under
-dont_touch, so that the placement repair neither splits nor buffers them.
-The cells stand in three rows round the group's centre, the widest first.
+included, so no spare output switches. Only the flop's clock pin toggles,
+which costs its clock pin's power. The group has two ties and not one,
+because the library's fanout limit is 8. The gates, ties and tie nets are
+held under dont_touch through the tree, the repairs and routing, so that no
+later repair sizes, removes, splits or buffers them. The flop is left free,
+because the tree builder does not take a dont_touch sink. The cells stand
+in three rows round the group's centre, the widest first.
 
 12.2 Spare flop
 ---------------
@@ -1435,7 +1442,9 @@ The cells stand in three rows round the group's centre, the widest first.
 The spare flop's clock pin is on ``clk`` in the base. It is a sink of the
 clock tree like any register, balanced with the others, so an ECO that uses
 it adds no sink and changes neither the tree nor its skew. The flop is held
-in reset by its tie. It has no scan pins and is on no chain, so a register
+in reset by its tie, and an ECO joins its reset to the ``clk`` domain's
+reset tree (the synchronised ``rst_n``, which ``test_mode`` bypasses) next
+to the logic it serves. It has no scan pins and is on no chain, so a register
 built from it is not scanned, and the chain lengths of the base stay as they
 are. A change that needs a register on ``hclk`` must use a base flop of that
 domain or go to the base layers.
@@ -1448,21 +1457,28 @@ level's function cells: the registers and logic gates of its own function,
 without port buffers, repeaters, hold, reset and clock cells, ties,
 antennas and fill. The centres are the fewest that bring every function cell
 within 178 um of one (a bisection over the count, 30 seeded restarts each),
-so they follow the logic and leave the SRAMs and empty areas bare. The
+so they follow the logic and leave the SRAMs and empty areas bare. At the top the
 178 um leave 22 um of the reach for the group's spread and for
-legalisation. Control units get groups of their own at the centroids of
-their cells, because most late fixes land there. The figures of each level
+legalisation. The partition plans for 172 um, because legalisation moved a
+group at its west edge by 28 um. Control units get groups of their own, at
+the unit's cell nearest the centroid of its cells, because most late fixes
+land there and a centroid can fall on an SRAM between a unit's clusters. The figures of each level
 are given in the following table.
 
-=========  ===========================  =========================================
-Level      Control units with a group   Reach and area targets
-=========  ===========================  =========================================
-hist_part  slot filter, count flush,    Every function cell within 200 um of a
-           sweep port                   complete group, measured from cell centres
-                                        to the farthest cell of the group
-hist_top   register block (two groups)  Spare area at most 1% of the level's cell
-                                        area, fill, SRAMs and partitions aside
-=========  ===========================  =========================================
+=========  ===========================  ===========
+Level      Control units with a group   Plan radius
+=========  ===========================  ===========
+hist_part  slot filter, count flush,    172 um
+           sweep port
+hist_top   register block (two groups)  178 um
+=========  ===========================  ===========
+
+At each level every function cell lies within 200 um of a complete group,
+measured from its centre to the centre of the group's farthest cell, and
+the spare area is at most 1% of the level's cell area, fill, SRAMs and
+partitions aside. The reach is a target of the base. In an ECO'd block the
+groups that the ECO used still carry their names, so the reach is not
+judged there.
 
 The partition stays at 50% utilisation within one point with the spares
 counted. Their area is paid for by shared ties: the floorplan gives every
@@ -1481,7 +1497,10 @@ takes the nearest free group to the logic it changes.
 13 Engineering change orders
 ============================
 
-An ECO changes the routed top database of a release and no other. The RTL,
+An ECO changes the routed database of one level of a release. A change of
+the partition changes all four instances, so it needs its own sign-off of
+the partition and a new build of the top's views. ECO 1 changes the top
+alone. The RTL,
 bench and scripts of the base stay as they are, so that the base database
 can be rebuilt, and every change of RTL, model, bench or cases is a patch
 that the build applies to a copy. The ECO'd block is signed off on its own,
@@ -1505,16 +1524,21 @@ own write) and a mask bit written with data 1 (a flush writes 1 to both
 mask bits, and the reset clear writes 0). The flag is built from one spare
 group next to the unit's port B registers and is buffered by the group's
 buf_4. The four flags run to the register block in the centre column and
-are ORed there into the set of bit 4, so the bit is set three ``clk``
+are ORed there into the set of bit 4, so the bit is set two ``clk``
 cycles after the flush write is registered. The gap cannot end that soon,
-because the mask load of the same gap takes 64 reads and the sweep takes
-512 words per macropixel. The register block's part uses three spare
+because its sweep reads all 8,192 histogram words first. A pixel that stays
+hot sets the bit again in every accepted subframe of its band, since the
+flush writes its mask bit whenever the count is at or above HOT_LIMIT. The register block's part uses three spare
 groups: bit 4 of IRQ_STATUS and IRQ_ENABLE, a term of ``irq_level``'s next
 state, and bit 4 of the read data ahead of ``hs_rdata``. The base reads 0
 in bit 4 at both addresses, so the read term is ORed in while an access
 completes. The decodes it needs (the completion, the IRQ_STATUS and
 IRQ_ENABLE read selects and writes) are found by their function in the
-base netlist, since their names depend on synthesis.
+base netlist, since their names depend on synthesis. Two base pins change
+their net: the D inputs of ``irq_level`` and of ``hs_rdata[4]``, which now
+take the old next state ORed with the new term. The six flops of the ECO
+take the reset of the register next to them, the flags that of their
+unit's ``write_enable``.
 
 The longest new path runs from a flag register at S0 to IRQ_STATUS bit 4,
 about 1.2 mm, in one ``clk`` period of 8.695 ns. No register of the ECO is

@@ -70,6 +70,43 @@ if {[string match *shift* $::env(REPORT_SDC)] && [llength [get_ports -quiet scan
   }
 }
 
+# Paths into registers whose D net carries REPORT_NET_PREFIX (an ECO's nets),
+# and out of the ECO's own registers
+if {[info exists ::env(REPORT_NET_PREFIX)] && $::env(REPORT_NET_PREFIX) ne ""} {
+  set ends {}
+  set starts {}
+  foreach pin [all_registers -data_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && ![catch {get_full_name $net} name] && [string match "$::env(REPORT_NET_PREFIX)*" $name]} {
+      lappend ends $pin
+    }
+  }
+  foreach pin [all_registers -output_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && ![catch {get_full_name $net} name] && [string match "$::env(REPORT_NET_PREFIX)*" $name]} {
+      lappend starts $pin
+    }
+  }
+  if {![llength $ends] || ![llength $starts]} {
+    puts "report_routed.tcl: FAIL, no register on a net named $::env(REPORT_NET_PREFIX)*"
+    exit 1
+  }
+  set stream [open $report_dir/eco_paths.rpt w]
+  foreach {side name} {max setup min hold} {
+    foreach corner {slow fast} {
+      set into [find_timing_paths -to $ends -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
+      set from [find_timing_paths -from $starts -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
+      set line [format "%s %s: into the ECO's registers %s ns, from them %s ns" $name $corner \
+        [sta::format_time [[lindex $into 0] slack] 3] [sta::format_time [[lindex $from 0] slack] 3]]
+      puts $stream $line
+      puts "report_routed.tcl: eco paths, $line"
+    }
+  }
+  close $stream
+  report_checks -to $ends -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report_dir/eco_paths.rpt
+  report_checks -from $starts -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report_dir/eco_paths.rpt
+}
+
 # -----------------------------------------------------------------------------
 # Clock tree, slow corner
 # -----------------------------------------------------------------------------

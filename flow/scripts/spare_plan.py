@@ -140,8 +140,10 @@ def main():
             raise SystemExit(f"spare_plan.py: no function cell in the unit {prefix}")
         count = int(count)
         order = np.argsort(members[:, 0])
+        # A centroid can fall on an SRAM between a unit's clusters, so the
+        # group goes to the unit's cell nearest it
         for chunk in np.array_split(members[order], count):
-            extra.append(chunk.mean(0))
+            extra.append(chunk[int(np.abs(chunk - chunk.mean(0)).sum(1).argmin())])
     if extra:
         centres = np.vstack([centres, np.array(extra)])
 

@@ -181,6 +181,12 @@ close $centres
 
 detailed_placement
 check_placement -verbose
+
+# Later legalisation and the repairs moved a free spare flop by up to 130 um
+# away from its group, so every spare stays where it was legalised
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 puts [format "spares.tcl: %d groups, %d cells, %.1f um2" $groups $spare_cells $spare_area]
 
 write_db $::env(SPARE_OUT)
