@@ -689,3 +689,172 @@ of each are given in the following table.
      - Minor
      - The release build reports them.
      - Run release_1_1_1
+
+9 Findings on release 1.1.1 and of the spare and ECO plan review
+=================================================================
+
+Rows M1 to M3 are findings on release 1.1.1. Rows M4 to M23 come from a
+review of the spare plan (specification section 12) and the ECO 1 plan
+(section 13.1), made from the specification and the interface
+specification alone by a reviewer who had no part in either plan. The
+review ran while the first trial builds of the plans were made, and its
+fixes went into the release build. The findings and what became of each are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - M1
+     - A loop in the partition's clock network (trial t15) passed the
+       flow's reports and sign-off's clock check; only the count of sinks
+       with an arrival showed it.
+     - Serious
+     - The final report of both levels and of the ECO'd top fails when a
+       register or macro clock pin has no clock arrival. It failed on a
+       partition layout with one leaf buffer cut from its tree (485 of
+       7,491 sinks), ``make clock-sink-fault``.
+     - Run spares, release figures in run release_1_2
+   * - M2
+     - In ``shift``, ``scan_en`` into the ``hclk`` flops has no hold check,
+       because the clk-to-hclk false path takes it.
+     - Minor
+     - The integration notes, section 7, state the tester's obligation and
+       its figure.
+     - Integration notes
+   * - M3
+     - The kit's extra DRC rules did not run on release 1.1.1.
+     - Minor
+     - Run on the release 1.2 GDS of both levels and on the ECO'd top.
+     - Run extra_deck
+   * - M4
+     - The partition's spares cannot be used if an ECO may change only the
+       top.
+     - Serious
+     - Section 13 now allows an ECO of either level; a partition ECO needs
+       its own sign-off and new top views. ECO 1 changes the top.
+     - Specification section 13
+   * - M5
+     - The reach and area targets were stated per level.
+     - Minor
+     - Both targets hold at both levels and are judged on the final layout.
+     - ``make targets``
+   * - M6
+     - The top's spare area follows from the cover and is not controlled.
+     - Minor
+     - Measured: 28 groups, 0.97% to 0.99% of the top's cell area in the
+       trials. The release figure is recorded.
+     - Run release_1_2
+   * - M7
+     - A control-unit group at a centroid can land on an SRAM.
+     - Minor
+     - The group goes to the unit's cell nearest the centroid.
+     - ``flow/scripts/spare_plan.py``
+   * - M8
+     - The reach of an ECO'd block counts used groups, and a free group is
+       found by name.
+     - Minor
+     - The reach is a target of the base and is not judged on the ECO'd
+       top. ECO 1 takes the nearest unused groups of its own run.
+     - Specification section 12.3
+   * - M9
+     - The reach margin ignores cells that move after the spares are
+       placed.
+     - Serious
+     - Seen: a free spare flop moved 130 um and 50 cells fell outside the
+       reach. Spares are now fixed once legalised, and the reach is judged
+       on the final layout.
+     - Run spares
+   * - M10
+     - "A spare never switches" is wrong for the flop's clock pin.
+     - Minor
+     - Reworded. The spare flops are sinks of the tree and are in the
+       skew and flat-timing figures.
+     - Specification section 12.1
+   * - M11
+     - The reset pin of the ECO's flops was not addressed.
+     - Serious
+     - Each ECO flop takes the reset net of the register next to it, in the
+       ``clk`` domain; the patched RTL resets the same registers.
+     - Specification section 13.1, ``equiv`` of the ECO sign-off
+   * - M12
+     - dont_touch covered the tie nets only, and named the wrong step.
+     - Minor
+     - Gates, ties and tie nets are under dont_touch from placement on;
+       the flop stays free for the tree builder and is fixed in place.
+     - Specification section 12.1
+   * - M13
+     - Spare and ECO registers are not scan flops, against section 5.5.
+     - Serious
+     - Section 5.5 now excludes them. The ECO's six registers are on no
+       chain. Test patterns of the ECO'd block must hold them in reset or
+       mask their captures. The coverage lost was not measured.
+     - Specification sections 5.5 and 13.1
+   * - M14
+     - The register block's cells were not counted.
+     - Minor
+     - The ECO uses three groups there, with every cell assigned by
+       ``flow/scripts/eco_hot.tcl``.
+     - Run eco_hot
+   * - M15
+     - The tap qualifies with ``access_done``, which must be a one-cycle
+       pulse in the cycle of the software write.
+     - Minor
+     - ``access_done`` rises only in the cycle after a grant, and the next
+       grant waits while it is high. The hot_irq test writes STAT_DATA with
+       both hot bits set and sees no set. A read completing on flush beat
+       0 is excluded only because ``gap_start`` is part of the busy term,
+       a margin of one cycle, which the record lists.
+     - hot_irq test, run eco_hot
+   * - M16
+     - The tap must use the signal that commits the write.
+     - Minor
+     - ``write_enable`` is the port B register that drives the SRAM's
+       write enable, the only write qualifier of the port.
+     - Specification section 4.3
+   * - M17
+     - The set latency was given as three cycles, and the gap bound as the
+       mask load.
+     - Minor
+     - Two cycles, and the 8,192-word sweep bounds the gap.
+     - Specification section 13.1
+   * - M18
+     - Two base pins change their net, which "new connections only" does
+       not plainly allow.
+     - Minor
+     - Stated: the D pins of ``irq_level`` and ``hs_rdata[4]``.
+     - Specification section 13.1
+   * - M19
+     - An emptied tie or a repair step would break the cell goals.
+     - Minor
+     - The ECO runs no repair or clean-up; the sign-off's cell goals are 0.
+     - ``frozen`` of the ECO sign-off
+   * - M20
+     - The long nets' timing, slew and antennas were not shown.
+     - Minor
+     - The ECO's final report gives the slack into and out of its
+       registers at both corners; the antenna checks run on its GDS.
+     - Run release_1_2
+   * - M21
+     - Equivalence needs an RTL patch of exactly the gates' function.
+     - Minor
+     - The patched RTL states the tap as built; ``equiv`` proves the ECO
+       netlist against its synthesis.
+     - ``equiv`` of the ECO sign-off
+   * - M22
+     - Bit 4 repeats every frame for a pixel that stays hot.
+     - Minor
+     - Stated in the specification and the interface specification.
+     - Specification section 13.1
+   * - M23
+     - The interface specification still showed bits 3:0, said OR for the
+       enable, and gave drivers no warning.
+     - Minor
+     - The ECO's two fields are tabled as the difference from the base,
+       the ``irq`` sentence reads AND per bit, and a driver note is added.
+     - Interface specification, section 5

@@ -20,7 +20,7 @@ extra_rules = false
 # The spare flops have clocked on clk since the base, so the ECO adds no sink
 # and the clock tree is kept too.
 [frozen]
-start  = "build/hist_top/final/hist_top.odb"
+start  = "build/hist_top/final/hist_top.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
 reason = "ECO 1 joins spare cells of the base to the statistics units and the register block and routes the nets whose pins changed; every base layer and the clock tree stay"

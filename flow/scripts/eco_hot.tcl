@@ -24,6 +24,7 @@ source flow/scripts/fastroute.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
+set max_fanout 8
 set log   [open $::env(ECO_DIR)/eco_hot.rpt w]
 
 proc note {text} {
@@ -107,8 +108,72 @@ proc touch {net} {
 }
 
 # Input PIN of a spare (or of a base cell) to NET
-# Reset and clock nets stay under dont_touch once joined
+# Sinks of a net as the fanout limit counts them, antenna diodes aside
+proc net_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc is_buffer {inst} {
+  return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]]}]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# Every net of the buffer tree that carries the same signal: up to the
+# driver that is not a buffer, then down through all buffers
+proc copies {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+  }
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $load]} {
+        set output [output_iterm $load]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend found [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+# The copy of a base net nearest INST with a sink to spare under the limit
+proc roomy_copy {net inst} {
+  lassign [centre $inst] x y
+  set best ""
+  foreach copy [copies $net] {
+    if {[net_sinks $copy] >= $::max_fanout} continue
+    set driver [$copy getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [centre [$driver getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $copy $distance] }
+  }
+  if {$best eq ""} { error "eco_hot.tcl: every copy of [$net getName] is at the fanout limit" }
+  set copy [lindex $best 0]
+  if {$copy ne $net} { note "[$inst getName]: [$net getName] taken from its copy [$copy getName]" }
+  return $copy
+}
+
+# A base net is taken from a copy with room under the fanout limit, and
+# reset and clock nets stay under dont_touch once joined
 proc join_pin {inst pin net} {
+  if {![string match eco_hot_* [$net getName]]} { set net [roomy_copy $net $inst] }
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   touch $old
@@ -208,7 +273,9 @@ set read_flop    [base_inst "u_regs.hs_rdata\\\[4\\\]\$_DFFE_PP_"]
 set read_next    [pin_net $read_flop D]
 set reset        [pin_net $status_flop RESET_B]
 lassign [centre $status_flop] x y
+# The three groups lie near each other, since most of their nets join them
 set first  [take_group $x $y]
+lassign [centre [dict get $first dff0]] x y
 set second [take_group $x $y]
 set third  [take_group $x $y]
 
@@ -286,6 +353,59 @@ set read_next_n [output_net [dict get $third nor21] Y eco_hot_read_next_n]
 join_pin [dict get $third inv1] A $read_next_n
 set read_hot [output_net [dict get $third inv1] Y eco_hot_read_next]
 join_pin $read_flop D $read_hot
+
+# A long net of a spare gate is driven through a free buf_4 of a used group,
+# the nearest to its driver: such a net of 240 um reached 1.01 ns of slew
+set buffer_span 120
+set free_buffers {}
+foreach group $used {
+  set buffer [dict get $groups $group buf0]
+  set source [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$source ne "NULL" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+    lappend free_buffers $buffer
+  }
+}
+set long_nets {}
+foreach name [dict keys $touched] {
+  set net [dict get $touched $name]
+  if {![string match eco_hot_* $name] || [string match *_flag* $name]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getInst]] px py
+    lappend xs $px
+    lappend ys $py
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $buffer_span} { lappend long_nets [list $span $name] }
+}
+foreach entry [lsort -real -decreasing -index 0 $long_nets] {
+  lassign $entry span name
+  set net [dict get $touched $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![llength $free_buffers]} continue
+  lassign [centre [$driver getInst]] dx dy
+  set best 0
+  set best_distance ""
+  foreach buffer $free_buffers index [lsearch -all $free_buffers *] {
+    lassign [centre $buffer] bx by
+    set distance [expr {abs($bx - $dx) + abs($by - $dy)}]
+    if {$best_distance eq "" || $distance < $best_distance} { set best $index; set best_distance $distance }
+  }
+  set buffer [lindex $free_buffers $best]
+  set free_buffers [lreplace $free_buffers $best $best]
+  set driven [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    $iterm disconnect
+    $iterm connect $driven
+    incr connections
+  }
+  join_pin $buffer A $net
+  [$buffer findITerm X] connect $driven
+  touch $driven
+  note [format "%s spans %.0f um, driven through %s" $name $span [$buffer getName]]
+}
 
 note "[llength $used] spare groups used, $connections connections, [dict size $touched] nets touched"
 

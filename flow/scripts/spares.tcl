@@ -139,7 +139,7 @@ while {[gets $centres line] >= 0} {
   set ties 0
   for {set first 0} {$first < [llength $pins]} {incr first $tie_loads} {
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$ties]
-    set net [odb::dbNet_create $block ${prefix}_tie_$ties]
+    set net [odb::dbNet_create $block ${prefix}_low_$ties]
     [$tie findITerm $tie_pin] connect $net
     foreach iterm [lrange $pins $first [expr {$first + $tie_loads - 1}]] {
       $iterm connect $net
