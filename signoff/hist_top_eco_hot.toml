@@ -18,12 +18,14 @@ extra_rules = false
 # Metal-only change on the base top
 # -----------------------------------------------------------------------------
 # The spare flops have clocked on clk since the base, so the ECO adds no sink
-# and the clock tree is kept too.
+# and the clock tree is kept too. The check holds the wires, vias and fill of
+# the layers listed: the ECO's nets are routed on Metal1 to Metal5 with their
+# vias (nine masks), so the layers held are the two top metals and their vias.
 [frozen]
 start  = "build/hist_top/final/hist_top.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "ECO 1 joins spare cells of the base to the statistics units and the register block and routes the nets whose pins changed; every base layer and the clock tree stay"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "ECO 1 joins spare cells of the base to the statistics units and the register block and routes the nets whose pins changed on Metal1 to Metal5; every base layer, the top metals and the clock tree stay"
 
 [[goal]]
 figure = "cells_added"
