@@ -555,7 +555,7 @@ report-routed-top:
 	mkdir -p $(TOP)/reports/$(STAGE)$(REPORT_SUFFIX)
 	STAGE_ODB=$(TOP)/$(STAGE)/$(if $(filter final,$(STAGE)),hist_top,$(STAGE)).odb \
 	  REPORT_DIR=$(TOP)/reports/$(STAGE)$(REPORT_SUFFIX) REPORT_STAGE=$(STAGE) \
-	  REPORT_SDC=constraints/hist_top_$(REPORT_MODE).sdc REPORT_NET_PREFIX=$(REPORT_NET_PREFIX) \
+	  REPORT_SDC=constraints/hist_top_$(REPORT_MODE).sdc REPORT_NET_PREFIX=$(REPORT_NET_PREFIX) REPORT_LIMITS_FAIL=$(REPORT_LIMITS_FAIL) \
 	  EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" \
 	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" \
 	  FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
@@ -620,8 +620,8 @@ $(ECO)/final/hist_top.def: $(ECO)/route/eco.odb
 	cp $(ECO_PNR_RESULTS)/6_final.odb $(ECO)/final/hist_top.odb
 	cp $(ECO_PNR_RESULTS)/6_final.v $(ECO)/final/hist_top.v
 	cp $(ECO_PNR_RESULTS)/6_final.gds $(ECO)/final/hist_top.gds
-	$(MAKE) --no-print-directory report-routed-top STAGE=final TOP=$(ECO) REPORT_NET_PREFIX=eco_hot_
-	$(MAKE) --no-print-directory report-routed-top STAGE=final REPORT_MODE=shift TOP=$(ECO) REPORT_NET_PREFIX=eco_hot_
+	$(MAKE) --no-print-directory report-routed-top STAGE=final TOP=$(ECO) REPORT_NET_PREFIX=eco_hot_ REPORT_LIMITS_FAIL=1
+	$(MAKE) --no-print-directory report-routed-top STAGE=final REPORT_MODE=shift TOP=$(ECO) REPORT_NET_PREFIX=eco_hot_ REPORT_LIMITS_FAIL=1
 	cp $(ECO_PNR_RESULTS)/6_final.def $@.tmp
 	mv $@.tmp $@
 
@@ -830,10 +830,11 @@ own-checks: xcheck scan-part scan-top clock-nets-part clock-nets-top flat-timing
             antenna-part antenna-top layout-faults
 
 # The own checks on the ECO'd top, with its sign-off netlist, hand-off views
-# and GDS. Its chains are the base's, since the ECO's registers are on none,
-# and the spare reach is a target of the base.
+# and GDS, after the ECO's new test has failed on the base RTL. Its chains
+# are the base's, since the ECO's registers are on none, and the spare reach
+# is a target of the base.
 .PHONY: own-checks-eco
-own-checks-eco:
+own-checks-eco: eco-bench-base
 	$(MAKE) --no-print-directory -k scan-top clock-nets-top flat-timing supply-checks antenna-top targets \
 	  TOP=$(ECO) TOP_SIGNOFF=build/signoff/hist_top_eco_hot OWN_WORK=build/eco_checks HANDOFF=build/handoff_eco_hot \
 	  SUPPLY_DIR=build/eco_checks/supply TOP_CHAINS=$(TOP)/place/scan_chains.rpt \

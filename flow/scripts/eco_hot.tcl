@@ -108,13 +108,11 @@ proc touch {net} {
 }
 
 # Input PIN of a spare (or of a base cell) to NET
-# Sinks of a net as the fanout limit counts them, antenna diodes aside
+# Sinks of a net, antenna diodes included as the flow's report counts them
 proc net_sinks {net} {
   set count 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      incr count
-    }
+    if {[$iterm isInputSignal]} { incr count }
   }
   return $count
 }
@@ -202,9 +200,29 @@ global_route -start_incremental
 # -----------------------------------------------------------------------------
 # The port B registers hold a flush write that sets a mask bit: write_enable
 # high, access_done low (an indirect write raises it with its own write) and
-# a mask bit written with data 1. The reset clear writes 0. The flag is
-# f = g & (m15 & d15 | m31 & d31) with g = we & ~done, built as a mux on
-# ~(m15 & d15), and registered on a spare flop with the unit's reset.
+# a mask bit written with data 1. The reset clear writes 0. A unit's port B
+# registers spread along its SRAM over up to 1.4 mm, and a mask register's
+# Q taken 1 mm away reached 1.7 ns of slew, so each unit takes two groups:
+# one among the mask and data registers for t = m15 & d15 | m31 & d31, sent
+# inverted through its buf_4, and one between write_enable and access_done
+# for f = we & ~done & t, registered with the unit's reset.
+proc midpoint {insts} {
+  set xs 0.0
+  set ys 0.0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  return [list [expr {$xs / [llength $insts]}] [expr {$ys / [llength $insts]}]]
+}
+
+proc driver_inst {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { error "eco_hot.tcl: [$net getName] has no driver" }
+  return [$driver getInst]
+}
+
 set flags {}
 foreach part {0 1 2 3} {
   set unit "g_stats\\\[$part\\\].u_stats"
@@ -216,9 +234,28 @@ foreach part {0 1 2 3} {
   set mask31 [base_net "$unit.write_mask\\\[31\\\]"]
   set data31 [base_net "$unit.write_data\\\[31\\\]"]
   set reset  [pin_net $enable_flop RESET_B]
-
-  set cells [take_group {*}[centre $enable_flop]]
   set prefix eco_hot_stats$part
+
+  # Mask terms among the mask and data registers
+  set cells [take_group {*}[midpoint [lmap net [list $mask15 $data15 $mask31 $data31] {driver_inst $net}]]]
+  join_pin [dict get $cells nand20] A $mask15
+  join_pin [dict get $cells nand20] B $data15
+  set even_n [output_net [dict get $cells nand20] Y ${prefix}_even_n]
+  join_pin [dict get $cells nand21] A $mask31
+  join_pin [dict get $cells nand21] B $data31
+  set odd_n [output_net [dict get $cells nand21] Y ${prefix}_odd_n]
+  join_pin [dict get $cells inv0] A $even_n
+  set even [output_net [dict get $cells inv0] Y ${prefix}_even]
+  join_pin [dict get $cells inv1] A $odd_n
+  set odd [output_net [dict get $cells inv1] Y ${prefix}_odd]
+  join_pin [dict get $cells nor20] A $even
+  join_pin [dict get $cells nor20] B $odd
+  set mask_n [output_net [dict get $cells nor20] Y ${prefix}_mask_n]
+  join_pin [dict get $cells buf0] A $mask_n
+  set mask_n_far [output_net [dict get $cells buf0] X ${prefix}_mask_n_buf]
+
+  # Flag between write_enable and access_done
+  set cells [take_group {*}[midpoint [list [driver_inst $we] [driver_inst $done]]]]
   join_pin [dict get $cells inv0] A $we
   set we_n [output_net [dict get $cells inv0] Y ${prefix}_we_n]
   join_pin [dict get $cells nor20] A $we_n
@@ -226,19 +263,9 @@ foreach part {0 1 2 3} {
   set write [output_net [dict get $cells nor20] Y ${prefix}_write]
   join_pin [dict get $cells inv1] A $write
   set write_n [output_net [dict get $cells inv1] Y ${prefix}_write_n]
-  join_pin [dict get $cells nand20] A $mask15
-  join_pin [dict get $cells nand20] B $data15
-  set even_n [output_net [dict get $cells nand20] Y ${prefix}_even_n]
-  join_pin [dict get $cells nand21] A $mask31
-  join_pin [dict get $cells nand21] B $data31
-  set odd_n [output_net [dict get $cells nand21] Y ${prefix}_odd_n]
-  join_pin [dict get $cells nor21] A $odd_n
-  join_pin [dict get $cells nor21] B $write_n
-  set odd_write [output_net [dict get $cells nor21] Y ${prefix}_odd_write]
-  join_pin [dict get $cells mux20] A0 $write
-  join_pin [dict get $cells mux20] A1 $odd_write
-  join_pin [dict get $cells mux20] S $even_n
-  set hot [output_net [dict get $cells mux20] X ${prefix}_hot]
+  join_pin [dict get $cells nor21] A $write_n
+  join_pin [dict get $cells nor21] B $mask_n_far
+  set hot [output_net [dict get $cells nor21] Y ${prefix}_hot]
   join_pin [dict get $cells dff0] D $hot
   join_pin [dict get $cells dff0] RESET_B $reset
   set flag [output_net [dict get $cells dff0] Q ${prefix}_flag]
@@ -384,6 +411,7 @@ foreach entry [lsort -real -decreasing -index 0 $long_nets] {
   set net [dict get $touched $name]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![llength $free_buffers]} continue
+  if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
   lassign [centre [$driver getInst]] dx dy
   set best 0
   set best_distance ""

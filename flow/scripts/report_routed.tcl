@@ -61,6 +61,19 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $report_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits.rpt
 
+# An ECO, which no repair follows, stops on a pin over the slew or
+# capacitance limit. The fanout here counts antenna diodes, which sign-off
+# does not, so the base's reset buffers read 9 of 8.
+if {[info exists ::env(REPORT_LIMITS_FAIL)] && $::env(REPORT_LIMITS_FAIL) eq "1"} {
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/slew_cap.rpt
+  set violations [regexp -all {VIOLATED} [exec cat $report_dir/slew_cap.rpt]]
+  if {$violations} {
+    puts "report_routed.tcl: FAIL, $violations pins over the slew or capacitance limit ($report_dir/slew_cap.rpt)"
+    exit 1
+  }
+  puts "report_routed.tcl: no pin over the slew or capacitance limit"
+}
+
 # scan_en into the flops of each clock, at that clock's shift period
 if {[string match *shift* $::env(REPORT_SDC)] && [llength [get_ports -quiet scan_en]]} {
   set stream [open $report_dir/scan_en.rpt w]
