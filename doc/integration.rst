@@ -8,7 +8,7 @@ Pieris-HIST integration notes
 Pieris-HIST is delivered as the hard block ``hist_top``, 3892.32 x
 2929.50 um, which holds four copies of the hardened partition ``hist_part``
 (935.52 x 2506.14 um, ``u_part0`` to ``u_part3`` from west to east), as
-the LEF views of run ``release_1_1_1`` give them. The sensor front end
+the LEF views of runs ``release_1_1_1`` and ``release_1_2`` give them. The sensor front end
 connects on the south edge, the depth processor, the AHB-Lite fabric, the
 clocks and the resets on the north edge, and the scan chains on the west
 and east edges beside the logic band. Signals are routed on Metal1 to
@@ -48,7 +48,8 @@ system balance their clocks to that arrival. The stand-alone SDC of each
 mode names the register clock pin nearest that mean at both corners as the
 reference of the budgets (section 9). The reference pins and their
 arrivals, midway between early and late and before the grade's derates,
-are given in the following table (run ``release_1_1_1``).
+are given in the following table (run ``release_1_1_1``; the table was not
+written again from the views of release 1.2).
 
 ========  ========================================================  ================  ================
 Clock     Reference pin                                             slow (mean)       fast (mean)
@@ -59,23 +60,22 @@ Clock     Reference pin                                             slow (mean) 
 
 The limits inside the block are 5.1 ns of insertion from the ``clk`` pin to
 any flop or SRAM, and 0.6 ns of skew, the spread of the latest arrivals at
-the ``clk`` sinks at one corner. Over all 33,164 sinks, partitions included,
-and with the grade's derates, the arrivals are given in the following table
-(flat timing of run ``release_1_1_1``). The early-to-late spread also holds
+the ``clk`` sinks at one corner. Over all 33,372 sinks, partitions and spare
+flops included, and with the grade's derates, the arrivals are given in the
+following table (flat timing of run ``release_1_2``, base top). The early-to-late spread also holds
 the derates' on-chip variation, which the slacks cover.
 
 ======  =================  ==============  ===================  ===================
 Corner  Insertion (ns)     Skew (ns)       Early to late (ns)   Partition pins (ns)
 ======  =================  ==============  ===================  ===================
-slow    2.038 to 2.844     0.502           0.806                0.802 to 0.832
-fast    0.846 to 1.255     0.286           0.409                0.358 to 0.379
+slow    2.127 to 3.006     0.558           0.878                0.978 to 1.008
+fast    0.824 to 1.352     0.409           0.529                0.403 to 0.426
 ======  =================  ==============  ===================  ===================
 
-The partitions' mean leaf arrival is 2.690 ns (slow) and 1.178 ns (fast),
-and the top's own sinks lie within 0.132 ns and 0.147 ns of it, against
-0.2 ns (run ``release_1_1_1``). The top's sinks farthest from it are the
-clock pins of ``g_stats[3]``'s SRAM at the slow corner and registers of
-``u_peak_search`` at the fast corner. The partition pins' tree gets its
+The partitions' mean leaf arrival is 2.793 ns (slow) and 1.195 ns (fast),
+and the top's own sinks lie within 0.125 ns and 0.135 ns of it, against
+0.2 ns (run ``release_1_2``). The top's sinks farthest from it are
+registers of ``u_link_fifo`` at both corners. The partition pins' tree gets its
 drives, its stages and their cells from the layout's arrivals at both
 corners; the first build of release 1.1, balanced at the slow corner
 only, missed this limit (0.203 and 0.243 ns, run ``release_1_1``).
@@ -87,8 +87,8 @@ and Metal5 only. A leaf net,
 which drives the clock pin of a register, a clock gate or an SRAM, keeps
 the default rule and any layer. A trunk net may leave Metal4 and Metal5
 for at most 4 um at each pin that it reaches. Every trunk net of both
-levels keeps the rule (942 in the partition and 169 at the top, run
-``release_1_1_1``); the longest narrowed stretch is 2.31 um, at a pin. In
+levels keeps the rule (875 in the partition and 231 at the top, run
+``release_1_2``); the longest narrowed stretch is 2.31 um, at a pin. In
 release 1.1 three stretches of the partition's trunk had the default width
 where the trunk ran along an SRAM's pin row; the partition's trunk now runs
 down the west side channel, clear of the pin rows. The rule concerns the
@@ -193,8 +193,9 @@ straps (12 on ``VDD`` and 13 on ``VSS``, vertical, 2.2 um wide) are joined
 from the top's TopMetal2.
 
 At the bench workload (``+test=workload``, typical corner, ``clk`` at
-8.695 ns) the block takes 101.01 mW, of which each partition takes 21.45 mW
-(run ``release_1_1_1``; 138.36 and 30.79 mW in release 1.0.1). The static IR drop is budgeted at 3% per rail from
+8.695 ns) the block takes 102.59 mW, of which each partition takes 21.74 mW
+(run ``release_1_2``; 101.01 and 21.45 mW in release 1.1.1). The ECO'd top
+takes the same to 0.01 mW. The static IR drop is budgeted at 3% per rail from
 the block's pins to any cell, 1.5% in the top and 1.5% in a partition.
 Sign-off feeds each level with an ideal supply over the whole of its pins on
 their highest layer, and at the top it counts only the top's own cells. The
@@ -205,10 +206,10 @@ flows through the top's straps. The drops are given in the following table.
 ================================================  ========  ========  ================
 Analysis                                          ``VDD``   ``VSS``   Run
 ================================================  ========  ========  ================
-Top, sign-off, ideal straps, top's own cells      0.074 %   0.079 %   ``release_1_1_1``
-Top, own, fed at the west and east strap ends     0.402 %   0.417 %   ``release_1_1_1``
+Top, sign-off, ideal straps, top's own cells      0.088 %   0.071 %   ``release_1_2``
+Top, own, fed at the west and east strap ends     0.411 %   0.430 %   ``release_1_2``
 Top, own, fed at the west strap ends only         1.787 %   1.723 %   ``supply_edges``
-Partition, sign-off, ideal straps                 0.064 %   0.060 %   ``release_1_1_1``
+Partition, sign-off, ideal straps                 0.064 %   0.052 %   ``release_1_2``
 ================================================  ========  ========  ================
 
 Fed at both edges, the top's worst drop lies at the centre of ``u_part1``.
@@ -249,9 +250,20 @@ Bits of ``scan_in`` and  Chains  Clock     Runs through
 [143:142]                2       ``hclk``  the AHB bridge and its synchronisers
 =======================  ======  ========  ======================================
 
+In ``shift`` the ``hclk`` flops have no hold check on ``scan_en``, because
+the clock crossing from ``clk`` to ``hclk`` is false, so the tester must keep
+it. ``scan_en`` changes at an ``hclk`` edge or after it, and at least 40 ns
+before the next. The shortest path from the ``scan_en`` pin to an ``hclk``
+flop (0.598 ns at the fast corner) reaches it 0.356 ns after the latest
+``hclk`` arrival there (0.242 ns), which covers the flops' largest
+scan-enable hold time (0.094 ns), so ``scan_en`` may change as early as
+0.26 ns before an ``hclk`` edge at the pins (run ``release_1_2``,
+``scripts/scan_en_hclk.tcl``).
+
 The 144 chains hold 33,173 flops, and the longest holds 240, so a shift of
 240 cycles loads every chain. A partition's 32 chains hold 7,433 flops, the
-longest 233 (run ``release_1_1_1``). The chains of partitions 0 and 1 and
+longest 233 (runs ``release_1_1_1`` and ``release_1_2``; the spare flops
+are on no chain). The chains of partitions 0 and 1 and
 the inputs of the top's own chains are on the west edge, and the chains of
 partitions 2 and 3 and the outputs of the top's own chains on the east edge.
 
@@ -402,15 +414,47 @@ therefore leave out the 8.0 ns bounds on its clock crossings and on the
 assertion of ``rst_n`` (section 4), and time the ``rst_n`` arc as a
 recovery check at ``clk``.
 
-10 Open items
+10 Spare cells and the ECO'd block
+==================================
+
+Both levels carry 136.1 um2 groups of spare cells in their base layers
+(Pieris-HIST specification, section 12): 45 groups in each partition and
+28 in the top (run ``release_1_2``). Their inputs are tied low, their
+outputs are open, and each spare flop is a sink of ``clk`` held in reset.
+They are named ``spare_gNN_KIND_I``, and a metal-only change of the chip's
+copy of the block may use them. The spare flops are not scan flops.
+
+Release 1.2 is delivered as two builds of the top, given in the following
+table. The partition is the same in both.
+
+=====================  ==========================  ======================================
+Build                  Views                       Function
+=====================  ==========================  ======================================
+Base                   ``build/handoff``           the specification without ECO 1
+ECO 1                  ``build/handoff_eco_hot``   IRQ_STATUS and IRQ_ENABLE bit 4 (hot
+                                                   pixel), Pieris-HIST interface
+                                                   specification, section 5
+=====================  ==========================  ======================================
+
+The ECO'd top has the base's cells in the base's places, so its base
+layers, pins, outline and clock tree are those of the base, and its GDS
+differs in Metal1 to Metal5 and Via1 to Via4. Both folders hold the same
+kinds of view (section 9), each written from its own final layout. The
+ECO's six registers are on no scan chain, and the tester can neither load
+nor read them. Test patterns of the ECO'd block must therefore mask the
+captures of ``irq_level`` and ``hs_rdata[4]``, whose next state they feed,
+and the new logic is not covered by scan.
+
+11 Open items
 =============
 
-Both levels pass the sign-off command with its release decks (run
-``release_1_1_1``), and the kit's extra rules passed on the top of release
-1.1 (run ``extra_deck``, and again on that release's GDS in run
-``release_1_1b``); they were not run on the GDS of release 1.1.1. The
-project's own checks pass; the partition's cell area misses its recovery
-target. The block is delivered without metal fill. The kit's
+The partition, the base top and the ECO'd top pass the sign-off command
+with its release decks (run ``release_1_2``). The kit's extra rules passed
+on both tops of release 1.2, with two minimum-area markers at the pins of
+``u_part3`` inside its black box, and their run on the partition was
+killed for lack of memory on a shared host (run ``extra_deck``, section
+Release 1.2). The project's own checks pass; the partition's cell area
+misses its recovery target. The block is delivered without metal fill. The kit's
 density rules, run on the GDS as delivered, leave twelve rules unmet at
 each level, every one a minimum, and every maximum is met (run
 ``full_deck`` has the density table per layer, measured on the GDS of

@@ -1517,19 +1517,24 @@ sets a hot bit (section 4.3). Writing 1 clears it, and the set wins over a
 clear in the same cycle, as for bits 0 to 3. IRQ_ENABLE bit 4 enables it
 into ``irq``, and IRQ_ENABLE reads back bits 4:0. Both reset to 0.
 
-Each statistics unit registers a hot write beside its SRAM, from the port B
-registers that already hold the write: ``write_enable`` high, the unit's
-``access_done`` low (an indirect write raises it in the same cycle as its
-own write) and a mask bit written with data 1 (a flush writes 1 to both
-mask bits, and the reset clear writes 0). The flag is built from one spare
-group next to the unit's port B registers and is buffered by the group's
-buf_4. The four flags run to the register block in the centre column and
-are ORed there into the set of bit 4, so the bit is set two ``clk``
-cycles after the flush write is registered. The gap cannot end that soon,
-because its sweep reads all 8,192 histogram words first. A pixel that stays
-hot sets the bit again in every accepted subframe of its band, since the
-flush writes its mask bit whenever the count is at or above HOT_LIMIT. The register block's part uses three spare
-groups: bit 4 of IRQ_STATUS and IRQ_ENABLE, a term of ``irq_level``'s next
+Each statistics unit registers a hot write from the port B registers that
+already hold the write: ``write_enable`` high, the unit's ``access_done``
+low (an indirect write raises it in the same cycle as its own write) and a
+mask bit written with data 1 (a flush writes 1 to both mask bits, and the
+reset clear writes 0). A unit's port B registers spread along its SRAM over
+up to 1.4 mm, so each unit takes two spare groups. One, among the mask and
+data registers, forms the mask term and sends it inverted through its
+buf_4. The other, between ``write_enable`` and ``access_done``, qualifies it
+and registers the flag, which its buf_4 drives to the register block in
+the centre column. There the four flags are ORed into the set of bit 4, so
+the bit is set two ``clk`` cycles after the flush write is registered. The
+gap cannot end that soon, because its sweep reads all 8,192 histogram words
+first. A pixel that stays hot sets the bit again in every accepted subframe
+of its band, since the flush writes its mask bit whenever the count is at
+or above HOT_LIMIT.
+
+The register block's part uses three spare groups: bit 4 of IRQ_STATUS and
+IRQ_ENABLE, a term of ``irq_level``'s next
 state, and bit 4 of the read data ahead of ``hs_rdata``. The base reads 0
 in bit 4 at both addresses, so the read term is ORed in while an access
 completes. The decodes it needs (the completion, the IRQ_STATUS and
@@ -1537,9 +1542,13 @@ IRQ_ENABLE read selects and writes) are found by their function in the
 base netlist, since their names depend on synthesis. Two base pins change
 their net: the D inputs of ``irq_level`` and of ``hs_rdata[4]``, which now
 take the old next state ORed with the new term. The six flops of the ECO
-take the reset of the register next to them, the flags that of their
-unit's ``write_enable``.
+take the reset net of the register next to them (the flags that of their
+unit's ``write_enable``), or the copy of it nearest with a pin to spare.
+ECO 1 uses 11 of the top's 28 groups.
 
-The longest new path runs from a flag register at S0 to IRQ_STATUS bit 4,
-about 1.2 mm, in one ``clk`` period of 8.695 ns. No register of the ECO is
-on a scan chain, and the ECO adds no clock sink.
+The new paths from the flag registers to IRQ_STATUS bit 4 run up to about
+1.2 mm in one ``clk`` period of 8.695 ns. Base nets are taken from the copy
+of their buffer tree nearest the spare with a pin to spare under the fanout
+limit, and the three longest new nets of the register block are driven
+through free buf_4 cells. No register of the ECO is on a scan chain, and
+the ECO adds no clock sink.

@@ -64,6 +64,14 @@ clock_plan         hist_part  t13, GDS, clock check  +0.417     0         +0.088
 clock_plan         hist_part  t16, GDS, clock check  +0.442     0         +0.101    3,377      0      (not read)
 release_1_1_1      hist_part  clean clone, release   +0.442     0         +0.101    3,377      0      870,837
 release_1_1_1      hist_top   clean clone, release   +0.550     0         +0.093    80         0      387,353
+spares (13)        hist_part  s2, GDS                +0.500     0         +0.070    -          -      872,463
+spares             hist_top   s3, GDS                +0.526     0         +0.097    -          -      385,135
+spares             hist_part  s5, GDS                +0.484     0         +0.089    -          -      872,030
+eco_hot (14)       hist_top   e6, GDS, part sign-off +0.574     0         +0.097    -          -      (same)
+release_1_2        hist_part  clean clone, release   +0.494     0         +0.077    2,662      0      872,030
+release_1_2        hist_top   clean clone, release   +0.576     0         +0.087    94         0      388,138
+release_1_2        ECO 1      first ECO, sign-off    (slew)     -         -         -          -      (same)
+release_1_2        ECO 1      second ECO, release    +0.576     0         +0.087    -          0      388,138
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the
@@ -92,3 +100,8 @@ sign-off's clock check of the partition alone (skew 0.282 ns).
 placement at 8 threads; flow figures, and sign-off's clock check of the
 partition alone (skew 0.260, 0.313 and 0.415 ns for t3, t12 and t13). t16
 is the flow as committed.
+(13) Spare groups and shared ties (record spares), from the release 1.1.1
+placement in copies of its build folder; flow figures, partition area from
+the final DEF.
+(14) ECO 1 on a trial base (record eco_hot); flow figures of the ECO'd top,
+and sign-off's equiv, rtl, gatesim, parasitics and frozen checks.
