@@ -730,7 +730,11 @@ given in the following table.
    * - M3
      - The kit's extra DRC rules did not run on release 1.1.1.
      - Minor
-     - Run on the release 1.2 GDS of both levels and on the ECO'd top.
+     - Run on the release 1.2 GDS of both levels and on the ECO'd top,
+       beside other runs on the host. Both tops pass, each with two M3.d
+       markers at the pins of ``u_part3`` inside its black box. The
+       partition's first run was killed for lack of memory on the shared
+       host, and its second run passed.
      - Run extra_deck
    * - M4
      - The partition's spares cannot be used if an ECO may change only the

@@ -450,10 +450,9 @@ and the new logic is not covered by scan.
 
 The partition, the base top and the ECO'd top pass the sign-off command
 with its release decks (run ``release_1_2``). The kit's extra rules passed
-on both tops of release 1.2, with two minimum-area markers at the pins of
-``u_part3`` inside its black box, and their run on the partition was
-killed for lack of memory on a shared host (run ``extra_deck``, section
-Release 1.2). The project's own checks pass; the partition's cell area
+on the partition and on both tops of release 1.2, the tops with two
+minimum-area markers at the pins of ``u_part3`` inside its black box (run
+``extra_deck``, section Release 1.2). The project's own checks pass; the partition's cell area
 misses its recovery target. The block is delivered without metal fill. The kit's
 density rules, run on the GDS as delivered, leave twelve rules unmet at
 each level, every one a minimum, and every maximum is met (run

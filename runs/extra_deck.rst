@@ -67,3 +67,38 @@ sign-off command; which of the two made the difference was not tried. The
 partition's extra rules were clean before (run full_deck). The ``tool:``
 row of the extra deck leaves ``signoff/pending``; the density rules stay
 listed for the chip's fill.
+
+Release 1.2
+===========
+
+The extra rules ran again on the GDS of release 1.2 (run release_1_2):
+the partition, the base top and the ECO'd top, each with its own
+configuration (``signoff/hist_part_extra_deck.toml``,
+``signoff/hist_top_extra_deck.toml``,
+``signoff/hist_top_eco_hot_extra_deck.toml``) and the same command as
+above. They did not have the host to themselves. The three started between
+10:06 and 10:29 UTC beside the release build's sign-off of the ECO'd top,
+its own checks and, from 10:52 to 11:29, the three release bar runs; the
+load average stood near 40 on the 15 cores.
+
+========================  ===============  =========  =======================================
+GDS                       Time (UTC)       Peak       End
+========================  ===============  =========  =======================================
+hist_part                 10:06 to 11:30   5.9 GB     killed by the kernel for lack of memory
+                                                      (the host was full), no verdict
+hist_top (base)           10:29 to 11:47   3.6 GB     PASS, 3 of 3 items
+hist_top (ECO 1)          10:29 to 11:47   3.6 GB     PASS, 3 of 3 items
+hist_part, again          11:36 to 12:36   5.9 GB     PASS, 3 of 3 items, 0 markers
+========================  ===============  =========  =======================================
+
+The partition's second run started at 11:36, once the release bars had
+ended; its extra rules took 45 minutes with 0 errors, at 4.9 GB.
+
+Both tops' extra rules end with "Number of DRC errors for maximum rule set:
+2". Both markers are of M3.d (minimum Metal3 area, 0.144 um2), at
+(3481.0, 2532.0) and (3521.3, 2532.0) um, inside ``u_part3``'s outline
+0.3 to 0.9 um below its north edge, where the top's wires end on two of its
+pins. The partition is a black box in these runs, so the pin metal that
+the stubs join is not in the layout checked, and sign-off's drc check
+passes them. The markers were not checked on a merged layout. Release 1.1
+had none.

@@ -23,62 +23,89 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-**Release 1.1.1: both levels pass the sign-off command** (`SIGNOFF PASS
-hist_part: 29 passed`, `SIGNOFF PASS hist_top: 30 passed`, run
-`release_1_1_1`, built by `make signoff` from a clean clone of commit
-1e0fdca), and both pass the release bars (`signoff run --release`).
-Sign-off covers the `func` and `shift` modes at the slow, typical and fast
-corners with the automotive grade. Release 1.1.1 meets every exit
-criterion again: every clock net above the leaf level keeps the wide rule
-at both levels (0 of 942 and 0 of 169 exceptions), since the partition's
-clock trunk now runs down a designed corridor in the west side channel and
-feeds the channels' subtrees from a tap (specification, section 7.1; run
-`clock_plan`). `scan_en` is bounded into the `hclk` flops by the 40 ns
-shift clock rather than by the functional crossing bound, and the flow
-stops on a negative slack in either mode (design review, section 7).
+**Release 1.2: the partition, the base top and the top with ECO 1 pass the
+sign-off command** (`SIGNOFF PASS hist_part: 29 passed`, `SIGNOFF PASS
+hist_top: 30 passed`, `SIGNOFF PASS hist_top_eco_hot: 31 passed`, run
+`release_1_2`, built by `make signoff` from a clean clone of commit 07b61e9,
+with the sign-off configurations and the ECO stage of commits afcf5bc and
+80a1cc4, section Release 1.2). Sign-off covers the `func` and `shift` modes
+at the slow, typical and fast corners with the automotive grade. Release
+1.2 builds two blocks from one base:
 
-The project's own checks pass: scan shift, the reset X check, flat timing
-under the grade (with the top's sinks within 0.132 ns (slow) and 0.147 ns
-(fast) of the partitions' mean leaf arrival, against 0.2 ns), the
-hand-off folder against sign-off, the views against flat timing, supply
-reach and edge-fed IR drop, the clock nets, targets and the stricter
-antenna deck. The partition's cell area (870,837 um2) still misses the
-target of 790,000 um2, after five attempts in earlier releases; this
-release made no new attempt. It and the twelve density rules left to the
-chip's fill are listed in `signoff/pending`. The kit's extra DRC rules
-passed on the top of release 1.1 (run `extra_deck`) and were not run again
-on this layout. The table below compares the targets with the measured
-results; each figure names the run in `runs/` that produced it.
-
-| Target | Limit | hist_part | hist_top | Run |
+| Build | Function | Layout | Sign-off configuration | Hand-off views |
 |---|---|---|---|---|
-| Clock `clk` | 8.695 ns (115 MHz) | met | met | release_1_1_1 |
-| Setup slack, slow corner, sign-off | >= 0 | +0.442 ns | +0.550 ns (func), +3.984 ns (shift) | release_1_1_1 |
-| Hold slack, fast corner, sign-off | >= 0 | +0.101 ns | +0.093 ns | release_1_1_1 |
-| Hand-off folder timed alone against sign-off | 10 ps | within 1.8 ps | within 1.9 ps | release_1_1_1 |
-| Graded views against flat timing, optimistic | 10 ps | none over 10 ps, latencies equal | none over 10 ps, latencies equal | release_1_1_1 |
-| Flow against sign-off, binding slack | about 25 ps | 0 ps | 1 ps (func and shift) | release_1_1_1 |
-| Reset recovery / removal, sign-off | >= 0 | +1.753 / +0.493 ns | +5.163 / +0.366 ns | release_1_1_1 |
-| Cells, synthesis and final layout (fill aside) | estimate 18,000 (partition), 14,000 own (top); sign-off ceiling 36,000 and 28,000 at 1.5 x | 38,362 and 48,995 | 12,232 and 23,264 | release_1_1_1 |
-| Cell area, fill and SRAMs aside | 790,000 um2 (partition) | **870,837 um2 (missed)** | 387,353 um2 | release_1_1_1 |
-| Utilization, core less SRAMs | 50 % within 1 point | 50.9 % | - | release_1_1_1 |
-| Die area | 2,345,000 / 11,450,000 um2 | 2,344,544 um2 (935.52 x 2506.14 um) | 11,402,551 um2 (3892.32 x 2929.50 um) | release_1_1_1 |
-| Channels between partitions | 30 um | - | 29.76 um | release_1_1_1 |
-| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | release_1_1_1 |
-| Updates per cycle (bench) | 16 | 16 | 16 | release_1_1_1 |
-| Pin-to-histogram latency (bench) | 9 cycles | 9 | 9 | release_1_1_1 |
-| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.726 / 0.261 ns | - | release_1_1_1 |
-| Partition clock pins, spread | 0.1 ns | - | 0.029 ns (slow), 0.020 ns (fast) | release_1_1_1 |
-| Block insertion / skew (latest arrivals), all `clk` sinks, graded | 5.1 / 0.6 ns | - | 2.844 / 0.502 ns (slow), 1.255 / 0.286 ns (fast) | release_1_1_1 |
-| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.132 ns (slow), 0.147 ns (fast) | release_1_1_1 |
-| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 942 (longest narrow stretch 2.31 um at a pin) | 0 of 169 (2.31 um) | release_1_1_1, clock_plan |
-| Static IR drop per rail, sign-off (ideal supply on the pins) | 1.5 % per level, 3 % summed | 0.064 % | 0.074 %; 0.139 % summed (VDD) | release_1_1_1 |
-| Static IR drop, top fed at the strap ends only (own analysis) | 1.5 % | - | 0.402 % (VDD), 0.417 % (VSS) | release_1_1_1 |
-| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.45 mW | 101.01 mW (block) | release_1_1_1 |
-| DRC (main deck), LVS, antennas (and the stricter antenna deck) | clean | clean | clean | release_1_1_1 |
-| DRC, the kit's extra rules | clean | clean (release 1.0) | clean (release 1.1; not run on this layout) | extra_deck |
-| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | release_1_1_1 |
-| Mutants, all and control | 85 %, 70 % | 100 %, 90 % | 86.7 %, 100 % | release_1_1_1 |
+| Base | the specification (IRQ_STATUS bits 3:0) | `build/hist_top/final` | `signoff/hist_top.toml` | `build/handoff` |
+| ECO 1 | base plus IRQ_STATUS and IRQ_ENABLE bit 4, hot pixel | `build/hist_top_eco_hot/final` | `signoff/hist_top_eco_hot.toml` | `build/handoff_eco_hot` |
+
+Both levels carry spare cells in their base layers (specification, section
+12): 45 groups in the partition and 28 in the top, paid for in the
+partition by shared tie cells. ECO 1 (specification, section 13.1) is a
+metal-only change of the routed base top: its RTL, bench, model and case
+patches are in `eco/`, its layout stage is `flow/scripts/eco_hot.tcl`, and
+its sign-off configuration holds the base's cells, places, pins, outline,
+clock tree and top metals (0 cells added, removed, moved or resized).
+
+The project's own checks of both tops pass: scan shift, the reset X check,
+flat timing under the grade (the top's sinks within 0.125 ns (slow) and
+0.135 ns (fast) of the partitions' mean leaf arrival, against 0.2 ns), the
+clock nets, supply reach and edge-fed IR drop, the targets (spare reach and
+area included) and the stricter antenna deck, and for the base also the
+hand-off folder and the views against sign-off. The ECO's new test fails on
+the base RTL, as it must. The partition's cell area (872,030 um2) still
+misses the target of 790,000 um2, after five attempts in earlier releases;
+this release made no new attempt. It and the twelve density rules left to
+the chip's fill are listed in `signoff/pending`. The kit's extra DRC rules
+ran on the GDS of all three layouts (run `extra_deck`). The table below
+compares the targets with the measured results; each figure names the run in
+`runs/` that produced it.
+
+| Target | Limit | hist_part | hist_top (base) | hist_top (ECO 1) | Run |
+|---|---|---|---|---|---|
+| Clock `clk` | 8.695 ns (115 MHz) | met | met | met | release_1_2 |
+| Setup slack, slow corner, sign-off | >= 0 | +0.494 ns | +0.576 ns (func), +3.107 ns (shift) | +0.576 ns (func), +2.928 ns (shift) | release_1_2 |
+| Hold slack, fast corner, sign-off | >= 0 | +0.077 ns | +0.087 ns | +0.087 ns | release_1_2 |
+| Spare reach, farthest function cell from a complete group | 200 um | 178.8 um | 184.4 um | (not judged, section 12.3) | release_1_2 |
+| Spare area, of the level's cell area | 1 % | 0.70 % (6,124 um2) | 0.98 % (3,810 um2) | same cells | release_1_2 |
+| Utilization, core less SRAMs | 50 % within 1 point | 51.0 % | - | - | release_1_2 |
+| Cell area, fill and SRAMs aside | 790,000 um2 (partition) | **872,030 um2 (missed)** | 388,138 um2 | same cells | release_1_2 |
+| ECO: cells added, removed, moved, resized | 0 | - | - | 0, 0, 0, 0 | release_1_2 |
+| ECO: nets routed again, masks changed | as few as the change needs | - | - | 140 nets, 9 masks (Metal1 to Metal5, Via1 to Via4) | release_1_2 |
+| Die area | 2,345,000 / 11,450,000 um2 | 2,344,544 um2 | 11,402,551 um2 | same outline | release_1_2 |
+| Channels between partitions | 30 um | - | 29.76 um | 29.76 um | release_1_2 |
+| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | 16 own, 240 (the ECO's 6 registers on none) | release_1_2 |
+| Flow against sign-off, binding slack | about 25 ps | 10 ps | 1 ps | 1 ps | release_1_2 |
+| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.673 / 0.294 ns | - | - | release_1_2 |
+| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.125 ns (slow), 0.135 ns (fast) | 0.125 ns (slow), 0.135 ns (fast) | release_1_2 |
+| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 875 (longest narrow stretch 2.31 um at a pin) | 0 of 231 (2.31 um) | 0 of 231 (2.31 um) | release_1_2 |
+| Static IR drop per rail, sign-off | 1.5 % per level, 3 % summed | 0.064 % | 0.088 % | 0.088 % | release_1_2 |
+| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.74 mW | 102.59 mW (block) | 102.59 mW (block) | release_1_2 |
+| DRC (main deck), LVS, antennas | clean | clean | clean | clean | release_1_2 |
+| DRC, the kit's extra rules | clean | pass (second run; the first was killed for lack of memory) | pass (2 M3.d markers at two of `u_part3`'s pins, inside its black box) | pass (the same 2 markers) | extra_deck |
+| Updates per cycle / latency (bench) | 16 / 9 cycles | 16 / 9 | 16 / 9 | 16 / 9 | release_1_2 |
+| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | release_1_2 |
+| Mutants, all and control | 85 %, 70 % | 100 %, 90 % | 86.7 %, 100 % | 86.7 %, 100 % | release_1_2 |
+
+### Release 1.2
+
+Release 1.2 is the block as built by `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone of commit 07b61e9 (run
+`release_1_2`), which wrote its figures to `runs/signoff.csv`. Its first
+ECO stage failed sign-off's slew check, so the clone took the ECO stage of
+commit 80a1cc4 and the sign-off configurations of commit afcf5bc, and the
+ECO, its hand-off views and its sign-off ran again on the same base; the
+commits differ from 07b61e9 in those files alone. The release adds:
+
+- spare cell groups at both levels, placed by a cover of the function
+  cells, with shared ties paying for them (run `spares`);
+- ECO 1, the hot-pixel interrupt, as a metal-only stage on the routed top
+  with its own sign-off (run `eco_hot`);
+- a final report that fails on a clock sink without a clock arrival, at
+  both levels and on the ECO'd top (design review, M1);
+- the review of both plans (design review, section 9).
+
+The build, the comparison with release 1.1.1 and the open items are
+recorded in `runs/release_1_2.rst`. Releases 1.1.1 and 1.1 stay buildable
+from their commits (1e0fdca and 96419bd).
 
 ### Release 1.1.1
 
@@ -191,7 +218,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the bin unit's bench (`make unit-bin`, which must also fail on a
 mutated copy of the unit), the reference model's tests, the sign-off command's lock, design,
-bench, coverage and mutant checks at both levels, the partition's flow through placement with the
+bench, coverage and mutant checks at both levels, the ECO's bench on the patched RTL
+(`make eco-bench`), the partition's flow through placement with the
 floorplan and scan check, the equivalence check of that netlist against the
 RTL, and the early sign-off of both levels. `make model` runs the Murphi
 models of the bank path (Debian package `rumur`), `make bench` runs every
@@ -199,8 +227,11 @@ bench test, and `make own-checks` runs the project's own sign-off scripts on
 the routed layouts. `make density` measures the kit's density rules on both
 GDS as delivered; it fails with the twelve rules that the chip's fill must
 meet (`signoff/pending`). `make signoff` rebuilds both levels from a clean build
-folder to GDS, writes the hand-off views (`make handoff`), runs the sign-off
-command on each level and then the own checks; it takes about two hours.
+folder to GDS, builds ECO 1 on the routed top (`make final-eco`), writes the
+hand-off views of the base and of the ECO'd top (`make handoff`, `make
+handoff-eco`), runs the sign-off command on the partition, the base top and
+the ECO'd top, and then the own checks of the base (`make own-checks`) and
+of the ECO'd top (`make own-checks-eco`); it takes about three hours.
 
 ## Tools
 
@@ -209,7 +240,7 @@ block's sign-off; its synthesis, router, simulator and equivalence check,
 whose versions and roles are listed in `tools/README.rst`; OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), OpenSTA, Verilator 5, Icarus Verilog,
 KLayout, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Python 3 with pytest,
-`jq`, and, for `make model`, Rumur.
+`jq`, `patch`, NumPy, and, for `make model`, Rumur.
 
 ## Layout of the repository
 
@@ -217,6 +248,7 @@ KLayout, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), Python 3 with pytest,
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` wrappers and package, `part/` the partition, `top/` the top |
 | `tb/` | self-checking top-level testbench |
+| `eco/` | patches of ECO 1 (RTL, bench, model, cases), applied by `make eco-src` to a copy in `build/eco/src` |
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/` | model tests, generated cases, unit benches, reset X check |
 | `constraints/` | SDC by level and mode, grade derates, clock routing rule |
