@@ -696,7 +696,7 @@ of each are given in the following table.
 Rows M1 to M3 are findings on release 1.1.1. Rows M4 to M23 come from a
 review of the spare plan (specification section 12) and the ECO 1 plan
 (section 13.1), made from the specification and the interface
-specification alone by a reviewer who had no part in either plan. The
+specification alone, apart from the work that produced the plans. The
 review ran while the first trial builds of the plans were made, and its
 fixes went into the release build. The findings and what became of each are
 given in the following table.

@@ -17,9 +17,9 @@ Bench
 =====
 
 The new test ``+test=hot_irq`` and the patches of the bench, the model and
-one case are in ``eco/``. The test was written from the change request by
-an engineer who did not write the RTL patch, and ``scripts/eco_bench.sh``
-runs it on a patched copy. On the base RTL it fails, as it must::
+one case are in ``eco/``. The test was written from the change request,
+apart from the RTL patch, and ``scripts/eco_bench.sh`` runs it on a
+patched copy. On the base RTL it fails, as it must::
 
     test=hot_irq       FAIL    3.2 s  BENCH FAIL test=hot_irq cycle=34389 time=299043190: band 4,
     partition 1 odd column at HOT_LIMIT: IRQ_STATUS bit 4 (hot) is 0, expected 1 (IRQ_STATUS 00000001)
