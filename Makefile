@@ -685,7 +685,7 @@ bench:
 
 # Reference model against its hand-worked cases, and the committed cases
 # against their generator
-test: unit-bin
+test: unit-bin unit-gap-end
 	python3 -m pytest -q tests/test_model.py
 	python3 model/gen_cases.py --check
 
@@ -703,6 +703,13 @@ unit-bin:
 	! tests/unit/run_bin_unit.sh 1 build/unit/hist_bin_unit_fold.sv > build/unit/bin_unit_fold.log 2>&1
 	grep -q "^FAIL" build/unit/bin_unit_fold.log
 	@echo "unit-bin: the bench passes on the design and fails on the folded copy"
+
+# Slots sampled at the gap end and the next edge, with the shape, bin width,
+# region column and masks that change there, checked at the partition's
+# ports
+.PHONY: unit-gap-end
+unit-gap-end:
+	tests/unit/run_part_gap_end.sh
 
 # Sign-off groups that need only the sources, one output folder each
 .PHONY: ci ci-design-part ci-design-top

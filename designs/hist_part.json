@@ -66,7 +66,8 @@
       "+test=link",
       "+test=regs",
       "+test=resets",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=gap_end"
     ],
     "instance": "dut.u_part0"
   },

@@ -77,7 +77,8 @@
       "+test=link",
       "+test=regs",
       "+test=resets",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=gap_end"
     ]
   },
   "spec": "doc/spec.rst",

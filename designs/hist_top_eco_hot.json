@@ -78,6 +78,7 @@
       "+test=regs",
       "+test=resets",
       "+test=model_cases",
+      "+test=gap_end",
       "+test=hot_irq"
     ]
   },

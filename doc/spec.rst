@@ -203,9 +203,9 @@ Slot filter         The copy of section 2.2. Gives accept, the row in band,
                     ``subframe_band`` and the subframe end.
 Mask and count      Current and next mask sets (128 bits each) and a 15-bit
                     saturating count per pixel of the band.
-Region alignment    Shifts the lanes so that aligned lane j is lane
-                    ``cfg_roi_col`` + j, the times before the lane input
-                    registers and the valid lanes after the masks.
+Region alignment    Shifts the registered lanes so that aligned lane j is
+                    lane ``cfg_roi_col`` + j, the valid lanes after the
+                    masks.
 Slot selection      Gives each of the 8 slots of each bank its fixed aligned
                     lane and the window of its macropixel.
 Bin unit            Difference, range check, bin, bank and address of each
@@ -235,11 +235,11 @@ following table, each with the work done in the cycle before it.
 =====  ===============================  ========================================
 Edge   Register                         Work in the cycle before
 =====  ===============================  ========================================
-n      Lane input, times aligned to     Region alignment of the times from the
-       the region                       pins
+n      Lane input                       Pins to registers
 n+1    Slot registers (valid, time,     Slot filter, masks, count increment,
-       window) of each bank slot,       region alignment of the valid lanes,
-       pixel counts                     slot selection, window read
+       window) of each bank slot,       region alignment of the times and the
+       pixel counts                     valid lanes, slot selection, window
+                                        read
 n+2    Slot events (valid, address,     Difference, range check, bin, bank and
        half) for each bank slot         address
 n+3    Word updates of each bank        Same-word merge, increments, order
@@ -249,6 +249,13 @@ n+4    Staging entries                  Match, allocate, drop count
 An event is in its histogram once it is in staging, so the pin-to-histogram
 latency is 4 cycles. The bound is 9 cycles, the edge at which the sweep
 takes its first word (section 2.3).
+
+A slot sampled at the gap-end edge e uses the configuration applied at e
+in every stage. The region alignment and the slot selection take
+``cfg_shape_w``, ``cfg_shape_h`` and ``cfg_roi_col`` from the pins in the
+cycle after e. The bin units (n+1 to n+2) register the bin width and the
+height from the pins, and the merge (n+2 to n+3) reads the height from a
+register of its bank, so both hold the new values from edge e+1 on.
 
 3.3 Macropixel shapes and region of interest
 --------------------------------------------

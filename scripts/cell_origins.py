@@ -70,7 +70,7 @@ UNITS = [
     ("u_sweep_port", "sweep port"), ("u_drop_counters", "drop counters"),
     ("u_flush", "count flush"), ("u_issue_ctrl", "issue control"),
 ]
-CONFIG_PREFIXES = ("bin_width[", "roi_col[", "shape_h[", "shape_w[")
+CONFIG_PREFIXES = ("shape_h_q[",)
 
 
 class Fault(Exception):

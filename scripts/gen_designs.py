@@ -34,7 +34,7 @@ bench = sorted(os.path.relpath(name, ROOT) for name in glob.glob(os.path.join(RO
 
 RUNS = ["+test=workload", "+test=shapes", "+test=directed", "+test=staging",
         "+test=protocol", "+test=link", "+test=regs", "+test=resets",
-        "+test=model_cases"]
+        "+test=model_cases", "+test=gap_end"]
 
 CLOCKS = [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
           {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}]

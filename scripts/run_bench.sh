@@ -9,7 +9,7 @@ build=build/tb
 period=8.695
 # Every run at full length: the sign-off set in designs/hist_top.json is shorter. The second
 # resets run, at another hclk phase, starts every flop and memory of the RTL from random values.
-runs=${RUNS:-"test=workload test=shapes test=directed,long test=staging test=protocol test=link test=regs test=resets test=resets,seed=3,verilator+rand+reset+2,verilator+seed+7 test=model_cases"}
+runs=${RUNS:-"test=workload test=shapes test=directed,long test=staging test=protocol test=link test=regs test=resets test=resets,seed=3,verilator+rand+reset+2,verilator+seed+7 test=model_cases test=gap_end"}
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # RTL in package-first order

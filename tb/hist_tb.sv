@@ -195,6 +195,7 @@ module hist_tb;
       "directed":    test_directed();
       "staging":     test_staging();
       "protocol":    test_protocol();
+      "gap_end":     test_gap_end();
       "link":        test_link();
       "regs":        test_regs();
       "resets":      test_resets();

@@ -696,6 +696,69 @@ task automatic test_protocol();
 endtask
 
 // ============================================================================
+// gap_end: slots from the gap-end edge on, with a new CONFIG applied there
+// ============================================================================
+// Each round changes H and the bin width at one gap end, while the front end
+// presents a slot in every cycle through that gap.
+task automatic test_gap_end();
+  int          n;
+  bit          seen_busy;
+  bit          busy;
+  int          band;
+  logic [31:0] config_next [2];
+
+  config_next[0] = 32'h0000_1002;
+  config_next[1] = 32'h0000_200A;
+  fe_junk = 1'b1;
+  start_run();
+  random_targets();
+  reg_write(A_PEAK_THRESHOLD, 32'd1);
+  first_subframe(3);
+
+  band = 4;
+  for (int round = 0; round < 2; round++) begin
+    reg_write(A_CONFIG, config_next[round]);
+    clk_tick();
+    for (int s = 0; s < 20; s++) begin
+      slot_traffic(band, s % 4, 60, 30, 0, 1'b0, 0);
+      fe_slot(band * 4 + s % 4, s == 19);
+    end
+
+    // the next band in every cycle through the gap
+    n         = 0;
+    seen_busy = 1'b0;
+    forever begin
+      slot_traffic(band + 1, n % 4, 60, 30, 0, 1'b0, 0);
+      pix_row_valid <= 1'b1;
+      pix_row       <= (band + 1) * 4 + n % 4;
+      pix_sf_end    <= (n < 50) ? $urandom % 2 : 1'b0;
+      pix_valid     <= s_valid;
+      pix_time      <= s_time;
+      @(posedge clk);
+      busy = pix_busy;
+      #(DRIVE_NS);
+      n++;
+      if (busy)
+        seen_busy = 1'b1;
+      if (seen_busy && !busy)
+        break;
+      if (n > GAP_LIMIT)
+        fail("gap did not end under overrun");
+    end
+    for (int s = 0; s < 10; s++) begin
+      slot_traffic(band + 1, s % 4, 60, 30, 0, 1'b0, 0);
+      fe_slot((band + 1) * 4 + s % 4, s == 9);
+    end
+    fe_wait_gap(GAP_LIMIT);
+    check_drained("gap end");
+    check_counters("gap end");
+    check_perf("gap end");
+    band = band + 2;
+  end
+  fe_junk = 1'b0;
+endtask
+
+// ============================================================================
 // link: random stalls and a link that accepts nothing for a long time
 // ============================================================================
 task automatic test_link();

@@ -23,8 +23,10 @@ module hist_bin_unit
   // Configuration copy
   // --------------------------------------------------------------------------
 
-  // Each unit keeps its own copy of the static bin width and height, so
-  // that their selects have a small fan-out.
+  // Each unit registers the applied bin width and height from the ports, so
+  // that their selects have a small fan-out. The slot sampled at the gap-end
+  // edge e reaches this stage after edge e+1, when the copy already holds
+  // the new values.
   logic [1:0] width_code;
   logic [1:0] height_code;
 

@@ -11,7 +11,7 @@ module hist_lane_input
   input  logic [4:0]                pix_row,
   input  logic                      pix_sf_end,
   input  logic [LANES-1:0]          pix_valid,
-  input  time_t                     region_time [LANES],
+  input  time_t                     pin_time    [LANES],
 
   output logic                      slot_valid,
   output logic [4:0]                slot_row,
@@ -42,7 +42,7 @@ module hist_lane_input
     if (pix_row_valid) begin
       slot_row   <= pix_row;
       lane_valid <= pix_valid;
-      lane_time  <= region_time;
+      lane_time  <= pin_time;
     end
   end
 

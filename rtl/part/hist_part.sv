@@ -63,35 +63,20 @@ module hist_part
   // Applied configuration
   // --------------------------------------------------------------------------
 
-  // The configuration is registered once to keep its wires from the top off
-  // the bin path. It changes only at a gap end, where the front end has not
-  // yet seen pix_busy fall, so no slot sees the one-cycle delay. Each bank
-  // and each group of the region shifter has its own copy, which keeps the
-  // fan-out of these static flops low.
-  localparam int ROI_GROUPS = 16;
-
-  logic [1:0] shape_w   [BANKS];
-  logic [1:0] shape_h   [BANKS];
-  logic [1:0] bin_width [BANKS];
-  logic [4:0] roi_col   [ROI_GROUPS];
+  // cfg_* change at the gap-end edge e and apply to the slot sampled at e,
+  // which is in the slot stage in the cycle after e. The region shift and
+  // the slot selection therefore take cfg_* from the pins. From the bin
+  // units on, one register loaded at e+1 or later is early enough. The
+  // sweep shares the merge's copy, as the configuration holds through a gap.
+  logic [1:0] shape_h_q [BANKS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        shape_w[bank]   <= 2'd2;
-        shape_h[bank]   <= 2'd2;
-        bin_width[bank] <= 2'd0;
-      end
-      for (int group = 0; group < ROI_GROUPS; group++)
-        roi_col[group] <= 5'd0;
+      for (int bank = 0; bank < BANKS; bank++)
+        shape_h_q[bank] <= 2'd2;
     end else begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        shape_w[bank]   <= cfg_shape_w;
-        shape_h[bank]   <= cfg_shape_h;
-        bin_width[bank] <= cfg_bin_width;
-      end
-      for (int group = 0; group < ROI_GROUPS; group++)
-        roi_col[group] <= cfg_roi_col;
+      for (int bank = 0; bank < BANKS; bank++)
+        shape_h_q[bank] <= cfg_shape_h;
     end
   end
 
@@ -99,29 +84,20 @@ module hist_part
   // Lane input registers (edge n)
   // --------------------------------------------------------------------------
 
-  // Times are shifted to the region of interest on their way from the pins,
-  // where the input budget leaves room, so the slot stage only selects.
-  // Validity is shifted after the masks, which are kept by pixel.
+  // The lanes are registered as they arrive. Times and validity are shifted
+  // to the region of interest in the slot stage, with the region column of
+  // the slot's own cycle.
   time_t            pin_time    [LANES];
-  time_t            region_time [LANES];
   logic             slot_valid;
   logic [4:0]       slot_row;
   logic             slot_end;
   logic [LANES-1:0] lane_valid;
   time_t            lane_time   [LANES];
+  time_t            aligned_time [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pin_time
     assign pin_time[lane] = pix_time[lane*TIME_BITS +: TIME_BITS];
   end
-
-  hist_roi_align #(
-    .WIDTH  (TIME_BITS),
-    .GROUPS (ROI_GROUPS)
-  ) u_time_align (
-    .roi_col   (roi_col),
-    .lane_data (pin_time),
-    .aligned   (region_time)
-  );
 
   hist_lane_input u_lane_input (
     .clk           (clk),
@@ -130,7 +106,7 @@ module hist_part
     .pix_row       (pix_row),
     .pix_sf_end    (pix_sf_end),
     .pix_valid     (pix_valid),
-    .region_time   (region_time),
+    .pin_time      (pin_time),
     .slot_valid    (slot_valid),
     .slot_row      (slot_row),
     .slot_end      (slot_end),
@@ -201,11 +177,14 @@ module hist_part
   );
 
   // --------------------------------------------------------------------------
-  // Region alignment of the valid lanes (n to n+1)
+  // Region alignment of the lanes (n to n+1)
   // --------------------------------------------------------------------------
   logic             unmasked_lane [LANES];
   logic             aligned_lane  [LANES];
   logic [LANES-1:0] aligned_valid;
+  logic [4:0]       roi_col       [1];
+
+  assign roi_col[0] = cfg_roi_col;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_valid_lane
     assign unmasked_lane[lane] = unmasked[lane];
@@ -213,8 +192,17 @@ module hist_part
   end
 
   hist_roi_align #(
+    .WIDTH  (TIME_BITS),
+    .GROUPS (1)
+  ) u_time_align (
+    .roi_col   (roi_col),
+    .lane_data (lane_time),
+    .aligned   (aligned_time)
+  );
+
+  hist_roi_align #(
     .WIDTH  (1),
-    .GROUPS (ROI_GROUPS)
+    .GROUPS (1)
   ) u_valid_align (
     .roi_col   (roi_col),
     .lane_data (unmasked_lane),
@@ -268,7 +256,7 @@ module hist_part
   hist_sweep_port u_sweep_port (
     .clk           (clk),
     .rst_n         (rst_n),
-    .shape_h       (shape_h[0]),
+    .shape_h       (shape_h_q[0]),
     .pk_req        (pk_req),
     .pk_mp         (pk_mp),
     .pk_word       (pk_word),
@@ -315,13 +303,13 @@ module hist_part
     ) u_slot_select (
       .clk           (clk),
       .rst_n         (rst_n),
-      .shape_w       (shape_w[bank]),
-      .shape_h       (shape_h[bank]),
+      .shape_w       (cfg_shape_w),
+      .shape_h       (cfg_shape_h),
       .accept        (accept),
       .stage_valid   (slot_valid),
       .row_in_band   (slot_row[1:0]),
       .aligned_valid (aligned_valid),
-      .aligned_time  (lane_time),
+      .aligned_time  (aligned_time),
       .band_windows  (band_windows),
       .slot_valid    (slot_taken),
       .slot_time     (slot_time),
@@ -335,8 +323,8 @@ module hist_part
       ) u_bin_unit (
         .clk        (clk),
         .rst_n      (rst_n),
-        .shape_h    (shape_h[bank]),
-        .bin_width  (bin_width[bank]),
+        .shape_h    (cfg_shape_h),
+        .bin_width  (cfg_bin_width),
         .valid      (slot_taken[slot]),
         .event_time (slot_time[slot]),
         .window     (slot_window[slot]),
@@ -344,7 +332,7 @@ module hist_part
         .slot_event (slot_events[slot])
       );
 
-      assign event_mp[slot] = location_macropixel(shape_h[bank], 2'(bank), slot_events[slot].addr[8:7]);
+      assign event_mp[slot] = location_macropixel(shape_h_q[bank], 2'(bank), slot_events[slot].addr[8:7]);
     end
 
     // Merge (edge n+3)

@@ -59,48 +59,31 @@ module hist_slot_select
   // Shape
   // --------------------------------------------------------------------------
 
-  // The shape is static through a subframe, so its decodes are kept in flops:
-  // the height for the windows, and for each slot one flop per lane
-  // it can take. The wide multiplexers then see their selects straight from
-  // flops, with a small fan-out each.
+  // The shape at the ports applies to the slot in this stage, the slot
+  // sampled at the gap-end edge included, so its decodes are combinational:
+  // the height for the windows, and for each slot one select per lane it can
+  // take.
   logic [1:0] w_log;
   logic [1:0] h_log;
   logic       tall;
   logic       middle;
 
-  assign w_log = shape_log2(shape_w);
-  assign h_log = shape_log2(shape_h);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tall   <= 1'b1;
-      middle <= 1'b0;
-    end else begin
-      tall   <= h_log == 2'd2;
-      middle <= h_log == 2'd1;
-    end
-  end
+  assign w_log  = shape_log2(shape_w);
+  assign h_log  = shape_log2(shape_h);
+  assign tall   = h_log == 2'd2;
+  assign middle = h_log == 2'd1;
 
   logic [LANES-1:0] pick [BANK_SLOTS];
 
   for (genvar slot = 0; slot < BANK_SLOTS; slot++) begin : g_pick_slot
     for (genvar lane = 0; lane < LANES; lane++) begin : g_pick_lane
       if (lane_candidate(slot, lane)) begin : g_candidate
-        logic shape_hit;
-
         always_comb begin
-          shape_hit = 1'b0;
+          pick[slot][lane] = 1'b0;
           for (int h = 0; h < 3; h++)
             for (int w = 0; w < 3; w++)
               if (slot_lane(slot, w, h) == lane)
-                shape_hit = shape_hit || (h_log == 2'(h) && w_log == 2'(w));
-        end
-
-        always_ff @(posedge clk or negedge rst_n) begin
-          if (!rst_n)
-            pick[slot][lane] <= 1'b0;
-          else
-            pick[slot][lane] <= shape_hit;
+                pick[slot][lane] = pick[slot][lane] || (h_log == 2'(h) && w_log == 2'(w));
         end
       end else begin : g_other
         assign pick[slot][lane] = 1'b0;
