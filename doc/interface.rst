@@ -95,7 +95,7 @@ Port           Dir  Width  Clock           Budget      Notes
 -------------
 
 Every partition port is on ``clk``. The partition has two parameters,
-``STAGE_ENTRIES`` (8, legal 4 to 16) and ``SCAN_CHAINS`` (32), and the top
+``STAGE_ENTRIES`` (4, legal 4 to 16) and ``SCAN_CHAINS`` (32), and the top
 instantiates it without overriding them. Its clock, reset and test ports
 are given in the following table.
 
@@ -208,9 +208,9 @@ e onwards              falls at e       filtered normally
 
 The front end samples ``pix_busy`` high at its edge sf+2. After a
 ``pix_sf_end`` slot it presents no slot until it has seen ``pix_busy`` rise
-and then fall, so its next slot is sampled at edge e+2 at the earliest. The
-length of a gap is not fixed (about 8,220 cycles unstalled, estimate) and
-grows while the depth link is held off.
+and then fall, so its next slot is sampled at edge e+2 at the earliest. An
+unstalled gap ends at e = sf + 8,219. A gap grows while the depth link is
+held off.
 
 3 Depth link
 ============
@@ -222,8 +222,9 @@ A record moves at each rising edge of ``clk`` at which ``dl_valid`` and
 ``dl_ready`` are both high. Once ``dl_valid`` is high, it stays high and
 ``dl_data`` stays unchanged until the record moves. ``dl_ready`` may be
 high while ``dl_valid`` is low and may be held low for any time. Records are
-offered only in the gaps of accepted subframes, in the order of the
-Pieris-HIST specification, section 4.5, at most 96 in one gap. No record is
+written only in the gaps of accepted subframes, and up to 16 of them may
+still be offered after the gap ends. They come in the order of the
+Pieris-HIST specification, section 4.5, at most 96 from one gap. No record is
 ever dropped. While the FIFO of 16 records is full the sweep waits, and the
 gap and ``pix_busy`` last longer. ``dl_valid`` is low during reset and
 CLEAR, and ``rst_n`` clears it asynchronously.
@@ -295,18 +296,45 @@ Address outside the register map       OKAY, reads 0, write       0
 ``clk``-domain register while the      ERROR                      1
 synchronised ``clk_ready`` is 0 (from
 the third cycle after ``hresetn``)
-``clk``-domain register while          OKAY, or ERROR if          about 5
-``clk_ready`` is 1                     ``clk_ready`` falls        (estimate)
-                                       before the acknowledge
+``clk``-domain register while          OKAY, or ERROR if          7 at most
+``clk_ready`` is 1                     ``clk_ready`` falls        (WIN_DATA
+                                       before the acknowledge     8,
+                                                                  STAT_DATA
+                                                                  38)
 =====================================  =========================  =========
 
 An ERROR holds ``hreadyout`` low with ``hresp`` 1 for one cycle, then
 ``hreadyout`` high with ``hresp`` 1. A ``clk``-domain transfer holds
-``hreadyout`` low while the handshake runs. The number of wait states
-depends on the phase of the two clocks and is not fixed. A transfer that
-follows another ``clk``-domain transfer closely first waits for the previous
-acknowledge to be seen low, and WIN_DATA and STAT_DATA can take longer
-(section 8). Transfers are served one at a time in bus order.
+``hreadyout`` low while the handshake runs, so its wait states depend on the
+phase of the two clocks. Transfers are served one at a time in bus order.
+
+The worst case is a transfer whose address phase is sampled at edge P+1,
+where P is the ``hclk`` edge at which the previous ``clk``-domain transfer
+ended and lowered the request. Each synchroniser is passed at the third
+edge of its receiving clock at the latest. The steps are given in the
+following table.
+
+=============================================  ==========================
+Step                                           Worst ``hclk`` edge
+=============================================  ==========================
+Request low through the ``clk`` synchroniser,  P+4 (26.1 ns + 60.0 ns)
+acknowledge falls, and the acknowledge low
+through the ``hclk`` synchroniser raises the
+request
+Request through the ``clk`` synchroniser,      P+8 (P+4 + 26.1 ns +
+access and acknowledge register, and the       8.7 ns + 60.0 ns)
+acknowledge through the ``hclk`` synchroniser
+raises ``hreadyout``
+=============================================  ==========================
+
+``hreadyout`` is low from P+1 to P+8, which gives at most 7 wait states. A
+first transfer, which finds the acknowledge already low, takes at most 5.
+WIN_DATA waits at most one more ``clk`` cycle behind a rebalance write, and
+adds at most 1. A STAT_DATA access that meets the count flush and mask load
+of its statistics SRAM waits for them (69 ``clk`` cycles from edge sf+1),
+and a read takes 3 cycles more, so it adds at most 72 ``clk`` periods
+(626.0 ns). At the worst phase of the two clocks, which every crossing of
+one transfer shares, that is at most 31 more wait states, 38 in all.
 
 4.2 Handshake
 -------------
@@ -451,8 +479,10 @@ every statistics word at 0.
 
 The IRQ_STATUS bits are set as follows. SF_DONE is set at the end of the
 gap of an accepted subframe. PROTOCOL and OVERRUN are set with each protocol
-error and each overrun slot. DROP is set, at the latest by the end of its
-gap, when staging dropped an event in an accepted subframe. Writing 1 to a
+error and each overrun slot. For a slot sampled at edge n, PROTOCOL,
+OVERRUN and the PROTOCOL_ERRORS and OVERRUNS counts change at edge n+2.
+DROP is set in the gap of an accepted subframe, as the sweep reads the drop
+count of each macropixel that dropped an event. Writing 1 to a
 bit clears it. ``irq`` is the OR over the bits of IRQ_STATUS AND
 IRQ_ENABLE, registered on ``clk`` and passed through the ``hclk``
 synchroniser, so it follows within one ``clk`` cycle and three ``hclk``
@@ -486,6 +516,9 @@ or leave it disabled.
 6 Partition interfaces
 ======================
 
+From the assertion of ``rst_n`` to the end of CLEAR, ``pix_issue``,
+``pk_rvalid`` and ``st_cnt_valid`` are low.
+
 6.1 Frame and configuration
 ---------------------------
 
@@ -507,11 +540,12 @@ it shows the new value a cycle later.
 ---------
 
 A request sampled at edge q (``pk_req`` high, with ``pk_mp`` and
-``pk_word``) gives ``pk_rvalid`` high for the cycle after edge q+7, with
+``pk_word``) gives ``pk_rvalid`` high for the cycle after edge q+8, with
 ``pk_rdata`` holding the sum and clear of that word. Requests may come on
 consecutive edges, and results keep their order and latency. When
 ``pk_word`` was 0, ``pk_window`` holds window[``subframe_band``][m] and
-``pk_drops`` the drop count of m, and that counter is cleared. The top
+``pk_drops`` the drop count of m, and that counter is cleared. For other
+words ``pk_window`` and ``pk_drops`` are undefined. The top
 makes requests only in the gap. The first is sampled at sf+9 by partition 0,
 and partition p takes its 2,048 requests after partition p-1.
 
@@ -560,13 +594,16 @@ alone                                OKAY at once, BRIDGE reading 0.
                                      BRIDGE reads 1, which is 2 to 3
                                      ``hclk`` cycles after CLEAR ends.
 First transfer after ``hresetn``     ID and unmapped addresses get OKAY at
-alone                                once. BRIDGE reads 0 in the first two
-                                     ``hclk`` cycles after the release,
-                                     because the ``clk_ready`` synchroniser
-                                     restarts at 0. A ``clk``-domain
-                                     transfer in those cycles waits for the
-                                     synchroniser's two edges and is then
-                                     served normally.
+alone                                once. A BRIDGE read whose address
+                                     phase is sampled at the first or
+                                     second ``hclk`` edge at which
+                                     ``hresetn`` is high reads 0, and from
+                                     the third edge it reads 1, because the
+                                     ``clk_ready`` synchroniser restarts at
+                                     0. A ``clk``-domain transfer sampled
+                                     at those two edges waits for the
+                                     synchroniser and is then served
+                                     normally.
 First transfer after both resets     As after ``rst_n`` alone.
 ===================================  =======================================
 
@@ -605,7 +642,7 @@ entry for the word                   at 65,535 per half. The entry is
                                      invalidated and the word left at 0.
 A sweep read and an update of the    Cannot meet. The last update is written
 subframe in the bank pipeline        at sf+10, the first sweep read is at
-                                     sf+12.
+                                     sf+13.
 Software and rebalance writes to     The rebalance write goes first and the
 windows in one cycle                 software write a cycle later. The
                                      software value stands on a common
@@ -630,6 +667,12 @@ set                                  while the flush, which alone sets hot
 STAT_DATA write and the mask load    Cannot meet. A write before the load
 of the same band                     is used for the next subframe, a write
                                      after it when that band is next loaded.
+HOT_LIMIT or SAT_LIMIT written       Each beat compares with the old or the
+during the flush or the mask load    new value.
+PEAK_THRESHOLD or LEAD written       Each bin is compared with the old or
+during the sweep                     the new threshold, and each rebalance
+                                     uses the old or the new LEAD, so one
+                                     macropixel can see both.
 CONFIG written during a subframe or  Staged and applied at the next gap end
 a gap                                or CLEAR end, the last value written
                                      winning. A write that lands on the

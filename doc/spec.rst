@@ -150,9 +150,9 @@ e             Gap end, at which ``pix_busy`` falls, ``pix_open`` rises,
               CONFIG is applied and the new masks take over
 ============  =========================================================
 
-An unstalled gap lasts about 8,220 cycles (71.5 us, estimate), set by the
-8,192 sweep words and the pipeline behind them. A full link FIFO stalls the
-sweep and lengthens the gap (section 4.7). At edge e the top also sets
+An unstalled gap ends at e = sf + 8,219 (71.5 us), set by the 8,192 sweep
+words and the pipeline behind them. A full link FIFO stalls the sweep and
+lengthens the gap (section 4.7). At edge e the top also sets
 SF_DONE, takes the PERF_UPDATES and PERF_SLOTS snapshots and, after band 7,
 counts the frame, in each case only if the subframe was accepted.
 
@@ -422,7 +422,7 @@ The result of word 0 carries the macropixel's window and drop count, and
 that drop counter is cleared.
 
 The last update of a subframe is sent by edge sf+5 and written at sf+10.
-The first sweep request, sampled at sf+9, is read at sf+12, so the sweep
+The first sweep request, sampled at sf+9, is read at sf+13, so the sweep
 sees every update without forwarding from the acquisition. The sweep reads
 every bank word exactly once, so staging is empty when it ends. The port
 timing is given in the Pieris-HIST interface specification, section 6.
