@@ -1076,9 +1076,8 @@ Hold uncertainty            0.05 ns
 ===============
 
 The self-checking top-level testbench is written from this specification
-and the Pieris-HIST interface specification by an engineer other than the
-RTL's author, and checks against the reference model. Its runs are given in
-the following table.
+and the Pieris-HIST interface specification, apart from the RTL, and checks
+against the reference model. Its runs are given in the following table.
 
 =====================  ====================================================
 Run                    What it covers
@@ -1113,6 +1112,10 @@ Run                    What it covers
 ``+test=model_cases``  A case written by the reference model
                        (window_ends); with ``+long`` every case, each of
                        whose checks a shorter run also makes
+``+test=gap_end``      Slots in every cycle through two gaps, at whose
+                       ends CONFIG changes the height and the bin width,
+                       so that the slots sampled at e and e+1 open the
+                       next band
 =====================  ====================================================
 
 The workload run prints two figures, whose goals are given in the following
@@ -1174,6 +1177,16 @@ in that record. A check marked (1) was added to the bench after run
        (``make bench``) all nine cases.
      - pass
      - release_1_0
+   * - Configuration and masks applied at the gap end to the slots sampled
+       at e and later (section 3.2)
+     - ``+test=gap_end`` changes the height and the bin width at two gap
+       ends with slots in every cycle. ``make unit-gap-end`` changes the
+       shape, the bin width, the region column and the masks at e, with
+       slots at e and e+1, and checks ``pix_issue``, the sweep and the
+       flush at the partition's ports. Both fail on the RTL before commit
+       a4e50f2.
+     - pass
+     - release_1_3
    * - Merge and staging, drop order and drop counts (sections 3.6 and 3.7)
      - ``+test=staging`` checks full staging, the drop counts of every bank
        and macropixel and the DROP interrupt. ``+test=workload`` drops
