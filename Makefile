@@ -685,7 +685,7 @@ bench:
 
 # Reference model against its hand-worked cases, and the committed cases
 # against their generator
-test: unit-bin unit-gap-end
+test: unit-bin unit-bank unit-gap-end
 	python3 -m pytest -q tests/test_model.py
 	python3 model/gen_cases.py --check
 
@@ -702,7 +702,27 @@ unit-bin:
 	! cmp -s rtl/part/hist_bin_unit.sv build/unit/hist_bin_unit_fold.sv
 	! tests/unit/run_bin_unit.sh 1 build/unit/hist_bin_unit_fold.sv > build/unit/bin_unit_fold.log 2>&1
 	grep -q "^FAIL" build/unit/bin_unit_fold.log
-	@echo "unit-bin: the bench passes on the design and fails on the folded copy"
+	sed "s/      default: in_range = !diff\[12\];/      default: in_range = 1'b1;/" \
+	  rtl/part/hist_bin_unit.sv > build/unit/hist_bin_unit_wide.sv
+	! cmp -s rtl/part/hist_bin_unit.sv build/unit/hist_bin_unit_wide.sv
+	! tests/unit/run_bin_unit.sh 1 build/unit/hist_bin_unit_wide.sv > build/unit/bin_unit_wide.log 2>&1
+	grep -q "^FAIL" build/unit/bin_unit_wide.log
+	@echo "unit-bin: the bench passes on the design and fails on the folded and widened copies"
+
+# The bank path (merge, staging, bank) under random traffic against its own
+# model at the design's four staging entries; then the same bench on a copy
+# whose staging drops bit 3 of the low increment that it sends (a mutant
+# that the top's bench leaves), which it must fail.
+.PHONY: unit-bank
+unit-bank:
+	tests/unit/run_bank_path.sh 4 1
+	mkdir -p build/unit
+	sed "s/op_inc_lo <= \(sweep\|head\)_cnt_lo;/op_inc_lo <= \1_cnt_lo \& 8'hf7;/" \
+	  rtl/part/hist_staging.sv > build/unit/hist_staging_bit3.sv
+	test $$(diff rtl/part/hist_staging.sv build/unit/hist_staging_bit3.sv | grep -c '^>') -eq 2
+	! tests/unit/run_bank_path.sh 4 1 build/unit/hist_staging_bit3.sv > build/unit/bank_path_bit3.log 2>&1
+	grep -q "FAIL: [0-9]* errors" build/unit/bank_path_bit3.log
+	@echo "unit-bank: the bench passes on the design and fails on the copy without bit 3"
 
 # Slots sampled at the gap end and the next edge, with the shape, bin width,
 # region column and masks that change there, checked at the partition's

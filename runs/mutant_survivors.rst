@@ -77,3 +77,34 @@ written; they stay in the draws as survivors. The reasons are these:
 A reset shorter than one clock edge, or one applied with the clock
 stopped, would show 96 and 28; the interface specification rules both out,
 and the bench does not drive them.
+
+Release 1.3
+===========
+
+The RTL of commit a4e50f2 gives new draws (run release_1_3). The partition
+reads 96.7 % of all mutants and 90 % of the control draw, the base top
+93.3 % and 100 %. The mutants that survive are given in the following
+table, with what catches each one outside sign-off's bench.
+
+======  =====  =========================================================  ===============================
+Level   No.    Change                                                     Outcome
+======  =====  =========================================================  ===============================
+part    32     bank 2 staging: bit 3 of ``op_inc_lo`` stuck at 0          caught by ``make unit-bank``
+part    92     bank 3 slot 7 bin unit: ``!diff[12]`` stuck at 1 at        caught by ``make unit-bin``
+               bin width code 3
+top     9      ``u_part0`` bank 1 slot 2 bin unit: ``!diff[12]`` stuck   caught by ``make unit-bin``
+               at 1 at bin width code 2
+part    98     bank 2: ``read_valid`` without its reset                    survives: no input reaches it
+top     28     AHB bridge: second stage of the ``clk_ready``               survives: no input reaches it
+               synchronizer without its reset
+======  =====  =========================================================  ===============================
+
+Mutant 32 needs an increment of 8 or more in one staging op, which the
+bench's short sign-off runs never send. The bank path bench
+(``tests/unit/bank_path_tb.sv``) does, and ``make unit-bank``, now part of
+``make test``, runs it on the design and on a copy of staging with bit 3
+of the low increment cleared, where it finds 8,243 errors. Mutant 92 takes
+times before the window as in range at width code 3;
+``make unit-bin`` now also runs its bench on that change and fails with
+253,798 errors, as it fails on mutant 9, the change it was written for.
+Mutants 98 and 28 are those of the table above (96 and 28).
