@@ -756,8 +756,8 @@ wrapper modules.
 6.1 Block
 ---------
 
-The die is a rectangle of 3892.32 x 2929.50 um (LEF view of run
-``release_1_0_1``). Its regions, from the south edge to the north edge,
+The die is a rectangle of 3892.32 x 2925.72 um (LEF view of run
+``release_1_3``). Its regions, from the south edge to the north edge,
 are given in the following table.
 
 =============  =========  ==================================================
@@ -802,7 +802,7 @@ East       ``scan_in`` and ``scan_out`` bits [127:64] (partitions 2 and 3)
 6.2 Partition
 -------------
 
-Each partition is 935.52 x 2506.14 um (LEF view of run ``release_1_0_1``,
+Each partition is 935.52 x 2502.36 um (LEF view of run ``release_1_3``,
 section 9.1). The front region at its south holds
 the lane registers in column order along the edge, then the mask and count
 arrays, the bin units, the merge and the staging. Above it the four SRAMs
@@ -946,7 +946,11 @@ four staging entries. Planned at 44%, the first outline was 935.52 x
 2562.84 um, and the routed partition held 48.4% (run signoff_first). Planned
 at 50% of the grown area, the floorplan script sets 935.52 x 2506.14 um
 (2,344,544 um2, under the goal of 2,345,000 um2), and the routed partition
-holds 50.2% (runs outline_50 and closure). The SRAM stack with its halos and channels takes about 1.11 mm of
+holds 50.2% (runs outline_50 and closure). From the smaller synthesis of
+release 1.3 the script sets 935.52 x 2502.36 um (2,341,008 um2), and the
+routed partition holds 51.2% (run ``release_1_3``), above its band,
+because its cell area (873,938 um2) exceeds the area goal of 790,000 um2.
+The SRAM stack with its halos and channels takes about 1.11 mm of
 the height, and the front region the rest.
 
 9.2 Die
@@ -954,8 +958,8 @@ the height, and the front region the rest.
 
 The width is 30 um of margin on each side, four partitions of 935.52 um
 and three channels of 29.76 um, 3892.32 um. The height is the top band
-(22.7 um), the partitions (2506.14 um), the logic band (153.4 um) and the
-SRAM row with its halos (239.8 um), 2929.5 um, which gives 11,402,550 um2
+(22.7 um), the partitions (2502.36 um), the logic band (153.4 um) and the
+SRAM row with its halos (239.8 um), 2925.72 um, which gives 11,387,838 um2
 against the goal of 11,450,000 um2. Two SRAMs at each
 end take 2 x 685.49 um, which leaves 1120 um for the centre column.
 
@@ -1183,8 +1187,7 @@ in that record. A check marked (1) was added to the bench after run
        ends with slots in every cycle. ``make unit-gap-end`` changes the
        shape, the bin width, the region column and the masks at e, with
        slots at e and e+1, and checks ``pix_issue``, the sweep and the
-       flush at the partition's ports. Both fail on the RTL before commit
-       a4e50f2.
+       flush at the partition's ports.
      - pass
      - release_1_3
    * - Merge and staging, drop order and drop counts (sections 3.6 and 3.7)
@@ -1564,7 +1567,7 @@ their net: the D inputs of ``irq_level`` and of ``hs_rdata[4]``, which now
 take the old next state ORed with the new term. The six flops of the ECO
 take the reset net of the register next to them (the flags that of their
 unit's ``write_enable``), or the copy of it nearest with a pin to spare.
-ECO 1 uses 11 of the top's 28 groups.
+ECO 1 uses 11 of the top's 29 groups (run ``release_1_3``).
 
 The new paths from the flag registers to IRQ_STATUS bit 4 run up to about
 1.2 mm in one ``clk`` period of 8.695 ns. Base nets are taken from the copy

@@ -102,3 +102,23 @@ pins. The partition is a black box in these runs, so the pin metal that
 the stubs join is not in the layout checked, and sign-off's drc check
 passes them. The markers were not checked on a merged layout. Release 1.1
 had none.
+
+Release 1.3
+===========
+
+The extra rules ran on the GDS of release 1.3 (run release_1_3) with the
+same configurations and command, beside the release build's sign-off and
+own checks and, for the ECO'd top, beside the release bars. The results
+are given in the following table.
+
+========================  ===============  =======================================
+GDS                       Time (UTC)       End
+========================  ===============  =======================================
+hist_part                 22:53 to 23:52   PASS, 3 of 3 items, 0 markers
+hist_top (base)           23:26 to 00:21   PASS, 3 of 3 items, 0 markers
+hist_top (ECO 1)          00:02 to 01:16   PASS, 3 of 3 items, 0 markers
+========================  ===============  =======================================
+
+Each run ends with "Number of DRC errors for maximum rule set: 0". The two
+M3.d markers that release 1.2 showed at ``u_part3``'s pins are gone with
+the new layout of the top; the merged layout was not checked.

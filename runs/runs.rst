@@ -72,6 +72,11 @@ release_1_2        hist_part  clean clone, release   +0.494     0         +0.077
 release_1_2        hist_top   clean clone, release   +0.576     0         +0.087    94         0      388,138
 release_1_2        ECO 1      first ECO, sign-off    (slew)     -         -         -          -      (same)
 release_1_2        ECO 1      second ECO, release    +0.576     0         +0.087    -          0      388,138
+gap_end            hist_part  bench, synthesis       -          -         -         -          -      -
+trial_tap (15)     hist_part  clock tree             -          -         -         -          -      -
+release_1_3        hist_part  clean clone, sign-off  +0.249     0         +0.092    4,069      0      873,938
+release_1_3        hist_top   clean clone, sign-off  +0.557     0         +0.097    135        0      405,772
+release_1_3        ECO 1      ECO, sign-off          +0.557     0         +0.097    -          0      405,772
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the
@@ -105,3 +110,6 @@ placement in copies of its build folder; flow figures, partition area from
 the final DEF.
 (14) ECO 1 on a trial base (record eco_hot); flow figures of the ECO'd top,
 and sign-off's equiv, rtl, gatesim, parasitics and frozen checks.
+(15) The partition with the trunk's tap bias at 0.30 ns in place of 0.13,
+from the sources in a copy of the release's clone, stopped after the clock
+tree, which chose the same tap cell (record release_1_3, Misses).

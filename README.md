@@ -23,14 +23,14 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-**Release 1.2: the partition, the base top and the top with ECO 1 pass the
+**Release 1.3: the partition, the base top and the top with ECO 1 pass the
 sign-off command** (`SIGNOFF PASS hist_part: 29 passed`, `SIGNOFF PASS
 hist_top: 30 passed`, `SIGNOFF PASS hist_top_eco_hot: 31 passed`, run
-`release_1_2`, built by `make signoff` from a clean clone of commit 07b61e9,
-with the sign-off configurations and the ECO stage of commits afcf5bc and
-80a1cc4, section Release 1.2). Sign-off covers the `func` and `shift` modes
-at the slow, typical and fast corners with the automotive grade. Release
-1.2 builds two blocks from one base:
+`release_1_3`, built by `make signoff` from a clean clone of commit
+a4e50f2, section Release 1.3), and the release bars pass for all three
+(30, 31 and 32 passed). Sign-off covers the `func` and `shift`
+modes at the slow, typical and fast corners with the automotive grade.
+Release 1.3 builds two blocks from one base:
 
 | Build | Function | Layout | Sign-off configuration | Hand-off views |
 |---|---|---|---|---|
@@ -38,52 +38,80 @@ at the slow, typical and fast corners with the automotive grade. Release
 | ECO 1 | base plus IRQ_STATUS and IRQ_ENABLE bit 4, hot pixel | `build/hist_top_eco_hot/final` | `signoff/hist_top_eco_hot.toml` | `build/handoff_eco_hot` |
 
 Both levels carry spare cells in their base layers (specification, section
-12): 45 groups in the partition and 28 in the top, paid for in the
+12): 44 groups in the partition and 29 in the top, paid for in the
 partition by shared tie cells. ECO 1 (specification, section 13.1) is a
 metal-only change of the routed base top: its RTL, bench, model and case
 patches are in `eco/`, its layout stage is `flow/scripts/eco_hot.tcl`, and
 its sign-off configuration holds the base's cells, places, pins, outline,
 clock tree and top metals (0 cells added, removed, moved or resized).
 
-The project's own checks of both tops pass: scan shift, the reset X check,
-flat timing under the grade (the top's sinks within 0.125 ns (slow) and
-0.135 ns (fast) of the partitions' mean leaf arrival, against 0.2 ns), the
-clock nets, supply reach and edge-fed IR drop, the targets (spare reach and
-area included) and the stricter antenna deck, and for the base also the
-hand-off folder and the views against sign-off. The ECO's new test fails on
-the base RTL, as it must. The partition's cell area (872,030 um2) still
-misses the target of 790,000 um2, after five attempts in earlier releases;
-this release made no new attempt. It and the twelve density rules left to
-the chip's fill are listed in `signoff/pending`. The kit's extra DRC rules
-ran on the GDS of all three layouts (run `extra_deck`). The table below
-compares the targets with the measured results; each figure names the run in
-`runs/` that produced it.
+The project's own checks pass in scan shift, the reset X check, flat timing
+under the grade (the top's sinks within 0.080 ns (slow) and 0.149 ns (fast)
+of the partitions' mean leaf arrival, against 0.2 ns), the clock nets,
+supply reach and edge-fed IR drop and the stricter antenna deck, and for
+the base also the hand-off folder and the views against sign-off. The
+ECO's new test fails on the base RTL, as it must. Four targets are missed
+and listed in `signoff/pending`: the partition's cell area (873,938 um2
+against 790,000 um2, with no new attempt since release 1.1), and three
+that release 1.2 met, each by a small margin: the partition's clock skew
+(0.316 ns against 0.3 ns), its utilisation (51.2 % against 51.0 % at most)
+and the top's spare reach (one repeater of `pix_busy` in the middle
+channel, 308.8 um from a complete group, against 200 um). The twelve
+density rules are left to the chip's fill. The table below compares the
+targets with the measured results; each figure names the run in `runs/`
+that produced it.
 
 | Target | Limit | hist_part | hist_top (base) | hist_top (ECO 1) | Run |
 |---|---|---|---|---|---|
-| Clock `clk` | 8.695 ns (115 MHz) | met | met | met | release_1_2 |
-| Setup slack, slow corner, sign-off | >= 0 | +0.494 ns | +0.576 ns (func), +3.107 ns (shift) | +0.576 ns (func), +2.928 ns (shift) | release_1_2 |
-| Hold slack, fast corner, sign-off | >= 0 | +0.077 ns | +0.087 ns | +0.087 ns | release_1_2 |
-| Spare reach, farthest function cell from a complete group | 200 um | 178.8 um | 184.4 um | (not judged, section 12.3) | release_1_2 |
-| Spare area, of the level's cell area | 1 % | 0.70 % (6,124 um2) | 0.98 % (3,810 um2) | same cells | release_1_2 |
-| Utilization, core less SRAMs | 50 % within 1 point | 51.0 % | - | - | release_1_2 |
-| Cell area, fill and SRAMs aside | 790,000 um2 (partition) | **872,030 um2 (missed)** | 388,138 um2 | same cells | release_1_2 |
-| ECO: cells added, removed, moved, resized | 0 | - | - | 0, 0, 0, 0 | release_1_2 |
-| ECO: nets routed again, masks changed | as few as the change needs | - | - | 140 nets, 9 masks (Metal1 to Metal5, Via1 to Via4) | release_1_2 |
-| Die area | 2,345,000 / 11,450,000 um2 | 2,344,544 um2 | 11,402,551 um2 | same outline | release_1_2 |
-| Channels between partitions | 30 um | - | 29.76 um | 29.76 um | release_1_2 |
-| Scan chains, longest | 300 flops | 32, 233 | 16 own, 240 | 16 own, 240 (the ECO's 6 registers on none) | release_1_2 |
-| Flow against sign-off, binding slack | about 25 ps | 10 ps | 1 ps | 1 ps | release_1_2 |
-| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.673 / 0.294 ns | - | - | release_1_2 |
-| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.125 ns (slow), 0.135 ns (fast) | 0.125 ns (slow), 0.135 ns (fast) | release_1_2 |
-| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 875 (longest narrow stretch 2.31 um at a pin) | 0 of 231 (2.31 um) | 0 of 231 (2.31 um) | release_1_2 |
-| Static IR drop per rail, sign-off | 1.5 % per level, 3 % summed | 0.064 % | 0.088 % | 0.088 % | release_1_2 |
-| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.74 mW | 102.59 mW (block) | 102.59 mW (block) | release_1_2 |
-| DRC (main deck), LVS, antennas | clean | clean | clean | clean | release_1_2 |
-| DRC, the kit's extra rules | clean | pass (second run; the first was killed for lack of memory) | pass (2 M3.d markers at two of `u_part3`'s pins, inside its black box) | pass (the same 2 markers) | extra_deck |
-| Updates per cycle / latency (bench) | 16 / 9 cycles | 16 / 9 | 16 / 9 | 16 / 9 | release_1_2 |
-| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | release_1_2 |
-| Mutants, all and control | 85 %, 70 % | 100 %, 90 % | 86.7 %, 100 % | 86.7 %, 100 % | release_1_2 |
+| Clock `clk` | 8.695 ns (115 MHz) | met | met | met | release_1_3 |
+| Setup slack, slow corner, sign-off | >= 0 | +0.249 ns | +0.557 ns (func), +3.630 ns (shift) | +0.557 ns (func), +3.200 ns (shift) | release_1_3 |
+| Hold slack, fast corner, sign-off | >= 0 | +0.092 ns | +0.097 ns | +0.097 ns | release_1_3 |
+| Spare reach, farthest function cell from a complete group | 200 um | 198.5 um | **308.8 um (missed)** | (not judged, section 12.3) | release_1_3 |
+| Spare area, of the level's cell area | 1 % | 0.69 % (5,988 um2) | 0.97 % (3,946 um2) | same cells | release_1_3 |
+| Utilization, core less SRAMs | 50 % within 1 point | **51.2 % (missed)** | - | - | release_1_3 |
+| Cell area, fill and SRAMs aside | 790,000 um2 (partition) | **873,938 um2 (missed)** | 405,772 um2 | same cells | release_1_3 |
+| ECO: cells added, removed, moved, resized | 0 | - | - | 0, 0, 0, 0 | release_1_3 |
+| ECO: nets routed again, masks changed | as few as the change needs | - | - | 142 nets, 9 masks (Metal1 to Metal5, Via1 to Via4) | release_1_3 |
+| Die area | 2,345,000 / 11,450,000 um2 | 2,341,008 um2 | 11,387,838 um2 | same outline | release_1_3 |
+| Channels between partitions | 30 um | - | 29.76 um | 29.76 um | release_1_3 |
+| Scan chains, longest | 300 flops | 32, 228 | 16 own, 240 | 16 own, 240 (the ECO's 6 registers on none) | release_1_3 |
+| Flow against sign-off, binding slack | about 25 ps | 0 ps | 2 ps | 2 ps | release_1_3 |
+| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.664 / **0.316 ns (missed)** | - | - | release_1_3 |
+| Block skew over all `clk` sinks (flat timing) | 0.6 ns | - | 0.547 ns (slow), 0.316 ns (fast) | 0.547 ns (slow), 0.316 ns (fast) | release_1_3 |
+| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.080 ns (slow), 0.149 ns (fast) | 0.082 ns (slow), 0.148 ns (fast) | release_1_3 |
+| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 964 (longest narrow stretch 2.31 um at a pin) | 0 of 209 (2.31 um) | 0 of 209 (2.31 um) | release_1_3 |
+| Static IR drop per rail, sign-off | 1.5 % per level, 3 % summed | 0.067 % | 0.069 % | 0.069 % | release_1_3 |
+| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.05 mW | 99.75 mW (block) | 99.75 mW (block) | release_1_3 |
+| DRC (main deck), LVS, antennas | clean | clean | clean | clean | release_1_3 |
+| DRC, the kit's extra rules | clean | pass, 0 markers | pass, 0 markers | pass, 0 markers | release_1_3 |
+| Updates per cycle / latency (bench) | 16 / 9 cycles | 16 / 9 | 16 / 9 | 16 / 9 | release_1_3 |
+| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | release_1_3 |
+| Mutants, all and control | 85 %, 70 % | 96.7 %, 90 % | 93.3 %, 100 % | 93.3 %, 100 % | release_1_3 |
+
+### Release 1.3
+
+Release 1.3 is the block as built by `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone of commit a4e50f2 (run
+`release_1_3`), which wrote its figures to `runs/signoff.csv`. It mends
+the partition's handling of the configuration at a gap end (run
+`gap_end`): the slots sampled at the gap-end edge and the next edge were
+aligned, selected, binned and mapped with the configuration of the
+previous subframe. The region shift now runs in the slot stage and takes
+the region column from the pins, the slot selection decodes the shape from
+the pins, and the bin units register the bin width and height from the
+pins once. The top-level bench's run `gap_end` and the partition bench of
+`make unit-gap-end` fail on the RTL of release 1.2 and pass. Latency,
+rates and ports are unchanged.
+
+A change in the partition changes all four instances, so both levels were
+laid out again from their sources, with the same scripts and settings, and
+ECO 1 ran again on the new base with the same stage and patches. The
+partition's outline follows its synthesis (935.52 x 2502.36 um, the die
+3892.32 x 2925.72 um). The partition's skew and utilisation and the top's
+spare reach, which release 1.2 met, are missed by small margins and listed
+in `signoff/pending`. The build, the comparison with release 1.2 and the
+open items are recorded in `runs/release_1_3.rst`. Release 1.2 stays
+buildable from commit 87100f2.
 
 ### Release 1.2
 
@@ -201,14 +229,13 @@ mends.
 
 ### RTL freeze
 
-The RTL is frozen at commit ac43e4e, the last commit that changed `rtl/`;
-the layouts of release 1.1 were built from it (runs `release_1_1` and
-`release_1_1b`). It moved from commit
-d038d54 (release 1.0.1) for the clock enables of run `clock_enables`, whose
-reason is the power breakdown of run `power_recovery` (registers 21.5 of
-30.8 mW with a valid row in 2.3 % of cycles). A later RTL change needs a
-reason from a report, a review or a failing test, and is recorded in
-`runs/`.
+The RTL is frozen at commit a4e50f2, the last commit that changed `rtl/`;
+the layouts of release 1.3 were built from it (run `release_1_3`). It moved
+from commit ac43e4e (releases 1.1 to 1.2) for the failing bench run
+`gap_end` (run `gap_end`), and before that from commit d038d54 (release
+1.0.1) for the clock enables of run `clock_enables`, whose reason is the
+power breakdown of run `power_recovery`. A later RTL change needs a reason
+from a report, a review or a failing test, and is recorded in `runs/`.
 
 ## Test
 
@@ -216,8 +243,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the bin unit's bench (`make unit-bin`, which must also fail on a
-mutated copy of the unit), the reference model's tests, the sign-off command's lock, design,
+It runs the bin unit's bench (`make unit-bin`, which must also fail on two
+mutated copies of the unit), the bank path's bench (`make unit-bank`, which
+must also fail on a mutated copy of staging), the partition's gap-end
+bench (`make unit-gap-end`), the reference model's tests, the sign-off command's lock, design,
 bench, coverage and mutant checks at both levels, the ECO's bench on the patched RTL
 (`make eco-bench`), the partition's flow through placement with the
 floorplan and scan check, the equivalence check of that netlist against the
@@ -231,7 +260,7 @@ folder to GDS, builds ECO 1 on the routed top (`make final-eco`), writes the
 hand-off views of the base and of the ECO'd top (`make handoff`, `make
 handoff-eco`), runs the sign-off command on the partition, the base top and
 the ECO'd top, and then the own checks of the base (`make own-checks`) and
-of the ECO'd top (`make own-checks-eco`); it takes about three hours.
+of the ECO'd top (`make own-checks-eco`); it takes about two and a half hours on 15 cores.
 
 ## Tools
 
