@@ -30,6 +30,17 @@ TOP_EXTRACT_LEFS  := $(PART_EXTRACT_LEFS) $(PART)/views/hist_part.lef
 # partition worse than the partition alone.
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN  := 0.05
+# The partition's own routed repair times its hold as sign-off does, SRAM
+# inputs included: 0.03 ns covers the few picoseconds by which flat timing at
+# the top reads hold inside a partition worse. Before that repair, the
+# partition's routed stage gives each hold cell the smallest of
+# ECO_HOLD_TRIM_CELLS that keeps this margin through it at both corners
+# (flow/scripts/eco_hold_trim.tcl), and gives the slack beyond the setup
+# margin to area (ECO_AREA_RECOVERY, repair_timing -recover_power).
+ECO_HOLD_MARGIN_hist_part := 0.03
+ECO_HOLD_TRIM_MARGIN := $(ECO_HOLD_MARGIN_hist_part)
+ECO_AREA_RECOVERY    := 100
+ECO_HOLD_TRIM_CELLS  := sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # The routed repair holds every pin a tenth under the slew limit (1 ns, the
 # cells' own and the specification's) on the extracted layout
 ECO_SLEW_LIMIT   := 1.0
@@ -66,6 +77,16 @@ TOP_PART_ROOT_CELLS := sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 TOP_PART_PAIR_CELLS := sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 # The SDC's clock path transition limit, which the drives above must hold
 ECO_CLOCK_SLEW_LIMIT := 0.4
+
+# The partition's tree is sized on the routed wires until its latest register
+# arrivals at the slow corner spread least (flow/scripts/eco_skew.tcl): up to
+# ECO_SKEW_ROUNDS steps of one drive each, while a step narrows the spread by
+# more than ECO_SKEW_STEP_NS
+ECO_SKEW_ROUNDS  := 24
+ECO_SKEW_STEP_NS := 0.002
+# A step may not take the worst setup slack below the smaller of its value
+# before and this floor (ns)
+ECO_SKEW_SETUP_FLOOR := 0.1
 # The stages ahead of the root, as the clock tree stage builds them
 TOP_PART_STAGE_CELL  := $(shell sed -n 's/^export PART_PIN_STAGE_CELL *= *//p' flow/top/config.mk)
 TOP_PART_STAGES_MAX  := $(shell sed -n 's/^export PART_PIN_STAGES_MAX *= *//p' flow/top/config.mk)
@@ -88,31 +109,49 @@ SPARE_TIE_LOADS    := 8
 SPARE_TIE_SHARE_UM := 80
 SPARE_PLAN_UM_hist_part := 172
 SPARE_PLAN_UM_hist_top  := 178
+# Seeded restarts of each count in the plan's bisection. On the top's
+# placement of release 1.3, 60 gave 27 groups where 30 gave 29 (run
+# layout_targets; the count varies with the placement), which leaves room
+# under the 1% for groups that the top-up adds. A restart of the
+# partition's plan takes three times as long, and 60 gave it no fewer.
+SPARE_PLAN_RESTARTS_hist_part := 30
+SPARE_PLAN_RESTARTS_hist_top  := 60
 SPARE_UNITS_hist_part := u_slot_filter=1 u_flush=1 u_sweep_port=1
 SPARE_UNITS_hist_top  := u_regs=2
-SPARE_SCRIPTS      := flow/scripts/spares.tcl flow/scripts/spare_plan.py
+SPARE_SCRIPTS      := flow/scripts/spares.tcl flow/scripts/spare_plan.py flow/scripts/spare_groups.tcl \
+                      flow/scripts/spare_reach.tcl
+# A repair after the spare plan can move function cells away from every
+# group (legalisation after the tree's repair moved an inverter of the top
+# 341 um). After the tree's repair and after the routed repair, each level
+# builds a group at any function cell still beyond SPARE_TOPUP_UM of a
+# complete group (flow/scripts/spare_reach.tcl), which leaves 2 um of the
+# reach of 200 um for the steps that follow.
+SPARE_TOPUP_UM     := 198
+SPARE_TOPUP_ENV     = SPARE_TOPUP_UM=$(SPARE_TOPUP_UM) SPARE_GROUP="$(SPARE_GROUP)" SPARE_TIE=$(SPARE_TIE) \
+                      SPARE_TIE_LOADS=$(SPARE_TIE_LOADS) SPARE_CLOCK_PORT=clk
 
 # Spares of one level: $(call spares,LEVEL,IN,OUT,DIR)
 define spares
 	rm -rf $(4) && mkdir -p $(4)
 	SPARE_IN=$(2) SPARE_OUT=$(3) SPARE_DIR=$(4) SPARE_GROUP="$(SPARE_GROUP)" SPARE_TIE=$(SPARE_TIE) \
-	  SPARE_TIE_LOADS=$(SPARE_TIE_LOADS) SPARE_TIE_SHARE_UM=$(SPARE_TIE_SHARE_UM) SPARE_PLAN_UM=$(SPARE_PLAN_UM_$(1)) \
+	  SPARE_TIE_LOADS=$(SPARE_TIE_LOADS) SPARE_TIE_SHARE_UM=$(SPARE_TIE_SHARE_UM) SPARE_PLAN_UM=$(SPARE_PLAN_UM_$(1)) SPARE_PLAN_RESTARTS=$(SPARE_PLAN_RESTARTS_$(1)) \
 	  SPARE_UNITS="$(SPARE_UNITS_$(1))" SPARE_CLOCK_PORT=clk \
 	  $(call pnr_script,flow/scripts/spares.tcl,$(4)/spares.log)
 	grep -E "^spare" $(4)/spares.log
 endef
-SPARE_SETTINGS = $(SPARE_GROUP) $(SPARE_TIE) $(SPARE_TIE_LOADS) $(SPARE_TIE_SHARE_UM)
+SPARE_SETTINGS = $(SPARE_GROUP) $(SPARE_TIE) $(SPARE_TIE_LOADS) $(SPARE_TIE_SHARE_UM) $(SPARE_TOPUP_UM)
 
 # Scripts that shape the layout up to placement; later stages list their own
 FLOW_SCRIPTS := $(filter-out %/eco_hold.tcl %/report_routed.tcl %/write_views.tcl %/write_views_top.tcl %/view_grade.tcl %/part_antennas.tcl \
                   %/save_image.tcl %/report_place.tcl %/write_def.tcl %/post_cts.tcl %/pre_grt_top.tcl %/clock_pin_keepout.tcl \
                   %/post_cts_top.tcl %/pre_cts_top.tcl %/part_clock_pins.tcl %/post_global_place_top.tcl %/stats_read_regs.tcl \
-                  %/hclk_pin_buffer.tcl %/clock_root.tcl %/spares.tcl %/spare_plan.py %/clock_trunk.tcl %/reset_tree.tcl %/route_layers.tcl %/extract_corners.tcl %/extract_nominal.tcl, \
+                  %/hclk_pin_buffer.tcl %/clock_root.tcl %/spares.tcl %/spare_plan.py %/spare_groups.tcl %/spare_reach.tcl %/eco_skew.tcl %/eco_hold_trim.tcl %/clock_trunk.tcl %/reset_tree.tcl %/route_layers.tcl %/extract_corners.tcl %/extract_nominal.tcl, \
                   $(wildcard flow/scripts/*.tcl flow/scripts/*.py))
 CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
 ECO_SCRIPTS  := flow/scripts/eco_hold.tcl flow/scripts/corner_rc.tcl flow/scripts/rc_values.tcl \
                 flow/scripts/extract_corners.tcl flow/scripts/extract_nominal.tcl flow/scripts/route_layers.tcl \
-                flow/scripts/fastroute.tcl tools/net_layers.tcl flow/scripts/eco_trunks.tcl flow/scripts/def_tapers.py
+                flow/scripts/fastroute.tcl tools/net_layers.tcl flow/scripts/eco_trunks.tcl flow/scripts/def_tapers.py \
+                flow/scripts/eco_skew.tcl flow/scripts/eco_hold_trim.tcl $(SPARE_SCRIPTS)
 
 .PHONY: all synth-part place-part global-part detail-part views-part equivalence-part \
         synth-top place-top global-top detail-top early-part early-top ci-flow \
@@ -216,7 +255,7 @@ PART_PNR_LOGS    := $(PART_PNR)/logs/ihp-sg13g2/hist_part/base
 PART_LAYOUT      := flow/part/config.mk flow/scripts/post_cts.tcl flow/scripts/clock_root.tcl flow/scripts/clock_trunk.tcl \
                     flow/scripts/reset_tree.tcl flow/scripts/fastroute.tcl \
                     flow/scripts/route_layers.tcl tools/tools.mk tools/net_layers.tcl \
-                    flow/scripts/platform.tcl flow/scripts/parasitics.tcl $(CONSTRAINTS)
+                    flow/scripts/platform.tcl flow/scripts/parasitics.tcl $(CONSTRAINTS) $(SPARE_SCRIPTS)
 
 .PHONY: cts-part grt-part route-part eco-part final-part
 eco-part:   $(PART)/eco/eco.odb
@@ -227,7 +266,7 @@ final-part: $(PART)/final/hist_part.def
 
 $(PART)/stamps/spares.sum: $(PART)/place/placed.def FORCE
 	@mkdir -p $(PART)/stamps
-	@echo "$(SPARE_SETTINGS) $(SPARE_PLAN_UM_hist_part) $(SPARE_UNITS_hist_part)" > $(PART)/stamps/spare_settings.txt
+	@echo "$(SPARE_SETTINGS) $(SPARE_PLAN_UM_hist_part) $(SPARE_UNITS_hist_part) $(SPARE_PLAN_RESTARTS_hist_part)" > $(PART)/stamps/spare_settings.txt
 	$(call stamp,$@,$(PART)/place/placed.odb $(SPARE_SCRIPTS) $(PART)/stamps/spare_settings.txt)
 
 $(PART)/spares/spares.odb: $(PART)/stamps/spares.sum
@@ -242,7 +281,7 @@ $(PART)/cts/cts.odb: $(PART)/stamps/cts.sum
 	mkdir -p $(PART_PNR_RESULTS) $(PART)/cts
 	cp $(PART)/spares/spares.odb $(PART_PNR_RESULTS)/3_place.odb
 	cp $(PART)/place/placed.sdc $(PART_PNR_RESULTS)/3_place.sdc
-	time $(call layout,flow/part/config.mk,$(PART_PNR),do-4_1_cts do-4_cts)
+	$(SPARE_TOPUP_ENV) time $(call layout,flow/part/config.mk,$(PART_PNR),do-4_1_cts do-4_cts)
 	cp $(PART_PNR_RESULTS)/4_cts.odb $@
 	cp $(PART_PNR_RESULTS)/4_cts.sdc $(PART)/cts/cts.sdc
 	$(MAKE) --no-print-directory report-routed-part STAGE=cts
@@ -275,13 +314,18 @@ $(PART)/route/route.odb: $(PART)/stamps/route.sum
 
 # Hold repair on the extracted routed layout
 $(PART)/stamps/eco.sum: $(PART)/route/route.odb FORCE
-	$(call stamp,$@,$(PART)/route/route.odb $(ECO_SCRIPTS) $(CONSTRAINTS))
+	@mkdir -p $(PART)/stamps
+	@echo "ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_SKEW_STEP_NS=$(ECO_SKEW_STEP_NS) ECO_SKEW_SETUP_FLOOR=$(ECO_SKEW_SETUP_FLOOR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_hist_part) ECO_HOLD_TRIM_MARGIN=$(ECO_HOLD_TRIM_MARGIN) ECO_HOLD_TRIM_CELLS=$(ECO_HOLD_TRIM_CELLS) ECO_AREA_RECOVERY=$(ECO_AREA_RECOVERY) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) SPARE_TOPUP_UM=$(SPARE_TOPUP_UM)" > $(PART)/stamps/eco_settings.txt
+	$(call stamp,$@,$(PART)/route/route.odb $(ECO_SCRIPTS) $(CONSTRAINTS) $(PART)/stamps/eco_settings.txt)
 
 $(PART)/eco/eco.odb: $(PART)/stamps/eco.sum
 	rm -rf $(PART)/eco
 	mkdir -p $(PART)/eco
 	ECO_IN=$(PART)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(PART)/eco ECO_SDC=constraints/hist_part_func.sdc \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
+	  ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_SKEW_STEP_NS=$(ECO_SKEW_STEP_NS) ECO_SKEW_SETUP_FLOOR=$(ECO_SKEW_SETUP_FLOOR) \
+	  ECO_HOLD_TRIM_MARGIN=$(ECO_HOLD_TRIM_MARGIN) ECO_HOLD_TRIM_CELLS="$(ECO_HOLD_TRIM_CELLS)" ECO_AREA_RECOVERY=$(ECO_AREA_RECOVERY) \
+	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) $(SPARE_TOPUP_ENV) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_hist_part) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(PART)/eco/eco.log)
 	grep "eco_hold.tcl" $(PART)/eco/eco.log
 	ECO_IN=$@.tmp ECO_OUT=$@.trunks ECO_DIR=$(PART)/eco ECO_SDC=constraints/hist_part_func.sdc \
@@ -451,7 +495,7 @@ TOP_LAYOUT      := flow/top/config.mk flow/scripts/post_cts.tcl flow/scripts/pos
                    flow/scripts/part_clock_pins.tcl flow/scripts/hclk_pin_buffer.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/part_antennas.tcl flow/scripts/pre_grt_top.tcl flow/scripts/clock_pin_keepout.tcl flow/scripts/platform.tcl \
                    flow/scripts/parasitics.tcl flow/scripts/route_layers.tcl flow/scripts/clock_root.tcl flow/scripts/reset_tree.tcl tools/tools.mk tools/net_layers.tcl \
-                   $(CONSTRAINTS) $(PART)/views/hist_part.lef
+                   $(CONSTRAINTS) $(PART)/views/hist_part.lef $(SPARE_SCRIPTS)
 
 .PHONY: cts-top grt-top route-top eco-top final-top
 eco-top:   $(TOP)/eco/eco.odb
@@ -462,7 +506,7 @@ final-top: $(TOP)/final/hist_top.def
 
 $(TOP)/stamps/spares.sum: $(TOP)/place/placed.def FORCE
 	@mkdir -p $(TOP)/stamps
-	@echo "$(SPARE_SETTINGS) $(SPARE_PLAN_UM_hist_top) $(SPARE_UNITS_hist_top)" > $(TOP)/stamps/spare_settings.txt
+	@echo "$(SPARE_SETTINGS) $(SPARE_PLAN_UM_hist_top) $(SPARE_UNITS_hist_top) $(SPARE_PLAN_RESTARTS_hist_top)" > $(TOP)/stamps/spare_settings.txt
 	$(call stamp,$@,$(TOP)/place/placed.odb $(SPARE_SCRIPTS) $(TOP)/stamps/spare_settings.txt)
 
 $(TOP)/spares/spares.odb: $(TOP)/stamps/spares.sum
@@ -477,7 +521,7 @@ $(TOP)/cts/cts.odb: $(TOP)/stamps/cts.sum
 	mkdir -p $(TOP_PNR_RESULTS) $(TOP)/cts
 	cp $(TOP)/spares/spares.odb $(TOP_PNR_RESULTS)/3_place.odb
 	cp $(TOP)/place/placed.sdc $(TOP_PNR_RESULTS)/3_place.sdc
-	time $(call layout,flow/top/config.mk,$(TOP_PNR),do-4_1_cts do-4_cts)
+	$(SPARE_TOPUP_ENV) time $(call layout,flow/top/config.mk,$(TOP_PNR),do-4_1_cts do-4_cts)
 	cp $(TOP_PNR_RESULTS)/4_cts.odb $@
 	cp $(TOP_PNR_RESULTS)/4_cts.sdc $(TOP)/cts/cts.sdc
 	$(MAKE) --no-print-directory report-routed-top STAGE=cts
@@ -516,7 +560,7 @@ $(TOP)/stamps/eco.sum: $(TOP)/route/route.odb FORCE
 $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.sum
 	rm -rf $(TOP)/eco
 	mkdir -p $(TOP)/eco
-	ECO_IN=$(TOP)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc \
+	ECO_IN=$(TOP)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc $(SPARE_TOPUP_ENV) \
 	  ECO_PART_ROOT_CELLS="$(TOP_PART_ROOT_CELLS)" ECO_PART_PAIR_CELLS="$(TOP_PART_PAIR_CELLS)" ECO_PART_STAGE_CELL=$(TOP_PART_STAGE_CELL) ECO_PART_STAGES_MAX=$(TOP_PART_STAGES_MAX) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_PART_STAGE_CELLS="$(TOP_PART_STAGE_CELLS)" \
 	  ECO_PART_LEAF_SLOW=$(PART)/views/leaf_mean_slow.rpt ECO_PART_LEAF_FAST=$(PART)/views/leaf_mean_fast.rpt \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \

@@ -87,7 +87,9 @@ export CLOCK_ROOT_PORTS       = clk
 # tap beside the bank channel, and trunk cells keep three sites free on each
 # side (flow/scripts/clock_trunk.tcl, specification section 7.1). Placement
 # estimates read the channels' subtrees 0.13 ns earlier than the routed
-# layout (run release_1_1_1), which the tap's choice adds back.
+# layout (run release_1_1_1), which the tap's choice adds back. The skew is
+# then set on the routed wires, by sizing the tree's cells
+# (flow/scripts/eco_skew.tcl, ECO_SKEW_* in the Makefile).
 export CLOCK_TRUNK_PORT       = clk
 export CLOCK_TRUNK_CLEARANCE  = 40
 export CLOCK_TRUNK_PADDING    = 3

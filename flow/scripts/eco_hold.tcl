@@ -27,6 +27,9 @@ source flow/scripts/fastroute.tcl
 extract_corners $::env(ECO_DIR)/before
 
 set block [ord::get_db_block]
+if {[info exists ::env(SPARE_TOPUP_UM)] && $::env(SPARE_TOPUP_UM) ne ""} {
+  source flow/scripts/spare_reach.tcl
+}
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -399,6 +402,23 @@ if {$::eco_balance} {
   set ::eco_stage_floor [eco_stage_count]
   eco_choose placed
 }
+
+# -----------------------------------------------------------------------------
+# The partition's clock skew
+# -----------------------------------------------------------------------------
+# The branches of the partition's tree are sized on the extracted wires
+# until the latest register arrivals at the slow corner spread least
+# (flow/scripts/eco_skew.tcl), before the repair below times the layout with
+# them, and once more on the wires that their routing gives.
+set ::eco_skew [expr {[info exists ::env(ECO_SKEW_ROUNDS)] && $::env(ECO_SKEW_ROUNDS) ne ""}]
+if {$::eco_skew} {
+  source flow/scripts/eco_skew.tcl
+  set ::eco_skew_sinks [eco_skew_sinks]
+  set ::eco_skew_slew_limit [expr {$::env(ECO_CLOCK_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  foreach name [eco_skew_repair placed $::eco_skew_sinks $::env(ECO_SKEW_ROUNDS) $::env(ECO_SKEW_STEP_NS) $::eco_skew_slew_limit $::env(ECO_SKEW_SETUP_FLOOR)] {
+    lappend ::eco_clock_resized $name
+  }
+}
 # The test_mode tree is constant in both modes, so the timer gives it no slew
 # and repair leaves it; sign-off still holds its slew limit. Its single
 # drive buffers take the double drive, and its nets are routed again.
@@ -516,6 +536,11 @@ proc eco_repair_and_route {placed folder} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
+  # Function cells that the repair moved beyond the spares' reach get a
+  # group, whose nets are routed below with the others
+  if {[info exists ::env(SPARE_TOPUP_UM)] && $::env(SPARE_TOPUP_UM) ne ""} {
+    spare_reach_repair [file tail $folder] $::env(ECO_DIR) 1
+  }
 
   # Nets of new or moved cells lose their wires and are routed again
   # and so do the nets that the balance connected again (by name, since
@@ -550,6 +575,47 @@ proc eco_repair_and_route {placed folder} {
   check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
 
   extract_corners $folder
+}
+# Hold cells no larger than the extracted layout needs
+# (flow/scripts/eco_hold_trim.tcl)
+if {[info exists ::env(ECO_HOLD_TRIM_MARGIN)] && $::env(ECO_HOLD_TRIM_MARGIN) ne ""} {
+  source flow/scripts/eco_hold_trim.tcl
+  foreach name [eco_hold_trim $::env(ECO_HOLD_TRIM_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_TRIM_CELLS)] {
+    lappend ::eco_clock_resized $name
+  }
+}
+# Cells were sized on estimated wires with the setup margin of the stages
+# before routing (0.3 ns). On the extracted layout the slack beyond the
+# routed repair's margin goes to area, among cells of one footprint; the
+# resized cells' nets are routed again below.
+if {[info exists ::env(ECO_AREA_RECOVERY)] && $::env(ECO_AREA_RECOVERY) ne ""} {
+  set masters [dict create]
+  set area_before 0.0
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  proc eco_cell_area {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    return $area
+  }
+  set area_before [eco_cell_area]
+  repair_timing -recover_power $::env(ECO_AREA_RECOVERY) -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint
+  set recovered 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      if {$name ni $::eco_clock_resized} { lappend ::eco_clock_resized $name }
+      incr recovered
+    }
+  }
+  puts [format "eco_hold.tcl: area recovery, %d cells resized, cell area %.0f to %.0f um2, setup %s, hold %s" $recovered \
+          $area_before [eco_cell_area] [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::worst_slack_cmd min] 3]]
 }
 eco_repair_and_route $placed $::env(ECO_DIR)/after
 puts "eco_hold.tcl: after, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
@@ -599,6 +665,26 @@ if {$::eco_balance} {
     puts "eco_hold.tcl: $pass, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
   }
   puts "eco_hold.tcl: balanced, [eco_balance_text [eco_balance]]"
+}
+
+# The partition's skew on the wires that the resized branches' routing gave
+if {$::eco_skew} {
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  set ::eco_clock_resized [eco_skew_repair settled $::eco_skew_sinks $::env(ECO_SKEW_ROUNDS) $::env(ECO_SKEW_STEP_NS) $::eco_skew_slew_limit $::env(ECO_SKEW_SETUP_FLOOR)]
+  set ::eco_extra_nets {}
+  if {[llength $::eco_clock_resized]} {
+    eco_repair_and_route $placed $::env(ECO_DIR)/skew_settled
+    puts "eco_hold.tcl: skew settled, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
+  } else {
+    global_route -end_incremental
+  }
+  lassign [eco_skew_state $::eco_skew_sinks] spread low high
+  puts [format "eco_hold.tcl: skew on the routed wires %.3f ns, earliest %s %.3f ns, latest %s %.3f ns" \
+          $spread [[lindex $low 1] getName] [lindex $low 0] [[lindex $high 1] getName] [lindex $high 0]]
 }
 
 set eco_cases [eco_free_cases]

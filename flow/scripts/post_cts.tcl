@@ -44,6 +44,13 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 
+# Function cells that the repair moved beyond the spares' reach get a group
+# (flow/scripts/spare_reach.tcl)
+if {[info exists ::env(SPARE_TOPUP_UM)] && $::env(SPARE_TOPUP_UM) ne ""} {
+  source flow/scripts/spare_reach.tcl
+  spare_reach_repair cts $::env(RESULTS_DIR) 1
+}
+
 # The whole-clock stages and taps stay where they now stand
 if {[info exists ::env(CLOCK_TRUNK_PORT)]} {
   foreach inst $trunk_fixed {

@@ -104,17 +104,83 @@ def plan(points, radius, seed, restarts):
     return unrotate(high_centres)
 
 
+# =============================================================================
+# Top-up after a repair
+# =============================================================================
+def parse_group(text):
+    """KIND MASTER COUNT triples (SPARE_GROUP) as {kind: count}."""
+    fields = text.split()
+    if not fields or len(fields) % 3:
+        raise SystemExit(f"spare_plan.py: cannot read the group '{text}'")
+    return {fields[index]: int(fields[index + 2]) for index in range(0, len(fields), 3)}
+
+
+def top_up(cells, wanted, reach_um, spread_um):
+    """Centres of new groups for the function cells beyond REACH_UM of every
+    complete group, measured as the sign-off targets measure it: from the cell
+    to the farthest cell of the group. A new group is counted SPREAD_UM wider
+    than its centre, for its own rows and their legalisation."""
+    groups = {}
+    for name, _, x, y in cells:
+        match = SPARE_NAME.match(name)
+        if match:
+            groups.setdefault(int(match.group(1)), {}).setdefault(match.group(2), []).append((x, y))
+    points = np.array([(cell[2], cell[3]) for cell in cells if is_function(cell[0], cell[1])])
+    if len(points) == 0:
+        raise SystemExit("spare_plan.py: no function cells")
+    reach = np.full(len(points), np.inf)
+    complete = 0
+    for members in groups.values():
+        if not all(len(members.get(kind, [])) >= count for kind, count in wanted.items()):
+            continue
+        complete += 1
+        centres = np.array([centre for kind in wanted for centre in members[kind]])
+        reach = np.minimum(reach, np.abs(points[:, None, :] - centres[None]).sum(2).max(1))
+    before = float(reach.max())
+    beyond = int((reach > reach_um).sum())
+    added = []
+    while reach.max() > reach_um:
+        centre = points[int(reach.argmax())]
+        added.append(centre)
+        reach = np.minimum(reach, np.abs(points - centre).sum(1) + spread_um)
+    next_index = max(groups) + 1 if groups else 0
+    return added, before, beyond, complete, len(points), next_index
+
+
+def main_top_up(arguments):
+    wanted = parse_group(arguments.group)
+    added, before, beyond, complete, count, next_index = top_up(
+        read_cells(arguments.cells), wanted, arguments.reach, arguments.spread)
+    with open(arguments.out, "w") as out:
+        for x, y in added:
+            out.write(f"{x:.3f} {y:.3f}\n")
+    print(f"spare_plan.py: top-up, {count} function cells, {complete} complete groups, farthest cell "
+          f"{before:.1f} um from one, {beyond} beyond {arguments.reach:.1f} um, {len(added)} groups added "
+          f"from number {next_index}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cells", help="lines of NAME MASTER X Y (cell centres, um)")
-    parser.add_argument("--radius", type=float, required=True, help="planned reach, um")
+    parser.add_argument("--radius", type=float, help="planned reach, um")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--restarts", type=int, default=30)
     parser.add_argument("--unit", action="append", default=[],
                         help="PREFIX=COUNT: extra groups inside a control unit, at its centroid")
+    parser.add_argument("--top-up", action="store_true",
+                        help="only add groups for function cells beyond --reach of a complete group")
+    parser.add_argument("--group", default="", help="SPARE_GROUP: KIND MASTER COUNT ... (with --top-up)")
+    parser.add_argument("--reach", type=float, default=198.0, help="reach to keep, um (with --top-up)")
+    parser.add_argument("--spread", type=float, default=15.0,
+                        help="allowance for a new group's own rows, um (with --top-up)")
     arguments = parser.parse_args()
+    if arguments.top_up:
+        return main_top_up(arguments)
 
+    if arguments.radius is None:
+        raise SystemExit("spare_plan.py: --radius is needed to plan")
     cells = [cell for cell in read_cells(arguments.cells) if is_function(cell[0], cell[1])]
     if not cells:
         raise SystemExit("spare_plan.py: no function cells")

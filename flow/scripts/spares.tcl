@@ -85,96 +85,25 @@ close $dump
 set units {}
 foreach unit $::env(SPARE_UNITS) { lappend units --unit $unit }
 puts [exec python3 flow/scripts/spare_plan.py $work/cells.txt --radius $::env(SPARE_PLAN_UM) \
-        {*}$units --out $work/centres.txt]
+        --restarts $::env(SPARE_PLAN_RESTARTS) {*}$units --out $work/centres.txt]
 
 # -----------------------------------------------------------------------------
 # Groups
 # -----------------------------------------------------------------------------
-# Every input is tied low, the flop's reset included, so a spare never
-# switches. The flop's clock joins the clock port's net, so that the tree
-# gives it a balanced branch and an ECO that uses it adds no sink. Each tie
-# drives at most SPARE_TIE_LOADS pins.
+# The flop's clock joins the clock port's net, so that the tree gives it a
+# balanced branch and an ECO that uses it adds no sink (flow/scripts/
+# spare_groups.tcl).
+source flow/scripts/spare_groups.tcl
 set clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
-set tie_master [$db findMaster $::env(SPARE_TIE)]
-set tie_pin    [[lindex [$tie_master getMTerms] 0] getName]
-foreach mterm [$tie_master getMTerms] {
-  if {[$mterm getIoType] eq "OUTPUT"} { set tie_pin [$mterm getName] }
-}
-
-set first_row  [lindex [$block getRows] 0]
-set row_height [[$first_row getSite] getHeight]
-set row_origin [lindex [$first_row getOrigin] 1]
-foreach row [$block getRows] {
-  set row_origin [expr {min($row_origin, [lindex [$row getOrigin] 1])}]
-}
 set groups 0
 set spare_cells 0
 set spare_area 0.0
 set centres [open $work/centres.txt]
 while {[gets $centres line] >= 0} {
   lassign $line cx cy
-  set prefix [format "spare_g%02d" $groups]
-  set insts {}
-  foreach {kind master_name count} $::env(SPARE_GROUP) {
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} { error "spares.tcl: no cell $master_name" }
-    for {set index 0} {$index < $count} {incr index} {
-      lappend insts [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
-    }
-  }
-
-  # Inputs
-  set pins {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
-      if {[$mterm getName] eq "CLK"} {
-        $iterm connect $clock_net
-      } else {
-        lappend pins $iterm
-      }
-    }
-  }
-  set ties 0
-  for {set first 0} {$first < [llength $pins]} {incr first $tie_loads} {
-    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_$ties]
-    set net [odb::dbNet_create $block ${prefix}_low_$ties]
-    [$tie findITerm $tie_pin] connect $net
-    foreach iterm [lrange $pins $first [expr {$first + $tie_loads - 1}]] {
-      $iterm connect $net
-    }
-    $net setDoNotTouch 1
-    lappend insts $tie
-    incr ties
-  }
-
-  # Three rows round the centre, widest cells first into the shortest row
-  set rows {0 0 0}
-  set row_cells {{} {} {}}
-  foreach inst [lsort -command {apply {{a b} {
-      expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $insts] {
-    set shortest 0
-    foreach index {1 2} {
-      if {[lindex $rows $index] < [lindex $rows $shortest]} { set shortest $index }
-    }
-    lset rows $shortest [expr {[lindex $rows $shortest] + [[$inst getMaster] getWidth]}]
-    lset row_cells $shortest [concat [lindex $row_cells $shortest] [list $inst]]
-  }
-  set y [expr {$row_origin + (round($cy * $dbu) - $row_origin) / $row_height * $row_height - $row_height}]
-  foreach width $rows cells $row_cells {
-    set x [expr {round($cx * $dbu) - $width / 2}]
-    foreach inst $cells {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr x [[$inst getMaster] getWidth]
-      if {![string match "*_dff_*" [$inst getName]]} { $inst setDoNotTouch 1 }
-      set master [$inst getMaster]
-      set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-      incr spare_cells
-    }
-    incr y $row_height
-  }
+  lassign [spare_build_group [format "spare_g%02d" $groups] $cx $cy $clock_net] cells area
+  incr spare_cells $cells
+  set spare_area [expr {$spare_area + $area}]
   incr groups
 }
 close $centres
