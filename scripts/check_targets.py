@@ -24,6 +24,12 @@ PARTITIONS = 4
 SPARE_REACH_UM = 200.0
 SPARE_AREA_MAX_PCT = 1.0
 SPARE_GROUP = "nand2=2 nor2=2 inv=2 mux2=1 dff=1 buf=1"
+# The partition's clock skew at the slow corner, sign-off's figure
+# (specification, section 9.3)
+PART_SKEW_MAX_NS = 0.3
+# The partition's cell area, fill and SRAMs aside. Its target of 790,000 um2
+# is missed; the figure of release 1.2 is the most that is accepted.
+PART_CELL_AREA_MAX_UM2 = 872030.0
 
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                              "platforms/ihp-sg13g2")))
@@ -234,6 +240,22 @@ def ir_drops(path):
     return drops
 
 
+def clock_skew(paths, design):
+    """Sign-off's clock skew figure (ns) of one design, from its report."""
+    for path in paths:
+        try:
+            report = json.loads(need(path, "sign-off report").read_text())
+        except json.JSONDecodeError as error:
+            raise CheckError(f"{path}: {error}")
+        if report.get("name") != design:
+            continue
+        value = report.get("figures", {}).get("clock_skew_ns")
+        if not isinstance(value, (int, float)):
+            raise CheckError(f"{path}: no clock_skew_ns figure")
+        return float(value), path
+    raise CheckError(f"no sign-off report of {design} among {', '.join(paths)}")
+
+
 def spare_reach(def_path, lefs, group):
     """Farthest function cell from a complete spare group, and the spare area."""
     macros = read_lef_macros(lefs)
@@ -328,6 +350,19 @@ def run(arguments, only):
         if not low <= round(share, 1) <= high:
             failures.append(f"utilisation: {share:.1f}% ({low:.1f}% to {high:.1f}%)")
 
+    def judge_cell_area():
+        _, cells, _, _ = utilisation(arguments.part_def, arguments.lef, arguments.lef)
+        limit = getattr(arguments, "cell_area_max", PART_CELL_AREA_MAX_UM2)
+        lines.append(f"cell_area: hist_part {cells:.0f} um2 of cells, at most {limit:.0f} um2")
+        if cells > limit:
+            failures.append(f"cell_area: hist_part {cells:.0f} um2 (at most {limit:.0f} um2)")
+
+    def judge_skew():
+        skew, path = clock_skew(arguments.reports, "hist_part")
+        lines.append(f"skew: hist_part {skew:.3f} ns at the slow corner ({path}), at most {PART_SKEW_MAX_NS:.1f} ns")
+        if round(skew, 3) > PART_SKEW_MAX_NS:
+            failures.append(f"skew: hist_part {skew:.3f} ns (at most {PART_SKEW_MAX_NS:.1f} ns)")
+
     def judge_channels():
         for west, east, gap in channels(arguments.top_def, arguments.part_lef, arguments.part_master,
                                         arguments.partitions):
@@ -375,6 +410,8 @@ def run(arguments, only):
                 failures.append(f"spares: {level} spare area {share:.2f}% (at most {SPARE_AREA_MAX_PCT:.0f}%)")
 
     judge("utilisation", judge_utilisation)
+    judge("cell_area", judge_cell_area)
+    judge("skew", judge_skew)
     judge("spares", judge_spares)
     judge("channels", judge_channels)
     judge("chains", judge_chains)
@@ -437,10 +474,11 @@ def test_def(cells, partitions_x, spares=((70, 30, ("nand2", "dff")),)):
     return "\n".join(lines) + "\n"
 
 
-def test_report(drops):
+def test_report(drops, name="hist_top", skew=None):
     items = [{"name": f"drop/{net}", "status": "pass", "text": f"{value:.5g} % (at most 1.5), 1 mV at x (0, 0)"}
              for net, value in drops.items()]
-    return json.dumps({"checks": {"ir": {"status": "pass", "items": items}}})
+    figures = {} if skew is None else {"clock_skew_ns": skew}
+    return json.dumps({"name": name, "figures": figures, "checks": {"ir": {"status": "pass", "items": items}}})
 
 
 def self_test():
@@ -467,17 +505,25 @@ def self_test():
          "no complete spare group", partial),
         ("spare_area", 150, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, {"VDD": 1.5},
          "spare area", crowded),
+        ("large_area", 152, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, {"VDD": 1.5},
+         "cell_area:"),
+        ("skew", 150, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, {"VDD": 1.5}, "skew:",
+         near, 0.301),
+        ("no_skew_figure", 150, [0, 120000, 245000, 370000], "0 clk 300\n", {"VDD": 1.4}, {"VDD": 1.5},
+         "no clock_skew_ns", near, "missing"),
     ]
-    cases = [case if len(case) == 8 else case + (near,) for case in cases]
+    cases = [case if len(case) >= 8 else case + (near,) for case in cases]
+    cases = [case if len(case) == 9 else case + (0.25,) for case in cases]
     wrong = 0
     with tempfile.TemporaryDirectory() as folder:
         folder = Path(folder)
         (folder / "test.lef").write_text(TEST_LEF)
-        for name, cells, partitions_x, chains, part_drops, top_drops, expected, spares in cases:
+        for name, cells, partitions_x, chains, part_drops, top_drops, expected, spares, skew in cases:
             (folder / "part.def").write_text(test_def(cells, [], spares))
             (folder / "top.def").write_text(test_def(100, partitions_x))
             (folder / "chains.rpt").write_text(chains)
-            (folder / "part.json").write_text(test_report(part_drops))
+            (folder / "part.json").write_text(test_report(part_drops, "hist_part",
+                                                          None if skew == "missing" else skew))
             (folder / "top.json").unlink(missing_ok=True)
             if top_drops is not None:
                 (folder / "top.json").write_text(test_report(top_drops))
@@ -485,7 +531,9 @@ def self_test():
                 part_def=str(folder / "part.def"), top_def=str(folder / "top.def"),
                 lef=[str(folder / "test.lef")], part_lef=str(folder / "test.lef"), part_master="part",
                 partitions=PARTITIONS, chains=[str(folder / "chains.rpt")], spare_group="nand2=1 dff=1",
-                reports=[str(folder / "part.json"), str(folder / "top.json")])
+                reports=[str(folder / "part.json"), str(folder / "top.json")],
+                # 150 cells of the made-up layout take 2,721.6 um2, 152 take 2,757.9
+                cell_area_max=2740.0)
             lines, failures = run(arguments, None)
             print(f"--- self-test {name} (must {'pass' if expected is None else 'fail'})")
             report(lines, failures, f"targets {name}")
@@ -514,7 +562,8 @@ def main():
     parser.add_argument("--spare-group", default=SPARE_GROUP, help="KIND=COUNT of a complete spare group")
     parser.add_argument("--without-spares", nargs=6, metavar=("IN", "OUT", "X0", "Y0", "X1", "Y1"),
                         help="write a copy of a DEF without the spares inside a box, and stop")
-    parser.add_argument("--only", default="", help="comma list of utilisation, spares, channels, chains, ir")
+    parser.add_argument("--only", default="",
+                        help="comma list of utilisation, cell_area, skew, spares, channels, chains, ir")
     parser.add_argument("--self-test", action="store_true")
     arguments = parser.parse_args()
     if arguments.self_test:
@@ -528,7 +577,7 @@ def main():
     arguments.chains = arguments.chains or DEFAULTS["chains"]
     arguments.reports = arguments.reports or DEFAULTS["reports"]
     only = set(filter(None, arguments.only.split(",")))
-    unknown = only - {"utilisation", "spares", "channels", "chains", "ir"}
+    unknown = only - {"utilisation", "cell_area", "skew", "spares", "channels", "chains", "ir"}
     if unknown:
         print(f"targets: FAIL, unknown target {', '.join(sorted(unknown))}")
         return 1
