@@ -419,6 +419,53 @@ if {$::eco_skew} {
     lappend ::eco_clock_resized $name
   }
 }
+# Hold cells no larger than the extracted layout needs
+# (flow/scripts/eco_hold_trim.tcl)
+if {[info exists ::env(ECO_HOLD_TRIM_MARGIN)] && $::env(ECO_HOLD_TRIM_MARGIN) ne ""} {
+  source flow/scripts/eco_hold_trim.tcl
+  foreach name [eco_hold_trim $::env(ECO_HOLD_TRIM_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_TRIM_CELLS)] {
+    lappend ::eco_clock_resized $name
+  }
+}
+# Cells were sized on estimated wires with the setup margin of the stages
+# before routing (0.3 ns). On the extracted layout the slack beyond the
+# routed repair's margin goes to area, among cells of one footprint; the
+# resized cells' nets are routed again below.
+if {[info exists ::env(ECO_AREA_RECOVERY)] && $::env(ECO_AREA_RECOVERY) ne ""} {
+  set masters [dict create]
+  set area_before 0.0
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  proc eco_cell_area {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    return $area
+  }
+  # The recovery sizes up to the transition limit, which the extraction at
+  # sign-off read 2 % higher on a net that it left at 0.99 ns (trial t5 of
+  # run layout_targets); it works to the slew margin of this stage instead,
+  # and the slew repair below follows it.
+  set area_before [eco_cell_area]
+  set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+  repair_timing -recover_power $::env(ECO_AREA_RECOVERY) -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  set recovered 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      if {$name ni $::eco_clock_resized} { lappend ::eco_clock_resized $name }
+      incr recovered
+    }
+  }
+  puts [format "eco_hold.tcl: area recovery, %d cells resized, cell area %.0f to %.0f um2, setup %s, hold %s" $recovered \
+          $area_before [eco_cell_area] [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::worst_slack_cmd min] 3]]
+}
 # The test_mode tree is constant in both modes, so the timer gives it no slew
 # and repair leaves it; sign-off still holds its slew limit. Its single
 # drive buffers take the double drive, and its nets are routed again.
@@ -460,7 +507,6 @@ puts "eco_hold.tcl: $upsized buffers of the test_mode tree to sg13g2_buf_2"
 # the timer judges it again, for up to four rounds. Any other driver is
 # listed, and left to the repair below, as is a cell kept from change.
 set eco_slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-set eco_drives {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 proc eco_pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
@@ -498,33 +544,48 @@ proc eco_restore_cases {cases} {
     set_case_analysis $value [get_ports $port]
   }
 }
-set eco_cases [eco_free_cases]
-puts "eco_hold.tcl: slews read with the case values of [dict keys $eco_cases] lifted"
-set eco_slew_resized 0
-for {set round 1} {$round <= 4} {incr round} {
-  report_worst_slack -max > /dev/null
-  set slow [eco_slow_drivers $eco_slew_limit]
-  if {[dict size $slow] == 0} break
-  set changed 0
-  dict for {name slew} $slow {
-    set master [[[$block findInst $name] getMaster] getName]
-    set at [lsearch -exact $eco_drives $master]
-    if {$at < 0 || $at == [llength $eco_drives] - 1 || [[$block findInst $name] isDoNotTouch]} {
-      puts [format "eco_hold.tcl: %s (%s) drives a pin at %.3f ns and is not resized here" $name $master $slew]
-      continue
+# A buffer or inverter that drives such a pin takes the next drive of its
+# kind, for up to four rounds; the routed repair below runs this again after
+# its own changes, whose new buffers and inverters are sized on estimates
+# (trial t5 of run layout_targets left an sg13g2_inv_2 driving 1.02 ns).
+proc eco_fix_slew {label} {
+  set block [ord::get_db_block]
+  set limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set cases [eco_free_cases]
+  set resized 0
+  for {set round 1} {$round <= 4} {incr round} {
+    report_worst_slack -max > /dev/null
+    set slow [eco_slow_drivers $limit]
+    if {[dict size $slow] == 0} break
+    set changed 0
+    dict for {name slew} $slow {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set bigger ""
+      if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $master - kind drive]} {
+        set drives {1 2 4 8 16}
+        set at [lsearch -exact $drives $drive]
+        if {$at >= 0 && $at < [llength $drives] - 1} { set bigger sg13g2_${kind}_[lindex $drives [expr {$at + 1}]] }
+      }
+      if {$bigger eq "" || [$inst isDoNotTouch]} {
+        puts [format "eco_hold.tcl: %s, %s (%s) drives a pin at %.3f ns and is not resized here" $label $name $master $slew]
+        continue
+      }
+      replace_cell [get_cells $name] $bigger
+      if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+      if {$name ni $::eco_clock_resized} { lappend ::eco_clock_resized $name }
+      puts [format "eco_hold.tcl: %s, round %d, %s %s to %s (worst pin slew %.3f ns)" $label $round $name $master $bigger $slew]
+      incr changed
+      incr resized
     }
-    set bigger [lindex $eco_drives [expr {$at + 1}]]
-    replace_cell [get_cells $name] $bigger
-    if {$name ni $::eco_clock_resized} { lappend ::eco_clock_resized $name }
-    puts [format "eco_hold.tcl: round %d, %s %s to %s (worst pin slew %.3f ns)" $round $name $master $bigger $slew]
-    incr changed
-    incr eco_slew_resized
+    if {$changed == 0} break
   }
-  if {$changed == 0} break
+  puts [format "eco_hold.tcl: %s, %d buffers and inverters resized for slew on the extracted layout, %d drivers still over %.3f ns (case values of %s lifted)" \
+          $label $resized [dict size [eco_slow_drivers $limit]] $limit [dict keys $cases]]
+  eco_restore_cases $cases
+  return $resized
 }
-puts [format "eco_hold.tcl: %d buffers resized for slew on the extracted layout, %d drivers still over %.3f ns" \
-        $eco_slew_resized [dict size [eco_slow_drivers $eco_slew_limit]] $eco_slew_limit]
-eco_restore_cases $eco_cases
+eco_fix_slew extracted
 
 # Port nets under case analysis (test_mode, scan_en) keep their limits too,
 # with a tenth of the slew limit in hand for what sign-off extracts more
@@ -535,6 +596,7 @@ proc eco_repair_and_route {placed folder} {
   set block [ord::get_db_block]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  eco_fix_slew [file tail $folder]
   detailed_placement
   # Function cells that the repair moved beyond the spares' reach get a
   # group, whose nets are routed below with the others
@@ -575,47 +637,6 @@ proc eco_repair_and_route {placed folder} {
   check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
 
   extract_corners $folder
-}
-# Hold cells no larger than the extracted layout needs
-# (flow/scripts/eco_hold_trim.tcl)
-if {[info exists ::env(ECO_HOLD_TRIM_MARGIN)] && $::env(ECO_HOLD_TRIM_MARGIN) ne ""} {
-  source flow/scripts/eco_hold_trim.tcl
-  foreach name [eco_hold_trim $::env(ECO_HOLD_TRIM_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_TRIM_CELLS)] {
-    lappend ::eco_clock_resized $name
-  }
-}
-# Cells were sized on estimated wires with the setup margin of the stages
-# before routing (0.3 ns). On the extracted layout the slack beyond the
-# routed repair's margin goes to area, among cells of one footprint; the
-# resized cells' nets are routed again below.
-if {[info exists ::env(ECO_AREA_RECOVERY)] && $::env(ECO_AREA_RECOVERY) ne ""} {
-  set masters [dict create]
-  set area_before 0.0
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  proc eco_cell_area {} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set area 0.0
-    foreach inst [[ord::get_db_block] getInsts] {
-      set master [$inst getMaster]
-      if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-    }
-    return $area
-  }
-  set area_before [eco_cell_area]
-  repair_timing -recover_power $::env(ECO_AREA_RECOVERY) -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint
-  set recovered 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      if {$name ni $::eco_clock_resized} { lappend ::eco_clock_resized $name }
-      incr recovered
-    }
-  }
-  puts [format "eco_hold.tcl: area recovery, %d cells resized, cell area %.0f to %.0f um2, setup %s, hold %s" $recovered \
-          $area_before [eco_cell_area] [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::worst_slack_cmd min] 3]]
 }
 eco_repair_and_route $placed $::env(ECO_DIR)/after
 puts "eco_hold.tcl: after, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
