@@ -20,9 +20,20 @@
 # binds. A cell that carries both registers, the whole-clock stages among
 # them, is left alone, as are clock gates; a cell fixed in place (the trunk
 # and the tap) takes only a cell no wider than its own, which keeps its
-# place legal. The caller routes the resized cells' nets again.
+# place legal. The port budgets count from the registers' mean clock
+# arrival, which each step moves, so the SDC is read again after every step
+# (eco_skew_read_sdc) and the setup slack of the port paths is judged
+# against the mean as it then is. The caller routes the resized cells' nets
+# again.
 
 set ::eco_skew_drives {1 2 4 8 16}
+
+# The SDC again, with the grade, on the clock tree as it now is
+proc eco_skew_read_sdc {} {
+  read_sdc $::env(ECO_SDC)
+  source constraints/grade.tcl
+  set_propagated_clock [all_clocks]
+}
 
 # Register clock pins, clock gates and SRAMs aside, each with its instance
 proc eco_skew_sinks {} {
@@ -106,7 +117,10 @@ proc eco_skew_slew {inst} {
 proc eco_skew_repair {label sinks rounds step_ns slew_limit setup_floor} {
   set state [eco_skew_state $sinks]
   set first [lindex $state 0]
-  set setup_guard [expr {min([sta::worst_slack_cmd max] * 1e9, $setup_floor)}]
+  eco_skew_read_sdc
+  set state [eco_skew_state $sinks]
+  set setup_start [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set setup_guard [expr {min($setup_start, $setup_floor)}]
   set resized {}
   for {set round 1} {$round <= $rounds} {incr round} {
     lassign $state spread low high
@@ -128,6 +142,7 @@ proc eco_skew_repair {label sinks rounds step_ns slew_limit setup_floor} {
       lassign $candidate inst cell
       set before [[$inst getMaster] getName]
       replace_cell [get_cells [$inst getName]] $cell
+      eco_skew_read_sdc
       set trial [eco_skew_state $sinks]
       set slew [eco_skew_slew $inst]
       set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
@@ -140,12 +155,17 @@ proc eco_skew_repair {label sinks rounds step_ns slew_limit setup_floor} {
     if {$best eq "" || [lindex $best 2] >= $spread - $step_ns} break
     lassign $best inst cell new before
     replace_cell [get_cells [$inst getName]] $cell
+    eco_skew_read_sdc
     if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
     if {[$inst getName] ni $resized} { lappend resized [$inst getName] }
     puts [format "eco_skew.tcl: %s, round %d, %s %s to %s, spread %.3f to %.3f ns" $label $round [$inst getName] $before $cell $spread $new]
     set state [eco_skew_state $sinks]
   }
+  # The budgets of the tree as it is left
+  eco_skew_read_sdc
+  set state [eco_skew_state $sinks]
   lassign $state spread low high
+  puts [format "eco_skew.tcl: %s, setup %.3f ns (%.3f ns before)" $label [expr {[sta::worst_slack_cmd max] * 1e9}] $setup_start]
   puts [format "eco_skew.tcl: %s, spread %.3f ns (%.3f before), earliest %s %.3f ns, latest %s %.3f ns, %d cells resized" \
           $label $spread $first [[lindex $low 1] getName] [lindex $low 0] [[lindex $high 1] getName] [lindex $high 0] [llength $resized]]
   return $resized
