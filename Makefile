@@ -121,8 +121,7 @@ SPARE_UNITS_hist_top  := u_regs=2
 SPARE_SCRIPTS      := flow/scripts/spares.tcl flow/scripts/spare_plan.py flow/scripts/spare_groups.tcl \
                       flow/scripts/spare_reach.tcl
 # A repair after the spare plan can move function cells away from every
-# group (legalisation after the tree's repair moved an inverter of the top
-# 341 um). After the tree's repair and after the routed repair, each level
+# group (run layout_targets). After the tree's repair and after the routed repair, each level
 # builds a group at any function cell still beyond SPARE_TOPUP_UM of a
 # complete group (flow/scripts/spare_reach.tcl), which leaves 2 um of the
 # reach of 200 um for the steps that follow.

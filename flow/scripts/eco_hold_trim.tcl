@@ -5,8 +5,8 @@
 # and mostly take the largest delay cell: each of the partition's lane pins
 # into its register took an sg13g2_dlygate4sd3_1 (16.3 um2, 0.24 ns at the
 # fast corner) where the extracted layout needs some tens of picoseconds
-# (run hold_trim). eco_hold_trim gives every hold cell the smallest cell of
-# ECO_HOLD_TRIM_CELLS, in order of area, that keeps the hold slack through
+# (run layout_targets). eco_hold_trim gives every hold cell the smallest
+# cell of ECO_HOLD_TRIM_CELLS, in order of area, that keeps the hold slack through
 # it at the margin or above at both corners, and its setup slack no worse
 # than the margin if it was above it. A smaller cell keeps the origin of
 # the larger one, so the placement stays legal; the caller routes its nets

@@ -4,11 +4,8 @@
 # The tree is built on placement estimates, and the subtrees of the bank and
 # north channels hang on a tap that is chosen on them too (flow/scripts/
 # clock_trunk.tcl). On the routed wires whole branches can arrive early or
-# late against the rest: in run release_1_3 the 1,344 registers behind the
-# tap came 0.185 ns early, and in the first trial of run skew_repair one
-# branch of 44 registers in the west channel came 0.04 ns after every other
-# register and another of 333 registers 0.06 ns before. eco_skew_repair
-# brings the latest register arrivals at the slow corner, where the
+# late against the rest, the tap's among them (run layout_targets).
+# eco_skew_repair brings the latest register arrivals at the slow corner, where the
 # specification's skew budget holds, together by sizing the tree's own
 # buffers and inverters, one step of drive at a time: a cell that carries
 # the latest register but not the earliest takes the next stronger cell, or

@@ -2,9 +2,9 @@
 # spare_reach.tcl : spare groups for function cells that a repair moved away
 # -----------------------------------------------------------------------------
 # The spare plan is made on the placement, before the tree and the repairs.
-# A repair that sizes a cell up can make legalisation move it, and others
-# round it, far from where the plan saw it (an inverter of the top's
-# pix_busy path went 341 um, into the middle channel). After each repair
+# A repair sizes cells and moves them along late paths, and legalisation
+# moves others round them, which can take a function cell far from where
+# the plan saw it (run layout_targets). After each repair
 # that places cells, spare_reach_repair measures every function cell's reach
 # to a complete group as the targets check does, and builds a group at each
 # cell still beyond SPARE_TOPUP_UM (flow/scripts/spare_plan.py --top-up). A
