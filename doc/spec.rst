@@ -757,7 +757,7 @@ wrapper modules.
 ---------
 
 The die is a rectangle of 3892.32 x 2925.72 um (LEF view of run
-``release_1_3``). Its regions, from the south edge to the north edge,
+``release_1_4``). Its regions, from the south edge to the north edge,
 are given in the following table.
 
 =============  =========  ==================================================
@@ -802,7 +802,7 @@ East       ``scan_in`` and ``scan_out`` bits [127:64] (partitions 2 and 3)
 6.2 Partition
 -------------
 
-Each partition is 935.52 x 2502.36 um (LEF view of run ``release_1_3``,
+Each partition is 935.52 x 2502.36 um (LEF view of run ``release_1_4``,
 section 9.1). The front region at its south holds
 the lane registers in column order along the edge, then the mask and count
 arrays, the bin units, the merge and the staging. Above it the four SRAMs
@@ -884,10 +884,25 @@ the repeater nearest their height, so that their trunk runs along the
 middle of the bank channel, about 70 um from the pin rows of banks 1 and 2.
 The tap's cell and up to two delay stages ahead of it are chosen by timing
 every choice on the placement and keeping the one with the smallest spread
-of the latest register arrivals at the slow corner. The placement estimate
-reads the channels' subtrees 0.13 ns earlier than the routed layout, since
-their wires pass the SRAMs in the side channels, so their registers are
-counted that much later in the choice.
+of the latest register arrivals at the slow corner, with the channels'
+registers counted 0.13 ns later than the estimate.
+
+The placement estimate does not time the routed clock wires closely
+enough for the skew budget, neither the tap's branch nor the others (run
+layout_targets), so the skew is set on the extracted routed layout, at the
+slow corner, where its budget holds. The routed repair sizes the tree's own buffers and inverters
+one drive step at a time: a cell that carries the latest register but not
+the earliest takes the next stronger cell, and one that carries the
+earliest but not the latest the next weaker one. It takes the step that
+narrows the spread of the latest register arrivals most, while a step
+narrows it by more than 2 ps, up to 24 steps. A step must keep the clock
+path transition within 90% of its limit, and the worst setup slack at the
+smaller of its value before the sizing and 0.1 ns, since moving registers
+against the SRAMs' clocks moves the SRAM read path. Cells that carry both
+registers, the whole-clock stages among them, and clock gates keep their
+cells, and a cell fixed in place (the trunk and the tap) takes only a cell
+no wider than its own. The resized cells' nets are routed again with the
+repair, and the sizing runs once more on the wires that this gives.
 
 Every cell with a pin on a trunk net, the root aside, is padded by three
 sites on each side while the moved stages are legalized, so that the wide
@@ -947,9 +962,11 @@ four staging entries. Planned at 44%, the first outline was 935.52 x
 at 50% of the grown area, the floorplan script sets 935.52 x 2506.14 um
 (2,344,544 um2, under the goal of 2,345,000 um2), and the routed partition
 holds 50.2% (runs outline_50 and closure). From the smaller synthesis of
-release 1.3 the script sets 935.52 x 2502.36 um (2,341,008 um2), and the
-routed partition holds 51.2% (run ``release_1_3``), above its band,
-because its cell area (873,938 um2) exceeds the area goal of 790,000 um2.
+release 1.3 the script sets 935.52 x 2502.36 um (2,341,008 um2). The
+routed partition of release 1.4 holds 50.8% (867,007 um2 of cells, run
+``release_1_4``), after the routed stage gives its hold cells and other
+cells the smallest sizes that the extracted layout allows; its cell area
+stays above the area goal of 790,000 um2.
 The SRAM stack with its halos and channels takes about 1.11 mm of
 the height, and the front region the rest.
 
@@ -1283,14 +1300,15 @@ in that record. A check marked (1) was added to the bench after run
        0.3 ns in the partition, partition pins within 0.1 ns (sections 7
        and 9.3)
      - ``make flat-timing`` in both modes at the slow and fast corners, and
-       the partition's sign-off ``clocks`` group
-     - see run record
-     - release_1_0
+       the partition's sign-off ``clocks`` group, whose skew ``make
+       targets`` holds to 0.3 ns
+     - pass, 0.177 ns in the partition
+     - release_1_4
    * - Utilisation of 50% within one point and channels of at most 30 um
        (sections 9.1 and 9.2)
      - ``make targets``, and the floorplan check in ``make ci-flow``
-     - pass, 50.2%
-     - closure
+     - pass, 50.8%
+     - release_1_4
    * - Static IR drop of 1.5% per rail and level, 3% summed (section 8)
      - Sign-off ``ir`` group at each level, and ``make targets``, which adds
        the drops of the two levels
@@ -1479,8 +1497,9 @@ A group is placed at each centre of a Manhattan k-centre cover of the
 level's function cells: the registers and logic gates of its own function,
 without port buffers, repeaters, hold, reset and clock cells, ties,
 antennas and fill. The centres are the fewest that bring every function cell
-within 178 um of one (a bisection over the count, 30 seeded restarts each),
-so they follow the logic and leave the SRAMs and empty areas bare. At the top the
+within 178 um of one (a bisection over the count, with 30 seeded restarts
+of each count in the partition and 60 at the top), so they follow the logic
+and leave the SRAMs and empty areas bare. At the top the
 178 um leave 22 um of the reach for the group's spread and for
 legalisation. The partition plans for 172 um, because legalisation moved a
 group at its west edge by 28 um. Control units get groups of their own, at
@@ -1495,6 +1514,15 @@ hist_part  slot filter, count flush,    172 um
            sweep port
 hist_top   register block (two groups)  178 um
 =========  ===========================  ===========
+
+The repairs after the plan size cells and move them along late paths,
+which can take a function cell away from every group (run layout_targets).
+After the tree's repair and again after the routed repair, every function cell is measured
+as the reach target measures it, and a group is built at each cell that
+lies more than 198 um from a complete group, until none does. Such a group
+is built as in section 12.1, and its flop takes its clock from the nearest
+leaf net of ``clk`` that has a pin to spare under the fanout limit, so that
+it is a sink of the tree like the others.
 
 At each level every function cell lies within 200 um of a complete group,
 measured from its centre to the centre of the group's farthest cell, and
@@ -1567,7 +1595,7 @@ their net: the D inputs of ``irq_level`` and of ``hs_rdata[4]``, which now
 take the old next state ORed with the new term. The six flops of the ECO
 take the reset net of the register next to them (the flags that of their
 unit's ``write_enable``), or the copy of it nearest with a pin to spare.
-ECO 1 uses 11 of the top's 29 groups (run ``release_1_3``).
+ECO 1 uses 11 of the top's 27 groups (run ``release_1_4``).
 
 The new paths from the flag registers to IRQ_STATUS bit 4 run up to about
 1.2 mm in one ``clk`` period of 8.695 ns. Base nets are taken from the copy

@@ -77,6 +77,15 @@ trial_tap (15)     hist_part  clock tree             -          -         -     
 release_1_3        hist_part  clean clone, sign-off  +0.249     0         +0.092    4,069      0      873,938
 release_1_3        hist_top   clean clone, sign-off  +0.557     0         +0.097    135        0      405,772
 release_1_3        ECO 1      ECO, sign-off          +0.557     0         +0.097    -          0      405,772
+layout_targets     hist_part  t1, GDS (16)           +0.254     0         +0.096    -          -      880,893
+layout_targets     hist_part  t2, GDS (16)           +0.325     0         +0.080    -          -      879,777
+layout_targets     hist_part  t3, routed repair (17) -0.625     -         +0.065    -          -      -
+layout_targets     hist_part  t4, GDS (17)           +0.010     0         +0.066    -          -      871,881
+layout_targets     hist_part  t5, GDS (16)           +0.023     0         +0.080    -          -      865,681
+layout_targets     hist_top   t5, GDS (16)           (n. r.)    -         -         -          -      393,483
+release_1_4        hist_part  clean clone, sign-off  +0.175     0         +0.040    4,041      0      867,007
+release_1_4        hist_top   clean clone, sign-off  +0.504     0         +0.072    100        0      407,291
+release_1_4        ECO 1      ECO, sign-off          +0.504     0         +0.073    -          0      407,291
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the
@@ -113,3 +122,6 @@ and sign-off's equiv, rtl, gatesim, parasitics and frozen checks.
 (15) The partition with the trunk's tap bias at 0.30 ns in place of 0.13,
 from the sources in a copy of the release's clone, stopped after the clock
 tree, which chose the same tap cell (record release_1_3, Misses).
+(16) From the sources in a copy of the working tree, eight threads; flow
+figures (record layout_targets).
+(17) As (16), at seven threads; t3 stopped at the partition's final report.
