@@ -122,3 +122,32 @@ hist_top (ECO 1)          00:02 to 01:16   PASS, 3 of 3 items, 0 markers
 Each run ends with "Number of DRC errors for maximum rule set: 0". The two
 M3.d markers that release 1.2 showed at ``u_part3``'s pins are gone with
 the new layout of the top; the merged layout was not checked.
+
+Release 1.4
+===========
+
+The extra rules ran on the GDS of release 1.4 (run release_1_4) with the
+same configurations and command, beside the release build's sign-off, its
+own checks and its release bars. The results are given in the following
+table.
+
+========================  ===============  =======================================
+GDS                       Time (UTC)       End
+========================  ===============  =======================================
+hist_part                 04:50 to 06:09   PASS, 3 of 3 items, 0 markers
+hist_top (base)           06:27 to 07:35   PASS, 3 of 3 items, 0 markers
+hist_top (ECO 1)          -                not run (below)
+========================  ===============  =======================================
+
+Both runs end with "Number of DRC errors for maximum rule set: 0". The
+first runs of both tops were stopped for lack of memory, beside the
+release build's sign-off: the ECO'd top's by hand at 05:14, when the host
+had 6 GB left (its deck at 20 GB after 17 minutes), and the base top's at
+06:04 by a watch on the host's free memory, at 3 GB left (its deck above
+27 GB after 78 minutes). The base top's deck ran again from 06:27, beside
+the release bars and the own checks. The
+ECO'd top's deck did not run again: one top's deck takes up to about
+28 GB, two do not fit the host side by side, and one after the other they
+would not end within the session. The ECO changes 137 nets on Metal1 to
+Metal5 and Via1 to Via4 of the base top; its GDS is checked by sign-off's
+main deck (release bar, PASS), not by the extra rules.

@@ -67,7 +67,7 @@ release_1_1_1      hist_top   clean clone, release   +0.550     0         +0.093
 spares (13)        hist_part  s2, GDS                +0.500     0         +0.070    -          -      872,463
 spares             hist_top   s3, GDS                +0.526     0         +0.097    -          -      385,135
 spares             hist_part  s5, GDS                +0.484     0         +0.089    -          -      872,030
-eco_hot (14)       hist_top   e6, GDS, part sign-off +0.574     0         +0.097    -          -      (same)
+eco_hot (14)       hist_top   e6, part sign-off      +0.574     0         +0.097    -          -      (same)
 release_1_2        hist_part  clean clone, release   +0.494     0         +0.077    2,662      0      872,030
 release_1_2        hist_top   clean clone, release   +0.576     0         +0.087    94         0      388,138
 release_1_2        ECO 1      first ECO, sign-off    (slew)     -         -         -          -      (same)
@@ -79,7 +79,7 @@ release_1_3        hist_top   clean clone, sign-off  +0.557     0         +0.097
 release_1_3        ECO 1      ECO, sign-off          +0.557     0         +0.097    -          0      405,772
 layout_targets     hist_part  t1, GDS (16)           +0.254     0         +0.096    -          -      880,893
 layout_targets     hist_part  t2, GDS (16)           +0.325     0         +0.080    -          -      879,777
-layout_targets     hist_part  t3, routed repair (17) -0.625     -         +0.065    -          -      -
+layout_targets     hist_part  t3, final report (17)  -0.625     -         +0.065    -          -      -
 layout_targets     hist_part  t4, GDS (17)           +0.010     0         +0.066    -          -      871,881
 layout_targets     hist_part  t5, GDS (16)           +0.023     0         +0.080    -          -      865,681
 layout_targets     hist_top   t5, GDS (16)           (n. r.)    -         -         -          -      393,483

@@ -23,14 +23,14 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-**Release 1.3: the partition, the base top and the top with ECO 1 pass the
+**Release 1.4: the partition, the base top and the top with ECO 1 pass the
 sign-off command** (`SIGNOFF PASS hist_part: 29 passed`, `SIGNOFF PASS
 hist_top: 30 passed`, `SIGNOFF PASS hist_top_eco_hot: 31 passed`, run
-`release_1_3`, built by `make signoff` from a clean clone of commit
-a4e50f2, section Release 1.3), and the release bars pass for all three
+`release_1_4`, built by `make signoff` from a clean clone of commit
+740d325, section Release 1.4), and the release bars pass for all three
 (30, 31 and 32 passed). Sign-off covers the `func` and `shift`
 modes at the slow, typical and fast corners with the automotive grade.
-Release 1.3 builds two blocks from one base:
+Release 1.4 builds two blocks from one base:
 
 | Build | Function | Layout | Sign-off configuration | Hand-off views |
 |---|---|---|---|---|
@@ -38,7 +38,7 @@ Release 1.3 builds two blocks from one base:
 | ECO 1 | base plus IRQ_STATUS and IRQ_ENABLE bit 4, hot pixel | `build/hist_top_eco_hot/final` | `signoff/hist_top_eco_hot.toml` | `build/handoff_eco_hot` |
 
 Both levels carry spare cells in their base layers (specification, section
-12): 44 groups in the partition and 29 in the top, paid for in the
+12): 45 groups in the partition and 27 in the top, paid for in the
 partition by shared tie cells. ECO 1 (specification, section 13.1) is a
 metal-only change of the routed base top: its RTL, bench, model and case
 patches are in `eco/`, its layout stage is `flow/scripts/eco_hot.tcl`, and
@@ -46,47 +46,82 @@ its sign-off configuration holds the base's cells, places, pins, outline,
 clock tree and top metals (0 cells added, removed, moved or resized).
 
 The project's own checks pass in scan shift, the reset X check, flat timing
-under the grade (the top's sinks within 0.080 ns (slow) and 0.149 ns (fast)
+under the grade (the top's sinks within 0.161 ns (slow) and 0.151 ns (fast)
 of the partitions' mean leaf arrival, against 0.2 ns), the clock nets,
-supply reach and edge-fed IR drop and the stricter antenna deck, and for
-the base also the hand-off folder and the views against sign-off. The
-ECO's new test fails on the base RTL, as it must. Four targets are missed
-and listed in `signoff/pending`: the partition's cell area (873,938 um2
-against 790,000 um2, with no new attempt since release 1.1), and three
-that release 1.2 met, each by a small margin: the partition's clock skew
-(0.316 ns against 0.3 ns), its utilisation (51.2 % against 51.0 % at most)
-and the top's spare reach (one repeater of `pix_busy` in the middle
-channel, 308.8 um from a complete group, against 200 um). The twelve
-density rules are left to the chip's fill. The table below compares the
-targets with the measured results; each figure names the run in `runs/`
-that produced it.
+supply reach and edge-fed IR drop, the stricter antenna deck and the
+targets (utilisation, cell area, the partition's skew, spare reach and
+area, channels, chains and summed IR drop), and for the base also the
+hand-off folder and the views against sign-off. The ECO's new test fails
+on the base RTL, as it must. Two targets are missed and listed in
+`signoff/pending`: the partition's cell area, 867,007 um2 against the goal
+of 790,000 um2 (the targets check holds it to at most 872,030 um2, the
+figure of release 1.2), and the agreement of the flow with sign-off on the
+partition's binding setup path, now a port path: the flow reads it 42 ps
+worse (+0.133 against +0.175 ns), against about 25 ps, because it counts
+the port budgets from a later reference arrival.
+The twelve density rules are left to the chip's fill. The kit's extra DRC
+rules pass on the partition's and the base top's GDS with no marker; on the
+ECO'd top's GDS they did not run (run `extra_deck`, section Release 1.4).
+The table below
+compares the targets with the measured results; each figure names the run
+in `runs/` that produced it.
 
 | Target | Limit | hist_part | hist_top (base) | hist_top (ECO 1) | Run |
 |---|---|---|---|---|---|
-| Clock `clk` | 8.695 ns (115 MHz) | met | met | met | release_1_3 |
-| Setup slack, slow corner, sign-off | >= 0 | +0.249 ns | +0.557 ns (func), +3.630 ns (shift) | +0.557 ns (func), +3.200 ns (shift) | release_1_3 |
-| Hold slack, fast corner, sign-off | >= 0 | +0.092 ns | +0.097 ns | +0.097 ns | release_1_3 |
-| Spare reach, farthest function cell from a complete group | 200 um | 198.5 um | **308.8 um (missed)** | (not judged, section 12.3) | release_1_3 |
-| Spare area, of the level's cell area | 1 % | 0.69 % (5,988 um2) | 0.97 % (3,946 um2) | same cells | release_1_3 |
-| Utilization, core less SRAMs | 50 % within 1 point | **51.2 % (missed)** | - | - | release_1_3 |
-| Cell area, fill and SRAMs aside | 790,000 um2 (partition) | **873,938 um2 (missed)** | 405,772 um2 | same cells | release_1_3 |
-| ECO: cells added, removed, moved, resized | 0 | - | - | 0, 0, 0, 0 | release_1_3 |
-| ECO: nets routed again, masks changed | as few as the change needs | - | - | 142 nets, 9 masks (Metal1 to Metal5, Via1 to Via4) | release_1_3 |
-| Die area | 2,345,000 / 11,450,000 um2 | 2,341,008 um2 | 11,387,838 um2 | same outline | release_1_3 |
-| Channels between partitions | 30 um | - | 29.76 um | 29.76 um | release_1_3 |
-| Scan chains, longest | 300 flops | 32, 228 | 16 own, 240 | 16 own, 240 (the ECO's 6 registers on none) | release_1_3 |
-| Flow against sign-off, binding slack | about 25 ps | 0 ps | 2 ps | 2 ps | release_1_3 |
-| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.664 / **0.316 ns (missed)** | - | - | release_1_3 |
-| Block skew over all `clk` sinks (flat timing) | 0.6 ns | - | 0.547 ns (slow), 0.316 ns (fast) | 0.547 ns (slow), 0.316 ns (fast) | release_1_3 |
-| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.080 ns (slow), 0.149 ns (fast) | 0.082 ns (slow), 0.148 ns (fast) | release_1_3 |
-| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 964 (longest narrow stretch 2.31 um at a pin) | 0 of 209 (2.31 um) | 0 of 209 (2.31 um) | release_1_3 |
-| Static IR drop per rail, sign-off | 1.5 % per level, 3 % summed | 0.067 % | 0.069 % | 0.069 % | release_1_3 |
-| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.05 mW | 99.75 mW (block) | 99.75 mW (block) | release_1_3 |
-| DRC (main deck), LVS, antennas | clean | clean | clean | clean | release_1_3 |
-| DRC, the kit's extra rules | clean | pass, 0 markers | pass, 0 markers | pass, 0 markers | release_1_3 |
-| Updates per cycle / latency (bench) | 16 / 9 cycles | 16 / 9 | 16 / 9 | 16 / 9 | release_1_3 |
-| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | release_1_3 |
-| Mutants, all and control | 85 %, 70 % | 96.7 %, 90 % | 93.3 %, 100 % | 93.3 %, 100 % | release_1_3 |
+| Clock `clk` | 8.695 ns (115 MHz) | met | met | met | release_1_4 |
+| Setup slack, slow corner, sign-off | >= 0 | +0.175 ns | +0.504 ns (func), +2.555 ns (shift) | +0.504 ns (func), +2.469 ns (shift) | release_1_4 |
+| Hold slack, fast corner, sign-off | >= 0 | +0.040 ns | +0.072 ns | +0.073 ns | release_1_4 |
+| Spare reach, farthest function cell from a complete group | 200 um | 186.5 um | 186.5 um | (not judged, section 12.3) | release_1_4 |
+| Spare area, of the level's cell area | 1 % | 0.71 % (6,124 um2) | 0.90 % (3,674 um2) | same cells | release_1_4 |
+| Utilization, core less SRAMs | 50 % within 1 point | 50.8 % | - | - | release_1_4 |
+| Cell area, fill and SRAMs aside | 790,000 um2 (partition; at most 872,030 accepted) | **867,007 um2 (goal missed)** | 407,291 um2 | same cells | release_1_4 |
+| ECO: cells added, removed, moved, resized | 0 | - | - | 0, 0, 0, 0 | release_1_4 |
+| ECO: nets routed again, masks changed | as few as the change needs | - | - | 137 nets, 9 masks (Metal1 to Metal5, Via1 to Via4) | release_1_4 |
+| Die area | 2,345,000 / 11,450,000 um2 | 2,341,008 um2 | 11,387,838 um2 | same outline | release_1_4 |
+| Channels between partitions | 30 um | - | 29.76 um | 29.76 um | release_1_4 |
+| Scan chains, longest | 300 flops | 32, 228 | 16 own, 240 | 16 own, 240 (the ECO's 6 registers on none) | release_1_4 |
+| Flow against sign-off, binding slack | about 25 ps | **42 ps (missed; the flow reads the port path pessimistic)** | 2 ps | 2 ps | release_1_4 |
+| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.735 / 0.177 ns | - | - | release_1_4 |
+| Block skew over all `clk` sinks (flat timing) | 0.6 ns | - | 0.410 ns (slow), 0.268 ns (fast) | 0.414 ns (slow), 0.268 ns (fast) | release_1_4 |
+| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.161 ns (slow), 0.151 ns (fast) | 0.156 ns (slow), 0.148 ns (fast) | release_1_4 |
+| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 964 (longest narrow stretch 2.31 um at a pin) | 0 of 186 (2.31 um) | 0 of 186 (2.31 um) | release_1_4 |
+| Static IR drop per rail, sign-off | 1.5 % per level, 3 % summed | 0.067 % | 0.087 % | 0.087 % | release_1_4 |
+| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.06 mW | 99.78 mW (block) | 99.78 mW (block) | release_1_4 |
+| DRC (main deck), LVS, antennas | clean | clean | clean | clean | release_1_4 |
+| DRC, the kit's extra rules | clean | pass, 0 markers | pass, 0 markers | not run (run extra_deck, section Release 1.4) | release_1_4 |
+| Updates per cycle / latency (bench) | 16 / 9 cycles | 16 / 9 | 16 / 9 | 16 / 9 | release_1_4 |
+| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | release_1_4 |
+| Mutants, all and control | 85 %, 70 % | 96.7 %, 90 % | 93.3 %, 100 % | 93.3 %, 100 % | release_1_4 |
+
+### Release 1.4
+
+Release 1.4 is the block as built by `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone of commit 740d325 (run
+`release_1_4`), which wrote its figures to `runs/signoff.csv`. The stages
+up to the partition's routing kept the databases of the same clone's first
+build, of commit 9b23497, whose inputs were the same. Its RTL is
+that of release 1.3; its layout flow sets the partition's skew on the
+routed wires and keeps the spare reach after every repair:
+
+- the partition's routed repair sizes the clock tree's own buffers and
+  inverters until the latest register arrivals at the slow corner spread
+  least, keeping the clock slew limit and the worst setup slack against
+  the port budgets of the tree as it is (`flow/scripts/eco_skew.tcl`,
+  specification section 7.1);
+- after the repair at the clock tree and after each routed repair, both
+  levels build a spare group at any function cell beyond 198 um of a
+  complete group (`flow/scripts/spare_reach.tcl`, specification section
+  12.3);
+- the partition's routed stage gives each hold cell the smallest cell
+  that keeps 0.03 ns of hold, and the setup slack beyond its margin to
+  area (`flow/scripts/eco_hold_trim.tcl`, `flow/scripts/eco_hold.tcl`), and
+  mends slew after each of its repairs;
+- the targets check also judges the partition's skew and its cell area
+  (at most 872,030 um2).
+
+The causes, the trials and the stop of the first release build are
+recorded in `runs/layout_targets.rst`, the build in
+`runs/release_1_4.rst`. Release 1.3 stays buildable from commit 90e9651.
 
 ### Release 1.3
 
