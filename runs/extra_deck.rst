@@ -148,6 +148,6 @@ had 6 GB left (its deck at 20 GB after 17 minutes), and the base top's at
 the release bars and the own checks. The
 ECO'd top's deck did not run again: one top's deck takes up to about
 28 GB, two do not fit the host side by side, and one after the other they
-would not end within the session. The ECO changes 137 nets on Metal1 to
+would not end in the time set for the release. The ECO changes 137 nets on Metal1 to
 Metal5 and Via1 to Via4 of the base top; its GDS is checked by sign-off's
 main deck (release bar, PASS), not by the extra rules.
