@@ -144,13 +144,13 @@ SPARE_SETTINGS = $(SPARE_GROUP) $(SPARE_TIE) $(SPARE_TIE_LOADS) $(SPARE_TIE_SHAR
 FLOW_SCRIPTS := $(filter-out %/eco_hold.tcl %/report_routed.tcl %/write_views.tcl %/write_views_top.tcl %/view_grade.tcl %/part_antennas.tcl \
                   %/save_image.tcl %/report_place.tcl %/write_def.tcl %/post_cts.tcl %/pre_grt_top.tcl %/clock_pin_keepout.tcl \
                   %/post_cts_top.tcl %/pre_cts_top.tcl %/part_clock_pins.tcl %/post_global_place_top.tcl %/stats_read_regs.tcl \
-                  %/hclk_pin_buffer.tcl %/clock_root.tcl %/spares.tcl %/spare_plan.py %/spare_groups.tcl %/spare_reach.tcl %/eco_skew.tcl %/eco_hold_trim.tcl %/clock_trunk.tcl %/reset_tree.tcl %/route_layers.tcl %/extract_corners.tcl %/extract_nominal.tcl, \
+                  %/hclk_pin_buffer.tcl %/clock_root.tcl %/spares.tcl %/spare_plan.py %/spare_groups.tcl %/spare_reach.tcl %/eco_skew.tcl %/eco_hold_trim.tcl %/clock_trunk.tcl %/reset_tree.tcl %/route_layers.tcl %/extract_corners.tcl %/extract_nominal.tcl %/read_constraints.tcl %/pre_grt_part.tcl, \
                   $(wildcard flow/scripts/*.tcl flow/scripts/*.py))
 CONSTRAINTS  := $(wildcard constraints/*.sdc constraints/*.tcl)
 ECO_SCRIPTS  := flow/scripts/eco_hold.tcl flow/scripts/corner_rc.tcl flow/scripts/rc_values.tcl \
                 flow/scripts/extract_corners.tcl flow/scripts/extract_nominal.tcl flow/scripts/route_layers.tcl \
                 flow/scripts/fastroute.tcl tools/net_layers.tcl flow/scripts/eco_trunks.tcl flow/scripts/def_tapers.py \
-                flow/scripts/eco_skew.tcl flow/scripts/eco_hold_trim.tcl $(SPARE_SCRIPTS)
+                flow/scripts/eco_skew.tcl flow/scripts/eco_hold_trim.tcl flow/scripts/read_constraints.tcl $(SPARE_SCRIPTS)
 
 .PHONY: all synth-part place-part global-part detail-part views-part equivalence-part \
         synth-top place-top global-top detail-top early-part early-top ci-flow \
@@ -253,7 +253,7 @@ PART_PNR_REPORTS := $(PART_PNR)/reports/ihp-sg13g2/hist_part/base
 PART_PNR_LOGS    := $(PART_PNR)/logs/ihp-sg13g2/hist_part/base
 PART_LAYOUT      := flow/part/config.mk flow/scripts/post_cts.tcl flow/scripts/clock_root.tcl flow/scripts/clock_trunk.tcl \
                     flow/scripts/reset_tree.tcl flow/scripts/fastroute.tcl \
-                    flow/scripts/route_layers.tcl tools/tools.mk tools/net_layers.tcl \
+                    flow/scripts/route_layers.tcl flow/scripts/pre_grt_part.tcl flow/scripts/read_constraints.tcl tools/tools.mk tools/net_layers.tcl \
                     flow/scripts/platform.tcl flow/scripts/parasitics.tcl $(CONSTRAINTS) $(SPARE_SCRIPTS)
 
 .PHONY: cts-part grt-part route-part eco-part final-part
@@ -493,7 +493,7 @@ TOP_PNR_LOGS    := $(TOP_PNR)/logs/ihp-sg13g2/hist_top/base
 TOP_LAYOUT      := flow/top/config.mk flow/scripts/post_cts.tcl flow/scripts/post_cts_top.tcl flow/scripts/pre_cts_top.tcl \
                    flow/scripts/part_clock_pins.tcl flow/scripts/hclk_pin_buffer.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/part_antennas.tcl flow/scripts/pre_grt_top.tcl flow/scripts/clock_pin_keepout.tcl flow/scripts/platform.tcl \
-                   flow/scripts/parasitics.tcl flow/scripts/route_layers.tcl flow/scripts/clock_root.tcl flow/scripts/reset_tree.tcl tools/tools.mk tools/net_layers.tcl \
+                   flow/scripts/parasitics.tcl flow/scripts/route_layers.tcl flow/scripts/read_constraints.tcl flow/scripts/clock_root.tcl flow/scripts/reset_tree.tcl tools/tools.mk tools/net_layers.tcl \
                    $(CONSTRAINTS) $(PART)/views/hist_part.lef $(SPARE_SCRIPTS)
 
 .PHONY: cts-top grt-top route-top eco-top final-top

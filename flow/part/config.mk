@@ -101,7 +101,7 @@ export SKIP_REPORT_METRICS    = 1
 # -----------------------------------------------------------------------------
 # Routing and fill
 # -----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL         = flow/scripts/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL         = flow/scripts/pre_grt_part.tcl
 export PRE_DETAIL_ROUTE_TCL         = flow/scripts/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -17,14 +17,14 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(ECO_IN)
 
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source constraints/grade.tcl
-set_propagated_clock [all_clocks]
 source flow/scripts/corner_rc.tcl
 source flow/scripts/extract_corners.tcl
 source flow/scripts/fastroute.tcl
+source flow/scripts/read_constraints.tcl
 extract_corners $::env(ECO_DIR)/before
+# The SDC on the extracted wires, and again after each routing below
+# (flow/scripts/read_constraints.tcl)
+read_constraints $::env(ECO_SDC)
 
 set block [ord::get_db_block]
 if {[info exists ::env(SPARE_TOPUP_UM)] && $::env(SPARE_TOPUP_UM) ne ""} {
@@ -637,6 +637,7 @@ proc eco_repair_and_route {placed folder} {
   check_antennas -report_file $::env(ECO_DIR)/eco_antennas.rpt
 
   extract_corners $folder
+  read_constraints $::env(ECO_SDC)
 }
 eco_repair_and_route $placed $::env(ECO_DIR)/after
 puts "eco_hold.tcl: after, setup [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"

@@ -26,10 +26,9 @@
 set ::eco_skew_drives {1 2 4 8 16}
 
 # The SDC again, with the grade, on the clock tree as it now is
+# (flow/scripts/read_constraints.tcl)
 proc eco_skew_read_sdc {} {
-  read_sdc $::env(ECO_SDC)
-  source constraints/grade.tcl
-  set_propagated_clock [all_clocks]
+  read_constraints $::env(ECO_SDC)
 }
 
 # Register clock pins, clock gates and SRAMs aside, each with its instance

@@ -4,10 +4,8 @@
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the SDC is read again here and timing repaired after it.
 
-set ::clock_tree_built 1
-read_sdc $::env(HIST_SDC)
-source constraints/grade.tcl
-set_propagated_clock [all_clocks]
+source flow/scripts/read_constraints.tcl
+read_constraints $::env(HIST_SDC)
 
 if {[info exists ::env(CLOCK_ROOT_PORTS)]} {
   source flow/scripts/clock_root.tcl
@@ -16,9 +14,7 @@ if {[info exists ::env(CLOCK_TRUNK_PORT)]} {
   source flow/scripts/clock_trunk.tcl
 
   # The port budgets count from the mean arrival on the tree as it now is
-  read_sdc $::env(HIST_SDC)
-  source constraints/grade.tcl
-  set_propagated_clock [all_clocks]
+  read_constraints $::env(HIST_SDC)
 }
 source flow/scripts/reset_tree.tcl
 source constraints/clock_ndr.tcl
@@ -40,6 +36,7 @@ if {[info exists ::env(CLOCK_TRUNK_PADDING)]} {
   puts "post_cts.tcl: [dict size $padded] trunk cells padded by $::env(CLOCK_TRUNK_PADDING) sites"
 }
 estimate_parasitics -placement
+read_constraints $::env(HIST_SDC)
 
 repair_timing_helper
 detailed_placement

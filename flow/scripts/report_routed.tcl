@@ -17,12 +17,9 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(STAGE_ODB)
 
-set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
-source constraints/grade.tcl
-set_propagated_clock [all_clocks]
 source flow/scripts/corner_rc.tcl
 source flow/scripts/extract_corners.tcl
+source flow/scripts/read_constraints.tcl
 
 if {$::env(REPORT_STAGE) eq "final"} {
   extract_corners $report_dir/spef
@@ -31,6 +28,8 @@ if {$::env(REPORT_STAGE) eq "final"} {
 } else {
   estimate_parasitics -placement
 }
+# The SDC on these parasitics, as sign-off reads it (flow/scripts/read_constraints.tcl)
+read_constraints $::env(REPORT_SDC)
 
 # -----------------------------------------------------------------------------
 # Timing
