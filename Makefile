@@ -867,6 +867,33 @@ targets:
 	  --report build/signoff/hist_part/report.json --report $(TOP_SIGNOFF)/report.json \
 	  --spare-group "$(SPARE_KINDS)"
 
+# The port budgets' reference pin as four kinds of session read it on the
+# final partition with sign-off's SPEF files (run flow_reference): one
+# corner, SPEF first (as sign-off); two corners, SDC first; two corners,
+# SPEF first (as the flow); and the tree stage's written SDC, whose pin was
+# chosen on the placement estimate. Sign-off's partition run must be there.
+PROBE_DIR    := build/reference_probe
+PROBE_SPEF   := build/signoff/hist_part/parasitics
+PROBE_TIMING := build/signoff/hist_part/timing/func
+PROBE_PIN    = $$(grep -m1 -o "reference_pin \[get_pins {[^}]*" $(1) | sed "s/.*{//")
+.PHONY: reference-probe
+reference-probe:
+	mkdir -p $(PROBE_DIR)
+	pins="$(call PROBE_PIN,$(PROBE_TIMING)/slow_1p08V_125C/effective.sdc),$(call PROBE_PIN,$(PROBE_TIMING)/fast_1p32V_m40C/effective.sdc),$(call PROBE_PIN,$(PART)/cts/cts.sdc)"; \
+	for session in "one spef_first" "two sdc_first" "two spef_first" "two sdc_first $(PART)/cts/cts.sdc"; do \
+	  set -- $$session; \
+	  PROBE_CORNERS=$$1 PROBE_ORDER=$$2 PROBE_FIRST_SDC=$$3 PROBE_ODB=$(PART)/final/hist_part.odb PROBE_SDC=constraints/hist_part_func.sdc \
+	    PROBE_SPEF_SLOW=$(PROBE_SPEF)/slow_1p08V_125C.spef PROBE_SPEF_FAST=$(PROBE_SPEF)/fast_1p32V_m40C.spef \
+	    PROBE_FROM="$(PROBE_FROM)" PROBE_INPUT_NS=$(PROBE_INPUT_NS) PROBE_PINS="$$pins" \
+	    SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
+	    $(PNR_EXE) -exit -no_init -threads $(THREADS) scripts/reference_probe.tcl > $(PROBE_DIR)/$$1_$$2$${3:+_stage}.log 2>&1 \
+	    || { tail -20 $(PROBE_DIR)/$$1_$$2$${3:+_stage}.log; exit 1; }; \
+	  grep -H "^probe" $(PROBE_DIR)/$$1_$$2$${3:+_stage}.log; \
+	done | tee $(PROBE_DIR)/probe.rpt
+	test $$(grep -c "reference arrival" $(PROBE_DIR)/probe.rpt) -eq 4
+PROBE_FROM     ?= cfg_win_addr[4]
+PROBE_INPUT_NS ?= 3.5
+
 # Complete spare group for the reach check, KIND=COUNT
 SPARE_KINDS = $(shell echo $(SPARE_GROUP) | awk '{for (i = 1; i < NF; i += 3) printf "%s=%s ", $$i, $$(i + 2)}')
 
