@@ -45,6 +45,10 @@ ECO_HOLD_TRIM_CELLS  := sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 s
 # cells' own and the specification's) on the extracted layout
 ECO_SLEW_LIMIT   := 1.0
 ECO_SLEW_MARGIN  := 10
+# ECO 1 joins a spare's input to the nearest copy of a base net that has
+# this much setup slack at the slow corner, so that the load it adds leaves
+# the base's paths met (flow/scripts/eco_hot.tcl)
+ECO_JOIN_SLACK_NS := 0.5
 # Clock trunks that the router tapered to the default width for more than
 # this many microns on Metal4 or Metal5 are routed again after the repair,
 # ahead of all other nets (flow/scripts/eco_trunks.tcl). Tapers into cell
@@ -126,7 +130,13 @@ SPARE_SCRIPTS      := flow/scripts/spares.tcl flow/scripts/spare_plan.py flow/sc
 # complete group (flow/scripts/spare_reach.tcl), which leaves 2 um of the
 # reach of 200 um for the steps that follow.
 SPARE_TOPUP_UM     := 198
-SPARE_TOPUP_ENV     = SPARE_TOPUP_UM=$(SPARE_TOPUP_UM) SPARE_GROUP="$(SPARE_GROUP)" SPARE_TIE=$(SPARE_TIE) \
+# Each level's reset net, which the spare flops' resets join in the base
+# (flow/scripts/spare_groups.tcl): a port, or a load named as in
+# RESET_PORT and RESET_LOAD of the level's flow configuration
+SPARE_RESET_hist_part := port rst_n
+SPARE_RESET_hist_top  := load u_part0 rst_n
+SPARE_TOPUP_ENV     = SPARE_RESET="$(SPARE_RESET_$(1))" \
+                      SPARE_TOPUP_UM=$(SPARE_TOPUP_UM) SPARE_GROUP="$(SPARE_GROUP)" SPARE_TIE=$(SPARE_TIE) \
                       SPARE_TIE_LOADS=$(SPARE_TIE_LOADS) SPARE_CLOCK_PORT=clk
 
 # Spares of one level: $(call spares,LEVEL,IN,OUT,DIR)
@@ -134,7 +144,7 @@ define spares
 	rm -rf $(4) && mkdir -p $(4)
 	SPARE_IN=$(2) SPARE_OUT=$(3) SPARE_DIR=$(4) SPARE_GROUP="$(SPARE_GROUP)" SPARE_TIE=$(SPARE_TIE) \
 	  SPARE_TIE_LOADS=$(SPARE_TIE_LOADS) SPARE_TIE_SHARE_UM=$(SPARE_TIE_SHARE_UM) SPARE_PLAN_UM=$(SPARE_PLAN_UM_$(1)) SPARE_PLAN_RESTARTS=$(SPARE_PLAN_RESTARTS_$(1)) \
-	  SPARE_UNITS="$(SPARE_UNITS_$(1))" SPARE_CLOCK_PORT=clk \
+	  SPARE_UNITS="$(SPARE_UNITS_$(1))" SPARE_CLOCK_PORT=clk SPARE_RESET="$(SPARE_RESET_$(1))" \
 	  $(call pnr_script,flow/scripts/spares.tcl,$(4)/spares.log)
 	grep -E "^spare" $(4)/spares.log
 endef
@@ -265,7 +275,7 @@ final-part: $(PART)/final/hist_part.def
 
 $(PART)/stamps/spares.sum: $(PART)/place/placed.def FORCE
 	@mkdir -p $(PART)/stamps
-	@echo "$(SPARE_SETTINGS) $(SPARE_PLAN_UM_hist_part) $(SPARE_UNITS_hist_part) $(SPARE_PLAN_RESTARTS_hist_part)" > $(PART)/stamps/spare_settings.txt
+	@echo "$(SPARE_SETTINGS) $(SPARE_PLAN_UM_hist_part) $(SPARE_UNITS_hist_part) $(SPARE_PLAN_RESTARTS_hist_part) $(SPARE_RESET_hist_part)" > $(PART)/stamps/spare_settings.txt
 	$(call stamp,$@,$(PART)/place/placed.odb $(SPARE_SCRIPTS) $(PART)/stamps/spare_settings.txt)
 
 $(PART)/spares/spares.odb: $(PART)/stamps/spares.sum
@@ -280,7 +290,7 @@ $(PART)/cts/cts.odb: $(PART)/stamps/cts.sum
 	mkdir -p $(PART_PNR_RESULTS) $(PART)/cts
 	cp $(PART)/spares/spares.odb $(PART_PNR_RESULTS)/3_place.odb
 	cp $(PART)/place/placed.sdc $(PART_PNR_RESULTS)/3_place.sdc
-	$(SPARE_TOPUP_ENV) time $(call layout,flow/part/config.mk,$(PART_PNR),do-4_1_cts do-4_cts)
+	$(call SPARE_TOPUP_ENV,hist_part) time $(call layout,flow/part/config.mk,$(PART_PNR),do-4_1_cts do-4_cts)
 	cp $(PART_PNR_RESULTS)/4_cts.odb $@
 	cp $(PART_PNR_RESULTS)/4_cts.sdc $(PART)/cts/cts.sdc
 	$(MAKE) --no-print-directory report-routed-part STAGE=cts
@@ -323,7 +333,7 @@ $(PART)/eco/eco.odb: $(PART)/stamps/eco.sum
 	ECO_IN=$(PART)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(PART)/eco ECO_SDC=constraints/hist_part_func.sdc \
 	  ECO_SKEW_ROUNDS=$(ECO_SKEW_ROUNDS) ECO_SKEW_STEP_NS=$(ECO_SKEW_STEP_NS) ECO_SKEW_SETUP_FLOOR=$(ECO_SKEW_SETUP_FLOOR) \
 	  ECO_HOLD_TRIM_MARGIN=$(ECO_HOLD_TRIM_MARGIN) ECO_HOLD_TRIM_CELLS="$(ECO_HOLD_TRIM_CELLS)" ECO_AREA_RECOVERY=$(ECO_AREA_RECOVERY) \
-	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) $(SPARE_TOPUP_ENV) \
+	  ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) $(call SPARE_TOPUP_ENV,hist_part) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_hist_part) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(PART_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW)" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST)" \
 	  $(call pnr_script,flow/scripts/eco_hold.tcl,$(PART)/eco/eco.log)
 	grep "eco_hold.tcl" $(PART)/eco/eco.log
@@ -505,7 +515,7 @@ final-top: $(TOP)/final/hist_top.def
 
 $(TOP)/stamps/spares.sum: $(TOP)/place/placed.def FORCE
 	@mkdir -p $(TOP)/stamps
-	@echo "$(SPARE_SETTINGS) $(SPARE_PLAN_UM_hist_top) $(SPARE_UNITS_hist_top) $(SPARE_PLAN_RESTARTS_hist_top)" > $(TOP)/stamps/spare_settings.txt
+	@echo "$(SPARE_SETTINGS) $(SPARE_PLAN_UM_hist_top) $(SPARE_UNITS_hist_top) $(SPARE_PLAN_RESTARTS_hist_top) $(SPARE_RESET_hist_top)" > $(TOP)/stamps/spare_settings.txt
 	$(call stamp,$@,$(TOP)/place/placed.odb $(SPARE_SCRIPTS) $(TOP)/stamps/spare_settings.txt)
 
 $(TOP)/spares/spares.odb: $(TOP)/stamps/spares.sum
@@ -520,7 +530,7 @@ $(TOP)/cts/cts.odb: $(TOP)/stamps/cts.sum
 	mkdir -p $(TOP_PNR_RESULTS) $(TOP)/cts
 	cp $(TOP)/spares/spares.odb $(TOP_PNR_RESULTS)/3_place.odb
 	cp $(TOP)/place/placed.sdc $(TOP_PNR_RESULTS)/3_place.sdc
-	$(SPARE_TOPUP_ENV) time $(call layout,flow/top/config.mk,$(TOP_PNR),do-4_1_cts do-4_cts)
+	$(call SPARE_TOPUP_ENV,hist_top) time $(call layout,flow/top/config.mk,$(TOP_PNR),do-4_1_cts do-4_cts)
 	cp $(TOP_PNR_RESULTS)/4_cts.odb $@
 	cp $(TOP_PNR_RESULTS)/4_cts.sdc $(TOP)/cts/cts.sdc
 	$(MAKE) --no-print-directory report-routed-top STAGE=cts
@@ -559,7 +569,7 @@ $(TOP)/stamps/eco.sum: $(TOP)/route/route.odb FORCE
 $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.sum
 	rm -rf $(TOP)/eco
 	mkdir -p $(TOP)/eco
-	ECO_IN=$(TOP)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc $(SPARE_TOPUP_ENV) \
+	ECO_IN=$(TOP)/route/route.odb ECO_OUT=$@.tmp ECO_DIR=$(TOP)/eco ECO_SDC=constraints/hist_top_func.sdc $(call SPARE_TOPUP_ENV,hist_top) \
 	  ECO_PART_ROOT_CELLS="$(TOP_PART_ROOT_CELLS)" ECO_PART_PAIR_CELLS="$(TOP_PART_PAIR_CELLS)" ECO_PART_STAGE_CELL=$(TOP_PART_STAGE_CELL) ECO_PART_STAGES_MAX=$(TOP_PART_STAGES_MAX) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_PART_STAGE_CELLS="$(TOP_PART_STAGE_CELLS)" \
 	  ECO_PART_LEAF_SLOW=$(PART)/views/leaf_mean_slow.rpt ECO_PART_LEAF_FAST=$(PART)/views/leaf_mean_fast.rpt \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
@@ -641,11 +651,16 @@ $(ECO)/synth/hist_top.v: $(ECO)/stamps/synth.sum
 	$(call synthesize,hist_top,$(ECO)/synth,constraints/hist_top_func.sdc,$(SRAM_SLOW) $(PART)/views/hist_part_slow.lib,$(SRAM_LEF) $(PART)/views/hist_part.lef,hist_part,$(ECO_JSON))
 
 $(ECO)/stamps/route.sum: $(TOP)/final/hist_top.def FORCE
-	$(call stamp,$@,$(TOP)/final/hist_top.odb flow/scripts/eco_hot.tcl flow/scripts/eco_taps.py $(CONSTRAINTS))
+	@mkdir -p $(ECO)/stamps
+	@echo "ECO_JOIN_SLACK_NS=$(ECO_JOIN_SLACK_NS)" > $(ECO)/stamps/route_settings.txt
+	$(call stamp,$@,$(TOP)/final/hist_top.odb flow/scripts/eco_hot.tcl flow/scripts/eco_taps.py $(CONSTRAINTS) \
+	  flow/scripts/read_constraints.tcl flow/scripts/extract_corners.tcl flow/scripts/extract_nominal.tcl flow/scripts/corner_rc.tcl \
+	  flow/scripts/rc_values.tcl $(PART)/views/hist_part.lef $(ECO)/stamps/route_settings.txt)
 
 $(ECO)/route/eco.odb: $(ECO)/stamps/route.sum
 	rm -rf $(ECO)/route && mkdir -p $(ECO)/route
 	ECO_IN=$(TOP)/final/hist_top.odb ECO_OUT=$@.tmp ECO_DIR=$(ECO)/route ECO_SDC=constraints/hist_top_func.sdc \
+	  ECO_JOIN_SLACK_NS=$(ECO_JOIN_SLACK_NS) EXTRACT_LEFS="$(TOP_EXTRACT_LEFS)" \
 	  SLOW_LIB_FILES="$(CELL_SLOW) $(SRAM_SLOW) $(PART)/views/hist_part_slow.lib" \
 	  FAST_LIB_FILES="$(CELL_FAST) $(SRAM_FAST) $(PART)/views/hist_part_fast.lib" \
 	  $(call pnr_script,flow/scripts/eco_hot.tcl,$(ECO)/route/eco.log)

@@ -1019,7 +1019,13 @@ for the routing.
 9.4 Port budgets
 ----------------
 
-Every port budget counts from the mean clock arrival at the registers. The
+Every port budget counts from the mean clock arrival at the registers:
+from the register clock pin nearest that mean, which the constraints
+choose when they are read. The layout flow reads them on each stage's own
+parasitics, with no derate set, as sign-off does. One pin then serves both
+corners of a flow session, where sign-off chooses one for each corner; on
+the partition of release 1.4 the two pins lay 3 ps apart at the slow
+corner (run ``flow_reference``). The
 top's budgets, with what each leaves inside the block after the setup
 uncertainty of 0.26 ns, are given in the following table.
 
@@ -1468,8 +1474,9 @@ Cell                   Count  Use
 ``sg13g2_tielo``       2      Ties of the group's 16 inputs
 =====================  =====  ==============================================
 
-A group takes 136.1 um2. Every input is tied low, the flop's reset and data
-included, so no spare output switches. Only the flop's clock pin toggles,
+A group takes 136.1 um2. Every input but the flop's clock and reset is tied
+low, the flop's data included, so no spare output switches: out of reset
+the flop holds its low data. Only the flop's clock pin toggles,
 which costs its clock pin's power. The group has two ties and not one,
 because the library's fanout limit is 8. The gates, ties and tie nets are
 held under dont_touch through the tree, the repairs and routing, so that no
@@ -1482,10 +1489,14 @@ in three rows round the group's centre, the widest first.
 
 The spare flop's clock pin is on ``clk`` in the base. It is a sink of the
 clock tree like any register, balanced with the others, so an ECO that uses
-it adds no sink and changes neither the tree nor its skew. The flop is held
-in reset by its tie, and an ECO joins its reset to the ``clk`` domain's
-reset tree (the synchronised ``rst_n``, which ``test_mode`` bypasses) next
-to the logic it serves. It has no scan pins and is on no chain, so a register
+it adds no sink and changes neither the tree nor its skew. Its reset pin is
+on the level's reset tree in the base (the partition's ``rst_n``; at the
+top the synchronised ``rst_n``, which ``test_mode`` bypasses) for the same
+reason: an ECO that uses the flop adds no load to a reset net, whose trunk
+runs to the partitions' ``rst_n`` pins. A group that the flow adds after
+the reset tree is built (section 12.3) takes its reset from the nearest
+leaf of the tree with a pin to spare, or is tied low where none has one; an
+ECO then joins it as it joins a base net. It has no scan pins and is on no chain, so a register
 built from it is not scanned, and the chain lengths of the base stay as they
 are. A change that needs a register on ``hclk`` must use a base flop of that
 domain or go to the base layers.
@@ -1593,13 +1604,13 @@ IRQ_ENABLE read selects and writes) are found by their function in the
 base netlist, since their names depend on synthesis. Two base pins change
 their net: the D inputs of ``irq_level`` and of ``hs_rdata[4]``, which now
 take the old next state ORed with the new term. The six flops of the ECO
-take the reset net of the register next to them (the flags that of their
-unit's ``write_enable``), or the copy of it nearest with a pin to spare.
+keep the reset that they have in the base (section 12.2).
 ECO 1 uses 11 of the top's 27 groups (run ``release_1_4``).
 
 The new paths from the flag registers to IRQ_STATUS bit 4 run up to about
 1.2 mm in one ``clk`` period of 8.695 ns. Base nets are taken from the copy
-of their buffer tree nearest the spare with a pin to spare under the fanout
-limit, and the three longest new nets of the register block are driven
-through free buf_4 cells. No register of the ECO is on a scan chain, and
+of their buffer tree nearest the spare that has a pin to spare under the
+fanout limit and at least 0.5 ns of setup slack, so that the load the ECO
+adds leaves the base's paths met, and the three longest new nets of the
+register block are driven through free buf_4 cells. No register of the ECO is on a scan chain, and
 the ECO adds no clock sink.

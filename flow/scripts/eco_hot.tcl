@@ -15,12 +15,15 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(ECO_IN)
 
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source constraints/grade.tcl
-set_propagated_clock [all_clocks]
 source flow/scripts/corner_rc.tcl
 source flow/scripts/fastroute.tcl
+source flow/scripts/extract_corners.tcl
+source flow/scripts/read_constraints.tcl
+
+# The base as extracted, so that each join below sees the setup slack of the
+# copies it chooses from (flow/scripts/read_constraints.tcl)
+extract_corners $::env(ECO_DIR)/base_rc
+read_constraints $::env(ECO_SDC)
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -150,30 +153,63 @@ proc copies {net} {
   return $found
 }
 
-# The copy of a base net nearest INST with a sink to spare under the limit
+# Setup slack (ns) at the slow corner of the paths through a net's driver
+proc copy_slack {copy} {
+  set driver [$copy getFirstOutput]
+  set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {$pin eq ""} { error "eco_hot.tcl: no timing pin for the driver of [$copy getName]" }
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} { return 1e3 }
+  return $slack
+}
+
+# The copy of a base net nearest INST with a sink to spare under the limit,
+# among those whose setup slack is at least ECO_JOIN_SLACK_NS. A join loads
+# the copy and every path through it: the nearest copy can lie on a trunk
+# whose far end binds (run release_1_5, section ECO 1). With no copy at that
+# slack, the one with the most slack.
 proc roomy_copy {net inst} {
   lassign [centre $inst] x y
+  set floor $::env(ECO_JOIN_SLACK_NS)
   set best ""
+  set most ""
   foreach copy [copies $net] {
     if {[net_sinks $copy] >= $::max_fanout} continue
     set driver [$copy getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [centre [$driver getInst]] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $copy $distance] }
+    set slack [copy_slack $copy]
+    if {$slack >= $floor && ($best eq "" || $distance < [lindex $best 1])} { set best [list $copy $distance $slack] }
+    if {$most eq "" || $slack > [lindex $most 2]} { set most [list $copy $distance $slack] }
   }
-  if {$best eq ""} { error "eco_hot.tcl: every copy of [$net getName] is at the fanout limit" }
-  set copy [lindex $best 0]
-  if {$copy ne $net} { note "[$inst getName]: [$net getName] taken from its copy [$copy getName]" }
+  if {$most eq ""} { error "eco_hot.tcl: every copy of [$net getName] is at the fanout limit" }
+  if {$best eq ""} {
+    set best $most
+    note [format "%s: no copy of %s has %.2f ns of setup slack; the one with the most taken" [$inst getName] [$net getName] $floor]
+  }
+  lassign $best copy distance slack
+  if {$copy ne $net} {
+    note [format "%s: %s taken from its copy %s (%.0f um, setup slack %.3f ns)" [$inst getName] [$net getName] [$copy getName] \
+            $distance $slack]
+  }
   return $copy
 }
 
 # A base net is taken from a copy with room under the fanout limit, and
 # reset and clock nets stay under dont_touch once joined
 proc join_pin {inst pin net} {
-  if {![string match eco_hot_* [$net getName]]} { set net [roomy_copy $net $inst] }
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  # A spare flop's reset is on the reset tree in the base
+  # (flow/scripts/spare_groups.tcl): a pin already on a copy of the net
+  # stays where it is
+  if {$old ne "NULL" && ![string match eco_hot_* [$net getName]]
+      && [lsearch -exact [lmap copy [copies $net] {$copy getName}] [$old getName]] >= 0} {
+    note "[$inst getName]: $pin already on [$old getName], a copy of [$net getName]"
+    return
+  }
+  if {![string match eco_hot_* [$net getName]]} { set net [roomy_copy $net $inst] }
   touch $old
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0

@@ -1,16 +1,58 @@
 # -----------------------------------------------------------------------------
 # spare_groups.tcl : one group of spare cells round a centre
 # -----------------------------------------------------------------------------
-# spare_build_group PREFIX X Y CLOCK_NET builds the cells of SPARE_GROUP
-# (KIND MASTER COUNT ...) as PREFIX_KIND_I round the centre (um), ties every
-# input but the flop's clock low with SPARE_TIE cells of at most
-# SPARE_TIE_LOADS pins each, joins the flop's clock to CLOCK_NET, and returns
-# the number of cells and their area (um2). So that no spare output ever
-# switches, the flop's reset is tied low too. The gates, ties and tie nets
-# are dont_touch; the flop stays free, since the tree builder does not take a
-# dont_touch sink. The cells stand in three rows round the centre, the widest
-# first into the shortest row, and are legalised by the caller.
-proc spare_build_group {prefix cx cy clock_net} {
+# spare_build_group PREFIX X Y CLOCK_NET RESET_NET builds the cells of
+# SPARE_GROUP (KIND MASTER COUNT ...) as PREFIX_KIND_I round the centre (um),
+# joins the flop's clock to CLOCK_NET and its reset to RESET_NET, ties every
+# other input low with SPARE_TIE cells of at most SPARE_TIE_LOADS pins each,
+# and returns the number of cells and their area (um2). With its data input
+# tied low the flop's output stays low out of reset, so no spare output ever
+# switches. The flop's reset is on the level's reset tree in the base, as
+# its clock is on the clock tree, so that an ECO that uses the flop adds no
+# load to a reset net, whose trunk runs to the partitions' reset pins (run
+# release_1_5, section ECO 1). With RESET_NET empty the reset is tied low
+# too. The gates, ties and tie nets are dont_touch; the flop stays free,
+# since the tree builder does not take a dont_touch sink. The cells stand in three rows
+# round the centre, the widest first into the shortest row, and are
+# legalised by the caller.
+
+# The level's reset net, as SPARE_RESET names it: "port NAME" (the net after
+# the port's input buffer) or "load INSTANCE PIN" (up from that load to the
+# first driver that is not a buffer), as flow/scripts/reset_tree.tcl finds
+# it for the tree
+proc spare_reset_net {} {
+  set block [ord::get_db_block]
+  set words $::env(SPARE_RESET)
+  switch -- [lindex $words 0] {
+    port {
+      set bterm [$block findBTerm [lindex $words 1]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "spare_groups.tcl: no port net [lindex $words 1]" }
+      set net [$bterm getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+      }
+    }
+    load {
+      set inst [$block findInst [lindex $words 1]]
+      if {$inst eq "NULL"} { error "spare_groups.tcl: no instance [lindex $words 1]" }
+      set net [[$inst findITerm [lindex $words 2]] getNet]
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    default { error "spare_groups.tcl: SPARE_RESET is '$words', not 'port NAME' or 'load INSTANCE PIN'" }
+  }
+  if {$net eq "NULL"} { error "spare_groups.tcl: no reset net for '$words'" }
+  return $net
+}
+
+proc spare_build_group {prefix cx cy clock_net reset_net} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
@@ -39,6 +81,12 @@ proc spare_build_group {prefix cx cy clock_net} {
       if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
       if {[$mterm getName] eq "CLK"} {
         $iterm connect $clock_net
+      } elseif {[$mterm getName] eq "RESET_B" && $reset_net ne ""} {
+        # The reset tree's nets are dont_touch once built
+        set held [$reset_net isDoNotTouch]
+        $reset_net setDoNotTouch 0
+        $iterm connect $reset_net
+        $reset_net setDoNotTouch $held
       } else {
         lappend pins $iterm
       }

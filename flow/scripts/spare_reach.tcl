@@ -10,7 +10,8 @@
 # cell still beyond SPARE_TOPUP_UM (flow/scripts/spare_plan.py --top-up). A
 # group built after the tree takes the clock from the nearest leaf net of
 # the clock port's tree that has a pin to spare under the fanout limit, so
-# that its flop is a balanced sink like the others. The new cells are
+# that its flop is a balanced sink like the others, and the reset from the
+# nearest leaf of the reset tree with a pin to spare. The new cells are
 # legalised and fixed in place; the caller routes their nets.
 source flow/scripts/spare_groups.tcl
 
@@ -21,8 +22,13 @@ proc spare_leaf_nets {port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "spare_reach.tcl: no $port port net" }
+  return [spare_leaf_nets_of [$bterm getNet]]
+}
+
+# The same below a net: the reset tree's leaves, with a pin to spare
+proc spare_leaf_nets_of {root} {
   set leaves {}
-  set queue [list [$bterm getNet]]
+  set queue [list $root]
   set seen [dict create]
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -86,6 +92,7 @@ proc spare_reach_repair {label folder tree_built} {
   if {[llength $centres] == 0} { return 0 }
 
   set leaves [expr {$tree_built ? [spare_leaf_nets $::env(SPARE_CLOCK_PORT)] : {}}]
+  set reset_leaves [expr {$tree_built ? [spare_leaf_nets_of [spare_reset_net]] : {}}]
   set built {}
   foreach centre $centres {
     lassign $centre cx cy
@@ -100,13 +107,25 @@ proc spare_reach_repair {label folder tree_built} {
       set clock_net [lindex $best 0]
       # The leaf has one pin fewer to spare now
       set leaves [lsearch -all -inline -not -index 0 $leaves $clock_net]
+      # The reset from the nearest leaf of the reset tree with a pin to
+      # spare; with none, the flop's reset is tied low and an ECO that uses
+      # it joins the reset itself
+      set best ""
+      foreach leaf $reset_leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x / double($dbu) - $cx) + abs($y / double($dbu) - $cy)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+      }
+      set reset_net [lindex $best 0]
+      if {$reset_net ne ""} { set reset_leaves [lsearch -all -inline -not -index 0 $reset_leaves $reset_net] }
     } else {
       set clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
+      set reset_net [spare_reset_net]
     }
     set prefix [format "spare_g%02d" $next]
-    lassign [spare_build_group $prefix $cx $cy $clock_net] cells area
-    puts [format "spare_reach.tcl: %s, group %s at (%.1f %.1f), %d cells, %.1f um2, clock from %s" \
-            $label $prefix $cx $cy $cells $area [$clock_net getName]]
+    lassign [spare_build_group $prefix $cx $cy $clock_net $reset_net] cells area
+    puts [format "spare_reach.tcl: %s, group %s at (%.1f %.1f), %d cells, %.1f um2, clock from %s, reset %s" \
+            $label $prefix $cx $cy $cells $area [$clock_net getName] [expr {$reset_net eq "" ? "tied low" : "from [$reset_net getName]"}]]
     lappend built $prefix
     incr next
   }

@@ -91,17 +91,21 @@ puts [exec python3 flow/scripts/spare_plan.py $work/cells.txt --radius $::env(SP
 # Groups
 # -----------------------------------------------------------------------------
 # The flop's clock joins the clock port's net, so that the tree gives it a
-# balanced branch and an ECO that uses it adds no sink (flow/scripts/
-# spare_groups.tcl).
+# balanced branch and an ECO that uses it adds no sink, and its reset joins
+# the reset net for the same reason (flow/scripts/spare_groups.tcl).
 source flow/scripts/spare_groups.tcl
 set clock_net [[$block findBTerm $::env(SPARE_CLOCK_PORT)] getNet]
+# The flop's reset joins the level's reset net, which the tree of the reset
+# (flow/scripts/reset_tree.tcl) then takes with the other reset pins
+set reset_net [spare_reset_net]
+puts "spares.tcl: spare flops' reset on [$reset_net getName]"
 set groups 0
 set spare_cells 0
 set spare_area 0.0
 set centres [open $work/centres.txt]
 while {[gets $centres line] >= 0} {
   lassign $line cx cy
-  lassign [spare_build_group [format "spare_g%02d" $groups] $cx $cy $clock_net] cells area
+  lassign [spare_build_group [format "spare_g%02d" $groups] $cx $cy $clock_net $reset_net] cells area
   incr spare_cells $cells
   set spare_area [expr {$spare_area + $area}]
   incr groups
