@@ -8,7 +8,7 @@ Pieris-HIST integration notes
 Pieris-HIST is delivered as the hard block ``hist_top``, 3892.32 x
 2925.72 um, which holds four copies of the hardened partition ``hist_part``
 (935.52 x 2502.36 um, ``u_part0`` to ``u_part3`` from west to east), as
-the LEF views of run ``release_1_4`` give them. The sensor front end
+the LEF views of run ``release_1_5`` give them. The sensor front end
 connects on the south edge, the depth processor, the AHB-Lite fabric, the
 clocks and the resets on the north edge, and the scan chains on the west
 and east edges beside the logic band. Signals are routed on Metal1 to
@@ -48,33 +48,34 @@ system balance their clocks to that arrival. The stand-alone SDC of each
 mode names the register clock pin nearest that mean at both corners as the
 reference of the budgets (section 9). The reference pins and their
 arrivals, midway between early and late and before the grade's derates,
-are given in the following table (run ``release_1_4``).
+are given in the following table (run ``release_1_5``).
 
 ========  ========================================================  ================  ================
 Clock     Reference pin                                             slow (mean)       fast (mean)
 ========  ========================================================  ================  ================
-``clk``   ``u_link_fifo.g_entry[3].entry_data[3]$_DFF_P_/CLK``      2.607 (2.608) ns  1.111 (1.109) ns
-``hclk``  ``u_ahb_bridge.hrdata[8]$_DFFE_PN0P_/CLK``                0.467 (0.467) ns  0.220 (0.220) ns
+``clk``   ``u_link_fifo.g_entry[11].entry_data[20]$_DFF_P_/CLK``    2.796 (2.795) ns  1.189 (1.190) ns
+``hclk``  ``u_ahb_bridge.hs_wdata[27]$_DFFE_PP_/CLK``               0.486 (0.486) ns  0.217 (0.217) ns
 ========  ========================================================  ================  ================
 
 The limits inside the block are 5.1 ns of insertion from the ``clk`` pin to
 any flop or SRAM, and 0.6 ns of skew, the spread of the latest arrivals at
 the ``clk`` sinks at one corner. Over all 32,699 sinks, partitions and spare
 flops included, and with the grade's derates, the arrivals are given in the
-following table (flat timing of run ``release_1_4``, base top). The early-to-late spread also holds
+following table (flat timing of run ``release_1_5``, base top). The early-to-late spread also holds
 the derates' on-chip variation, which the slacks cover.
 
 ======  =================  ==============  ===================  ===================
 Corner  Insertion (ns)     Skew (ns)       Early to late (ns)   Partition pins (ns)
 ======  =================  ==============  ===================  ===================
-slow    2.260 to 3.007     0.410           0.747                0.976 to 0.996
-fast    0.953 to 1.358     0.268           0.405                0.449 to 0.464
+slow    2.412 to 3.171     0.399           0.760                1.229 to 1.260
+fast    0.971 to 1.386     0.275           0.415                0.510 to 0.535
 ======  =================  ==============  ===================  ===================
 
-The partitions' mean leaf arrival is 2.855 ns (slow) and 1.287 ns (fast),
-and the top's own sinks lie within 0.161 ns and 0.151 ns of it, against
-0.2 ns (run ``release_1_4``). The top's sink farthest from it is the port
-B clock of statistics SRAM 2 at both corners. The partition pins' tree gets its
+The partitions' mean leaf arrival is 3.043 ns (slow) and 1.307 ns (fast),
+and the top's own sinks lie within 0.119 ns and 0.071 ns of it, against
+0.2 ns (run ``release_1_5``). The top's sinks farthest from it are
+``g_stats[0].u_stats.write_data[10]`` (slow) and
+``u_peak_search.s2_part[1]`` (fast). The partition pins' tree gets its
 drives, its stages and their cells from the layout's arrivals at both
 corners; the first build of release 1.1, balanced at the slow corner
 only, missed this limit (0.203 and 0.243 ns, run ``release_1_1``).
@@ -86,8 +87,8 @@ and Metal5 only. A leaf net,
 which drives the clock pin of a register, a clock gate or an SRAM, keeps
 the default rule and any layer. A trunk net may leave Metal4 and Metal5
 for at most 4 um at each pin that it reaches. Every trunk net of both
-levels keeps the rule (964 in the partition and 186 at the top, run
-``release_1_4``); the longest narrowed stretch is 2.31 um, at a pin. In
+levels keeps the rule (964 in the partition and 177 at the top, run
+``release_1_5``); the longest narrowed stretch is 2.31 um, at a pin. In
 release 1.1 three stretches of the partition's trunk had the default width
 where the trunk ran along an SRAM's pin row; the partition's trunk now runs
 down the west side channel, clear of the pin rows. The rule concerns the
@@ -192,8 +193,8 @@ straps (12 on ``VDD`` and 13 on ``VSS``, vertical, 2.2 um wide) are joined
 from the top's TopMetal2.
 
 At the bench workload (``+test=workload``, typical corner, ``clk`` at
-8.695 ns) the block takes 99.78 mW, of which each partition takes 21.06 mW
-(run ``release_1_4``). The ECO'd top takes the same to 0.01 mW. The static IR drop is budgeted at 3% per rail from
+8.695 ns) the block takes 99.60 mW, of which each partition takes 21.04 mW
+(run ``release_1_5``). The ECO'd top takes the same to 0.01 mW. The static IR drop is budgeted at 3% per rail from
 the block's pins to any cell, 1.5% in the top and 1.5% in a partition.
 Sign-off feeds each level with an ideal supply over the whole of its pins on
 their highest layer, and at the top it counts only the top's own cells. The
@@ -204,14 +205,14 @@ flows through the top's straps. The drops are given in the following table.
 ================================================  ========  ========  ================
 Analysis                                          ``VDD``   ``VSS``   Run
 ================================================  ========  ========  ================
-Top, sign-off, ideal straps, top's own cells      0.072 %   0.087 %   ``release_1_4``
-Top, own, fed at the west and east strap ends     0.413 %   0.426 %   ``release_1_4``
+Top, sign-off, ideal straps, top's own cells      0.078 %   0.069 %   ``release_1_5``
+Top, own, fed at the west and east strap ends     0.416 %   0.433 %   ``release_1_5``
 Top, own, fed at the west strap ends only         1.787 %   1.723 %   ``supply_edges``
-Partition, sign-off, ideal straps                 0.067 %   0.059 %   ``release_1_4``
+Partition, sign-off, ideal straps                 0.057 %   0.051 %   ``release_1_5``
 ================================================  ========  ========  ================
 
-Fed at both edges, the top's worst drop lies north of ``u_part1``, in the
-SRAM row near the centre column (run ``release_1_4``).
+Fed at both edges, the top's worst drop lies north of ``u_part1``, at
+(1692.7, 2675.7) um on ``VDD`` (run ``release_1_5``).
 Fed from one edge only, the top exceeds its 1.5% share, so the chip must
 feed every strap at both ends. The drop of the chip's grid up to the strap
 ends comes on top of these figures and must be budgeted by the chip.
@@ -253,15 +254,15 @@ In ``shift`` the ``hclk`` flops have no hold check on ``scan_en``, because
 the clock crossing from ``clk`` to ``hclk`` is false, so the tester must keep
 it. ``scan_en`` changes at an ``hclk`` edge or after it, and at least 40 ns
 before the next. The shortest path from the ``scan_en`` pin to an ``hclk``
-flop (0.604 ns at the fast corner) reaches it 0.359 ns after the latest
-``hclk`` arrival there (0.245 ns), which covers the flops' largest
+flop (0.697 ns at the fast corner) reaches it 0.459 ns after the latest
+``hclk`` arrival there (0.238 ns), which covers the flops' largest
 scan-enable hold time (0.094 ns), so ``scan_en`` may change as early as
-0.26 ns before an ``hclk`` edge at the pins (run ``release_1_4``,
+0.36 ns before an ``hclk`` edge at the pins (run ``release_1_5``,
 ``scripts/scan_en_hclk.tcl``).
 
 The 144 chains hold 32,501 flops, and the longest holds 240, so a shift of
 240 cycles loads every chain. A partition's 32 chains hold 7,265 flops, the
-longest 228 (run ``release_1_4``; the spare flops are on no chain). The chains of partitions 0 and 1 and
+longest 228 (run ``release_1_5``; the spare flops are on no chain). The chains of partitions 0 and 1 and
 the inputs of the top's own chains are on the west edge, and the chains of
 partitions 2 and 3 and the outputs of the top's own chains on the east edge.
 
@@ -417,12 +418,14 @@ recovery check at ``clk``.
 
 Both levels carry 136.1 um2 groups of spare cells in their base layers
 (Pieris-HIST specification, section 12): 45 groups in each partition and
-27 in the top (run ``release_1_4``). Their inputs are tied low, their
-outputs are open, and each spare flop is a sink of ``clk`` held in reset.
+27 in the top (run ``release_1_5``). Their inputs are tied low but for the
+flops' clock and reset, their outputs are open, and each spare flop is a
+sink of ``clk`` and a load of its level's reset tree, with its data held
+low.
 They are named ``spare_gNN_KIND_I``, and a metal-only change of the chip's
 copy of the block may use them. The spare flops are not scan flops.
 
-Release 1.3 is delivered as two builds of the top, given in the following
+Release 1.5 is delivered as two builds of the top, given in the following
 table. The partition is the same in both.
 
 =====================  ==========================  ======================================
@@ -447,13 +450,15 @@ and the new logic is not covered by scan.
 =============
 
 The partition, the base top and the ECO'd top pass the sign-off command
-with its release decks (run ``release_1_4``). The kit's extra rules
-pass on the partition and the base top of release 1.4 with no marker, and
-did not run on the ECO'd top (run ``extra_deck``, section Release 1.4). The
+with its release decks (run ``release_1_5``). The kit's extra rules
+pass on the GDS of the partition, the base top and the ECO'd top of
+release 1.5 with no marker (run ``extra_deck``, section Release 1.5). The
 project's targets miss two, listed among the open items of sign-off: the
-partition's cell area (867,007 um2 against the goal of 790,000 um2), and
-the flow's agreement with sign-off on the partition's binding setup path
-(the flow reads it 42 ps worse, against about 25 ps). The block is delivered without metal fill. The kit's
+partition's cell area (867,105 um2 against the goal of 790,000 um2), and
+flat timing against the top's sign-off at the outputs (34 ps on
+``scan_out[45]`` against at most 10 ps; the partition's view times its
+output later than the flat netlist, so the views read that output slack
+lower than flat timing does). The block is delivered without metal fill. The kit's
 density rules, run on the GDS as delivered, leave twelve rules unmet at
 each level, every one a minimum, and every maximum is met (run
 ``full_deck`` has the density table per layer, measured on the GDS of

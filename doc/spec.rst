@@ -757,7 +757,7 @@ wrapper modules.
 ---------
 
 The die is a rectangle of 3892.32 x 2925.72 um (LEF view of run
-``release_1_4``). Its regions, from the south edge to the north edge,
+``release_1_5``). Its regions, from the south edge to the north edge,
 are given in the following table.
 
 =============  =========  ==================================================
@@ -802,7 +802,7 @@ East       ``scan_in`` and ``scan_out`` bits [127:64] (partitions 2 and 3)
 6.2 Partition
 -------------
 
-Each partition is 935.52 x 2502.36 um (LEF view of run ``release_1_4``,
+Each partition is 935.52 x 2502.36 um (LEF view of run ``release_1_5``,
 section 9.1). The front region at its south holds
 the lane registers in column order along the edge, then the mask and count
 arrays, the bin units, the merge and the staging. Above it the four SRAMs
@@ -963,8 +963,8 @@ at 50% of the grown area, the floorplan script sets 935.52 x 2506.14 um
 (2,344,544 um2, under the goal of 2,345,000 um2), and the routed partition
 holds 50.2% (runs outline_50 and closure). From the smaller synthesis of
 release 1.3 the script sets 935.52 x 2502.36 um (2,341,008 um2). The
-routed partition of release 1.4 holds 50.8% (867,007 um2 of cells, run
-``release_1_4``), after the routed stage gives its hold cells and other
+routed partition of release 1.5 holds 50.8% (867,105 um2 of cells, run
+``release_1_5``), after the routed stage gives its hold cells and other
 cells the smallest sizes that the extracted layout allows; its cell area
 stays above the area goal of 790,000 um2.
 The SRAM stack with its halos and channels takes about 1.11 mm of
@@ -1308,13 +1308,13 @@ in that record. A check marked (1) was added to the bench after run
      - ``make flat-timing`` in both modes at the slow and fast corners, and
        the partition's sign-off ``clocks`` group, whose skew ``make
        targets`` holds to 0.3 ns
-     - pass, 0.177 ns in the partition
-     - release_1_4
+     - pass, 0.189 ns in the partition
+     - release_1_5
    * - Utilisation of 50% within one point and channels of at most 30 um
        (sections 9.1 and 9.2)
      - ``make targets``, and the floorplan check in ``make ci-flow``
      - pass, 50.8%
-     - release_1_4
+     - release_1_5
    * - Static IR drop of 1.5% per rail and level, 3% summed (section 8)
      - Sign-off ``ir`` group at each level, and ``make targets``, which adds
        the drops of the two levels
@@ -1605,7 +1605,7 @@ base netlist, since their names depend on synthesis. Two base pins change
 their net: the D inputs of ``irq_level`` and of ``hs_rdata[4]``, which now
 take the old next state ORed with the new term. The six flops of the ECO
 keep the reset that they have in the base (section 12.2).
-ECO 1 uses 11 of the top's 27 groups (run ``release_1_4``).
+ECO 1 uses 11 of the top's 27 groups (run ``release_1_5``).
 
 The new paths from the flag registers to IRQ_STATUS bit 4 run up to about
 1.2 mm in one ``clk`` period of 8.695 ns. Base nets are taken from the copy

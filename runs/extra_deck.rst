@@ -151,3 +151,28 @@ ECO'd top's deck did not run again: one top's deck takes up to about
 would not end in the time set for the release. The ECO changes 137 nets on Metal1 to
 Metal5 and Via1 to Via4 of the base top; its GDS is checked by sign-off's
 main deck (release bar, PASS), not by the extra rules.
+
+Release 1.5
+===========
+
+The extra rules ran on the three GDS of release 1.5 (run release_1_5) with
+the same configurations and command, one at a time, beside the release
+build's layout, sign-off, own checks and release bars. Each GDS waited for
+the one before it to end. A watch on the host's free memory would have
+stopped a deck below 3 GB, but it never had to. The results are given in
+the following table.
+
+========================  ===============  ========  =======================================
+GDS                       Time (UTC)       Peak      End
+========================  ===============  ========  =======================================
+hist_part                 09:26 to 10:23   5.9 GB    PASS, 3 of 3 items, 0 markers
+hist_top (base)           10:23 to 11:24   3.8 GB    PASS, 3 of 3 items, 0 markers
+hist_top (ECO 1)          11:24 to 12:19   3.8 GB    PASS, 3 of 3 items, 0 markers
+========================  ===============  ========  =======================================
+
+The peak is the largest resident size of one process of the run, as
+``/usr/bin/time -v`` gives it. All three runs end with "Number of DRC
+errors for maximum rule set: 0". The host's free memory, sampled every 20
+seconds, never fell below 17 GB. Run one at a time, the three decks took
+2 hours 53 minutes in all.
+

@@ -86,6 +86,13 @@ layout_targets     hist_top   t5, GDS (16)           (n. r.)    -         -     
 release_1_4        hist_part  clean clone, sign-off  +0.175     0         +0.040    4,041      0      867,007
 release_1_4        hist_top   clean clone, sign-off  +0.504     0         +0.072    100        0      407,291
 release_1_4        ECO 1      ECO, sign-off          +0.504     0         +0.073    -          0      407,291
+flow_reference     hist_part  probe (18)             +0.175     -         -         -          -      -
+release_1_5 (19)   hist_part  GDS                    +0.108     0         +0.084    -          -      -
+release_1_5 (19)   hist_top   GDS                    +0.160     0         +0.099    -          -      -
+release_1_5 (19)   ECO 1      final report           -0.134     -0.134    +0.099    -          -      -
+release_1_5        hist_part  clean clone, sign-off  +0.089     0         +0.068    3,619      0      867,105
+release_1_5        hist_top   clean clone, sign-off  +0.596     0         +0.097    168        0      391,713
+release_1_5        ECO 1      ECO, sign-off          +0.596     0         +0.097    -          0      391,713
 =================  =========  =====================  =========  ========  ========  =========  =====  ============
 
 (1) The first layouts, with the partition's clock pin on its west edge; the
@@ -125,3 +132,7 @@ tree, which chose the same tap cell (record release_1_3, Misses).
 (16) From the sources in a copy of the working tree, eight threads; flow
 figures (record layout_targets).
 (17) As (16), at seven threads; t3 stopped at the partition's final report.
+(18) The final partition of release 1.4 with sign-off's SPEF, read in four
+kinds of session; sign-off's setup slack, the others in the record.
+(19) The first build, of commit 3118df0, stopped at the ECO'd top's final
+report; flow figures.

@@ -23,14 +23,14 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-**Release 1.4: the partition, the base top and the top with ECO 1 pass the
+**Release 1.5: the partition, the base top and the top with ECO 1 pass the
 sign-off command** (`SIGNOFF PASS hist_part: 29 passed`, `SIGNOFF PASS
 hist_top: 30 passed`, `SIGNOFF PASS hist_top_eco_hot: 31 passed`, run
-`release_1_4`, built by `make signoff` from a clean clone of commit
-740d325, section Release 1.4), and the release bars pass for all three
+`release_1_5`, built by `make signoff` from a clean clone of commit
+91e9aa6, section Release 1.5), and the release bars pass for all three
 (30, 31 and 32 passed). Sign-off covers the `func` and `shift`
 modes at the slow, typical and fast corners with the automotive grade.
-Release 1.4 builds two blocks from one base:
+Release 1.5 builds two blocks from one base:
 
 | Build | Function | Layout | Sign-off configuration | Hand-off views |
 |---|---|---|---|---|
@@ -39,59 +39,97 @@ Release 1.4 builds two blocks from one base:
 
 Both levels carry spare cells in their base layers (specification, section
 12): 45 groups in the partition and 27 in the top, paid for in the
-partition by shared tie cells. ECO 1 (specification, section 13.1) is a
-metal-only change of the routed base top: its RTL, bench, model and case
-patches are in `eco/`, its layout stage is `flow/scripts/eco_hot.tcl`, and
-its sign-off configuration holds the base's cells, places, pins, outline,
-clock tree and top metals (0 cells added, removed, moved or resized).
+partition by shared tie cells. Each spare flop is a sink of the clock tree
+and a load of the reset tree from the base. ECO 1 (specification, section
+13.1) is a metal-only change of the routed base top: its RTL, bench, model
+and case patches are in `eco/`, its layout stage is
+`flow/scripts/eco_hot.tcl`, and its sign-off configuration holds the
+base's cells, places, pins, outline, clock tree and top metals (0 cells
+added, removed, moved or resized).
 
-The project's own checks pass in scan shift, the reset X check, flat timing
-under the grade (the top's sinks within 0.161 ns (slow) and 0.151 ns (fast)
-of the partitions' mean leaf arrival, against 0.2 ns), the clock nets,
-supply reach and edge-fed IR drop, the stricter antenna deck and the
+The flow's final report and sign-off agree to within 2 ps on the setup
+slack of every level and mode, and to 0 ps on hold. Each stage of the flow
+reads the SDC on its own parasitics, as sign-off does, so that both count
+the port budgets from the same register clock pin (run `flow_reference`).
+
+The project's own checks pass in scan shift, the reset X check, the clock
+nets, supply reach and edge-fed IR drop, the stricter antenna deck and the
 targets (utilisation, cell area, the partition's skew, spare reach and
 area, channels, chains and summed IR drop), and for the base also the
 hand-off folder and the views against sign-off. The ECO's new test fails
-on the base RTL, as it must. Two targets are missed and listed in
-`signoff/pending`: the partition's cell area, 867,007 um2 against the goal
-of 790,000 um2 (the targets check holds it to at most 872,030 um2, the
-figure of release 1.2), and the agreement of the flow with sign-off on the
-partition's binding setup path, now a port path: the flow reads it 42 ps
-worse (+0.133 against +0.175 ns), against about 25 ps, because it counts
-the port budgets from a later reference arrival.
-The twelve density rules are left to the chip's fill. The kit's extra DRC
-rules pass on the partition's and the base top's GDS with no marker; on the
-ECO'd top's GDS they did not run (run `extra_deck`, section Release 1.4).
+on the base RTL, as it must. **Flat timing fails on one item at both
+configurations**: the worst output setup slack (`scan_out[45]`, from a
+scan chain of partition 1) reads +2.278 ns in flat timing and +2.244 ns in
+the top's sign-off, 34 ps apart against at most 10 ps. The partition's
+view times that output about 28 ps later than the flat netlist does. The
+rest of flat timing passes, with the top's sinks within 0.119 ns (slow) and
+0.071 ns (fast) of the partitions' mean leaf arrival. Release 1.4 met this
+check, so this is a miss, and `make signoff` ends with exit 2 at its own
+checks. The miss is listed in `signoff/pending` with the partition's
+cell area: 867,105 um2 against the goal of 790,000 um2 (the targets check
+holds it to at most 872,030 um2, the figure of release 1.2). The twelve
+density rules are left to the chip's fill. The kit's extra DRC rules pass
+on the GDS of the partition, the base top and the ECO'd top with no marker
+(run `extra_deck`, section Release 1.5).
 The table below
 compares the targets with the measured results; each figure names the run
 in `runs/` that produced it.
 
 | Target | Limit | hist_part | hist_top (base) | hist_top (ECO 1) | Run |
 |---|---|---|---|---|---|
-| Clock `clk` | 8.695 ns (115 MHz) | met | met | met | release_1_4 |
-| Setup slack, slow corner, sign-off | >= 0 | +0.175 ns | +0.504 ns (func), +2.555 ns (shift) | +0.504 ns (func), +2.469 ns (shift) | release_1_4 |
-| Hold slack, fast corner, sign-off | >= 0 | +0.040 ns | +0.072 ns | +0.073 ns | release_1_4 |
-| Spare reach, farthest function cell from a complete group | 200 um | 186.5 um | 186.5 um | (not judged, section 12.3) | release_1_4 |
-| Spare area, of the level's cell area | 1 % | 0.71 % (6,124 um2) | 0.90 % (3,674 um2) | same cells | release_1_4 |
-| Utilization, core less SRAMs | 50 % within 1 point | 50.8 % | - | - | release_1_4 |
-| Cell area, fill and SRAMs aside | 790,000 um2 (partition; at most 872,030 accepted) | **867,007 um2 (goal missed)** | 407,291 um2 | same cells | release_1_4 |
-| ECO: cells added, removed, moved, resized | 0 | - | - | 0, 0, 0, 0 | release_1_4 |
-| ECO: nets routed again, masks changed | as few as the change needs | - | - | 137 nets, 9 masks (Metal1 to Metal5, Via1 to Via4) | release_1_4 |
-| Die area | 2,345,000 / 11,450,000 um2 | 2,341,008 um2 | 11,387,838 um2 | same outline | release_1_4 |
-| Channels between partitions | 30 um | - | 29.76 um | 29.76 um | release_1_4 |
-| Scan chains, longest | 300 flops | 32, 228 | 16 own, 240 | 16 own, 240 (the ECO's 6 registers on none) | release_1_4 |
-| Flow against sign-off, binding slack | about 25 ps | **42 ps (missed; the flow reads the port path pessimistic)** | 2 ps | 2 ps | release_1_4 |
-| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.735 / 0.177 ns | - | - | release_1_4 |
-| Block skew over all `clk` sinks (flat timing) | 0.6 ns | - | 0.410 ns (slow), 0.268 ns (fast) | 0.414 ns (slow), 0.268 ns (fast) | release_1_4 |
-| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.161 ns (slow), 0.151 ns (fast) | 0.156 ns (slow), 0.148 ns (fast) | release_1_4 |
-| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 964 (longest narrow stretch 2.31 um at a pin) | 0 of 186 (2.31 um) | 0 of 186 (2.31 um) | release_1_4 |
-| Static IR drop per rail, sign-off | 1.5 % per level, 3 % summed | 0.067 % | 0.087 % | 0.087 % | release_1_4 |
-| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.06 mW | 99.78 mW (block) | 99.78 mW (block) | release_1_4 |
-| DRC (main deck), LVS, antennas | clean | clean | clean | clean | release_1_4 |
-| DRC, the kit's extra rules | clean | pass, 0 markers | pass, 0 markers | not run (run extra_deck, section Release 1.4) | release_1_4 |
-| Updates per cycle / latency (bench) | 16 / 9 cycles | 16 / 9 | 16 / 9 | 16 / 9 | release_1_4 |
-| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | release_1_4 |
-| Mutants, all and control | 85 %, 70 % | 96.7 %, 90 % | 93.3 %, 100 % | 93.3 %, 100 % | release_1_4 |
+| Clock `clk` | 8.695 ns (115 MHz) | met | met | met | release_1_5 |
+| Setup slack, slow corner, sign-off | >= 0 | +0.089 ns | +0.596 ns (func), +3.320 ns (shift) | +0.596 ns (func), +3.319 ns (shift) | release_1_5 |
+| Hold slack, fast corner, sign-off | >= 0 | +0.068 ns | +0.097 ns | +0.097 ns | release_1_5 |
+| Spare reach, farthest function cell from a complete group | 200 um | 185.8 um | 184.4 um | (not judged, section 12.3) | release_1_5 |
+| Spare area, of the level's cell area | 1 % | 0.71 % (6,124 um2) | 0.94 % (3,674 um2) | same cells | release_1_5 |
+| Utilization, core less SRAMs | 50 % within 1 point | 50.8 % | - | - | release_1_5 |
+| Cell area, fill and SRAMs aside | 790,000 um2 (partition; at most 872,030 accepted) | **867,105 um2 (goal missed)** | 391,713 um2 | same cells | release_1_5 |
+| ECO: cells added, removed, moved, resized | 0 | - | - | 0, 0, 0, 0 | release_1_5 |
+| ECO: nets routed again, masks changed | as few as the change needs | - | - | 128 nets, 9 masks (Metal1 to Metal5, Via1 to Via4) | release_1_5 |
+| Die area | 2,345,000 / 11,450,000 um2 | 2,341,008 um2 | 11,387,838 um2 | same outline | release_1_5 |
+| Channels between partitions | 30 um | - | 29.76 um | 29.76 um | release_1_5 |
+| Scan chains, longest | 300 flops | 32, 228 | 16 own, 240 | 16 own, 240 (the ECO's 6 registers on none) | release_1_5 |
+| Flow against sign-off, binding slack | about 25 ps | 2 ps | 0 ps | 1 ps | release_1_5 |
+| Clock insertion / skew, partition (sign-off) | 2.7 / 0.3 ns | 1.677 / 0.189 ns | - | - | release_1_5 |
+| Block skew over all `clk` sinks (flat timing) | 0.6 ns | - | 0.399 ns (slow), 0.275 ns (fast) | 0.399 ns (slow), 0.275 ns (fast) | release_1_5 |
+| Top sinks from the partitions' mean leaf arrival | 0.2 ns | - | 0.119 ns (slow), 0.071 ns (fast) | 0.120 ns (slow), 0.071 ns (fast) | release_1_5 |
+| Clock nets above the leaves on Metal4/5, wide | no exception | 0 of 964 (longest narrow stretch 2.31 um at a pin) | 0 of 177 (2.31 um) | 0 of 177 (2.31 um) | release_1_5 |
+| Static IR drop per rail, sign-off | 1.5 % per level, 3 % summed | 0.057 % | 0.078 % | 0.078 % | release_1_5 |
+| Power, bench workload, typical corner | 27.7 mW (partition), 124.5 mW (block) | 21.04 mW | 99.60 mW (block) | 99.60 mW (block) | release_1_5 |
+| DRC (main deck), LVS, antennas | clean | clean | clean | clean | release_1_5 |
+| DRC, the kit's extra rules | clean | pass, 0 markers | pass, 0 markers | pass, 0 markers | release_1_5 |
+| Updates per cycle / latency (bench) | 16 / 9 cycles | 16 / 9 | 16 / 9 | 16 / 9 | release_1_5 |
+| Coverage, lines and branches | 90 % | 100 %, 100 % | 100 %, 100 % | 100 %, 100 % | release_1_5 |
+| Mutants, all and control | 85 %, 70 % | 96.7 %, 90 % | 93.3 %, 100 % | 93.3 %, 100 % | release_1_5 |
+
+### Release 1.5
+
+Release 1.5 is the block as built by `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` from a clean clone of commit 91e9aa6 (run
+`release_1_5`), which wrote its figures to `runs/signoff.csv`. Its RTL is
+that of release 1.4. Its layout flow changes in two ways:
+
+- Every stage that times the layout reads the SDC once its parasitics are
+  in place, with no derate set, as sign-off does
+  (`flow/scripts/read_constraints.tcl`, specification section 9.4). This
+  covers the repair after the clock tree, each timing repair of global
+  routing, the routed repair with its tree sizing, hold trim and area
+  recovery, and the final report. The port budgets therefore count from
+  the register clock pin that sign-off picks. Release 1.4's final report
+  took a pin that it chose before its parasitics, 42 ps late. Its global
+  route stage repaired against the clock tree stage's pin, which on the
+  routed wires lay 30 ps early (run `flow_reference`).
+- Each spare flop's reset is on its level's reset tree from the base, as
+  its clock is on the clock tree (specification section 12.2). ECO 1 joins
+  a base net only at a copy with at least 0.5 ns of setup slack. The
+  reason is in run `release_1_5`, section ECO 1: on the first build with
+  the new reading, ECO 1's reset joins loaded the trunk of the top's reset
+  tree and took the ECO'd top to -0.134 ns.
+
+`make reference-probe` reads the final partition with sign-off's SPEF in
+four kinds of session and gives the port budgets' reference of each (run
+`flow_reference`). The build is recorded in `runs/release_1_5.rst`.
+Release 1.4 stays buildable from commit 740d325.
 
 ### Release 1.4
 
