@@ -309,11 +309,14 @@ crosses the top to the east edge through three top cells.
   Flat timing, with the top's net as extracted, gives 5.124 ns at the
   buffer's output. The view matches a lumped load of the net's size, and
   flat timing reads 30 ps less.
-* In flat timing the buffer drives the stitched net as a pi model of
-  0.094 pF with an effective load of 0.091 pF. In the top's sign-off the
-  view's pin sees 0.097 pF. The view declares a pin capacitance of
-  0.0173 pF, which is also the first load of its output tables. Whether
-  the top counts that capacitance twice was not settled.
+* The loads differ. In the top's sign-off, the view's pin drives 0.0967
+  pF: 0.0755 pF of top wire and 0.0212 pF of pins, of which 0.0173 pF is
+  the view's own pin capacitance, standing for the partition's wire from
+  the buffer to the pin. The effective load is 0.0955 pF. In flat timing
+  the buffer drives that wire and the top's as one net, 0.094 pF in all,
+  with an effective load of 0.091 pF. The partition's wire shields part
+  of the top's net. The view's lumped pin capacitance cannot show that
+  shielding.
 * A stronger buffer narrows the gap but does not close it. With
   ``output5529`` as sg13g2_buf_4 in both sessions, the lumped load gives
   4.953 ns and flat timing 4.933 ns: 20 ps, against 30 ps for sg13g2_buf_1.
@@ -353,12 +356,14 @@ Two targets are missed and listed in ``signoff/pending``:
   ``scan_out[45]`` against at most 10 ps** (section Own checks). Release
   1.4 met this check, so it is a target traded away: the partition's
   output path to ``scan_out[13]`` is slower than in release 1.4 and drives
-  a heavier top net, and the view and flat timing read the boundary net
-  differently. Next step: find how flat timing and the view each time the
-  boundary nets of the partitions, at the output pins that drive long top
-  nets. Then mend the reading or the drive (a stronger output driver, or a
-  top buffer at the pin), and judge the mend by flat timing at placement
-  before the layout is run again.
+  a heavier top net. The view holds the partition's wire from the port
+  buffer to the pin as a lumped pin capacitance, which gives the weak
+  buffer 4.5 fF more effective load than the flat net. Next step: make
+  the boundary net count the same in both readings at the outputs that
+  drive long top nets. The ways are a port buffer at the pin, strong
+  enough and kept from the area recovery; a top buffer at the pin; or a
+  view that carries the wire's resistance. Judge the mend by flat timing
+  against the top's sign-off before the layout is run again.
 
 Open and unchecked
 ==================

@@ -61,7 +61,9 @@ on the base RTL, as it must. **Flat timing fails on one item at both
 configurations**: the worst output setup slack (`scan_out[45]`, from a
 scan chain of partition 1) reads +2.278 ns in flat timing and +2.244 ns in
 the top's sign-off, 34 ps apart against at most 10 ps. The partition's
-view times that output about 28 ps later than the flat netlist does. The
+view times that output about 28 ps later than the flat netlist does: its
+lumped pin capacitance gives the weak port buffer 4.5 fF more effective
+load than the flat net (run `release_1_5`, section Own checks). The
 rest of flat timing passes, with the top's sinks within 0.119 ns (slow) and
 0.071 ns (fast) of the partitions' mean leaf arrival. Release 1.4 met this
 check, so this is a miss, and `make signoff` ends with exit 2 at its own
