@@ -312,9 +312,11 @@ crosses the top to the east edge through three top cells.
 * The loads differ. In the top's sign-off, the view's pin drives 0.0967
   pF: 0.0755 pF of top wire and 0.0212 pF of pins, of which 0.0173 pF is
   the view's own pin capacitance, standing for the partition's wire from
-  the buffer to the pin. The effective load is 0.0955 pF. In flat timing
-  the buffer drives that wire and the top's as one net, 0.094 pF in all,
-  with an effective load of 0.091 pF. The partition's wire shields part
+  the buffer to the pin. The buffer stands 84 um from the pin, at (786.7,
+  2438.1) um against the pin's (807.4, 2502.0) um on the north edge. The
+  effective load is 0.0955 pF. In flat timing the buffer drives that wire
+  and the top's as one net, 0.094 pF in all, with an effective load of
+  0.091 pF. The partition's wire shields part
   of the top's net. The view's lumped pin capacitance cannot show that
   shielding.
 * A stronger buffer narrows the gap but does not close it. With
@@ -362,7 +364,8 @@ Two targets are missed and listed in ``signoff/pending``:
   the boundary net count the same in both readings at the outputs that
   drive long top nets. The ways are a port buffer at the pin, strong
   enough and kept from the area recovery; a top buffer at the pin; or a
-  view that carries the wire's resistance. Judge the mend by flat timing
+  view that carries the wire's resistance. A port buffer that stands at
+  its pin leaves the view almost no wire to lump. Judge the mend by flat timing
   against the top's sign-off before the layout is run again.
 
 Open and unchecked
